@@ -9,6 +9,7 @@ module alp_egress_req
 ) (
   input  logic                 clk,
   input  logic                 rst_n,
+  input  logic                 test_en,
 
   // fabric requests
   output logic                 fab_req_valid,
@@ -464,10 +465,19 @@ module alp_egress_req
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (wd_load) begin
-      fab_wd_data <= beat_arrived[head_slot] ? stage_data[beat_stage[head_slot]] : wb_rd_data;
-    end
+  // The data register is gated rather than enabled, so that fab_wd_ready
+  // reaches a few gate enables instead of the select of 256 data muxes
+  logic wd_gclk;
+
+  alp_clock_gate u_wd_cg (
+    .clk     (clk),
+    .en      (wd_load || !rst_n),
+    .test_en (test_en),
+    .gclk    (wd_gclk)
+  );
+
+  always_ff @(posedge wd_gclk) begin
+    fab_wd_data <= beat_arrived[head_slot] ? stage_data[beat_stage[head_slot]] : wb_rd_data;
   end
 
   always_ff @(posedge clk) begin

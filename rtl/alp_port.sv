@@ -598,6 +598,7 @@ module alp_port
   ) u_egress_req (
     .clk               (clk),
     .rst_n             (rst_egress_req_n),
+    .test_en           (scan_en),
     .fab_req_valid     (fab_req_valid),
     .fab_req_ready     (fab_req_ready),
     .fab_req_opcode    (fab_req_opcode),
