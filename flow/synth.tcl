@@ -59,7 +59,7 @@ setattr -set keep 1 {alp_sync$*/w:sync_out}
 
 # Adders and counters get a parallel prefix carry, since the stock ripple
 # chain of a 32-bit event counter alone takes most of the period
-synth -top $top -flatten -noabc -extra-map +/choices/kogge-stone.v
+synth -top $top -flatten -nofsm -noabc -extra-map +/choices/kogge-stone.v
 opt -purge
 
 # Flops are named after the RTL signal they drive, so equivalence can match them
