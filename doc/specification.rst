@@ -343,7 +343,9 @@ Each write request loaded into C5 pushes its entry and size into a write-data
 queue of 64 entries, which cannot fill. The head write's beats are read from
 the write buffer as soon as each is present (a present bit per line and beat)
 and pass through a short queue into the ``fab_wd`` register, so that one beat
-can leave each cycle.
+can leave each cycle. The 256 data flip-flops of that register sit behind a
+clock gate enabled by the load, so ``fab_wd_ready`` reaches a few gate
+enables instead of the select of every data bit.
 
 Fabric responses pass a pin register and a short input queue, so that
 ``fab_rsp_ready`` is registered. A read data beat must belong to an ISSUED
@@ -648,6 +650,19 @@ buffers a flip-flop) and for the port inputs adds 5,000 or more cells. The
 outline is therefore fixed at RTL freeze from the routed area of the first
 full pass, not from synthesis.
 
+The first full pass (run 14) routed 14,124 um2 of cells and taps beside the
+18,070 um2 of macros. The frozen outline holds that area at 52%, as given
+below.
+
+=========================================  ============================
+Item                                       Value
+=========================================  ============================
+Routed cells, taps and macros (run 14)     32,194 um2
+Core at 52%                                61,912 um2
+Core, 2:1                                  175.986 x 352.080 um
+Die, with a 2.16 um margin                 180.306 x 356.400 um
+=========================================  ============================
+
 8.2 Pins
 --------
 
@@ -802,12 +817,14 @@ The clock enters on the south edge near the middle. The tree is built by the
 flow's tree builder on the two port nets, with SLVT buffers (BUFx12 and
 BUFx12f, a BUFx16f root), and its wire is estimated on M5
 (``set_wire_rc -clock``), where the resistance is close to the routed figure.
-The port net and the first level below it carry a double-width and
-double-spacing rule on M4 to M7.
+The port net and the first level below it carry a double-spacing rule on M4
+to M7, with double width on M6 and M7 only, because the DRC deck forbids an
+even multiple of the minimum width on M4 and M5.
 
 Every clock gate is cloned before the tree is built, one ICGx4 for each
-placement cluster of at most ten flip-flops, so that each clone drives its
-flip-flops directly and sits at a leaf of the tree. Without the clones a
+placement cluster of at most ten flip-flops within 20 um (half perimeter),
+so that each clone drives its flip-flops directly and sits at a leaf of the
+tree. Without the clones a
 tracker entry's gate fed 99 flip-flops across the tracker through a tree of
 its own, and the register tree was delayed to match it (run 12). The clones
 form one branch of the tree and the ungated registers another, and the tree

@@ -41,17 +41,11 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Each flop grows by the scan mux, and taps take about 1.5% of the rows
-proc master_size {name} {
-  set master [[ord::get_db] findMaster $name]
-  list [expr {[$master getWidth] / double($::dbu)}] [expr {[$master getHeight] / double($::dbu)}]
-}
-set scan_flop  [tcl::mathop::* {*}[master_size SDFHx1_ASAP7_75t_L]]
-set plain_flop [tcl::mathop::* {*}[master_size DFFHQNx1_ASAP7_75t_L]]
-set scan_growth [expr {$flops * ($scan_flop - $plain_flop)}]
-set tap_area    [expr {0.015 * ($cell_area + $scan_growth)}]
-set placed_area [expr {$cell_area + $scan_growth + $tap_area + $macro_area}]
-set core_area   [expr {$placed_area / $target_utilization}]
+# The outline holds the routed cells, taps and macros of the first full pass
+# (14,124 and 18,070 um2, run 14) at 52%, since scan, the clock tree and hold
+# repair grow the cells by about a sixth after synthesis
+set routed_area 32194.0
+set core_area   [expr {$routed_area / $target_utilization}]
 
 # Twice as tall as wide, the height on the macro grid and the width on sites
 set core_width  [expr {sqrt($core_area / 2.0)}]
@@ -61,7 +55,6 @@ set die_width   [expr {$core_width + 2 * $core_margin}]
 set die_height  [expr {$core_height + 2 * $core_margin}]
 
 puts [format "synthesized cells     %10.1f um2 (%d flops)" $cell_area $flops]
-puts [format "scan and tap growth   %10.1f um2" [expr {$scan_growth + $tap_area}]]
 puts [format "macros                %10.1f um2" $macro_area]
 puts [format "core at %.0f%%          %10.1f um2, %.3f x %.3f um" \
   [expr {100 * $target_utilization}] $core_area $core_width $core_height]
@@ -118,6 +111,10 @@ proc place_on_grid {inst x y orientation} {
   $inst setPlacementStatus FIRM
 }
 
+proc master_size {name} {
+  set master [[ord::get_db] findMaster $name]
+  list [expr {[$master getWidth] / double($::dbu)}] [expr {[$master getHeight] / double($::dbu)}]
+}
 lassign [master_size fakeram7_64x256] bank_width bank_height
 lassign [master_size fakeram_256x128] way_width way_height
 
@@ -275,6 +272,42 @@ foreach bterm [$block getBTerms] {
 if {[llength $unplaced]} {
   error "ports without a pin: $unplaced"
 }
+
+# ----------------------------------------------------------------------------
+# Port buffers
+# ----------------------------------------------------------------------------
+
+# A port that meets logic gets a buffer, which global placement puts beside
+# its pin, so that the logic sees one known driver or load. A port that feeds or leaves a register at
+# the pin needs none, and a constant port none either.
+set port_buffers 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$bterm getSigType] in {POWER GROUND CLOCK}} continue
+  if {[$bterm getName] in {clk apb_pclk} || [string match scan_* [$bterm getName]]} continue
+  set logic 0
+  set constant 0
+  foreach iterm [$net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {[string match TIE* [$master getName]]} {
+      set constant 1
+    } elseif {![$master isSequential]} {
+      set logic 1
+    }
+  }
+  if {!$logic || $constant} continue
+  insert_buffer -net [$net getName] -buffer_cell BUFx2_ASAP7_75t_L \
+    -buffer_name port_buffer_$port_buffers -net_name port_buffer_${port_buffers}_net
+  incr port_buffers
+}
+
+# insert_buffer puts each one on its pin, outside the rows
+foreach inst [$block getInsts] {
+  if {[string match port_buffer_* [$inst getName]]} {
+    $inst setPlacementStatus NONE
+  }
+}
+puts "$port_buffers port buffers"
 
 # ----------------------------------------------------------------------------
 # Tap cells

@@ -186,6 +186,7 @@ sources.VSS = [
   ["M9", 36.560, 293.500],
   ["M9", 36.560, 331.500],
   ["M9", 36.560, 337.500],
+  ["M9", 36.560, 343.500],
   ["M9", 90.560, 31.500],
   ["M9", 90.560, 37.500],
   ["M9", 90.560, 43.500],
@@ -224,8 +225,10 @@ sources.VSS = [
   ["M9", 79.760, 293.500],
   ["M9", 90.560, 331.500],
   ["M9", 90.560, 337.500],
+  ["M9", 90.560, 343.500],
   ["M9", 79.760, 331.500],
   ["M9", 79.760, 337.500],
+  ["M9", 79.760, 343.500],
   ["M9", 144.560, 31.500],
   ["M9", 144.560, 37.500],
   ["M9", 144.560, 43.500],
@@ -264,8 +267,10 @@ sources.VSS = [
   ["M9", 133.760, 293.500],
   ["M9", 144.560, 331.500],
   ["M9", 144.560, 337.500],
+  ["M9", 144.560, 343.500],
   ["M9", 133.760, 331.500],
   ["M9", 133.760, 337.500],
+  ["M9", 133.760, 343.500],
 ]
 
 # ----------------------------------------------------------------------------
