@@ -38,15 +38,15 @@ puts "[dict size $macro_clocks] SRAM clock pins taken off [lsort -unique [dict v
 # A tracker entry's gate feeds up to 99 flops spread over the tracker, and a
 # tree below each gate adds two buffer levels to the gated flops. Each gate
 # is cloned instead, one clone for each placement cluster of at most
-# gate_fanout flops, so that the gates sit at the leaf level of one tree.
+# gate_fanout flops within gate_span of each other (half perimeter), so that
+# the gates sit at the leaf level of one tree. Clusters chosen by count
+# alone stretched far enough for 168 ps of clock pin slew at TT (run 14).
 set gate_fanout 10
+set gate_span   [expr {20.0 * $dbu}]
 set gate_master [[ord::get_db] findMaster ICGx4_ASAP7_75t_SL]
 
 # Halves along the longer side of the bounding box until each group is small
 proc split_sinks {sinks limit} {
-  if {[llength $sinks] <= $limit} {
-    return [list $sinks]
-  }
   set xs {}
   set ys {}
   foreach sink $sinks {
@@ -56,6 +56,9 @@ proc split_sinks {sinks limit} {
   }
   set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
   set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $sinks] == 1 || ([llength $sinks] <= $limit && $width + $height <= $::gate_span)} {
+    return [list $sinks]
+  }
   set axis [expr {$width >= $height ? 1 : 2}]
   set keyed {}
   foreach sink $sinks {
@@ -65,7 +68,7 @@ proc split_sinks {sinks limit} {
   foreach pair [lsort -integer -index 0 $keyed] {
     lappend sorted [lindex $pair 1]
   }
-  set groups [expr {int(ceil([llength $sinks] / double($limit)))}]
+  set groups [expr {max(2, int(ceil([llength $sinks] / double($limit))))}]
   set first [expr {int(ceil($groups / 2.0)) * [llength $sinks] / $groups}]
   return [concat [split_sinks [lrange $sorted 0 [expr {$first - 1}]] $limit] \
                  [split_sinks [lrange $sorted $first end] $limit]]
@@ -426,8 +429,10 @@ puts [exec cat $build/reports/sram_taps.txt]
 # Root nets
 # ----------------------------------------------------------------------------
 
-# Double width and spacing on the port net and the first level below it
-create_ndr -name clock_root -width {M4:M7 *2} -spacing {M4:M7 *2}
+# Double spacing on the port net and the first level below it, and double
+# width on M6 and M7 only, since the deck forbids an even multiple of the
+# minimum width on M4 and M5 (M4.W.3 and M5.W.3, four markers in run 14)
+create_ndr -name clock_root -width {M6:M7 *2} -spacing {M4:M7 *2}
 foreach clock_port {clk apb_pclk} {
   set root [[$block findBTerm $clock_port] getNet]
   assign_ndr -ndr clock_root -net [$root getName]
@@ -459,7 +464,12 @@ report_stage cts_tree
 # Setup repair at the slow corner
 # ----------------------------------------------------------------------------
 
+# The gate clones' test enables joined the enable's buffered nets with no
+# repair (1.3 ns of slew at SS in run 14), and repair leaves a net that the
+# SDC holds constant alone, so scan_en is freed for design repair
+unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin 10 -cap_margin 10
+set_case_analysis 0 [get_ports scan_en]
 
 repair_setup_lvt_first -placement
 

@@ -40,30 +40,6 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 
-# Ports that meet logic get a buffer of their own (30 APB ports in run 14).
-# The floorplan stage inserts none, and a port that feeds a register at the
-# pin needs none.
-set port_buffers 0
-foreach bterm [$block getBTerms] {
-  set net [$bterm getNet]
-  if {$net eq "NULL" || [$bterm getSigType] in {POWER GROUND CLOCK}} continue
-  if {[$bterm getName] in {clk apb_pclk}} continue
-  set logic 0
-  foreach iterm [$net getITerms] {
-    set master [[$iterm getInst] getMaster]
-    if {![$master isSequential] && ![string match BUF* [$master getName]]} {
-      set logic 1
-    }
-  }
-  if {!$logic} continue
-  lassign [$bterm getFirstPinLocation] found x y
-  insert_buffer -net [$net getName] -buffer_cell BUFx2_ASAP7_75t_L \
-    -buffer_name port_buffer_$port_buffers -net_name port_buffer_${port_buffers}_net \
-    -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
-  incr port_buffers
-}
-puts "$port_buffers port buffers"
-
 # Repair reads the extracted parasitics, and estimates only the nets it
 # changes. LVT first, with SLVT for what LVT leaves failing.
 # scan_en is freed for design repair, since its net to the gate clones'
@@ -93,29 +69,8 @@ foreach corner {SS FF} {
 detailed_placement
 check_placement -verbose
 
-# Every net on a new, resized or moved cell loses its wires and is routed again
+# Every net on a new, resized or moved cell is routed again globally
 set touched {}
-
-# The clock tree stage's rule doubles the width on M4 to M7, and the DRC deck
-# forbids an even multiple of the minimum width on M4 and M5 (M4.W.3 and
-# M5.W.3, two markers each in run 14). Its nets get a rule with double width
-# on M6 and M7 only, and are routed again.
-create_ndr -name clock_trunk -width {M6:M7 *2} -spacing {M4:M7 *2}
-set trunk_rule [$block findNonDefaultRule clock_trunk]
-foreach net [$block getNets] {
-  set rule [$net getNonDefaultRule]
-  if {$rule eq "NULL" || [$rule getName] ne "clock_root"} continue
-  $net setNonDefaultRule $trunk_rule
-  dict set touched [$net getName] $net
-
-  # Reconnecting the driver marks the net for the incremental global route
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      $iterm disconnect
-      $iterm connect $net
-    }
-  }
-}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   set now [list [[$inst getMaster] getName] [$inst getLocation]]
@@ -127,14 +82,23 @@ foreach inst [$block getInsts] {
     }
   }
 }
-dict for {name net} $touched {
+puts "[dict size $touched] nets touched by the repair"
+
+global_route -end_incremental -congestion_report_file $build/reports/fix_congestion.rpt
+
+# The detailed router, given the old wires of untouched nets beside the
+# destroyed ones, broke connectivity in run 15 (zero-length segments, pins not
+# visited). Every signal wire is destroyed instead, and the router works from
+# the guides, which keep the global route of the untouched nets.
+set destroyed 0
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
+    incr destroyed
   }
 }
-puts "[dict size $touched] nets routed again"
-
-global_route -end_incremental -congestion_report_file $build/reports/fix_congestion.rpt
+puts "$destroyed signal wires destroyed"
 
 route_and_fill fix fixed

@@ -13,42 +13,6 @@ check_constraints
 set block [ord::get_db_block]
 
 # ----------------------------------------------------------------------------
-# Edge pins
-# ----------------------------------------------------------------------------
-
-# Databases floorplanned before the pin shapes were corrected hold west and
-# east pins 0.4 um across the tracks and one wire width deep, which the router
-# cannot reach (DRT-0074). Such pins are redrawn 0.4 um deep along their track.
-set pin_depth [expr {round(0.4 * [$block getDbUnitsPerMicron])}]
-set die [$block getDieArea]
-set redrawn 0
-foreach bterm [$block getBTerms] {
-  foreach bpin [$bterm getBPins] {
-    set boxes [$bpin getBoxes]
-    if {[llength $boxes] != 1} continue
-    set box [lindex $boxes 0]
-    set layer [$box getTechLayer]
-    if {[$layer getDirection] ne "HORIZONTAL" || [$box getDX] >= [$box getDY]} continue
-    set half [expr {[$box getDX] / 2}]
-    set middle [expr {([$box yMin] + [$box yMax]) / 2}]
-    if {[$box xMin] == [$die xMin]} {
-      set x1 [$die xMin]
-      set x2 [expr {[$die xMin] + $pin_depth}]
-    } else {
-      set x1 [expr {[$die xMax] - $pin_depth}]
-      set x2 [$die xMax]
-    }
-    set status [$bpin getPlacementStatus]
-    odb::dbBPin_destroy $bpin
-    set bpin [odb::dbBPin_create $bterm]
-    odb::dbBox_create $bpin $layer $x1 [expr {$middle - $half}] $x2 [expr {$middle + $half}]
-    $bpin setPlacementStatus $status
-    incr redrawn
-  }
-}
-puts "$redrawn edge pins redrawn along their tracks"
-
-# ----------------------------------------------------------------------------
 # Clock port nets
 # ----------------------------------------------------------------------------
 
