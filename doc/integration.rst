@@ -181,6 +181,11 @@ SPEF           parasitics extracted from the routed database
 SDC            the block's constraints for modes ``func`` and ``shift``
 =============  ==============================================================
 
+The timing models (``make views``) are written for SS and FF, each in an
+OpenROAD session that holds only its own corner's libraries, and without the
+SDC's port driving cell, which the model would otherwise count into every
+arc ahead of the chip's own driver.
+
 The chip takes the macros' own views from the same kit. No path from a macro
 reaches a port, so the timing model does not rest on the macros' typical-only
 views. Each revision's views come from its own sign-off run, and the README

@@ -2,7 +2,7 @@
 # backend.mk  clock tree, routing, repair, GDS and sign-off
 # ============================================================================
 
-.PHONY: cts route fix final gds signoff clock-report clock-report-bad cell-report
+.PHONY: cts route fix final gds views signoff clock-report clock-report-bad cell-report
 
 BACKEND  := $(SETTINGS) flow/corners.tcl $(SDC)
 SIGNOFF  := build/so_full
@@ -78,6 +78,19 @@ $(BUILD)/final.gds: $(BUILD)/final.odb $(KLAYOUT)/alp_port.lyt
 gds: $(BUILD)/final.gds
 
 # ----------------------------------------------------------------------------
+# Timing views
+# ----------------------------------------------------------------------------
+
+VIEW_CORNERS := SS FF
+
+$(BUILD)/$(TOP)_%.lib: $(BUILD)/final.odb flow/views.tcl $(SDC)
+	rm -f $@
+	VIEW_CORNER=$* $(OPENROAD) flow/views.tcl 2>&1 | tee $(BUILD)/logs/views_$*.log | grep -v '^\[INFO ODB-0227\]'
+	test -s $@
+
+views: $(foreach corner,$(VIEW_CORNERS),$(BUILD)/$(TOP)_$(corner).lib)
+
+# ----------------------------------------------------------------------------
 # Own checks on the final database
 # ----------------------------------------------------------------------------
 
@@ -100,7 +113,7 @@ cell-report: $(BUILD)/final.odb
 # ----------------------------------------------------------------------------
 
 # Every check runs, and the target fails at the end if any of them failed
-signoff: $(BUILD)/final.gds
+signoff: $(BUILD)/final.gds views
 	status=0; \
 	signoff run signoff/alp_port.toml -D build=$(BUILD) --out $(SIGNOFF) || status=1; \
 	scripts/check_scan_shift.sh $(BUILD)/final.v || status=1; \
