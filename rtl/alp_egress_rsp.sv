@@ -294,7 +294,7 @@ module alp_egress_rsp
   logic               walk_pop;
   logic               walk_tail;
   logic [ENTRY_W-1:0] walk_entry  [2];
-  logic               walk_status [2];
+  logic [1:0]         walk_status;
   logic [47:0]        walk_data   [2];
 
   assign walk_push       = rsp_walk;
