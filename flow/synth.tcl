@@ -36,7 +36,7 @@ foreach pattern {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* SDF* ICG* DHL* DLL*} {
 # Elaboration
 # ----------------------------------------------------------------------------
 
-read_slang -j 1 -D SYNTHESIS --keep-hierarchy --ignore-assertions --top $top {*}$::env(FLOW_RTL)
+read_slang -j 1 -D SYNTHESIS --no-implicit-memories --keep-hierarchy --ignore-assertions --top $top {*}$::env(FLOW_RTL)
 hierarchy -check -top $top
 
 # Kept units take back their plain module names, since each has one instance
