@@ -163,6 +163,25 @@ estimate_parasitics -placement
 # one buffer input than ahead of a dozen.
 set pull_limit [expr {15.0 * $dbu}]
 set pull_share 0.6
+
+# Macros with their halos, where no tree cell can stay
+set macro_keepouts {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  set margin [expr {round(5.0 * $dbu)}]
+  lappend macro_keepouts [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
+    [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
+}
+proc macro_under {x y} {
+  foreach box $::macro_keepouts {
+    lassign $box x1 y1 x2 y2
+    if {$x >= $x1 && $x <= $x2 && $y >= $y1 && $y <= $y2} {
+      return $box
+    }
+  }
+  return {}
+}
 for {set pass 0} {$pass < 2} {incr pass} {
   set moved 0
   foreach inst [$block getInsts] {
@@ -200,6 +219,31 @@ for {set pass 0} {$pass < 2} {incr pass} {
   }
   puts "pass $pass: $moved tree buffers pulled to their loads"
 }
+
+# Tree cells over a macro, left there by the tree builder or pulled there,
+# go just past the nearest side of its halo, since the legalizer's window
+# (27 um) does not reach out from the middle of a bank (one repeater stopped
+# legalization in the second full pass)
+set lifted 0
+set step [expr {round(1.0 * $dbu)}]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] || [$inst getPlacementStatus] ne "PLACED"} continue
+  lassign [$inst getLocation] x y
+  set box [macro_under $x $y]
+  if {![llength $box]} continue
+  lassign $box x1 y1 x2 y2
+  set width [[$inst getMaster] getWidth]
+  set height [[$inst getMaster] getHeight]
+  set moves [list \
+    [list [expr {$x - $x1}] [expr {$x1 - $width - $step}] $y] \
+    [list [expr {$x2 - $x}] [expr {$x2 + $step}] $y] \
+    [list [expr {$y - $y1}] $x [expr {$y1 - $height - $step}]] \
+    [list [expr {$y2 - $y}] $x [expr {$y2 + $step}]]]
+  lassign [lindex [lsort -integer -index 0 $moves] 0] distance new_x new_y
+  $inst setLocation $new_x $new_y
+  incr lifted
+}
+puts "$lifted tree cells moved off the macros"
 detailed_placement
 estimate_parasitics -placement
 
