@@ -43,9 +43,9 @@ pins, is at most 350 ps, and the flow aims at 300 ps. The figure of each
 revision is measured on its routed database and given with its hand-off
 views. The link layer and the fabric stop must balance their trees to that
 figure, because the block's port budgets count from the mean clock arrival at
-its port registers. On the first routed database (run 14) the mean arrival
-at the registers is 280 ps at the slow corner and 197 ps at the fast one,
-and the latest register is clocked at 332 ps at the slow corner.
+its port registers. On the routed database of run 16 the mean arrival at
+the registers is 271 ps at the slow corner and 188 ps at the fast one, and
+the latest register is clocked at 325 ps at the slow corner.
 
 The share of the ``clk`` period left to the chip outside the block is given
 below for each interface.
@@ -102,17 +102,17 @@ in either order.
 
 The block has one supply pair, VDD and VSS, with no power domains. Timing is
 signed off at 0.63 V at the slow corner. The power of one instance is about
-123 mW on the sustained workload of the first routed database (run 14), of
-which 87 mW is in the macros; the macros' share rests on the specification's
-figure for each macro and is an estimate.
+128 mW on the sustained workload of the routed database of run 16, of
+which about 87 mW is in the macros (run 14); the macros' share rests on the
+specification's figure for each macro and is an estimate.
 
 The block is fed from the chip's bumps directly above it. Each rail needs an
 array of bumps at a pitch of 50 um, the VDD and VSS arrays offset by 25 um in
 both directions, landing on the block's M9 straps. Each bump is taken as a
 16 um pad on its strap, and the pad positions are given in the block's LEF.
-On the current outline of 173.0 x 343.4 um (die) the pads give 126 feed
-points of VDD and 100 of VSS on the M9 straps, and the static drop with them
-is 1.43% on the first routed database (run 14). A coarser array needs a new drop analysis of
+On the current outline of 180.3 x 356.4 um (die) the pads give 126 feed
+points of VDD and 105 of VSS on the M9 straps, and the static drop with them
+is 1.59% on VDD and 1.85% on VSS on the routed database of run 16. A coarser array needs a new drop analysis of
 the block.
 
 The block's static IR drop is at most 3% of the supply on each rail, from its

@@ -650,18 +650,18 @@ buffers a flip-flop) and for the port inputs adds 5,000 or more cells. The
 outline is therefore fixed at RTL freeze from the routed area of the first
 full pass, not from synthesis.
 
-The first full pass (run 14) routed 14,124 um2 of cells and taps beside the
-18,070 um2 of macros. The frozen outline holds that area at 52%, as given
-below.
+The outline is sized from routed passes, as given below. The floorplan
+draws the first column. The second is the outline declared at RTL freeze,
+which the floorplan takes once it stands among the specification's limits.
 
-=========================================  ============================
-Item                                       Value
-=========================================  ============================
-Routed cells, taps and macros (run 14)     32,194 um2
-Core at 52%                                61,912 um2
-Core, 2:1                                  175.986 x 352.080 um
-Die, with a 2.16 um margin                 180.306 x 356.400 um
-=========================================  ============================
+=========================================  ====================  ====================
+Item                                       Run 14                Run 16 (freeze)
+=========================================  ====================  ====================
+Routed cells, taps and macros              32,194 um2            32,964 um2
+Core at 52%                                61,912 um2            63,392 um2
+Core, 2:1                                  175.986 x 352.080 um  178.038 x 356.400 um
+Die, with a 2.16 um margin                 180.306 x 356.400 um  182.358 x 360.720 um
+=========================================  ====================  ====================
 
 8.2 Pins
 --------

@@ -30,9 +30,8 @@ $(BUILD)/routed.odb: $(BUILD)/hash/route | $(BUILD)/logs $(BUILD)/reports
 	$(OPENROAD) flow/route.tcl 2>&1 | tee $(BUILD)/logs/route.log | grep -v '^\[INFO ODB-0227\]'
 	test -s $@
 
-# Repair on the routed database, not yet in the chain to the final views: in
-# its first run (run 15) detailed routing broke the wires read back and was
-# stopped
+# Repair on the routed database, not yet in the chain to the final views,
+# since no run of it has yet ended with a clean detailed route (runs 15, 16)
 $(BUILD)/fixed.odb: $(BUILD)/hash/fix | $(BUILD)/logs $(BUILD)/reports
 	rm -f $@
 	$(OPENROAD) flow/fix.tcl 2>&1 | tee $(BUILD)/logs/fix.log | grep -v '^\[INFO ODB-0227\]'
