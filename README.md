@@ -79,9 +79,9 @@ run 14 stays in `signoff/pending` until the clocks check is read.
 Closed: the specification, interface and review documents; the protocol
 models; the full RTL; the testbench, with mutants and coverage passing; the
 constraints of both modes; the flow from synthesis to GDS and the timing
-views; hold, DRC, LVS, routing, the power grid, IR drop, equivalence,
-crossings, structure, gate-level simulation and the port budgets at
-sign-off (run 16); the clock tree within the insertion cap; the scan shift
+views; hold, DRC, LVS, the power grid, IR drop, equivalence, crossings,
+structure and gate-level simulation at sign-off (run 16), and a detailed
+route without markers; the clock tree within the insertion cap; the scan shift
 simulation (16 chains), the four-state reset simulation on RTL and netlist,
 and the floorplan and scan check on the final database.
 
@@ -91,10 +91,10 @@ Open, as measured in run 16:
   paths run from the invalidation scan state (`u_xlate.scan_clear`) through
   18 cells into the fault event registers, and from the walk reply into the
   tracker's RA registers, which sit behind gate clones and are clocked up to
-  100 ps before the register branch that launches them. `make fix`, the repair stage on
-  the routed database, reached +5.8 ps on the extracted parasitics in run 16,
-  but its detailed route from the guides was stopped before its first pass
-  ended, to keep memory for the sign-off run.
+  100 ps before the register branch that launches them. `make fix`, the
+  repair stage on the routed database, reached +5.8 ps on the extracted
+  parasitics in run 16, but its detailed route from the guides was stopped
+  before its first pass ended, to keep memory for the sign-off run.
 - The `rtl` check fails on run 16's netlist (15,738 registers differ): the
   tracker's state array was mapped as a memory, and its flops lost the
   RTL's names. Commits dbcc090 and 8990f5b fix that; on their netlist the
