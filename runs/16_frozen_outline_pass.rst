@@ -90,9 +90,12 @@ of slew. The floorplan's port rule leaves out the scan ports, and 11
 the invalidation scan state through 18 cells into the fault event
 registers.
 
-The timing audit (clocks, sdc, constrained, exceptions) and the routing,
-antenna, goals and record checks were still running when this record was
-written, so ``runs/signoff.csv`` was not rewritten.
+The timing audit then passed sdc, constrained and exceptions, and every
+item of clocks, whose one failure was run 14's clock slew row (168 ps at
+TT), removed since: gate clones clustered within 20 um keep the clock pin
+slew under 60 ps at TT. The routing, antenna, goals and record checks were
+still running when this record was written, so ``runs/signoff.csv`` was not
+rewritten.
 
 4 Own checks
 ------------

@@ -70,18 +70,18 @@ Run 16, the first pass on the frozen outline, reached GDS with a clean
 detailed route and ran `signoff` in both modes: SIGNOFF FAIL, with setup
 failing, rtl and electrical open, and drc failing only on the two pending
 rows of run 14's markers, which are gone and whose rows were removed. Each
-miss stands in `signoff/pending` with its figure. The run's timing audit
-(clocks, sdc, constrained, exceptions) and its routing, antenna, goals and
-record checks had not ended when this README was written, so
-`runs/signoff.csv` still holds run 14's figures and the clock slew row of
-run 14 stays in `signoff/pending` until the clocks check is read.
+miss stands in `signoff/pending` with its figure. The clocks check passed
+every item (its one failure was run 14's clock slew row, now removed), as
+did sdc, constrained and exceptions. The routing, antenna, goals and record
+checks had not ended when this README was written, so `runs/signoff.csv`
+still holds run 14's figures.
 
 Closed: the specification, interface and review documents; the protocol
 models; the full RTL; the testbench, with mutants and coverage passing; the
 constraints of both modes; the flow from synthesis to GDS and the timing
-views; hold, DRC, LVS, the power grid, IR drop, equivalence, crossings,
-structure and gate-level simulation at sign-off (run 16), and a detailed
-route without markers; the clock tree within the insertion cap; the scan shift
+views; hold, clock slew and port skew, DRC, LVS, the power grid, IR drop,
+equivalence, crossings, structure, gate-level simulation and the
+constraints at sign-off (run 16), and a detailed route without markers; the clock tree within the insertion cap; the scan shift
 simulation (16 chains), the four-state reset simulation on RTL and netlist,
 and the floorplan and scan check on the final database.
 
