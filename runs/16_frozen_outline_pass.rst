@@ -6,7 +6,7 @@ Run 16: full pass on the outline for the RTL freeze
 
 Run 14 failed sign-off on slack, rtl, drc, clocks and electrical, and its
 routed utilization of 56.7% set the outline for the RTL freeze. This run
-rebuilt every stage from an empty build folder at commit cbe498d with the
+rebuilt every stage from an empty build folder at commit 458bd65 with the
 fixes that run 14 called for:
 
 - the outline from run 14's routed cells, taps and macros (32,194 um2) at

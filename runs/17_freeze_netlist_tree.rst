@@ -5,7 +5,7 @@ Run 17: the freeze netlist to the clock tree, stopped
 -------
 
 Run 16's rtl check failed on netlist names (its record, section 5). This run
-took the netlist of commits 8990f5b and dbcc090 (the packed walk status and
+took the netlist of commits 3ab5460 and 804c464 (the packed walk status and
 synthesis without implicit memories) through placement and the clock tree
 on eight threads, in a build folder of its own, to see whether the new
 netlist places and builds its tree as well as run 16's.
@@ -25,7 +25,7 @@ The first tree stage stopped at legalization::
   [ERROR DPL-0036] Detailed placement failed.
 
 A repeater that the tree builder had left over a write bank lay beyond the
-legalizer's 27 um window. Commit cc76786 moves every tree cell over a macro
+legalizer's 27 um window. Commit c5a0c56 moves every tree cell over a macro
 or its halo just past the nearest side of the halo (122 cells), and the stage
 then ran to its end. Setup repair reached +0.6 ps, but hold repair then left
 -80.0 ps at SS::

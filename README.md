@@ -17,7 +17,7 @@ and a timing ECO to 937.5 MHz.
 The table gives each target of the specification against the latest
 measurement. Layout figures come from run 16 of [runs/runs.csv](runs/runs.csv):
 every stage rebuilt from an empty build folder with the flow of commit
-cbe498d, then `signoff run` in full with `--record`, and the project's own
+458bd65, then `signoff run` in full with `--record`, and the project's own
 checks on the final database. Timing is sign-off's own, on extracted
 parasitics, at the slow corner (SS, 0.63 V, 100 C, 5% OCV, 32 ps
 uncertainty) for setup and at all three corners for hold. SRAM timing rests
@@ -50,7 +50,7 @@ the link format.
 
 ## Status
 
-The block is not signed off. RTL freeze is declared at commit 8990f5b, the
+The block is not signed off. RTL freeze is declared at commit 3ab5460, the
 last RTL change; after it, an RTL change needs a reason from a report, a
 review or a failing test. At freeze:
 
@@ -97,7 +97,7 @@ Open, as measured in run 16:
   before its first pass ended, to keep memory for the sign-off run.
 - The `rtl` check fails on run 16's netlist (15,738 registers differ): the
   tracker's state array was mapped as a memory, and its flops lost the
-  RTL's names. Commits dbcc090 and 8990f5b fix that; on their netlist the
+  RTL's names. Commits 804c464 and 3ab5460 fix that; on their netlist the
   check passed with nothing differing, on a floorplan database (run 17).
 - Electrical: 528 pins over the slew limit at SS, the gate clones' test
   enables, up to 65 on one net behind one BUFx24 (0.68 ns); and the
