@@ -93,9 +93,15 @@ registers.
 The timing audit then passed sdc, constrained and exceptions, and every
 item of clocks, whose one failure was run 14's clock slew row (168 ps at
 TT), removed since: gate clones clustered within 20 um keep the clock pin
-slew under 60 ps at TT. The routing, antenna, goals and record checks were
-still running when this record was written, so ``runs/signoff.csv`` was not
-rewritten.
+slew under 60 ps at TT. Routing (no open or short) and goals passed last,
+after 92 minutes in all beside the other jobs of this session::
+
+  SIGNOFF FAIL alp_port (not signed off): 23 passed; failed: drc, slack,
+  clocks; open: rtl, electrical; not applicable: frozen, antenna, rebuilt,
+  levels, faults, record
+
+``runs/signoff.csv`` was rewritten by ``--record`` with this run's figures
+(setup -25.7 ps, hold +2.9 ps, 127.9 mW, cell area 14,636.5 um2).
 
 4 Own checks
 ------------
@@ -173,7 +179,7 @@ SLVT share              2.9%            4.8%
 Insertion, max at SS    331.5 ps        325.3 ps
 Setup, SS               -13.6 ps        -25.7 ps
 Setup endpoints missed  54              322
-Hold                    -6.3 ps         met
+Hold                    -6.3 ps         +2.9 ps
 DRC markers             4               0
 ======================  ==============  ==============
 

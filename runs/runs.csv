@@ -13,5 +13,5 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells
 13_first_detailed_route,uncommitted,detailed_route,-25.1,,-89.0,0,9,,
 14_first_full_pass,6998211,signoff,-13.6,-421.4,-6.3,0,4,14124,85833
 15_routed_repair_attempt,71bcbaf,fix (stopped in detailed route),0.7,,5.6,,,,
-16_frozen_outline_pass,458bd65,signoff,-25.7,-2589.0,met,0,0,14637,87769
+16_frozen_outline_pass,458bd65,signoff,-25.7,-2589.0,2.9,0,0,14637,87769
 17_freeze_netlist_tree,c5a0c56,cts (stopped),-80.0,,11.9,,,,

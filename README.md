@@ -27,14 +27,14 @@ on the kit's typical view, so those figures are estimates.
 |---|---|---|---|
 | Core clock, base | 1.111 ns at SS, setup | -25.7 ps, 322 endpoints (open) | run 16, signoff slack |
 | Core clock, ECO | 1.0667 ns at SS | not started | |
-| Hold | at FF, 8 ps uncertainty | met | run 16, signoff slack |
+| Hold | at FF, 8 ps uncertainty | met, +2.9 ps | run 16, signoff slack |
 | Clock insertion delay | at most 350 ps | 325.3 ps max, 270.6 ps mean at SS | run 16, clock report |
 | SLVT share | at most 28% (base under 20%) | 4.8% | run 16, cell report |
 | Outline | 2:1 rectangle at 52% utilization | core 176.0 x 352.1 um (2.001:1), 53.2% after routing; 178.038 x 356.400 um declared at freeze | run 16 |
 | Layers | signals M1-M7, power M8-M9 | signals M1-M7 (M1 for pin access only); straps M5-M9 | run 16, floorplan check |
 | Routing overflow | none before detailed routing | 0; detailed route 0 markers | run 16 |
 | Static IR drop | 3% per rail | 1.59% on VDD, 1.85% on VSS | run 16, signoff ir |
-| Power | | 128 mW on the workload | run 16, signoff power |
+| Power | | 127.9 mW on the workload | run 16, signoff power |
 | Placed cells | about 50,000 (estimate) | 70,598 placed, 87,769 after routing | run 16 |
 | Commands a cycle | at least 1.0 | 1.000 | bench, workload |
 | Flit bytes a cycle, rx and tx | at least 32.0 | 32.00 and 32.00 | bench, workload |
@@ -72,16 +72,16 @@ failing, rtl and electrical open, and drc failing only on the two pending
 rows of run 14's markers, which are gone and whose rows were removed. Each
 miss stands in `signoff/pending` with its figure. The clocks check passed
 every item (its one failure was run 14's clock slew row, now removed), as
-did sdc, constrained and exceptions. The routing, antenna, goals and record
-checks had not ended when this README was written, so `runs/signoff.csv`
-still holds run 14's figures.
+did sdc, constrained, exceptions, routing and goals: 23 checks passed in
+all. `runs/signoff.csv` holds run 16's figures (`--record`), among them
+-25.7 ps of setup, +2.9 ps of hold and 127.9 mW.
 
 Closed: the specification, interface and review documents; the protocol
 models; the full RTL; the testbench, with mutants and coverage passing; the
 constraints of both modes; the flow from synthesis to GDS and the timing
 views; hold, clock slew and port skew, DRC, LVS, the power grid, IR drop,
-equivalence, crossings, structure, gate-level simulation and the
-constraints at sign-off (run 16), and a detailed route without markers; the clock tree within the insertion cap; the scan shift
+equivalence, crossings, structure, gate-level simulation, routing and the
+constraints at sign-off (run 16); the clock tree within the insertion cap; the scan shift
 simulation (16 chains), the four-state reset simulation on RTL and netlist,
 and the floorplan and scan check on the final database.
 
