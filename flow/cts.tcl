@@ -163,25 +163,6 @@ estimate_parasitics -placement
 # one buffer input than ahead of a dozen.
 set pull_limit [expr {15.0 * $dbu}]
 set pull_share 0.6
-
-# Macros with their halos, where no tree cell can stay
-set macro_keepouts {}
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} continue
-  set box [$inst getBBox]
-  set margin [expr {round(5.0 * $dbu)}]
-  lappend macro_keepouts [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
-    [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
-}
-proc macro_under {x y} {
-  foreach box $::macro_keepouts {
-    lassign $box x1 y1 x2 y2
-    if {$x >= $x1 && $x <= $x2 && $y >= $y1 && $y <= $y2} {
-      return $box
-    }
-  }
-  return {}
-}
 for {set pass 0} {$pass < 2} {incr pass} {
   set moved 0
   foreach inst [$block getInsts] {
@@ -218,6 +199,25 @@ for {set pass 0} {$pass < 2} {incr pass} {
     incr moved
   }
   puts "pass $pass: $moved tree buffers pulled to their loads"
+}
+
+# Macros with the halos that the floorplan gave them, where no tree cell can stay
+set macro_keepouts {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  set halo [$inst getHalo]
+  lappend macro_keepouts [list [expr {[$box xMin] - [$halo xMin]}] [expr {[$box yMin] - [$halo yMin]}] \
+    [expr {[$box xMax] + [$halo xMax]}] [expr {[$box yMax] + [$halo yMax]}]]
+}
+proc macro_under {x y} {
+  foreach box $::macro_keepouts {
+    lassign $box x1 y1 x2 y2
+    if {$x >= $x1 && $x <= $x2 && $y >= $y1 && $y <= $y2} {
+      return $box
+    }
+  }
+  return {}
 }
 
 # Tree cells over a macro, left there by the tree builder or pulled there,

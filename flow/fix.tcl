@@ -69,7 +69,8 @@ foreach corner {SS FF} {
 detailed_placement
 check_placement -verbose
 
-# Every net on a new, resized or moved cell is routed again globally
+# Nets on new, resized or moved cells, counted for the log; the incremental
+# global route finds them itself
 set touched {}
 foreach inst [$block getInsts] {
   set name [$inst getName]

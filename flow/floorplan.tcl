@@ -278,8 +278,8 @@ if {[llength $unplaced]} {
 # ----------------------------------------------------------------------------
 
 # A port that meets logic gets a buffer, which global placement puts beside
-# its pin, so that the logic sees one known driver or load. A port that feeds or leaves a register at
-# the pin needs none, and a constant port none either.
+# its pin, so that the logic sees one known driver or load. A port that feeds
+# or leaves a register at the pin needs none, and a constant port none either.
 set port_buffers 0
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
