@@ -223,6 +223,22 @@ proc free_scan_output {name} {
   }
 }
 
+# The last flop's output also feeds logic on most chains, so each scan output
+# leaves through a buffer of its own, placed at its pin and legalized later
+set core [$block getCoreArea]
+proc scan_output_buffer {index from} {
+  set name scan_out_buffer_$index
+  set buffer [odb::dbInst_create $::block [[ord::get_db] findMaster BUFx2_ASAP7_75t_L] $name]
+  set to [odb::dbNet_create $::block ${name}_net]
+  [$buffer findITerm A] connect $from
+  [$buffer findITerm Y] connect $to
+  set pin [lindex [[$::block findBTerm scan_out\[$index\]] getBPins] 0]
+  set x [[$pin getBBox] xMin]
+  $buffer setLocation [expr {max([$::core xMin], min($x, [$::core xMax] - [[$buffer getMaster] getWidth]))}] [$::core yMin]
+  $buffer setPlacementStatus PLACED
+  return $to
+}
+
 set index 0
 set link_count 0
 foreach entry $chains {
@@ -237,7 +253,7 @@ foreach entry $chains {
     }
   }
   free_scan_output scan_out\[$index\]
-  [$block findBTerm scan_out\[$index\]] connect $previous
+  [$block findBTerm scan_out\[$index\]] connect [scan_output_buffer $index $previous]
   puts [format "chain %2d  %-9s %5d flops  from %s to %s" $index $root [llength $chain] \
     [[lindex $chain 0] getName] [[lindex $chain end] getName]]
   incr index
