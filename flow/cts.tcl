@@ -396,8 +396,15 @@ dict for {name old_net} $macro_clocks {
 }
 
 # Ancestor net whose load nearest the buffer gives the lead nearest
-# sram_lead, counting the buffer's delay; wire to that load beyond 20 um
-# costs 0.3 ps a micron in the other loads of the net
+# sram_lead, counting the buffer's delay and the new branch's wire to that
+# load; wire beyond 20 um also costs 0.3 ps a micron in the other loads of
+# the net. Without the branch's own delay (Elmore, M5 at 19.3 ohm and
+# 0.172 fF a micron), taps up to 183 um away left two write banks clocked
+# 11 ps after their flops in run 17.
+proc branch_wire_ps {length} {
+  expr {0.5 * 0.0193 * 0.1716 * $length * $length}
+}
+
 proc choose_tap {buffer shares flops_ss buffer_delay} {
   global dbu sram_lead
   lassign [[$buffer findITerm A] getAvgXY] found buffer_x buffer_y
@@ -416,7 +423,7 @@ proc choose_tap {buffer shares flops_ss buffer_delay} {
       }
     }
     if {$nearest eq ""} continue
-    set lead [expr {$flops_ss - [arrival_ps $nearest SS] - $buffer_delay}]
+    set lead [expr {$flops_ss - [arrival_ps $nearest SS] - [branch_wire_ps $distance] - $buffer_delay}]
     set score [expr {abs($lead - $sram_lead) + 0.3 * max(0.0, $distance - 20.0)}]
     if {$score < $best_score} {
       set best $net
@@ -523,6 +530,13 @@ repair_setup_lvt_first -placement
 
 # 15 ps over the 8 ps of uncertainty leaves room for the routed parasitics
 repair_hold 15
+
+# Hold buffers that land ahead of a fan-out, as on fab_wd_ready ahead of the
+# write data gate enables, cost up to 84 ps of setup (-80 ps at SS after hold
+# repair in run 17), so setup is repaired once more here. The route stage
+# repairs hold again on its own parasitics.
+estimate_parasitics -placement
+repair_setup_lvt_first -placement
 
 # ----------------------------------------------------------------------------
 # Legal placement
