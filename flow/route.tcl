@@ -57,7 +57,12 @@ if {$overflow} {
 estimate_parasitics -global_routing
 report_stage route_global
 
+# scan_en is freed again, as in the clock tree stage: with placement
+# parasitics its repair left one BUFx24 driving 65 gate clones' test enables,
+# 0.68 ns of slew at SS once routed (run 16)
+unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin 10 -cap_margin 10
+set_case_analysis 0 [get_ports scan_en]
 
 repair_setup_lvt_first -global_routing
 
