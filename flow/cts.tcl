@@ -248,7 +248,7 @@ detailed_placement
 estimate_parasitics -placement
 
 # ----------------------------------------------------------------------------
-# SRAM clock taps
+# Gate clone delay
 # ----------------------------------------------------------------------------
 
 # Mean clock arrival of the rising edge at a pin, in ps, at one corner
@@ -260,6 +260,121 @@ proc arrival_ps {pin corner} {
   }
   expr {1e12 * [dict get $found clk $corner]}
 }
+
+proc load_insts {net} {
+  set insts {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      lappend insts [$iterm getInst]
+    }
+  }
+  return $insts
+}
+
+proc is_gate {inst} {
+  string match ICG* [[$inst getMaster] getName]
+}
+
+# Mean arrival of the flops that a gate clone drives
+proc gated_mean_ps {gate} {
+  set sum 0.0
+  set flops [load_insts [[$gate findITerm GCLK] getNet]]
+  foreach flop $flops {
+    set sum [expr {$sum + [arrival_ps [$flop getName]/CLK SS]}]
+  }
+  expr {$sum / [llength $flops]}
+}
+
+# The tree builder puts the gate clones on a tree of their own, as it does
+# macros, and balances it against the register tree only coarsely: their
+# flops came 39 ps before the ungated ones on average and up to 71 ps (run
+# 18), which every path from the register branch into a gated flop lost, as
+# did every gate enable. Each clone gets one LVT BUFx2 (about 20 ps at SS)
+# ahead of its clock pin for each 20 ps by which its flops lead the mean of
+# the ungated flops. Moving clones onto the register tree's leaf nets instead
+# slowed those nets by up to 38 ps, since a gate's clock pin loads as much as
+# five flops, and building one tree for gates and flops together
+# (-no_insertion_delay) left the gated flops 34 ps late on average and up
+# to 104 ps.
+set core_clock [[$block findBTerm clk] getNet]
+set ungated_flops {}
+set gate_clones {}
+set pending [list $core_clock]
+while {[llength $pending]} {
+  set net [lindex $pending 0]
+  set pending [lrange $pending 1 end]
+  foreach inst [load_insts $net] {
+    if {[is_gate $inst]} {
+      lappend gate_clones $inst
+    } elseif {[[$inst getMaster] isSequential]} {
+      lappend ungated_flops $inst
+    } elseif {![[$inst getMaster] isBlock]} {
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+          lappend pending [$iterm getNet]
+        }
+      }
+    }
+  }
+}
+
+worst_slack -max
+set sum 0.0
+foreach flop $ungated_flops {
+  set sum [expr {$sum + [arrival_ps [$flop getName]/CLK SS]}]
+}
+set register_mean [expr {$sum / [llength $ungated_flops]}]
+
+set delay_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+set delay_step 20.0
+set delay_cells 0
+set offsets_before {}
+foreach gate $gate_clones {
+  set lead [expr {$register_mean - [gated_mean_ps $gate]}]
+  lappend offsets_before [expr {-$lead}]
+  set count [expr {int(($lead + 5.0) / $delay_step)}]
+  set clock_pin [$gate findITerm CLK]
+  lassign [$gate getLocation] x y
+  for {set index 0} {$index < $count} {incr index} {
+    set name [$gate getName]_clock_delay$index
+    set buffer [odb::dbInst_create $block $delay_master $name]
+    set net [odb::dbNet_create $block ${name}_net]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect [$clock_pin getNet]
+    $clock_pin disconnect
+    $clock_pin connect $net
+    [$buffer findITerm Y] connect $net
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    incr delay_cells
+  }
+}
+detailed_placement
+global_connect
+estimate_parasitics -placement
+worst_slack -max
+
+set offsets_after {}
+foreach gate $gate_clones {
+  lappend offsets_after [expr {[gated_mean_ps $gate] - $register_mean}]
+}
+proc offset_summary {offsets} {
+  set sorted [lsort -real $offsets]
+  set sum 0.0
+  foreach offset $offsets {
+    set sum [expr {$sum + $offset}]
+  }
+  format "mean %.1f ps, from %.1f to %.1f ps" [expr {$sum / [llength $offsets]}] \
+    [lindex $sorted 0] [lindex $sorted end]
+}
+puts [format "%d ungated flops, mean arrival %.1f ps at SS" [llength $ungated_flops] $register_mean]
+puts "$delay_cells delay buffers ahead of [llength $gate_clones] gate clones"
+puts "gated flops against that mean, before: [offset_summary $offsets_before]"
+puts "gated flops against that mean, after:  [offset_summary $offsets_after]"
+
+# ----------------------------------------------------------------------------
+# SRAM clock taps
+# ----------------------------------------------------------------------------
 
 # The clock nets from a flop's clock pin up to the port, leaf first, stopping
 # at the first clock gate so that no tap lands behind one
