@@ -47,10 +47,18 @@ proc relax_scan_enable {} {
 # them, on the same tree and corners. Its own hold is left out, since it
 # changes only while the clocks are stopped between load and capture. The
 # kit's delay cells (HB*xp67), barred elsewhere, are allowed, since a port
-# register can need over 60 ps. One call of the repair adds one cell to a
-# path, so it is repeated while it gains.
-proc repair_hold {margin} {
-  set delay_cells [get_lib_cells */HB*xp67_ASAP7_75t_L]
+# register can need over 60 ps; a later stage can name fewer of them. One
+# call of the repair adds one cell to a path, so it is repeated while it
+# gains.
+proc repair_hold {margin {delay_names {HB1xp67 HB2xp67 HB3xp67 HB4xp67}}} {
+  set delay_cells {}
+  foreach name $delay_names {
+    set cells [get_lib_cells -quiet */${name}_ASAP7_75t_L]
+    if {![llength $cells]} {
+      error "no delay cell $name"
+    }
+    lappend delay_cells {*}$cells
+  }
   unset_dont_use $delay_cells
   unset_case_analysis [get_ports scan_en]
   set_false_path -hold -from [get_ports scan_en]

@@ -66,7 +66,12 @@ set_case_analysis 0 [get_ports scan_en]
 
 repair_setup_lvt_first -global_routing
 
-repair_hold 10
+# The repair picks the largest delay cell, and each HB4xp67 that it put on
+# a net shared with a setup-critical path cost up to 113 ps at SS (run 18:
+# +0.004 ps after setup repair, -110.8 ps after hold repair). The misses left
+# here are small (27 ps at most in runs 18 and 19), so the two smallest
+# delay cells serve.
+repair_hold 10 {HB1xp67 HB2xp67}
 
 # Moved and new cells are legalized and their nets routed again
 global_route -start_incremental
