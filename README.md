@@ -10,38 +10,40 @@ cache-line requests leave on the coherent fabric on the east edge, with
 on the south edge. The block is built flat in ASAP7 for sign-off at 900 MHz
 and a timing ECO to 937.5 MHz.
 
-![Routed layout, run 16](runs/16_final.png)
+![Routed layout, run 18](runs/18_final.png)
 
 ## Targets and results
 
 The table gives each target of the specification against the latest
-measurement. Layout figures come from run 16 of [runs/runs.csv](runs/runs.csv):
-every stage rebuilt from an empty build folder with the flow of commit
-458bd65, then `signoff run` in full with `--record`, and the project's own
+measurement. Layout figures come from run 18 of [runs/runs.csv](runs/runs.csv):
+the freeze netlist taken from the floorplan to GDS with the flow of commit
+7a713b8, then `signoff run` in full with `--record`, and the project's own
 checks on the final database. Timing is sign-off's own, on extracted
 parasitics, at the slow corner (SS, 0.63 V, 100 C, 5% OCV, 32 ps
 uncertainty) for setup and at all three corners for hold. SRAM timing rests
-on the kit's typical view, so those figures are estimates.
+on the kit's typical view, so those figures are estimates. Run 16, the pass
+before the freeze, is given where it measured better.
 
 | Target | Specification | Result | Source |
 |---|---|---|---|
-| Core clock, base | 1.111 ns at SS, setup | -25.7 ps, 322 endpoints (open) | run 16, signoff slack |
+| Core clock, base | 1.111 ns at SS, setup | -102.1 ps, 215 endpoints (open); run 16 -25.7 ps | run 18, signoff slack |
 | Core clock, ECO | 1.0667 ns at SS | not started | |
-| Hold | at FF, 8 ps uncertainty | met, +2.9 ps | run 16, signoff slack |
-| Clock insertion delay | at most 350 ps | 325.3 ps max, 270.6 ps mean at SS | run 16, clock report |
-| SLVT share | at most 28% (base under 20%) | 4.8% | run 16, cell report |
-| Outline | 2:1 rectangle at 52% utilization | core 176.0 x 352.1 um (2.001:1), 53.2% after routing; 178.038 x 356.400 um declared at freeze | run 16 |
-| Layers | signals M1-M7, power M8-M9 | signals M1-M7 (M1 for pin access only); straps M5-M9 | run 16, floorplan check |
-| Routing overflow | none before detailed routing | 0; detailed route 0 markers | run 16 |
-| Static IR drop | 3% per rail | 1.59% on VDD, 1.85% on VSS | run 16, signoff ir |
-| Power | | 127.9 mW on the workload | run 16, signoff power |
-| Placed cells | about 50,000 (estimate) | 70,598 placed, 87,769 after routing | run 16 |
+| Hold | at FF, 8 ps uncertainty | -4.4 ps on 8 scan inputs (open); run 16 +2.9 ps | run 18, signoff slack |
+| Clock insertion delay | at most 350 ps | 362.9 ps max, 262.1 ps mean at SS (open); run 16 325.3 ps | run 18, clock report |
+| Port skew | port registers near the mean arrival (sign-off's bound, 55.6 ps at 900 MHz) | 99 ps at SS on `fab_req_addr[16]` (open) | run 18, signoff clocks |
+| SLVT share | at most 28% (base under 20%) | 4.7% | run 18, cell report |
+| Outline | 2:1 rectangle at 52% utilization | core 176.0 x 352.1 um (2.001:1), 53.3% after routing; 178.038 x 356.400 um declared at freeze | run 18 |
+| Layers | signals M1-M7, power M8-M9 | signals M1-M7 (M1 for pin access only); straps M5-M9 | run 18, floorplan check |
+| Routing overflow | none before detailed routing | 0; detailed route 0 markers | run 18 |
+| Static IR drop | 3% per rail | 1.51% on VDD, 1.65% on VSS | run 18, signoff ir |
+| Power | | 128.4 mW on the workload (87.1 mW in the SRAMs) | run 18, signoff power |
+| Placed cells | about 50,000 (estimate) | 70,250 placed, 87,963 after routing | run 18 |
 | Commands a cycle | at least 1.0 | 1.000 | bench, workload |
 | Flit bytes a cycle, rx and tx | at least 32.0 | 32.00 and 32.00 | bench, workload |
 | Write bytes a cycle on fab_wd | at least 32.0 | 32.00 | bench, workload |
 | Hit latency | at most 7 cycles | 6 | bench, workload |
-| Mutants | 85% of 30, 70% of 20 in control | 86.7% and 85% (4 and 3 survivors) | run 16, signoff mutants |
-| Coverage | 90% of lines and branches | 100% lines, 99.8% branches (one branch left) | run 16, signoff coverage |
+| Mutants | 85% of 30, 70% of 20 in control | 86.7% and 85% (4 and 3 survivors) | run 18, signoff mutants |
+| Coverage | 90% of lines and branches | 100% lines, 99.8% branches (one branch left) | run 18, signoff coverage |
 
 A stream of 128-byte writes carries at most 28.4 bytes of write data a cycle
 on the link, because each write needs half a header flit; the port takes a
@@ -66,55 +68,57 @@ The floorplan still draws the core of 175.986 x 352.080 um that run 14's
 routed area gave. It moves to the declared outline once that outline stands
 among the specification's limits.
 
-Run 16, the first pass on the frozen outline, reached GDS with a clean
-detailed route and ran `signoff` in both modes: SIGNOFF FAIL, with setup
-failing, rtl and electrical open, and drc failing only on the two pending
-rows of run 14's markers, which are gone and whose rows were removed. Each
-miss stands in `signoff/pending` with its figure. The clocks check passed
-every item (its one failure was run 14's clock slew row, now removed), as
-did sdc, constrained, exceptions, routing and goals: 23 checks passed in
-all. `runs/signoff.csv` holds run 16's figures (`--record`), among them
--25.7 ps of setup, +2.9 ps of hold and 127.9 mW.
+Run 18 took the freeze netlist to GDS with a clean detailed route and ran
+`signoff` in both modes: SIGNOFF FAIL, 24 checks passed, with slack,
+clocks and electrical failing, and rtl failing only on the pending rows of
+run 16, which are gone and whose rows were removed. Each miss stands in `signoff/pending`
+with its figure. The rtl check now passes with no register or SRAM input
+differing, every port has its buffer, and drc, lvs, grid, ir, power,
+equivalence, gate-level simulation, crossings, sdc, constrained and
+exceptions pass. `runs/signoff.csv` holds run 18's figures (`--record`).
 
 Closed: the specification, interface and review documents; the protocol
 models; the full RTL; the testbench, with mutants and coverage passing; the
 constraints of both modes; the flow from synthesis to GDS and the timing
-views; hold, clock slew and port skew, DRC, LVS, the power grid, IR drop,
-equivalence, crossings, structure, gate-level simulation, routing and the
-constraints at sign-off (run 16); the clock tree within the insertion cap; the scan shift
-simulation (16 chains), the four-state reset simulation on RTL and netlist,
-and the floorplan and scan check on the final database.
+views; DRC, LVS, the power grid, IR drop, equivalence against the RTL and
+the synthesized netlist, crossings, structure, gate-level simulation, port
+buffers and the constraints at sign-off (run 18); the scan shift simulation
+(16 chains), the four-state reset simulation on RTL and netlist, and the
+floorplan and scan check on the final database.
 
-Open, as measured in run 16:
+Open, as measured in run 18:
 
-- Setup misses by 25.7 ps at SS on 322 endpoints (2.59 ns in all). The worst
-  paths run from the invalidation scan state (`u_xlate.scan_clear`) through
-  18 cells into the fault event registers, and from the walk reply into the
-  tracker's RA registers, which sit behind gate clones and are clocked up to
-  100 ps before the register branch that launches them. `make fix`, the
-  repair stage on the routed database, reached +5.8 ps on the extracted
-  parasitics in run 16, but its detailed route from the guides was stopped
-  before its first pass ended, to keep memory for the sign-off run.
-- The `rtl` check fails on run 16's netlist (15,738 registers differ): the
-  tracker's state array was mapped as a memory, and its flops lost the
-  RTL's names. Commits 804c464 and 3ab5460 fix that; on their netlist the
-  check passed with nothing differing, on a floorplan database (run 17).
-- Electrical: 528 pins over the slew limit at SS, the gate clones' test
-  enables, up to 65 on one net behind one BUFx24 (0.68 ns); and the
-  buffer rule at the floorplan left out 11 `scan_out` ports that meet
-  logic.
-- Run 17, the freeze netlist, stopped after the clock tree at -80 ps: two
-  write banks were clocked after their launching flops, and hold repair on
-  their inputs cost setup.
+- Setup misses by 102.1 ps at SS on 215 endpoints (6.24 ns in all). The
+  worst paths run from flops on the register branch of the tree, clocked up
+  to 384 ps, into the tracker's RA registers behind entry gates clocked at
+  199 ps, and the worst of them passes an HB4xp67 hold cell that the hold
+  repair after global routing put on a shared net. Run 16 missed by
+  25.7 ps on the same kind of path.
+- Hold misses by 4.4 ps at FF on 8 scan inputs.
+- The insertion delay reaches 362.9 ps at SS (350 allowed), and port
+  registers are clocked up to 99 ps from the mean (55.6 ps allowed), on a
+  register branch whose last net runs from a repeater to 11 leaf buffers.
+- Slew: 88 pins over 0.32 ns at SS (528 in run 16), behind hold cells and
+  on the entry gates' test enables.
 - The 937.5 MHz ECO has not started.
 
+Commits dab30c9 and 587507c, after run 18, were judged at global route only
+(runs 19 and 20): a delay buffer ahead of each gate clone's clock for each
+20 ps by which its flops led the ungated ones (gated flops 3.8 ps early on
+average, against 39.2 ps), and hold repair after global routing with the
+two smallest delay cells. On the same placed database the global route
+stage then ended at -49.6 ps at SS, against -110.8 ps in run 18. Neither
+has been detailed-routed, and two SRAMs were left only 11 and 13 ps ahead
+of their flops by the tap choice in run 19.
+
 Known weaknesses: `alp_egress_req` and `alp_egress_rsp` carry two copies of
-the same read-ahead pick logic; the tracker is not fenced and its flops
-spread 162 x 170 um (run 16's placement) against the plan's 100 um; the
-congestion heat map could not be drawn, since `save_image` fails in an
-off-screen GUI session (GUI-0078), so the run records give the global
-router's layer table instead; the signal-layer item of the floorplan check,
-rewritten for routed wires, has not been seen to fail on a bad input.
+the same read-ahead pick logic; the tracker is not fenced; the congestion
+heat map could not be drawn, since `save_image` fails in an off-screen GUI
+session (GUI-0078), so the run records give the global router's layer
+table instead; the signal-layer item of the floorplan check, rewritten for
+routed wires, has not been seen to fail on a bad input; 9,041 of run 18's
+12,696 hold buffers of the tree stage sit on scan links, all of them
+HB4xp67.
 
 ## Using the repository
 
