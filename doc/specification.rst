@@ -827,14 +827,17 @@ so that each clone drives its flip-flops directly and sits at a leaf of the
 tree. Without the clones a
 tracker entry's gate fed 99 flip-flops across the tracker through a tree of
 its own, and the register tree was delayed to match it (run 12). The clones
-form one branch of the tree and the ungated registers another, and the tree
-builder balances the two at the slow corner.
+form one branch of the tree and the ungated registers another. The tree
+builder balances the two only coarsely (the gated flip-flops came 39 ps
+before the others on average in run 18), so each clone then gets one LVT
+BUFx2 ahead of its clock pin for each 20 ps by which its flip-flops lead the
+mean arrival of the ungated flip-flops at the slow corner.
 
 The SRAM clock pins join the register tree, not a separate macro tree
 (section 5). Each pin loads 25 fF, so each macro gets its own buffer beside
 the pin, and the buffer's input is taken from the ancestor net of the
-flip-flops that launch the macro's inputs whose arrival leaves the macro
-nearest 60 ps ahead of them.
+flip-flops that launch the macro's inputs whose arrival, with the wire from
+that net to the buffer, leaves the macro nearest 60 ps ahead of them.
 
 The insertion delay is at most 350 ps, and the flow aims at 300 ps. The link
 layer and the fabric stop balance their trees to the figure that the block

@@ -16,3 +16,5 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells
 16_frozen_outline_pass,458bd65,signoff,-25.7,-2589.0,2.9,0,0,14637,87769
 17_freeze_netlist_tree,c5a0c56,cts (stopped),-80.0,,11.9,,,,
 18_freeze_netlist_pass,7a713b8,signoff,-102.1,-6241.0,-4.4,0,0,14677,87963
+19_gate_clone_delay,dab30c9,global_route,-75.3,,6.9,0,,,
+20_small_hold_cells,587507c,global_route,-49.6,,7.6,0,,,
