@@ -275,14 +275,17 @@ proc is_gate {inst} {
   string match ICG* [[$inst getMaster] getName]
 }
 
-# Mean arrival of the flops that a gate clone drives
-proc gated_mean_ps {gate} {
+# Mean clock arrival of some flops at SS
+proc mean_arrival_ps {flops} {
   set sum 0.0
-  set flops [load_insts [[$gate findITerm GCLK] getNet]]
   foreach flop $flops {
     set sum [expr {$sum + [arrival_ps [$flop getName]/CLK SS]}]
   }
   expr {$sum / [llength $flops]}
+}
+
+proc gated_mean_ps {gate} {
+  mean_arrival_ps [load_insts [[$gate findITerm GCLK] getNet]]
 }
 
 # The tree builder puts the gate clones on a tree of their own, as it does
@@ -319,11 +322,7 @@ while {[llength $pending]} {
 }
 
 worst_slack -max
-set sum 0.0
-foreach flop $ungated_flops {
-  set sum [expr {$sum + [arrival_ps [$flop getName]/CLK SS]}]
-}
-set register_mean [expr {$sum / [llength $ungated_flops]}]
+set register_mean [mean_arrival_ps $ungated_flops]
 
 set delay_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
 set delay_step 20.0
