@@ -41,16 +41,20 @@ foreach inst [$block getInsts] {
   }
 }
 
-# The outline holds the routed cells, taps and macros of the first full pass
-# (14,124 and 18,070 um2, run 14) at 52%, since scan, the clock tree and hold
-# repair grow the cells by about a sixth after synthesis
-set routed_area 32194.0
+# The outline holds the routed cells, taps and macros of the freeze netlist's
+# first full pass (32,965 um2, run 16) at 52%, since scan, the clock tree and
+# hold repair grow the cells by about a sixth after synthesis
+set routed_area 32965.0
 set core_area   [expr {$routed_area / $target_utilization}]
 
-# Twice as tall as wide, the height on the macro grid and the width on sites
-set core_width  [expr {sqrt($core_area / 2.0)}]
-set core_height [expr {ceil(2.0 * $core_width / $macro_grid) * $macro_grid}]
-set core_width  [expr {ceil($core_width / $site_width) * $site_width}]
+# The die, not the core, is twice as tall as wide: with the margins m, the
+# core (w - 2m) x (2w - 2m) must hold core_area, so w solves
+# 2w^2 - 6mw + 4m^2 - core_area = 0. The width snaps up to sites and the
+# height to the macro grid.
+set die_width   [expr {(6.0 * $core_margin + sqrt(36.0 * $core_margin ** 2 \
+  - 8.0 * (4.0 * $core_margin ** 2 - $core_area))) / 4.0}]
+set core_width  [expr {ceil(($die_width - 2 * $core_margin) / $site_width) * $site_width}]
+set core_height [expr {ceil((2.0 * $die_width - 2 * $core_margin) / $macro_grid) * $macro_grid}]
 set die_width   [expr {$core_width + 2 * $core_margin}]
 set die_height  [expr {$core_height + 2 * $core_margin}]
 
@@ -58,6 +62,8 @@ puts [format "synthesized cells     %10.1f um2 (%d flops)" $cell_area $flops]
 puts [format "macros                %10.1f um2" $macro_area]
 puts [format "core at %.0f%%          %10.1f um2, %.3f x %.3f um" \
   [expr {100 * $target_utilization}] $core_area $core_width $core_height]
+puts [format "die                   %10.1f um2, %.3f x %.3f um, aspect %.4f" \
+  [expr {$die_width * $die_height}] $die_width $die_height [expr {$die_height / $die_width}]]
 
 initialize_floorplan \
   -site asap7sc7p5t \
@@ -308,6 +314,119 @@ foreach inst [$block getInsts] {
   }
 }
 puts "$port_buffers port buffers"
+
+# ----------------------------------------------------------------------------
+# Tracker fence
+# ----------------------------------------------------------------------------
+
+# Combinational cells that a walk from some pins reaches, against the signal
+# (back) or with it (forward), stopping at flops, gates and macros
+proc walk_cone {start_iterms direction} {
+  set cells [dict create]
+  set visited [dict create]
+  set nets {}
+  foreach iterm $start_iterms {
+    lappend nets [$iterm getNet]
+  }
+  while {[llength $nets]} {
+    set next {}
+    foreach net $nets {
+      if {$net eq "NULL" || [dict exists $visited $net]} continue
+      dict set visited $net 1
+      if {[$net getSigType] in {POWER GROUND CLOCK}} continue
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] != ($direction eq "back")} continue
+        set inst [$iterm getInst]
+        set master [$inst getMaster]
+        if {[$master isBlock] || [$master isSequential] || [dict exists $cells $inst]} continue
+        dict set cells $inst 1
+        foreach pin [$inst getITerms] {
+          if {[$pin isOutputSignal] == ($direction eq "forward")} {
+            lappend next [$pin getNet]
+          }
+        }
+      }
+    }
+    set nets $next
+  }
+  return $cells
+}
+
+# The tracker's flops keep their unit's name and its logic does not. Its
+# logic is what feeds only tracker flops and gates, or feeds them and is fed
+# by them too (the dependency check's compare and reduction, which also
+# holds the pipeline).
+set tracker_insts {}
+set tracker_inputs {}
+set tracker_outputs {}
+set other_inputs {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set tracker [string match u_tracker* [$inst getName]]
+  if {[$master isBlock]} {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        lappend other_inputs $iterm
+      }
+    }
+    continue
+  }
+  if {![$master isSequential]} continue
+  if {[string match ICG* [$master getName]]} {
+    set inputs [list [$inst findITerm ENA]]
+  } else {
+    set inputs [list [$inst findITerm D]]
+  }
+  if {$tracker} {
+    lappend tracker_insts $inst
+    lappend tracker_inputs {*}$inputs
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal]} {
+        lappend tracker_outputs $iterm
+      }
+    }
+  } else {
+    lappend other_inputs {*}$inputs
+  }
+}
+set tracker_fanin  [walk_cone $tracker_inputs back]
+set other_fanin    [walk_cone $other_inputs back]
+set tracker_fanout [walk_cone $tracker_outputs forward]
+foreach inst [dict keys $tracker_fanin] {
+  if {![dict exists $other_fanin $inst] || [dict exists $tracker_fanout $inst]} {
+    lappend tracker_insts $inst
+  }
+}
+
+# The fence takes the south strip below the ways' halo, above a band along
+# the south edge for the registers of the south ports, and clear of the edge
+# columns, where the link and fabric paths run south to the pins
+set pin_band     10.8
+set fence_inset  13.5
+set fence_x1 [expr {$core_x + $fence_inset}]
+set fence_x2 [expr {$core_x + $core_width - $fence_inset}]
+set fence_y1 [expr {$core_y + $pin_band}]
+set fence_y2 [expr {$ways_y - $halo}]
+
+set tracker_area 0.0
+foreach inst $tracker_insts {
+  set master [$inst getMaster]
+  set tracker_area [expr {$tracker_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+}
+set fence_area [expr {($fence_x2 - $fence_x1) * ($fence_y2 - $fence_y1)}]
+puts [format "tracker fence         %10.1f um2, %.1f x %.1f um, %d cells of %.1f um2 (%.0f%%)" \
+  $fence_area [expr {$fence_x2 - $fence_x1}] [expr {$fence_y2 - $fence_y1}] \
+  [llength $tracker_insts] $tracker_area [expr {100 * $tracker_area / $fence_area}]]
+
+set region [odb::dbRegion_create $block tracker]
+$region setRegionType EXCLUSIVE
+odb::dbBox_create $region \
+  [expr {round($fence_x1 * $dbu)}] [expr {round($fence_y1 * $dbu)}] \
+  [expr {round($fence_x2 * $dbu)}] [expr {round($fence_y2 * $dbu)}]
+set group [odb::dbGroup_create $region tracker]
+foreach inst $tracker_insts {
+  $group addInst $inst
+}
 
 # ----------------------------------------------------------------------------
 # Tap cells

@@ -75,6 +75,7 @@ repair_hold 10 {HB1xp67 HB2xp67}
 
 # Moved and new cells are legalized and their nets routed again
 global_route -start_incremental
+fence_new_cells
 detailed_placement
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $build/reports/route_congestion_repair.rpt

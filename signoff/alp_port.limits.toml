@@ -102,3 +102,20 @@ min    = 32.0
 [[goal]]
 figure = "bench_hit_latency_cycles"
 max    = 7
+
+# ----------------------------------------------------------------------------
+# Outline, fixed at RTL freeze
+# ----------------------------------------------------------------------------
+
+# Routed cells, taps and macros of the freeze (32,965 um2) at 52% of the
+# core, with the die twice as tall as wide
+[[goal]]
+figure = "die_area_um2"
+min    = 65450.0
+max    = 66000.0
+
+[[goal]]
+figure = "die_aspect"
+value  = "die_height_um / die_width_um"
+min    = 1.99
+max    = 2.01
