@@ -121,14 +121,18 @@ early: $(BUILD)/placed.odb
 check-floorplan: $(BUILD)/placed.odb
 	CHECK_ODB=$(BUILD)/placed.odb $(OPENROAD) scripts/check_floorplan.tcl
 
-# A macro turned from its drawn orientation must fail the floorplan check
+# A macro turned from its drawn orientation, and signal routing allowed onto
+# M8, must each fail the floorplan check
+FLOORPLAN_BAD_CASES := rotate_way raise_signal_layer
+
 check-floorplan-bad: $(BUILD)/placed.odb
-	CHECK_ODB=$(BUILD)/placed.odb BAD_ODB=$(BUILD)/bad_floorplan.odb $(OPENROAD) tests/cases/rotate_way.tcl
-	if CHECK_ODB=$(BUILD)/bad_floorplan.odb $(OPENROAD) scripts/check_floorplan.tcl; then \
-	  echo "check_floorplan passed a rotated way"; exit 1; \
-	else \
-	  echo "check_floorplan failed on the rotated way, as expected"; \
-	fi
+	for case in $(FLOORPLAN_BAD_CASES); do \
+	  CHECK_ODB=$(BUILD)/placed.odb BAD_ODB=$(BUILD)/bad_$$case.odb $(OPENROAD) tests/cases/$$case.tcl || exit 1; \
+	  if CHECK_ODB=$(BUILD)/bad_$$case.odb $(OPENROAD) scripts/check_floorplan.tcl; then \
+	    echo "check_floorplan passed the case $$case"; exit 1; \
+	  fi; \
+	  echo "check_floorplan failed on the case $$case, as expected"; \
+	done
 
 clean:
 	rm -rf $(BUILD)

@@ -650,18 +650,30 @@ buffers a flip-flop) and for the port inputs adds 5,000 or more cells. The
 outline is therefore fixed at RTL freeze from the routed area of the first
 full pass, not from synthesis.
 
-The outline is sized from routed passes, as given below. The floorplan
-draws the first column. The second is the outline declared at RTL freeze,
-which the floorplan takes once it stands among the specification's limits.
+The outline is sized from the routed area of the freeze netlist's first full
+pass (run 16). The die, which is the block's outline at the top, is twice as
+tall as wide, and the core sits inside it with a margin m of 2.16 um on every
+side. A die w wide then has a core of (w - 2m) x (2w - 2m), and w follows from
+setting that product to the core area. The core width is rounded up to whole
+sites (0.054 um) and the core height to the macro grid (2.16 um). The
+specification's limits hold the die area between 65,450 and 66,000 um2 and
+its aspect (height over width) between 1.99 and 2.01.
 
-=========================================  ====================  ====================
-Item                                       Run 14                Run 16 (freeze)
-=========================================  ====================  ====================
-Routed cells, taps and macros              32,194 um2            32,964 um2
-Core at 52%                                61,912 um2            63,392 um2
-Core, 2:1                                  175.986 x 352.080 um  178.038 x 356.400 um
-Die, with a 2.16 um margin                 180.306 x 356.400 um  182.358 x 360.720 um
-=========================================  ====================  ====================
+=========================================  ====================
+Item                                       Run 16 (freeze)
+=========================================  ====================
+Routed cells, taps and macros              32,965 um2
+Core at 52%                                63,394 um2
+Die width w, unrounded                     181.280 um
+Core                                       177.012 x 358.560 um
+Die                                        181.332 x 362.880 um
+Die area and aspect                        65,802 um2, 2.0012
+Utilization of the routed area             51.9%
+=========================================  ====================
+
+Runs up to 20 used a core that was itself twice as tall as wide
+(175.986 x 352.080 um, from run 14), whose die was 1.98 times as tall as
+wide.
 
 8.2 Pins
 --------

@@ -41,7 +41,7 @@ proc um {value} {
 set utilization_target 52.0
 set utilization_margin 5.0
 set aspect_target      2.0
-set aspect_margin      0.02
+set aspect_margin      0.01
 set halo_um            5.0
 set site_width         0.054
 set row_height         0.270
@@ -63,10 +63,12 @@ set orientations {
 set core [$block getCoreArea]
 set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
 
+# The die is the block's outline
 check outline {
-  set aspect [expr {double([$core dy]) / [$core dx]}]
+  set die [$block getDieArea]
+  set aspect [expr {double([$die dy]) / [$die dx]}]
   result outline [expr {abs($aspect - $aspect_target) <= $aspect_margin}] \
-    [format "core %.2f x %.2f um, height %.3f times the width" [um [$core dx]] [um [$core dy]] $aspect]
+    [format "die %.3f x %.3f um, height %.4f times the width" [um [$die dx]] [um [$die dy]] $aspect]
 }
 
 check utilization {
