@@ -2,7 +2,8 @@
 # backend.mk  clock tree, routing, repair, GDS and sign-off
 # ============================================================================
 
-.PHONY: cts route fix final gds views signoff clock-report clock-report-bad cell-report
+.PHONY: cts route fix final gds views signoff clock-report clock-report-bad cell-report \
+        headroom-report headroom-report-bad
 
 BACKEND  := $(SETTINGS) flow/corners.tcl $(SDC)
 SIGNOFF  := build/so_full
@@ -104,6 +105,17 @@ clock-report-bad: $(BUILD)/final.odb
 	  echo "clock_report failed on the 100 ps cap, as expected"; \
 	fi
 
+headroom-report: $(BUILD)/final.odb
+	CHECK_ODB=$(BUILD)/final.odb $(OPENROAD) scripts/headroom_report.tcl
+
+# A density limit of 40% must fail on the same database
+headroom-report-bad: $(BUILD)/final.odb
+	if CHECK_ODB=$(BUILD)/final.odb $(OPENROAD) tests/cases/headroom_tight.tcl; then \
+	  echo "headroom_report passed a 40% density limit"; exit 1; \
+	else \
+	  echo "headroom_report failed on the 40% density limit, as expected"; \
+	fi
+
 cell-report: $(BUILD)/final.odb
 	CHECK_ODB=$(BUILD)/final.odb $(OPENROAD) scripts/cell_report.tcl
 
@@ -121,4 +133,5 @@ signoff: $(BUILD)/final.gds views
 	CLOCK_ODB=$(BUILD)/final.odb $(OPENROAD) scripts/clock_report.tcl || status=1; \
 	CHECK_ODB=$(BUILD)/final.odb $(OPENROAD) scripts/check_floorplan.tcl || status=1; \
 	CHECK_ODB=$(BUILD)/final.odb $(OPENROAD) scripts/cell_report.tcl || status=1; \
+	CHECK_ODB=$(BUILD)/final.odb $(OPENROAD) scripts/headroom_report.tcl || status=1; \
 	exit $$status

@@ -12,6 +12,15 @@ proc arrival_ps {pin corner} {
   expr {1e12 * [dict get $found clk $corner]}
 }
 
+# Mean arrival at the clock pins of some flops
+proc mean_arrival_ps {flops corner} {
+  set sum 0.0
+  foreach flop $flops {
+    set sum [expr {$sum + [arrival_ps [$flop getName]/CLK $corner]}]
+  }
+  expr {$sum / [llength $flops]}
+}
+
 proc is_gate {inst} {
   string match ICG* [[$inst getMaster] getName]
 }

@@ -72,16 +72,26 @@ repair_setup_lvt_first -global_routing
 # here are small (27 ps at most in runs 18 and 19), so the two smallest
 # delay cells serve.
 repair_hold 10 {HB1xp67 HB2xp67}
+puts [format "after hold repair, before rerouting: setup %.1f ps" [worst_slack -max -corner SS]]
 
 # Moved and new cells are legalized and their nets routed again
-global_route -start_incremental
-fence_new_cells
-detailed_placement
-check_placement -verbose
-global_route -end_incremental -congestion_report_file $build/reports/route_congestion_repair.rpt
-global_connect
+proc reroute_changed {report} {
+  global_route -start_incremental
+  fence_new_cells
+  detailed_placement
+  check_placement -verbose
+  global_route -end_incremental -congestion_report_file $report
+  global_connect
+  estimate_parasitics -global_routing
+}
+reroute_changed $build/reports/route_congestion_repair.rpt
+puts [format "after rerouting: setup %.1f ps" [worst_slack -max -corner SS]]
 
-estimate_parasitics -global_routing
+# Even with the small cells, the stage lost about 50 ps after its setup
+# repair (run 20), so setup is repaired once more on the rerouted nets
+repair_setup_lvt_first -global_routing
+reroute_changed $build/reports/route_congestion_setup.rpt
+
 foreach corner {SS FF} {
   puts [format "global route %s  setup %.1f ps  hold %.1f ps" $corner \
     [worst_slack -max -corner $corner] [worst_slack -min -corner $corner]]

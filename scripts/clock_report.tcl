@@ -173,11 +173,7 @@ foreach macro $macros {
   }
   set leads {}
   foreach corner {SS FF} {
-    set sum 0.0
-    foreach flop $launch {
-      set sum [expr {$sum + [arrival_ps [$flop getName]/CLK $corner]}]
-    }
-    set lead [expr {$sum / [llength $launch] - [arrival_ps [$macro getName]/clk $corner]}]
+    set lead [expr {[mean_arrival_ps $launch $corner] - [arrival_ps [$macro getName]/clk $corner]}]
     lappend leads $lead
     lassign $lead_range_ps low high
     if {$lead < $low || $lead > $high} {
