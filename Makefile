@@ -118,16 +118,18 @@ paths: $(BUILD)/placed.odb
 early: $(BUILD)/placed.odb
 	signoff run signoff/alp_port.toml --early $(BUILD)/placed.odb
 
-check-floorplan: $(BUILD)/placed.odb
-	CHECK_ODB=$(BUILD)/placed.odb $(OPENROAD) scripts/check_floorplan.tcl
+FLOORPLAN_ODB ?= $(BUILD)/placed.odb
+
+check-floorplan: $(FLOORPLAN_ODB)
+	CHECK_ODB=$(FLOORPLAN_ODB) $(OPENROAD) scripts/check_floorplan.tcl
 
 # A macro turned from its drawn orientation, and signal routing allowed onto
 # M8, must each fail the floorplan check
 FLOORPLAN_BAD_CASES := rotate_way raise_signal_layer
 
-check-floorplan-bad: $(BUILD)/placed.odb
+check-floorplan-bad: $(FLOORPLAN_ODB)
 	for case in $(FLOORPLAN_BAD_CASES); do \
-	  CHECK_ODB=$(BUILD)/placed.odb BAD_ODB=$(BUILD)/bad_$$case.odb $(OPENROAD) tests/cases/$$case.tcl || exit 1; \
+	  CHECK_ODB=$(FLOORPLAN_ODB) BAD_ODB=$(BUILD)/bad_$$case.odb $(OPENROAD) tests/cases/$$case.tcl || exit 1; \
 	  if CHECK_ODB=$(BUILD)/bad_$$case.odb $(OPENROAD) scripts/check_floorplan.tcl; then \
 	    echo "check_floorplan passed the case $$case"; exit 1; \
 	  fi; \
@@ -149,22 +151,41 @@ endif
 # Continuous integration
 # ----------------------------------------------------------------------------
 
-# Each step prints one verdict line; the last line counts them.
-CI_STEPS := ci-function ci-flow ci-early ci-floorplan ci-floorplan-bad
+# The function checks run beside the layout steps, which follow each other.
+# The layout steps go on to legal placement, since the floorplan check fails
+# a globally placed database on its halos and its utilization before repair
+# (341 cells in halos and 46.7% in run 21). Each step writes one verdict, and
+# the last line counts them.
+CI_LAYOUT_STEPS := ci-flow ci-early ci-floorplan ci-floorplan-bad
+CI_VERDICTS     := build/ci
 
-.PHONY: ci $(CI_STEPS)
+.PHONY: ci ci-layout ci-function-step $(CI_LAYOUT_STEPS) ci-function
 
 ci:
-	@passed=0; failed=0; \
-	for step in $(CI_STEPS); do \
-	  if $(MAKE) --no-print-directory $$step; then \
-	    echo "ci: $$step passed"; passed=$$((passed + 1)); \
-	  else \
-	    echo "ci: $$step FAILED"; failed=$$((failed + 1)); \
-	  fi; \
-	done; \
+	@rm -rf $(CI_VERDICTS)
+	@mkdir -p $(CI_VERDICTS)
+	@$(MAKE) --no-print-directory -j2 --output-sync=target ci-function-step ci-layout
+	@cat $(CI_VERDICTS)/*
+	@passed=$$(grep -c ' passed$$' $(CI_VERDICTS)/* | awk -F: '{sum += $$2} END {print sum}'); \
+	failed=$$(grep -c ' FAILED$$' $(CI_VERDICTS)/* | awk -F: '{sum += $$2} END {print sum}'); \
 	echo "$$passed passed, $$failed failed"; \
-	test $$failed -eq 0
+	test "$$failed" -eq 0 && test "$$passed" -eq 5
+
+ci-function-step:
+	@if $(MAKE) --no-print-directory ci-function; then \
+	  echo "ci: ci-function passed" > $(CI_VERDICTS)/ci-function; \
+	else \
+	  echo "ci: ci-function FAILED" > $(CI_VERDICTS)/ci-function; \
+	fi
+
+ci-layout:
+	@for step in $(CI_LAYOUT_STEPS); do \
+	  if $(MAKE) --no-print-directory $$step; then \
+	    echo "ci: $$step passed" >> $(CI_VERDICTS)/ci-layout; \
+	  else \
+	    echo "ci: $$step FAILED" >> $(CI_VERDICTS)/ci-layout; \
+	  fi; \
+	done
 
 ci-function:
 	signoff run signoff/alp_port.toml --only lock,design,bench,mutants,coverage --out build/signoff/ci_function

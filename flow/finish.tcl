@@ -36,6 +36,38 @@ foreach corner {SS FF} {
 report_stage final
 
 # ----------------------------------------------------------------------------
+# Timing at the ECO's period
+# ----------------------------------------------------------------------------
+
+# The same constraints at 1.0667 ns show what the 937.5 MHz ECO must find;
+# this report is not a sign-off. The SPEF is read again after the loads.
+set file [open $sdc_file]
+set text [read $file]
+close $file
+if {![regsub -line {^set clk_period 1111\.0$} $text {set clk_period 1066.7} text]} {
+  error "no core clock period to replace in $sdc_file"
+}
+set eco_sdc $build/reports/alp_port_func_1067.sdc
+set file [open $eco_sdc w]
+puts -nonewline $file $text
+close $file
+set sdc_file $eco_sdc
+read_constraints
+relax_scan_enable
+foreach corner {SS FF} {
+  read_spef -corner $corner $build/final.spef
+}
+set failing [llength [find_timing_paths -path_delay max -corner SS -group_path_count 100000 \
+  -endpoint_path_count 1 -slack_max 0.0]]
+set metrics [open $build/reports/eco_period.txt w]
+puts $metrics [format "period_ps      1066.7"]
+puts $metrics [format "setup_ps_SS    %.1f" [worst_slack -max -corner SS]]
+puts $metrics [format "tns_ps_SS      %.1f" [total_negative_slack -max -corner SS]]
+puts $metrics [format "failing        %d" $failing]
+close $metrics
+puts [exec cat $build/reports/eco_period.txt]
+
+# ----------------------------------------------------------------------------
 # Layout picture
 # ----------------------------------------------------------------------------
 
