@@ -226,8 +226,47 @@ proc fence_new_cells {} {
   }
 }
 
+# A cell that repair or the tree left over a macro goes just past the nearest
+# side of the macro's halo, since the legalizer's window (27 um) does not
+# reach out from the middle of a bank (one repeater stopped legalization in
+# the second full pass, and one wire buffer in run 21)
+proc cells_off_macros {} {
+  set block [ord::get_db_block]
+  set keepouts {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    set halo [$inst getHalo]
+    lappend keepouts [list [expr {[$box xMin] - [$halo xMin]}] [expr {[$box yMin] - [$halo yMin]}] \
+      [expr {[$box xMax] + [$halo xMax]}] [expr {[$box yMax] + [$halo yMax]}]]
+  }
+  set step [expr {[$block getDbUnitsPerMicron]}]
+  set moved 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] || [$inst getPlacementStatus] ne "PLACED"} continue
+    lassign [$inst getLocation] x y
+    foreach box $keepouts {
+      lassign $box x1 y1 x2 y2
+      if {$x < $x1 || $x > $x2 || $y < $y1 || $y > $y2} continue
+      set width [[$inst getMaster] getWidth]
+      set height [[$inst getMaster] getHeight]
+      set moves [list \
+        [list [expr {$x - $x1}] [expr {$x1 - $width - $step}] $y] \
+        [list [expr {$x2 - $x}] [expr {$x2 + $step}] $y] \
+        [list [expr {$y - $y1}] $x [expr {$y1 - $height - $step}]] \
+        [list [expr {$y2 - $y}] $x [expr {$y2 + $step}]]]
+      lassign [lindex [lsort -integer -index 0 $moves] 0] distance new_x new_y
+      $inst setLocation $new_x $new_y
+      incr moved
+      break
+    }
+  }
+  puts "$moved cells moved off the macros"
+}
+
 # Legal placement after repair, with every check that a stage must pass
 proc legalize_and_check {} {
+  cells_off_macros
   fence_new_cells
   detailed_placement
   optimize_mirroring

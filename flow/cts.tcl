@@ -161,40 +161,7 @@ estimate_parasitics -placement
 # Tree cells off the macros
 # ----------------------------------------------------------------------------
 
-# A tree cell left over a macro goes just past the nearest side of its halo,
-# since the legalizer's window (27 um) does not reach out from the middle of
-# a bank (one repeater stopped legalization in the second full pass)
-set macro_keepouts {}
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} continue
-  set box [$inst getBBox]
-  set halo [$inst getHalo]
-  lappend macro_keepouts [list [expr {[$box xMin] - [$halo xMin]}] [expr {[$box yMin] - [$halo yMin]}] \
-    [expr {[$box xMax] + [$halo xMax]}] [expr {[$box yMax] + [$halo yMax]}]]
-}
-
-set lifted 0
-set step [expr {round(1.0 * $dbu)}]
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock] || [$inst getPlacementStatus] ne "PLACED"} continue
-  lassign [$inst getLocation] x y
-  foreach box $macro_keepouts {
-    lassign $box x1 y1 x2 y2
-    if {$x < $x1 || $x > $x2 || $y < $y1 || $y > $y2} continue
-    set width [[$inst getMaster] getWidth]
-    set height [[$inst getMaster] getHeight]
-    set moves [list \
-      [list [expr {$x - $x1}] [expr {$x1 - $width - $step}] $y] \
-      [list [expr {$x2 - $x}] [expr {$x2 + $step}] $y] \
-      [list [expr {$y - $y1}] $x [expr {$y1 - $height - $step}]] \
-      [list [expr {$y2 - $y}] $x [expr {$y2 + $step}]]]
-    lassign [lindex [lsort -integer -index 0 $moves] 0] distance new_x new_y
-    $inst setLocation $new_x $new_y
-    incr lifted
-    break
-  }
-}
-puts "$lifted tree cells moved off the macros"
+cells_off_macros
 fence_new_cells
 detailed_placement
 estimate_parasitics -placement
