@@ -202,30 +202,6 @@ proc repair_setup_lvt_first {parasitics} {
   }
 }
 
-# Cells that repair or the clock tree put inside a fence join its group, since
-# the legalizer moves every cell outside a group out of the fence
-proc fence_new_cells {} {
-  set block [ord::get_db_block]
-  foreach region [$block getRegions] {
-    set group [lindex [$region getGroups] 0]
-    set boxes [$region getBoundaries]
-    set joined 0
-    foreach inst [$block getInsts] {
-      if {[$inst getGroup] ne "NULL" || [[$inst getMaster] getType] ne "CORE"} continue
-      if {[$inst getPlacementStatus] ni {PLACED SUGGESTED}} continue
-      lassign [$inst getLocation] x y
-      foreach box $boxes {
-        if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
-          $group addInst $inst
-          incr joined
-          break
-        }
-      }
-    }
-    puts "$joined new cells joined fence [$region getName]"
-  }
-}
-
 # A cell that repair or the tree left over a macro goes just past the nearest
 # side of the macro's halo, since the legalizer's window (27 um) does not
 # reach out from the middle of a bank (one repeater stopped legalization in
@@ -267,7 +243,6 @@ proc cells_off_macros {} {
 # Legal placement after repair, with every check that a stage must pass
 proc legalize_and_check {} {
   cells_off_macros
-  fence_new_cells
   detailed_placement
   optimize_mirroring
   check_placement -verbose

@@ -36,14 +36,14 @@ puts "[dict size $macro_clocks] SRAM clock pins taken off [lsort -unique [dict v
 # Clock gates
 # ----------------------------------------------------------------------------
 
-# Each gate is cloned for every placement group of at most gate_fanout of its
+# A tracker entry's gate feeds up to 99 flops spread over the tracker. Each
+# gate is cloned for every placement group of at most gate_fanout of its
 # flops within gate_span of each other (half perimeter), and each clone sits
-# at the centre of its group, so that a gate drives a compact group and the
-# tree builder buffers below it only where the group needs it. The tracker's
-# fence keeps each entry's registers together.
+# at the centre of its group and drives it directly, as a leaf of the tree.
 set gate_fanout 24
 set gate_span   [expr {25.0 * $dbu}]
 set gate_master [[ord::get_db] findMaster ICGx4_ASAP7_75t_SL]
+
 # Halves along the longer side of the bounding box until each group is small
 proc split_sinks {sinks limit} {
   set xs {}
@@ -121,7 +121,6 @@ foreach gate $gates {
   }
 }
 puts "[llength $gates] clock gates, $clones clones"
-fence_new_cells
 detailed_placement
 global_connect
 
@@ -162,7 +161,6 @@ estimate_parasitics -placement
 # ----------------------------------------------------------------------------
 
 cells_off_macros
-fence_new_cells
 detailed_placement
 estimate_parasitics -placement
 worst_slack -max
@@ -252,8 +250,7 @@ puts [format "%d ungated flops at %.1f ps mean (SS); gated flops against it from
   [llength $core_flops] $register_mean [lindex $offsets 0] [lindex $offsets end] [llength $offsets]]
 puts "$delay_cells delay buffers ahead of the gates"
 if {$delay_cells} {
-  fence_new_cells
-  detailed_placement
+    detailed_placement
   global_connect
   estimate_parasitics -placement
   worst_slack -max

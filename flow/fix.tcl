@@ -66,7 +66,6 @@ foreach corner {SS FF} {
     [worst_slack -max -corner $corner] [worst_slack -min -corner $corner]]
 }
 
-fence_new_cells
 detailed_placement
 check_placement -verbose
 

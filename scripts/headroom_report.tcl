@@ -34,18 +34,26 @@ if {[info exists ::env(HEADROOM_DENSITY_LIMIT)]} {
 # Regions
 # ----------------------------------------------------------------------------
 
-# The tracker is its fence; the lookup is the ways' band from the west side
-# of way 0 to the east side of way 3, lookup channels and select gap included
-set regions {}
-foreach region [$block getRegions] {
-  if {[$region getName] ne "tracker"} continue
-  foreach box [$region getBoundaries] {
-    dict set regions tracker [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-  }
+# The tracker is the box that holds the middle 90% of its flops in each
+# direction, since its logic carries no unit name; the lookup is the ways'
+# band from the west side of way 0 to the east side of way 3, lookup
+# channels and select gap included
+set xs {}
+set ys {}
+foreach inst [$block getInsts] {
+  if {![string match u_tracker* [$inst getName]] || ![[$inst getMaster] isSequential]} continue
+  set box [$inst getBBox]
+  lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+  lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
 }
-if {![dict exists $regions tracker]} {
-  fail "no tracker fence in the database"
+if {[llength $xs] < 100} {
+  fail "found [llength $xs] tracker flops"
 }
+set xs [lsort -integer $xs]
+set ys [lsort -integer $ys]
+set low  [expr {int(0.05 * [llength $xs])}]
+set high [expr {int(0.95 * [llength $xs])}]
+set regions [dict create tracker [list [lindex $xs $low] [lindex $ys $low] [lindex $xs $high] [lindex $ys $high]]]
 
 set ways {}
 set macros {}
