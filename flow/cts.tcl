@@ -40,8 +40,8 @@ puts "[dict size $macro_clocks] SRAM clock pins taken off [lsort -unique [dict v
 # gate is cloned for every placement group of at most gate_fanout of its
 # flops within gate_span of each other (half perimeter), and each clone sits
 # at the centre of its group and drives it directly, as a leaf of the tree.
-set gate_fanout 24
-set gate_span   [expr {25.0 * $dbu}]
+set gate_fanout 10
+set gate_span   [expr {20.0 * $dbu}]
 set gate_master [[ord::get_db] findMaster ICGx4_ASAP7_75t_SL]
 
 # Halves along the longer side of the bounding box until each group is small
@@ -155,6 +155,57 @@ clock_tree_synthesis \
   -apply_ndr none
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
+# Tree buffers pulled to their loads
+# ----------------------------------------------------------------------------
+
+# The tree builder leaves some buffers at the branch points of its H-tree, up
+# to 110 um from the loads that they drive, and the wire of such a net made
+# the latest 10% of the flops (92 ps from one BUFx16f to its leaves; in run
+# 22 without this step, 74 ps on one 116 um net to the ingress queue). A
+# buffer more than 15 um from the centre of its loads is moved 60% of the way
+# from its driver to that centre, since a long wire costs far less ahead of
+# one buffer input than ahead of a dozen.
+set pull_limit [expr {15.0 * $dbu}]
+set pull_share 0.6
+for {set pass 0} {$pass < 2} {incr pass} {
+  set moved 0
+  foreach inst [$block getInsts] {
+    if {![string match clkbuf_* [$inst getName]]} continue
+    set output [$inst findITerm Y]
+    if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
+
+    set sum_x 0
+    set sum_y 0
+    set loads 0
+    foreach iterm [[$output getNet] getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      lassign [$iterm getAvgXY] found x y
+      incr sum_x $x
+      incr sum_y $y
+      incr loads
+    }
+    if {!$loads} continue
+    set centre_x [expr {$sum_x / $loads}]
+    set centre_y [expr {$sum_y / $loads}]
+
+    set driver_x $centre_x
+    set driver_y $centre_y
+    foreach iterm [[[$inst findITerm A] getNet] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        lassign [$iterm getAvgXY] found driver_x driver_y
+      }
+    }
+    lassign [$inst getLocation] x y
+    if {abs($x - $centre_x) + abs($y - $centre_y) < $pull_limit} continue
+    $inst setLocation \
+      [expr {int($driver_x + $pull_share * ($centre_x - $driver_x))}] \
+      [expr {int($driver_y + $pull_share * ($centre_y - $driver_y))}]
+    incr moved
+  }
+  puts "pass $pass: $moved tree buffers pulled to their loads"
+}
 
 # ----------------------------------------------------------------------------
 # Tree cells off the macros
@@ -346,53 +397,72 @@ proc sram_leads {name launch_flops} {
   return $leads
 }
 
-# The first choice takes 25 ps for the tap buffer. Each later round measures
-# the leads as built and, for an SRAM outside the window, corrects every
-# candidate's estimate by the error of the current tap before choosing again.
+# The first choice takes 25 ps for the tap buffer. The leads are then
+# measured as built and corrected in one direction at a time: an SRAM that
+# leads by more than the window gets an LVT BUFx2 (about 20 ps at SS) ahead
+# of its tap buffer for each 20 ps of the excess, and one that leads by less
+# moves its tap one net up the tree. Choosing again from corrected
+# estimates oscillated, since each move changes the others' loads (run 22:
+# leads of 12.7 to 105.5 ps after six rounds).
 lassign $lead_window lead_low lead_high
-for {set round 0} {$round < 4} {incr round} {
-  set changed 0
-  dict for {name tap} $taps {
-    lassign $tap buffer shares launch_flops
-    set input [$buffer findITerm A]
-    set flops_ss [mean_arrival_ps $launch_flops SS]
-    set delay 25.0
-    set error 0.0
-    if {$round > 0} {
-      lassign [sram_leads $name $launch_flops] lead_ss lead_ff
-      if {$lead_ss >= $lead_low && $lead_ss <= $lead_high && $lead_ff >= $lead_low - 10.0} continue
-      set delay [expr {[arrival_ps $name/clk SS] - [arrival_ps [$buffer getName]/A SS]}]
-      foreach candidate [tap_candidates $buffer $shares $flops_ss $delay] {
-        if {[lindex $candidate 0] eq [$input getNet]} {
-          set error [expr {$lead_ss - [lindex $candidate 1]}]
-        }
-      }
-    }
-    set best ""
-    set best_score 1e9
-    foreach candidate [tap_candidates $buffer $shares $flops_ss $delay] {
-      lassign $candidate net lead penalty
-      set score [expr {abs($lead + $error - $sram_lead) + $penalty}]
-      if {$score < $best_score} {
-        set best $net
-        set best_score $score
-      }
-    }
-    if {$best eq ""} {
-      error "[$buffer getName]: no ungated clock net above the launching flops"
-    }
-    if {$best ne [$input getNet]} {
-      if {[$input getNet] ne "NULL"} {
-        $input disconnect
-      }
-      $input connect $best
-      incr changed
+dict for {name tap} $taps {
+  lassign $tap buffer shares launch_flops
+  set best ""
+  set best_score 1e9
+  foreach candidate [tap_candidates $buffer $shares [mean_arrival_ps $launch_flops SS] 25.0] {
+    lassign $candidate net lead penalty
+    set score [expr {abs($lead - $sram_lead) + $penalty}]
+    if {$score < $best_score} {
+      set best $net
+      set best_score $score
     }
   }
+  if {$best eq ""} {
+    error "[$buffer getName]: no ungated clock net above the launching flops"
+  }
+  [$buffer findITerm A] connect $best
+}
+estimate_parasitics -placement
+worst_slack -max
+
+set tap_delay_count 0
+for {set round 0} {$round < 3} {incr round} {
+  set moves 0
+  dict for {name tap} $taps {
+    lassign $tap buffer shares launch_flops
+    lassign [sram_leads $name $launch_flops] lead_ss lead_ff
+    set input [$buffer findITerm A]
+    if {$lead_ss > $lead_high} {
+      set count [expr {max(1, int(round(($lead_ss - $sram_lead) / $delay_step)))}]
+      lassign [$buffer getLocation] x y
+      for {set index 0} {$index < $count} {incr index} {
+        set delay_name [$buffer getName]_delay[incr tap_delay_count]
+        set delay [odb::dbInst_create $block $delay_master $delay_name]
+        set net [odb::dbNet_create $block ${delay_name}_net]
+        $net setSigType CLOCK
+        [$delay findITerm A] connect [$input getNet]
+        $input disconnect
+        $input connect $net
+        [$delay findITerm Y] connect $net
+        $delay setLocation $x $y
+        $delay setPlacementStatus PLACED
+      }
+      incr moves
+    } elseif {$lead_ss < $lead_low || $lead_ff < $lead_low - 10.0} {
+      set driver [driver_iterm [$input getNet]]
+      if {$driver eq "" || [[$driver getInst] findITerm A] eq "NULL"} continue
+      set parent [[[$driver getInst] findITerm A] getNet]
+      if {$parent eq "NULL" || [llength [$parent getBTerms]]} continue
+      $input disconnect
+      $input connect $parent
+      incr moves
+    }
+  }
+  if {!$moves} break
+  detailed_placement
   estimate_parasitics -placement
   worst_slack -max
-  puts "tap round $round: $changed taps moved"
-  if {!$changed} break
+  puts "tap round $round: $moves SRAM clocks corrected"
 }
 
 set tap_report [open $build/reports/sram_taps.txt w]
