@@ -316,7 +316,7 @@ if {$delay_cells} {
 # is the middle of 30 to 70 ps, since routing moved the leads by up to
 # 40 ps from this stage's estimate (run 18).
 set sram_lead 50.0
-set lead_window {40.0 60.0}
+set lead_window {30.0 70.0}
 
 # Each macro's clock pin loads 25 fF, so it gets a buffer of its own beside
 # the pin, and the buffer's input is tapped from an ancestor net of the
@@ -364,10 +364,11 @@ proc branch_wire_ps {length} {
 }
 
 # Lead that a tap on each candidate net would give, from the arrival at the
-# net's load nearest the buffer, the branch wire and the buffer's delay;
-# wire beyond 20 um also costs 0.3 ps a micron in the other loads of the net
+# net's load nearest the buffer, the tap driver, the branch wire and the
+# buffer's delay. Each candidate comes with that load's position, where the
+# tap driver will stand.
 proc tap_candidates {buffer shares flops_ss buffer_delay} {
-  global dbu
+  global dbu tap_driver_delay
   lassign [[$buffer findITerm A] getAvgXY] found buffer_x buffer_y
   set candidates {}
   dict for {net count} $shares {
@@ -380,11 +381,12 @@ proc tap_candidates {buffer shares flops_ss buffer_delay} {
       if {$d < $distance} {
         set distance $d
         set nearest [[$load getInst] getName]/[[$load getMTerm] getName]
+        set location [[$load getInst] getLocation]
       }
     }
     if {$nearest eq ""} continue
-    set lead [expr {$flops_ss - [arrival_ps $nearest SS] - [branch_wire_ps $distance] - $buffer_delay}]
-    lappend candidates [list $net $lead [expr {0.3 * max(0.0, $distance - 20.0)}]]
+    set lead [expr {$flops_ss - [arrival_ps $nearest SS] - $tap_driver_delay - [branch_wire_ps $distance] - $buffer_delay}]
+    lappend candidates [list $net $lead $location]
   }
   return $candidates
 }
@@ -397,72 +399,121 @@ proc sram_leads {name launch_flops} {
   return $leads
 }
 
-# The first choice takes 25 ps for the tap buffer. The leads are then
-# measured as built and corrected in one direction at a time: an SRAM that
-# leads by more than the window gets an LVT BUFx2 (about 20 ps at SS) ahead
-# of its tap buffer for each 20 ps of the excess, and one that leads by less
-# moves its tap one net up the tree. Choosing again from corrected
-# estimates oscillated, since each move changes the others' loads (run 22:
-# leads of 12.7 to 105.5 ps after six rounds).
+# The first choice takes 25 ps for the tap buffer and 12 ps for a small tap
+# driver, which stands at the chosen net's nearest load, so that the tree
+# net carries one small input and no long branch wire. With the SRAM's
+# buffer on the tree net itself, the branch wire slowed the flops below by up
+# to 27 ps (371 ps at the latest flop against 345 ps before the taps).
+set tap_driver [[ord::get_db] findMaster BUFx4f_ASAP7_75t_SL]
+set tap_driver_delay 12.0
 lassign $lead_window lead_low lead_high
 dict for {name tap} $taps {
   lassign $tap buffer shares launch_flops
   set best ""
   set best_score 1e9
   foreach candidate [tap_candidates $buffer $shares [mean_arrival_ps $launch_flops SS] 25.0] {
-    lassign $candidate net lead penalty
-    set score [expr {abs($lead - $sram_lead) + $penalty}]
+    lassign $candidate net lead location
+    set score [expr {abs($lead - $sram_lead)}]
     if {$score < $best_score} {
       set best $net
+      set best_location $location
       set best_score $score
     }
   }
   if {$best eq ""} {
     error "[$buffer getName]: no ungated clock net above the launching flops"
   }
-  [$buffer findITerm A] connect $best
+  set driver [odb::dbInst_create $block $tap_driver [$buffer getName]_tap]
+  $driver setLocation {*}$best_location
+  $driver setPlacementStatus PLACED
+  set branch [odb::dbNet_create $block [$buffer getName]_branch]
+  $branch setSigType CLOCK
+  [$driver findITerm A] connect $best
+  [$driver findITerm Y] connect $branch
+  [$buffer findITerm A] connect $branch
 }
+detailed_placement
 estimate_parasitics -placement
 worst_slack -max
 
+# The estimate missed the leads as built by a similar amount for every SRAM
+# (about 25 ps short on run 22's tree), so an SRAM outside the window
+# chooses once more, with every candidate corrected by its own tap's error
+# against the smaller of the two corners' leads
+set rechosen 0
+dict for {name tap} $taps {
+  lassign $tap buffer shares launch_flops
+  lassign [sram_leads $name $launch_flops] lead_ss lead_ff
+  if {min($lead_ss, $lead_ff) >= $lead_low && min($lead_ss, $lead_ff) <= $lead_high} continue
+  set driver [$block findInst [$buffer getName]_tap]
+  set current [[$driver findITerm A] getNet]
+  set candidates [tap_candidates $buffer $shares [mean_arrival_ps $launch_flops SS] 25.0]
+  set error 0.0
+  foreach candidate $candidates {
+    if {[lindex $candidate 0] eq $current} {
+      set error [expr {min($lead_ss, $lead_ff) - [lindex $candidate 1]}]
+    }
+  }
+  set best $current
+  set best_score 1e9
+  foreach candidate $candidates {
+    lassign $candidate net lead location
+    set score [expr {abs($lead + $error - $sram_lead)}]
+    if {$score < $best_score} {
+      set best $net
+      set best_location $location
+      set best_score $score
+    }
+  }
+  if {$best ne $current} {
+    [$driver findITerm A] disconnect
+    [$driver findITerm A] connect $best
+    $driver setLocation {*}$best_location
+    incr rechosen
+  }
+}
+if {$rechosen} {
+  detailed_placement
+  estimate_parasitics -placement
+  worst_slack -max
+}
+puts "$rechosen SRAM taps chosen again"
+
+# The leads are then measured as built, and an SRAM that leads by more than
+# the window gets an LVT BUFx2 (about 20 ps at SS) ahead of its tap buffer
+# for each 20 ps over the aim. A lead under the window is left to hold
+# repair: moving such a tap one net up the tree put its buffer and wire on
+# the trunk, which slowed every flop below (run 22: 426 ps at the latest
+# flop against 345 ps before the taps).
 set tap_delay_count 0
 for {set round 0} {$round < 3} {incr round} {
   set moves 0
   dict for {name tap} $taps {
     lassign $tap buffer shares launch_flops
     lassign [sram_leads $name $launch_flops] lead_ss lead_ff
+    if {min($lead_ss, $lead_ff) <= $lead_high} continue
     set input [$buffer findITerm A]
-    if {$lead_ss > $lead_high} {
-      set count [expr {max(1, int(round(($lead_ss - $sram_lead) / $delay_step)))}]
-      lassign [$buffer getLocation] x y
-      for {set index 0} {$index < $count} {incr index} {
-        set delay_name [$buffer getName]_delay[incr tap_delay_count]
-        set delay [odb::dbInst_create $block $delay_master $delay_name]
-        set net [odb::dbNet_create $block ${delay_name}_net]
-        $net setSigType CLOCK
-        [$delay findITerm A] connect [$input getNet]
-        $input disconnect
-        $input connect $net
-        [$delay findITerm Y] connect $net
-        $delay setLocation $x $y
-        $delay setPlacementStatus PLACED
-      }
-      incr moves
-    } elseif {$lead_ss < $lead_low || $lead_ff < $lead_low - 10.0} {
-      set driver [driver_iterm [$input getNet]]
-      if {$driver eq "" || [[$driver getInst] findITerm A] eq "NULL"} continue
-      set parent [[[$driver getInst] findITerm A] getNet]
-      if {$parent eq "NULL" || [llength [$parent getBTerms]]} continue
+    set count [expr {max(1, int(round((min($lead_ss, $lead_ff) - $sram_lead) / $delay_step)))}]
+    lassign [$buffer getLocation] x y
+    for {set index 0} {$index < $count} {incr index} {
+      set delay_name [$buffer getName]_delay[incr tap_delay_count]
+      set delay [odb::dbInst_create $block $delay_master $delay_name]
+      set net [odb::dbNet_create $block ${delay_name}_net]
+      $net setSigType CLOCK
+      [$delay findITerm A] connect [$input getNet]
       $input disconnect
-      $input connect $parent
-      incr moves
+      $input connect $net
+      [$delay findITerm Y] connect $net
+      $delay setLocation $x $y
+      $delay setPlacementStatus PLACED
     }
+    incr moves
   }
   if {!$moves} break
   detailed_placement
   estimate_parasitics -placement
   worst_slack -max
-  puts "tap round $round: $moves SRAM clocks corrected"
+  puts "tap round $round: $moves SRAM clocks delayed"
 }
 
 set tap_report [open $build/reports/sram_taps.txt w]

@@ -87,9 +87,13 @@ reroute_changed $build/reports/route_congestion_repair.rpt
 puts [format "after rerouting: setup %.1f ps" [worst_slack -max -corner SS]]
 
 # Even with the small cells, the stage lost about 50 ps after its setup
-# repair (run 20), so setup is repaired once more on the rerouted nets
+# repair (run 20; 12 ps in run 22), so setup is repaired once more on the
+# rerouted nets. That repair took hold at FF from +10 to -26.4 ps in run 22,
+# so hold is repaired again after it, with the smallest cell only.
 repair_setup_lvt_first -global_routing
 reroute_changed $build/reports/route_congestion_setup.rpt
+repair_hold 10 {HB1xp67}
+reroute_changed $build/reports/route_congestion_hold.rpt
 
 foreach corner {SS FF} {
   puts [format "global route %s  setup %.1f ps  hold %.1f ps" $corner \

@@ -18,3 +18,5 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells
 18_freeze_netlist_pass,7a713b8,signoff,-102.1,-6241.0,-4.4,0,0,14677,87963
 19_gate_clone_delay,dab30c9,global_route,-75.3,,6.9,0,,,
 20_small_hold_cells,587507c,global_route,-49.6,,7.6,0,,,
+21_tracker_fence,8bc0d9c,placed (legalization failed),40.1,0.0,,,,,
+22_outline_tree_rework,2685abd,global_route,0.2,,-26.4,0,,,

@@ -1,0 +1,102 @@
+Run 22: the locked outline, the tree stage reworked, to detailed routing
+=======================================================================
+
+1 What ran
+----------
+
+Run 22 took the freeze netlist through the outline of the locked limits
+(die 181.332 x 362.880 um, 65,802 um2, aspect 2.0012), without the tracker
+fence of run 21. The floorplan and placement ran the scripts of commit
+e6ef636 with the shared settings of commit f1cbf78, which lacked the move
+of cells off the macros before legalization (commit 241b768); no
+legalization of the placement failed. The tree stage ran commit 2685abd's
+script and the route stage commit e6ef636's, which repairs setup again
+after the hold repair of global routing, both with e6ef636's shared
+settings. Every stage ran at eight threads. Tree-stage
+experiments on run 22's placed database, at three to six threads beside the
+routing, then looked for the cause of the tree stage's insertion delay.
+
+2 Figures by stage
+------------------
+
+The figures below are the stage's own at SS for setup and at FF for hold,
+on placement or global-route parasitics.
+
+===========================  ==================  ==================
+Stage                        Run 18              Run 22
+===========================  ==================  ==================
+Placement, WNS / TNS         +34.7 ps / 0        +43.7 ps / 0 (LVT only)
+Placed cells                 70,250              70,195
+Gate clones                  2,236               2,062
+Gate delay buffers           none                2,364
+Hold cells, tree stage       12,699 (HB4)        9,060 (HB1 to HB3)
+Tree stage, setup / hold     -15.4 / -21.2 ps    +3.1 / -13.8 ps
+Global route, before repair  -32.2 ps, -951      -48.1 ps, -1,621
+After setup repair           +0.004 ps           +1.0 ps
+Hold cells after routing     172 (HB4)           716 (HB1, HB2)
+After rerouting              -110.8 ps           -11.0 ps
+After the new setup repair   (none)              +0.2 ps, hold -26.4 ps
+Overflow                     0                   0
+===========================  ==================  ==================
+
+The route stage now prints setup between its steps, which located run 18's
+loss: with HB1 and HB2 the hold repair itself left setup at +1.0 ps, and
+rerouting the moved and new cells cost 12 ps. The second setup repair then
+recovered it but took hold at FF from +10 to -26.4 ps, so the route stage
+now repairs hold once more after it, with HB1 only (not yet run).
+
+3 The clock tree
+----------------
+
+The tree stage's clock groups at SS, on placement parasitics, measured by
+the clock report's grouping on the tree stage's database:
+
+=============  =========  ==========  ==========
+Group          Min (ps)   Mean (ps)   Max (ps)
+=============  =========  ==========  ==========
+Ungated flops  256.9      295.5       353.3
+Gated flops    279.8      324.6       426.1
+Port flops     275.3      303.9       352.9
+SRAMs          248.0      283.0       388.0
+=============  =========  ==========  ==========
+
+The latest flops, the ingress queue's entry 7 at the west edge, were clocked
+at 426 ps, 80 ps later than in the same tree before its SRAM taps. Built
+step by step on run 22's placement, the tree gave these figures at SS:
+
+=========================================  ==========  ===========  ===========
+Tree                                       Latest      Gated mean   Ungated
+                                           flop (ps)   (ps)         mean (ps)
+=========================================  ==========  ===========  ===========
+Tree builder, no buffer pulled             408.1       (n/a)        302.4
+Buffers pulled to their loads              344.8       275.0        287.7
+Delay buffers ahead of the gates (20 ps)   344.8       289.2        287.7
+Same with 30 ps a buffer assumed           344.8       282.6        287.7
+SRAM taps on tree nets, no correction      371.4       291.6        292.2
+Taps through a small driver at the net     345.6       290.4        288.7
+Same, chosen once more from the error      347.0       289.9        291.4
+=========================================  ==========  ===========  ===========
+
+Without the pull, one BUFx16f drove a 116 um net to the ingress queue's
+clone, 74 ps on that net alone, so the pull was put back. The delay buffers
+ahead of the gates bring the gated flops to the ungated mean within 2 ps.
+Each SRAM tap, with its buffer beside the SRAM, hung a branch wire of up to
+100 um on a tree net and slowed every flop below it; the correction that
+then moved late taps one net up put that load on the trunk, which is where
+run 22's 426 ps came from. With a BUFx4f at the tree net's nearest load
+driving the branch, the tree is left as it was (345.6 ps), and the leads,
+which the estimate then missed by about 25 ps for every SRAM (2.3 to
+39.3 ps), came out at 33.3 to 78.1 ps at SS and 23.8 to 59.4 ps at FF once
+chosen again from that error, taken against the smaller of the two
+corners' leads (an error taken at SS alone gave 30.9 to 76.9 and 23.5 to
+57.0 ps). The flow now builds the taps this way (the commit after this
+record). The spread of the clk flops stays at 86.8 ps at SS, over the 60 ps
+aimed at, and the latest flop (347.0 ps) over the 330 ps aimed at; the
+port registers lie from 272.9 to 346.3 ps against a mean of 290.6 ps.
+
+4 Not done
+----------
+
+Detailed routing, the final database and sign-off of run 22 had not ended
+when this record was written; they are added to runs/runs.csv when they
+do. The tap experiments are judged on placement parasitics only.
