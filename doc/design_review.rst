@@ -215,3 +215,74 @@ tracker's extent are in the record of run 07.
      - ``lnk_tx_credit`` is delayed by as many flip-flops as the reset tree,
        and the counter starts at zero.
      - ``credits``
+
+2. Findings of the first full pass
+==================================
+
+The first full pass of the freeze netlist (run 18) was worked through in
+the same way, each finding with the figure that shows it. The findings
+below changed the floorplan or the flow, and each names the run that
+covers it. Runs named without sign-off were judged at the stage given in
+their records.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 9 33 15
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - F1
+     - The core was drawn twice as tall as wide, so the die with its
+       2.16 um margins was 1.977 times as tall as wide, outside the
+       specification's 1.99 to 2.01, at 64,261 um2.
+     - serious
+     - The die is derived from the freeze's routed area at 52% of the
+       core, twice as tall as wide: 181.332 x 362.880 um, 65,802 um2.
+     - runs 21 and 22, floorplan check
+   * - F2
+     - An entry gate's 99 flip-flops spread over 152 x 187 um, so the gates
+       were cloned 2,236 times and the clones grouped four to a buffer over
+       up to 188 um.
+     - moderate
+     - A fence for the tracker was tried and left out: its placements
+       diverged, missed timing or failed legalization. The clones are
+       clustered at most eight within 50 um.
+     - runs 21 and 22
+   * - F3
+     - With the tree's buffers left where the tree builder put them, one
+       116 um net clocked the ingress queue's gated flip-flops 74 ps late,
+       and the latest flip-flops reached 408 ps.
+     - serious
+     - Buffers far from their loads are moved towards them again, and the
+       SRAM taps no longer hang branch wire on the tree's nets.
+     - run 22 (tree stage experiments)
+   * - F4
+     - SRAM taps chosen on estimates left two SRAMs 11 and 13 ps ahead of
+       their flip-flops (run 19) and one 6 ps ahead after routing (run 18).
+     - moderate
+     - A small driver at the tree net's nearest load drives each SRAM's
+       branch, and the tap is chosen once more from the leads as built.
+       Open: three SRAMs still lead by under 30 ps at FF.
+     - run 22 (tree stage experiments)
+   * - F5
+     - The tree stage put 12,699 hold cells, all HB4xp67, at a 15 ps margin,
+       9,041 of them on scan links.
+     - moderate
+     - HB1 to HB3 at a 10 ps margin, from the 10.3 ps by which the route
+       stage read hold better than sign-off: 9,060 cells.
+     - run 22
+   * - F6
+     - Hold repair after global routing took the stage from +0.004 ps to
+       -110.8 ps at SS.
+     - serious
+     - The two smallest delay cells, setup repaired again on the rerouted
+       nets (+0.2 ps in run 22), and hold repaired once more after that.
+     - runs 20 and 22
+   * - F7
+     - 88 pins over the slew limit at SS, behind hold cells on shared nets.
+     - moderate
+     - The limits are repaired again after the tree stage's hold repair.
+     - run 22

@@ -836,20 +836,33 @@ even multiple of the minimum width on M4 and M5.
 Every clock gate is cloned before the tree is built, one ICGx4 for each
 placement cluster of at most ten flip-flops within 20 um (half perimeter),
 so that each clone drives its flip-flops directly and sits at a leaf of the
-tree. Without the clones a
-tracker entry's gate fed 99 flip-flops across the tracker through a tree of
-its own, and the register tree was delayed to match it (run 12). The clones
-form one branch of the tree and the ungated registers another. The tree
-builder balances the two only coarsely (the gated flip-flops came 39 ps
-before the others on average in run 18), so each clone then gets one LVT
-BUFx2 ahead of its clock pin for each 20 ps by which its flip-flops lead the
-mean arrival of the ungated flip-flops at the slow corner.
+tree. Without the clones a tracker entry's gate fed 99 flip-flops across the
+tracker through a tree of its own, and the register tree was delayed to
+match it (run 12). The tree builder puts the clones on a branch of their
+own, clustered as tightly as the flip-flops (at most eight within 50 um),
+and balances that branch against the register branch only coarsely. Each
+clone then gets one LVT BUFx2 ahead of its clock pin for each 20 ps by which
+its flip-flops lead the mean arrival of the ungated flip-flops at the slow
+corner. The tree builder's level balancing, which would put the gates and
+flip-flops in one tree, is obsolete in the installed version, and letting it
+build a tree below each gate raised the register tree to match (run 22).
+
+The tree builder leaves some buffers at the branch points of its H-tree,
+far from the loads they drive. A buffer more than 15 um from the centre of
+its loads is moved 60% of the way from its driver towards that centre,
+which shortens the wire ahead of many loads at the cost of wire ahead of
+one input.
 
 The SRAM clock pins join the register tree, not a separate macro tree
 (section 5). Each pin loads 25 fF, so each macro gets its own buffer beside
-the pin, and the buffer's input is taken from the ancestor net of the
-flip-flops that launch the macro's inputs whose arrival, with the wire from
-that net to the buffer, leaves the macro nearest 60 ps ahead of them.
+the pin. The buffer is fed from the ancestor net of the flip-flops that
+launch the macro's inputs whose arrival, with the wire from that net to the
+buffer, leaves the macro nearest 50 ps ahead of them, through a small
+driver (BUFx4f) placed at that net's load nearest the macro, so that the
+tree net carries one small input and no long branch. The lead is then
+measured, the tap is chosen once more with every candidate corrected by the
+first tap's error, and a lead over 70 ps gets delay cells ahead of the
+buffer.
 
 The insertion delay is at most 350 ps, and the flow aims at 300 ps. The link
 layer and the fabric stop balance their trees to the figure that the block
