@@ -243,7 +243,10 @@ proc cells_off_macros {} {
 # Legal placement after repair, with every check that a stage must pass
 proc legalize_and_check {} {
   cells_off_macros
-  detailed_placement
+  if {[catch {detailed_placement} message]} {
+    write_db $::build/legalize_failed.odb
+    error "legalization failed, database in $::build/legalize_failed.odb: $message"
+  }
   optimize_mirroring
   check_placement -verbose
   check_macros

@@ -308,6 +308,124 @@ if {$delay_cells} {
 }
 
 # ----------------------------------------------------------------------------
+# Scan chains in tree order
+# ----------------------------------------------------------------------------
+
+# A scan link between flops on one leaf net of the tree had no hold miss
+# under 10 ps on run 22's tree, against 5,385 of 13,832 links between leaf
+# nets. Each chain keeps its flops, and so its length, and is stitched again
+# with the flops of each leaf net together, the leaf nets in the order of
+# their flops along the chain. A synchronizer's two stages stay together.
+
+# The scan input that a flop's output reaches, directly or through the
+# repeaters that placement repair put on a long link
+proc scan_load {net} {
+  set nets [list $net]
+  for {set depth 0} {$depth < 32 && [llength $nets]} {incr depth} {
+    set next {}
+    foreach net $nets {
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        if {[[$iterm getMTerm] getName] eq "SI"} {
+          return $iterm
+        }
+        set inst [$iterm getInst]
+        if {[is_repeater $inst]} {
+          lappend next [[$inst findITerm Y] getNet]
+        }
+      }
+    }
+    set nets $next
+  }
+  return ""
+}
+
+set relinked 0
+set chained 0
+set chain_index 0
+while {[set port [$block findBTerm scan_in\[$chain_index\]]] ne "NULL"} {
+  set head [$port getNet]
+  set units {}
+  set net $head
+  while {[set si [scan_load $net]] ne ""} {
+    set flop [$si getInst]
+    if {[llength $units] && [string match *sync_meta* [[lindex $units end 0] getName]] &&
+        [llength [lindex $units end]] == 1} {
+      lset units end [list [lindex $units end 0] $flop]
+    } else {
+      lappend units [list $flop]
+    }
+    set net [[$flop findITerm QN] getNet]
+    incr chained
+  }
+  set tail [[$block findInst scan_out_buffer_$chain_index] findITerm A]
+  if {![llength $units]} {
+    error "chain $chain_index has no flops"
+  }
+
+  set groups [dict create]
+  set positions [dict create]
+  set index 0
+  foreach unit $units {
+    set leaf [[[lindex $unit 0] findITerm CLK] getNet]
+    dict lappend groups $leaf $unit
+    dict lappend positions $leaf $index
+    incr index
+  }
+  set keyed {}
+  dict for {leaf indices} $positions {
+    lappend keyed [list [expr {[tcl::mathop::+ {*}$indices] / double([llength $indices])}] $leaf]
+  }
+  set previous $head
+  foreach entry [lsort -real -index 0 $keyed] {
+    foreach unit [dict get $groups [lindex $entry 1]] {
+      set si [[lindex $unit 0] findITerm SI]
+      if {[$si getNet] ne $previous} {
+        $si disconnect
+        $si connect $previous
+        incr relinked
+      }
+      set previous [[[lindex $unit end] findITerm QN] getNet]
+    }
+  }
+  if {[$tail getNet] ne $previous} {
+    $tail disconnect
+    $tail connect $previous
+  }
+  incr chain_index
+}
+
+set scan_flops 0
+foreach inst [$block getInsts] {
+  incr scan_flops [string match SDFH* [[$inst getMaster] getName]]
+}
+if {$chained != $scan_flops} {
+  error "the chains hold $chained of $scan_flops scan flops"
+}
+
+# Repeaters left driving nothing once their links moved are removed
+set removed 0
+for {set pass 0} {$pass < 4} {incr pass} {
+  set idle {}
+  foreach inst [$block getInsts] {
+    if {![is_repeater $inst] || [is_flop $inst]} continue
+    set output [[$inst findITerm Y] getNet]
+    if {$output eq "NULL" || [llength [$output getBTerms]]} continue
+    if {[llength [$output getITerms]] == 1} {
+      lappend idle $inst
+    }
+  }
+  foreach inst $idle {
+    set output [[$inst findITerm Y] getNet]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+    incr removed
+  }
+  if {![llength $idle]} break
+}
+puts "$chain_index scan chains stitched again in tree order, $relinked links moved, $removed idle repeaters removed"
+
+# ----------------------------------------------------------------------------
 # SRAM clock taps
 # ----------------------------------------------------------------------------
 
