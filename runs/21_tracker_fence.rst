@@ -57,20 +57,24 @@ inside the fence, they are pushed out by the placer of the rest of the
 block, which is where the divergence started. Every legalization now first moves
 cells that repair left over a macro's halo clear of it
 (``cells_off_macros``). The third placement run again with that step moved
-948 cells off the halos and still stopped on the same wire buffer
-(``wire12811``, DPL-0036), so the cause is elsewhere; the database of that
-stage is not written when the legalizer fails, and the buffer's position
-was not read.
+948 cells off the halos and still stopped on the same wire buffer, and with
+the database written at the failure the cause was read: ``wire12811``, a
+BUFx6f of placement repair that belongs to no group, stood at (90.8, 72.6)
+um, in the gap between ways 1 and 2 just above the fence's top edge
+(67.2 um). The gap holds no rows (10.8 um between the ways, less two 5 um
+halos), the fence below it is closed to cells outside the tracker, and the
+nearest legal site, beyond the fence's ends or above the ways, lies over
+60 um away, outside the legalizer's 27 um window.
 
 4 Result
 --------
 
 The fence was taken out of the flow again (commit e6ef636). It stays open:
-the next attempt writes the database before legalization, finds why the
-one wire buffer has no legal site, and is judged at the tree stage against
-run 22 by the gate clone count and the gated flops' spread. The placement
-was run at seven threads beside run 22 and is not repeatable at the flow's
-eight.
+the next attempt leaves a channel for other logic between the fence and
+the ways' band, as wide as the legalizer's window, and is judged at the
+tree stage against run 22 by the gate clone count and the gated flops'
+spread. The placements were run at six and seven threads beside run 22 and
+are not repeatable at the flow's eight.
 
 5 Not checked
 -------------
