@@ -530,7 +530,10 @@ APB interface and its registers, and the core keeps its configuration.
 --------
 
 Every flip-flop is on a scan chain. There are sixteen chains on ``scan_in``
-and ``scan_out``, stitched after placement in placement order. The
+and ``scan_out``, stitched after placement in placement order and stitched
+again after the clock tree, each chain keeping its flip-flops, with the
+flip-flops of each leaf net of the tree next to each other, so that most
+links join flip-flops clocked by the same net and need no hold cell. The
 flip-flops of the APB domain are on chains of their own, apart from those of
 the core, and no chain ends on the first stage of a synchronizer. The clock
 gates' test enable is ``scan_en``, so the gates are open during shift. Scan

@@ -117,9 +117,12 @@ Open:
 Known weaknesses: `alp_egress_req` and `alp_egress_rsp` carry two copies of
 the same read-ahead pick logic; the congestion heat map could not be drawn,
 since `save_image` fails in an off-screen GUI session (GUI-0078), so the run
-records give the global router's layer table instead; the scan chains are
-not stitched again after the tree, so most tree-stage hold cells (9,060 in
-run 22) still sit on scan links; the headroom report's routing figure is
+records give the global router's layer table instead; the chains are now
+stitched again after the tree (commit edfd1a5, which on run 22's tree cut
+the scan links under 10 ps of hold from 5,385 to 1,310, with the chain check
+and the scan shift simulation passing), but no full tree stage has run it
+yet, so run 22's 9,060 tree-stage hold cells still sit mostly on scan
+links; the headroom report's routing figure is
 routed wire over track length, with no allowance for the power straps; the
 tap choice rests on an estimate corrected once from the leads as built.
 
