@@ -110,10 +110,12 @@ The block is fed from the chip's bumps directly above it. Each rail needs an
 array of bumps at a pitch of 50 um, the VDD and VSS arrays offset by 25 um in
 both directions, landing on the block's M9 straps. Each bump is taken as a
 16 um pad on its strap, and the pad positions are given in the block's LEF.
-On the current outline of 180.3 x 356.4 um (die) the pads give 126 feed
-points of VDD and 105 of VSS on the M9 straps, and the static drop with them
-is 1.59% on VDD and 1.85% on VSS on the routed database of run 16. A coarser array needs a new drop analysis of
-the block.
+On the outline of 181.332 x 362.880 um (die) the pads give 32 VDD and 21
+VSS bumps over the block and 237 feed points on the M9 straps (run 22's
+power grid). The static drop was last measured on the outline of runs 16
+and 18 (180.3 x 356.4 um), at 1.51% on VDD and 1.65% on VSS in run 18; it
+has not yet been measured on the present outline. A coarser array needs a
+new drop analysis of the block.
 
 The block's static IR drop is at most 3% of the supply on each rail, from its
 bump pads to its cells. The drop above the pads, in the package and bumps,

@@ -80,6 +80,8 @@ sources.VDD = [
   ["M9", 9.560, 306.500],
   ["M9", 9.560, 312.500],
   ["M9", 9.560, 318.500],
+  ["M9", 20.360, 356.500],
+  ["M9", 9.560, 356.500],
   ["M9", 63.560, 6.500],
   ["M9", 63.560, 12.500],
   ["M9", 63.560, 18.500],
@@ -101,6 +103,7 @@ sources.VDD = [
   ["M9", 63.560, 306.500],
   ["M9", 63.560, 312.500],
   ["M9", 63.560, 318.500],
+  ["M9", 63.560, 356.500],
   ["M9", 117.560, 6.500],
   ["M9", 117.560, 12.500],
   ["M9", 117.560, 18.500],
@@ -143,6 +146,8 @@ sources.VDD = [
   ["M9", 106.760, 306.500],
   ["M9", 106.760, 312.500],
   ["M9", 106.760, 318.500],
+  ["M9", 117.560, 356.500],
+  ["M9", 106.760, 356.500],
   ["M9", 160.760, 6.500],
   ["M9", 160.760, 12.500],
   ["M9", 160.760, 18.500],
@@ -164,6 +169,7 @@ sources.VDD = [
   ["M9", 160.760, 306.500],
   ["M9", 160.760, 312.500],
   ["M9", 160.760, 318.500],
+  ["M9", 160.760, 356.500],
 ]
 sources.VSS = [
   ["M9", 36.560, 31.500],
