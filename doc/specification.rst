@@ -797,8 +797,9 @@ pitches of M5 to M8 are set at trial placement against the IR budget.
 The block is fed from the chip's bumps, taken as an array of 50 um for each
 rail. The VDD and VSS arrays are offset by 25 um in both directions. Each bump
 is modelled as a 16 um pad on the M9 strap beneath it, because M9 is thin and
-a single feed point would overstate the drop. An outline of 161 x 323 um holds
-about 18 bumps of each rail (estimate).
+a single feed point would overstate the drop. The die of 181.332 x 362.880 um
+holds 32 VDD and 21 VSS bumps over M9 straps, with 237 feed points in all
+(``scripts/bump_sources.tcl`` on run 22's power grid).
 
 9.3 IR budget
 -------------
