@@ -39,6 +39,11 @@ After the new setup repair   (none)              +0.2 ps, hold -26.4 ps
 Overflow                     0                   0
 ===========================  ==================  ==================
 
+The worst paths at global routing, before repair, ran from the egress
+request's write beat counter into write banks 1 and 2 (-48.1 and -42.6 ps),
+the two SRAMs that the tap correction had clocked 121 and 122 ps ahead of
+their flops, which that path's setup pays for.
+
 The route stage now prints setup between its steps, which located run 18's
 loss: with HB1 and HB2 the hold repair itself left setup at +1.0 ps, and
 rerouting the moved and new cells cost 12 ps. The second setup repair then
