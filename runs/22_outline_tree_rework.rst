@@ -99,9 +99,31 @@ record). The spread of the clk flops stays at 86.8 ps at SS, over the 60 ps
 aimed at, and the latest flop (347.0 ps) over the 330 ps aimed at; the
 port registers lie from 272.9 to 346.3 ps against a mean of 290.6 ps.
 
-4 Not done
+4 Detailed routing and the final database
+-----------------------------------------
+
+Detailed routing ended with no marker after eight passes (34,477 markers
+after the first, as in run 18) and no antenna violation. On the extracted
+wires of the final database, at the flow's own timing:
+
+=========================  ==================  ==================
+Figure                     Run 18              Run 22
+=========================  ==================  ==================
+Setup at SS, TNS           -102.1 ps (signoff) -22.2 ps, -289.7 ps
+Hold at FF                 -4.4 ps (signoff)   -26.1 ps
+Design area                33,011 um2          32,552 um2
+Detailed route markers     0                   0
+=========================  ==================  ==================
+
+The worst setup paths run from the tracker's walk fault entry register to
+the fault page event register (-22.2 ps), a path that the route stage's last
+setup repair had met on global-route parasitics. The hold miss is the one
+that the last setup repair of the route stage left (-26.4 ps at global
+route), which the route stage now repairs again.
+
+5 Not done
 ----------
 
-Detailed routing, the final database and sign-off of run 22 had not ended
-when this record was written; they are added to runs/runs.csv when they
-do. The tap experiments are judged on placement parasitics only.
+Run 22 was not signed off, and the project's own checks were not run on
+its final database, since the session ended first. The tap experiments are
+judged on placement parasitics only.

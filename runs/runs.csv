@@ -19,4 +19,5 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells
 19_gate_clone_delay,dab30c9,global_route,-75.3,,6.9,0,,,
 20_small_hold_cells,587507c,global_route,-49.6,,7.6,0,,,
 21_tracker_fence,8bc0d9c,placed (legalization failed),40.1,0.0,,,,,
-22_outline_tree_rework,2685abd,global_route,0.2,,-26.4,0,,,
+22_outline_tree_rework,2685abd,final (routed),-22.2,-289.7,-26.1,0,0,14485,
+23_tree_order_chains,6ee4a12,cts,-7.9,-23.5,8.3,,,,

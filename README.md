@@ -23,24 +23,26 @@ sign-off's own, on extracted parasitics, at the slow corner (SS, 0.63 V,
 100 C, 5% OCV, 32 ps uncertainty) for setup and at all three corners for
 hold. SRAM timing rests on the kit's typical view, so those figures are
 estimates. Run 22 moved the floorplan to the locked outline and was taken
-through global routing and into detailed routing with the flow of commit
-2685abd; its figures are given where it was measured, at the stage named.
+to a routed final database with the flow of commit 2685abd (its record
+names the scripts of each stage), and run 23 ran the present flow to the
+tree stage; their figures are the flow's own timing at the stage named,
+not sign-off's.
 
 | Target | Specification | Result | Source |
 |---|---|---|---|
-| Core clock, base | 1.111 ns at SS, setup | -102.1 ps, 215 endpoints (open); run 22 +0.2 ps at the end of global routing | run 18, signoff slack; run 22, route stage |
+| Core clock, base | 1.111 ns at SS, setup | -102.1 ps, 215 endpoints (open); run 22 -22.2 ps after routing (flow timing, TNS 0.29 ns) | run 18, signoff slack; run 22, finish stage |
 | Core clock, ECO | 1.0667 ns at SS | not started | |
-| Hold | at FF, 8 ps uncertainty | -4.4 ps on 8 scan inputs (open); run 22 -26.4 ps at FF at the end of global routing | run 18, signoff slack; run 22, route stage |
-| Clock insertion delay | at most 350 ps | 362.9 ps max, 262.1 ps mean at SS (open); run 22 426.1 ps max at the tree stage (estimate) | run 18, clock report; run 22, tree stage |
+| Hold | at FF, 8 ps uncertainty | -4.4 ps on 8 scan inputs (open); run 22 -26.1 ps at FF after routing (flow timing) | run 18, signoff slack; run 22, finish stage |
+| Clock insertion delay | at most 350 ps | 362.9 ps max, 262.1 ps mean at SS (open); 426.1 ps (run 22) and 363.3 ps (run 23) at the tree stage (estimates) | run 18, clock report; runs 22 and 23, tree stage |
 | Port skew | port registers near the mean arrival (sign-off's bound, 55.6 ps at 900 MHz) | 99 ps at SS on `fab_req_addr[16]` (open) | run 18, signoff clocks |
 | SLVT share | at most 28% (base under 20%) | 4.7% | run 18, cell report |
 | Outline | 2:1 rectangle at 52% utilization; die 65,450 to 66,000 um2, aspect 1.99 to 2.01 | die 181.332 x 362.880 um, 65,802 um2, aspect 2.0012; 48.0% at placement | run 22, floorplan check |
 | Layers | signals M1-M7, power M8-M9 | signals M1-M7 (M1 for pin access only); straps M5-M9 | run 18, floorplan check |
-| Routing overflow | none before detailed routing | 0 (run 22 too); detailed route 0 markers | run 18 |
+| Routing overflow | none before detailed routing | 0; detailed route 0 markers (runs 18 and 22) | runs 18 and 22 |
 | Static IR drop | 3% per rail | 1.51% on VDD, 1.65% on VSS | run 18, signoff ir |
 | Power | | 128.4 mW on the workload (87.1 mW in the SRAMs) | run 18, signoff power |
 | Placed cells | about 50,000 (estimate) | 70,195 placed (run 22), 87,963 after routing (run 18) | runs 22 and 18 |
-| Hold cells | reported apart | 9,060 at the tree stage and 716 after global routing (run 22); 12,867 (run 18) | runs 22 and 18 |
+| Hold cells | reported apart | 3,776 at the tree stage with the chains in tree order (run 23); 9,060 and 716 after global routing (run 22); 12,867 (run 18) | runs 23, 22 and 18 |
 | ECO headroom | base SLVT under 20%, density under 70% and routing under 85% in the tracker and lookup | 4.7%; 57.4% and 51.6%; 19.4% and 15.0% of track length | run 18, headroom report |
 | Commands a cycle | at least 1.0 | 1.000 | bench, workload |
 | Flit bytes a cycle, rx and tx | at least 32.0 | 32.00 and 32.00 | bench, workload |
@@ -90,39 +92,41 @@ Open:
 - Setup misses by 102.1 ps at SS on 215 endpoints in run 18. Run 22
   reached +0.2 ps at the end of global routing, after a setup repair on the
   rerouted nets that the route stage now makes (the hold repair before it
-  had cost 12 ps).
+  had cost 12 ps), and -22.2 ps once routed, on a path from the tracker's
+  walk fault entry to the fault page event register.
 - Hold misses by 4.4 ps at FF on 8 scan inputs in run 18. In run 22 the
-  last setup repair of the route stage took hold at FF to -26.4 ps; the
-  route stage now repairs hold once more after it (commit after run 22,
-  not yet run).
+  last setup repair of the route stage took hold at FF to -26.4 ps (-26.1 ps
+  routed); the route stage now repairs hold once more after it (not yet
+  run).
 - The insertion delay reaches 362.9 ps at SS in run 18 (350 allowed) and
   426.1 ps at run 22's tree stage. Tree-stage experiments on run 22's
   placement found the cause: the SRAM taps, placed on the tree's nets with
-  their branch wire and moved up the tree, slowed the flops below them. With
-  a small tap driver at the tree net's nearest load, the latest flop stays
-  at 345.6 ps and the gated flops at 290.4 ps mean against 288.7 ps for the
-  ungated ones (estimates, record of run 22). The flow now builds the taps
-  that way; it has not yet been through a full tree stage.
+  their branch wire and moved up the tree, slowed the flops below them. The
+  taps now go through a small driver at the tree net's nearest load, and
+  run 23, the first tree stage built that way, reached 363.3 ps: there the
+  tree builder clocked the gate clones' flops up to 76 ps late, which the
+  gate delay step, able only to delay a gate, cannot correct. The tree
+  builder's result changed with the thread count (run 23 at seven, run 22
+  at eight). The spread of the clk flops is 104 ps (60 aimed at).
 - Port registers are clocked up to 99 ps from the mean in run 18
   (55.6 ps allowed).
 - Slew: 88 pins over 0.32 ns at SS in run 18. The tree stage now repairs
   the limits again after its hold repair (run 22); not yet signed off.
 - The tracker is not fenced: three fenced placements diverged, missed
   timing or failed legalization (run 21).
-- The SRAM leads are not yet within 30 to 70 ps at both corners: 23.5 to
-  76.9 ps in the best tree-stage experiment.
+- The SRAM leads are not yet within 30 to 70 ps at both corners: 23.0 to
+  76.9 ps in run 23 (ten of twelve inside).
 - The 937.5 MHz ECO has not started; the finish stage reports timing at
   its 1.0667 ns period once a run reaches it.
 
 Known weaknesses: `alp_egress_req` and `alp_egress_rsp` carry two copies of
 the same read-ahead pick logic; the congestion heat map could not be drawn,
 since `save_image` fails in an off-screen GUI session (GUI-0078), so the run
-records give the global router's layer table instead; the chains are now
-stitched again after the tree (commit edfd1a5, which on run 22's tree cut
-the scan links under 10 ps of hold from 5,385 to 1,310, with the chain check
-and the scan shift simulation passing), but no full tree stage has run it
-yet, so run 22's 9,060 tree-stage hold cells still sit mostly on scan
-links; the headroom report's routing figure is
+records give the global router's layer table instead; the chains, now
+stitched again after the tree, have been through one tree stage (run 23,
+3,776 hold cells) but not yet through routing or the scan shift simulation
+of a final netlist (the simulation passed on run 22's tree re-stitched);
+the headroom report's routing figure is
 routed wire over track length, with no allowance for the power straps; the
 tap choice rests on an estimate corrected once from the leads as built.
 
