@@ -121,9 +121,15 @@ setup repair had met on global-route parasitics. The hold miss is the one
 that the last setup repair of the route stage left (-26.4 ps at global
 route), which the route stage now repairs again.
 
+At the ECO's period of 1.0667 ns the same database misses setup by 66.5 ps
+at SS on 405 endpoints (TNS 11.9 ns), the figure that the 937.5 MHz rounds
+would start from. The headroom report on the final database read an SLVT
+share of 4.2%, placement densities of 57.5% (tracker) and 50.3% (lookup),
+and routed wire over track length of 21.2% and 13.7%: PASS.
+
 5 Not done
 ----------
 
-Run 22 was not signed off, and the project's own checks were not run on
-its final database, since the session ended first. The tap experiments are
+Run 22 was not signed off; of the project's own checks only the headroom
+report and the clock report were run on its final database. The tap experiments are
 judged on placement parasitics only.

@@ -10,7 +10,7 @@ cache-line requests leave on the coherent fabric on the east edge, with
 on the south edge. The block is built flat in ASAP7 for sign-off at 900 MHz
 and a timing ECO to 937.5 MHz.
 
-![Routed layout, run 18](runs/18_final.png)
+![Routed layout, run 22](runs/22_final.png)
 
 ## Targets and results
 
@@ -31,7 +31,7 @@ not sign-off's.
 | Target | Specification | Result | Source |
 |---|---|---|---|
 | Core clock, base | 1.111 ns at SS, setup | -102.1 ps, 215 endpoints (open); run 22 -22.2 ps after routing (flow timing, TNS 0.29 ns) | run 18, signoff slack; run 22, finish stage |
-| Core clock, ECO | 1.0667 ns at SS | not started | |
+| Core clock, ECO | 1.0667 ns at SS | not started; the base of run 22 misses it by 66.5 ps on 405 endpoints (TNS 11.9 ns, flow timing) | run 22, finish stage |
 | Hold | at FF, 8 ps uncertainty | -4.4 ps on 8 scan inputs (open); run 22 -26.1 ps at FF after routing (flow timing) | run 18, signoff slack; run 22, finish stage |
 | Clock insertion delay | at most 350 ps | 362.9 ps max, 262.1 ps mean at SS (open); 426.1 ps (run 22) and 363.3 ps (run 23) at the tree stage (estimates) | run 18, clock report; runs 22 and 23, tree stage |
 | Port skew | port registers near the mean arrival (sign-off's bound, 55.6 ps at 900 MHz) | 99 ps at SS on `fab_req_addr[16]` (open) | run 18, signoff clocks |
@@ -43,7 +43,7 @@ not sign-off's.
 | Power | | 128.4 mW on the workload (87.1 mW in the SRAMs) | run 18, signoff power |
 | Placed cells | about 50,000 (estimate) | 70,195 placed (run 22), 87,963 after routing (run 18) | runs 22 and 18 |
 | Hold cells | reported apart | 3,776 at the tree stage with the chains in tree order (run 23); 9,060 and 716 after global routing (run 22); 12,867 (run 18) | runs 23, 22 and 18 |
-| ECO headroom | base SLVT under 20%, density under 70% and routing under 85% in the tracker and lookup | 4.7%; 57.4% and 51.6%; 19.4% and 15.0% of track length | run 18, headroom report |
+| ECO headroom | base SLVT under 20%, density under 70% and routing under 85% in the tracker and lookup | 4.2%; 57.5% and 50.3%; 21.2% and 13.7% of track length (run 18: 4.7%; 57.4% and 51.6%; 19.4% and 15.0%) | run 22, headroom report |
 | Commands a cycle | at least 1.0 | 1.000 | bench, workload |
 | Flit bytes a cycle, rx and tx | at least 32.0 | 32.00 and 32.00 | bench, workload |
 | Write bytes a cycle on fab_wd | at least 32.0 | 32.00 | bench, workload |
