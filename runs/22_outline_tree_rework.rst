@@ -127,6 +127,12 @@ would start from. The headroom report on the final database read an SLVT
 share of 4.2%, placement densities of 57.5% (tracker) and 50.3% (lookup),
 and routed wire over track length of 21.2% and 13.7%: PASS.
 
+The clock report on the final database, on extracted wires, failed: the
+latest clk flop at 387.1 ps at SS (350 allowed), gated flops at 301.3 ps
+mean against 272.7 ps for the ungated ones, a spread of 146.1 ps, and SRAM
+leads from 5.8 ps (write bank 0 at FF) to 135.3 ps (write banks 1 and 2 at
+SS), the tree stage's figures carried through routing.
+
 5 Not done
 ----------
 

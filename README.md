@@ -33,7 +33,7 @@ not sign-off's.
 | Core clock, base | 1.111 ns at SS, setup | -102.1 ps, 215 endpoints (open); run 22 -22.2 ps after routing (flow timing, TNS 0.29 ns) | run 18, signoff slack; run 22, finish stage |
 | Core clock, ECO | 1.0667 ns at SS | not started; the base of run 22 misses it by 66.5 ps on 405 endpoints (TNS 11.9 ns, flow timing) | run 22, finish stage |
 | Hold | at FF, 8 ps uncertainty | -4.4 ps on 8 scan inputs (open); run 22 -26.1 ps at FF after routing (flow timing) | run 18, signoff slack; run 22, finish stage |
-| Clock insertion delay | at most 350 ps | 362.9 ps max, 262.1 ps mean at SS (open); 426.1 ps (run 22) and 363.3 ps (run 23) at the tree stage (estimates) | run 18, clock report; runs 22 and 23, tree stage |
+| Clock insertion delay | at most 350 ps | 362.9 ps max, 262.1 ps mean at SS (open); run 22 387.1 ps max, 288.2 ps mean after routing; run 23 363.3 ps at the tree stage (estimate) | runs 18 and 22, clock report; run 23, tree stage |
 | Port skew | port registers near the mean arrival (sign-off's bound, 55.6 ps at 900 MHz) | 99 ps at SS on `fab_req_addr[16]` (open) | run 18, signoff clocks |
 | SLVT share | at most 28% (base under 20%) | 4.7% | run 18, cell report |
 | Outline | 2:1 rectangle at 52% utilization; die 65,450 to 66,000 um2, aspect 1.99 to 2.01 | die 181.332 x 362.880 um, 65,802 um2, aspect 2.0012; 48.0% at placement | run 22, floorplan check |
