@@ -45,6 +45,32 @@ proc is_repeater {inst} {
   regexp {^(BUF|INV|HB|CKINV)} [[$inst getMaster] getName]
 }
 
+# A net and the nets that repeaters drive from it, level by level, to a
+# depth of some repeaters
+proc repeated_nets {net depth} {
+  set found {}
+  set nets [list $net]
+  for {set level 0} {$level < $depth && [llength $nets]} {incr level} {
+    set next {}
+    foreach net $nets {
+      lappend found $net
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        if {[is_repeater $inst]} {
+          foreach output [$inst getITerms] {
+            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+              lappend next [$output getNet]
+            }
+          }
+        }
+      }
+    }
+    set nets $next
+  }
+  return $found
+}
+
 # The ungated clock nets above a clock pin, leaf first, up to the port, and
 # whether a clock gate lies on the way; nets below a gate are left out, so
 # that no SRAM tap lands behind one
@@ -127,25 +153,12 @@ proc port_registers {block} {
     set net [$bterm getNet]
     if {$net eq "NULL"} continue
     if {[$bterm getIoType] eq "INPUT"} {
-      set nets [list $net]
-      for {set depth 0} {$depth < 12 && [llength $nets]} {incr depth} {
-        set next {}
-        foreach net $nets {
-          foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} continue
-            set inst [$iterm getInst]
-            if {[is_flop $inst] && [[$iterm getMTerm] getName] eq "D"} {
-              lappend flops $inst
-            } elseif {[is_repeater $inst]} {
-              foreach output [$inst getITerms] {
-                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-                  lappend next [$output getNet]
-                }
-              }
-            }
+      foreach net [repeated_nets $net 12] {
+        foreach iterm [$net getITerms] {
+          if {![$iterm isOutputSignal] && [is_flop [$iterm getInst]] && [[$iterm getMTerm] getName] eq "D"} {
+            lappend flops [$iterm getInst]
           }
         }
-        set nets $next
       }
     } else {
       for {set depth 0} {$depth < 12} {incr depth} {

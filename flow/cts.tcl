@@ -272,6 +272,20 @@ set register_mean [mean_arrival_ps $core_flops SS]
 
 set delay_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
 set delay_step 20.0
+
+# One delay buffer, named and placed as given, ahead of a clock input
+proc delay_clock_pin {pin name location} {
+  global block delay_master
+  set buffer [odb::dbInst_create $block $delay_master $name]
+  set net [odb::dbNet_create $block ${name}_net]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect [$pin getNet]
+  $pin disconnect
+  $pin connect $net
+  [$buffer findITerm Y] connect $net
+  $buffer setLocation {*}$location
+  $buffer setPlacementStatus PLACED
+}
 set delay_cells 0
 set offsets {}
 foreach gate $gates {
@@ -280,19 +294,8 @@ foreach gate $gates {
   set lead [expr {$register_mean - $gated_mean}]
   lappend offsets [expr {-$lead}]
   set count [expr {int(($lead + 5.0) / $delay_step)}]
-  set clock_pin [$gate findITerm CLK]
-  lassign [$gate getLocation] x y
   for {set index 0} {$index < $count} {incr index} {
-    set name [$gate getName]_clock_delay$index
-    set buffer [odb::dbInst_create $block $delay_master $name]
-    set net [odb::dbNet_create $block ${name}_net]
-    $net setSigType CLOCK
-    [$buffer findITerm A] connect [$clock_pin getNet]
-    $clock_pin disconnect
-    $clock_pin connect $net
-    [$buffer findITerm Y] connect $net
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
+    delay_clock_pin [$gate findITerm CLK] [$gate getName]_clock_delay$index [$gate getLocation]
     incr delay_cells
   }
 }
@@ -320,22 +323,12 @@ if {$delay_cells} {
 # The scan input that a flop's output reaches, directly or through the
 # repeaters that placement repair put on a long link
 proc scan_load {net} {
-  set nets [list $net]
-  for {set depth 0} {$depth < 32 && [llength $nets]} {incr depth} {
-    set next {}
-    foreach net $nets {
-      foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} continue
-        if {[[$iterm getMTerm] getName] eq "SI"} {
-          return $iterm
-        }
-        set inst [$iterm getInst]
-        if {[is_repeater $inst]} {
-          lappend next [[$inst findITerm Y] getNet]
-        }
+  foreach net [repeated_nets $net 32] {
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal] && [[$iterm getMTerm] getName] eq "SI"} {
+        return $iterm
       }
     }
-    set nets $next
   }
   return ""
 }
@@ -408,7 +401,7 @@ set removed 0
 for {set pass 0} {$pass < 4} {incr pass} {
   set idle {}
   foreach inst [$block getInsts] {
-    if {![is_repeater $inst] || [is_flop $inst]} continue
+    if {![is_repeater $inst]} continue
     set output [[$inst findITerm Y] getNet]
     if {$output eq "NULL" || [llength [$output getBTerms]]} continue
     if {[llength [$output getITerms]] == 1} {
@@ -610,20 +603,9 @@ for {set round 0} {$round < 3} {incr round} {
     lassign $tap buffer shares launch_flops
     lassign [sram_leads $name $launch_flops] lead_ss lead_ff
     if {min($lead_ss, $lead_ff) <= $lead_high} continue
-    set input [$buffer findITerm A]
     set count [expr {max(1, int(round((min($lead_ss, $lead_ff) - $sram_lead) / $delay_step)))}]
-    lassign [$buffer getLocation] x y
     for {set index 0} {$index < $count} {incr index} {
-      set delay_name [$buffer getName]_delay[incr tap_delay_count]
-      set delay [odb::dbInst_create $block $delay_master $delay_name]
-      set net [odb::dbNet_create $block ${delay_name}_net]
-      $net setSigType CLOCK
-      [$delay findITerm A] connect [$input getNet]
-      $input disconnect
-      $input connect $net
-      [$delay findITerm Y] connect $net
-      $delay setLocation $x $y
-      $delay setPlacementStatus PLACED
+      delay_clock_pin [$buffer findITerm A] [$buffer getName]_delay[incr tap_delay_count] [$buffer getLocation]
     }
     incr moves
   }

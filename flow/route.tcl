@@ -77,7 +77,7 @@ puts [format "after hold repair, before rerouting: setup %.1f ps" [worst_slack -
 # Moved and new cells are legalized and their nets routed again
 proc reroute_changed {report} {
   global_route -start_incremental
-    detailed_placement
+  detailed_placement
   check_placement -verbose
   global_route -end_incremental -congestion_report_file $report
   global_connect
