@@ -45,7 +45,7 @@ set gate_span   [expr {20.0 * $dbu}]
 set gate_master [[ord::get_db] findMaster ICGx4_ASAP7_75t_SL]
 
 # Halves along the longer side of the bounding box until each group is small
-proc split_sinks {sinks limit} {
+proc split_sinks {sinks limit span} {
   set xs {}
   set ys {}
   foreach sink $sinks {
@@ -55,7 +55,7 @@ proc split_sinks {sinks limit} {
   }
   set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
   set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  if {[llength $sinks] == 1 || ([llength $sinks] <= $limit && $width + $height <= $::gate_span)} {
+  if {[llength $sinks] == 1 || ([llength $sinks] <= $limit && $width + $height <= $span)} {
     return [list $sinks]
   }
   set axis [expr {$width >= $height ? 1 : 2}]
@@ -69,8 +69,8 @@ proc split_sinks {sinks limit} {
   }
   set groups [expr {max(2, int(ceil([llength $sinks] / double($limit))))}]
   set first [expr {int(ceil($groups / 2.0)) * [llength $sinks] / $groups}]
-  return [concat [split_sinks [lrange $sorted 0 [expr {$first - 1}]] $limit] \
-                 [split_sinks [lrange $sorted $first end] $limit]]
+  return [concat [split_sinks [lrange $sorted 0 [expr {$first - 1}]] $limit $span] \
+                 [split_sinks [lrange $sorted $first end] $limit $span]]
 }
 
 set gates {}
@@ -92,7 +92,7 @@ foreach gate $gates {
   $gate swapMaster $gate_master
 
   set index 0
-  foreach group [split_sinks $sinks $gate_fanout] {
+  foreach group [split_sinks $sinks $gate_fanout $gate_span] {
     set sum_x 0
     set sum_y 0
     foreach sink $group {
@@ -121,6 +121,90 @@ foreach gate $gates {
   }
 }
 puts "[llength $gates] clock gates, $clones clones"
+
+# ----------------------------------------------------------------------------
+# Scan enable tree
+# ----------------------------------------------------------------------------
+
+# Design repair left the test enables of the gate clones on BUFx24 nets of
+# up to 89 loads over 35 x 45 um, which met the slew limit on the placement
+# estimate and reached 0.49 ns at SS once routed (run 24, 134 gate enables
+# over 0.32 ns). The enable is built again below its port buffer as a tree
+# of small clusters, at most 16 loads within 20 um at the leaves, each level
+# clustered again over a wider span until the port buffer drives at most 16.
+set enable_fanout 16
+set enable_spans  {20 60 150 400}
+set enable_leaf   [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L]
+set enable_upper  [[ord::get_db] findMaster BUFx6f_ASAP7_75t_L]
+
+set enable_root [[$block findBTerm scan_en] getNet]
+set port_loads [$enable_root getITerms]
+if {[llength $port_loads] == 1 && [string match port_buffer* [[[lindex $port_loads 0] getInst] getName]]} {
+  set enable_root [[[[lindex $port_loads 0] getInst] findITerm Y] getNet]
+}
+
+# Loads found through the repair's buffers, which are then removed
+set enable_sinks {}
+set enable_repeaters {}
+set pending [list $enable_root]
+while {[llength $pending]} {
+  set pending [lassign $pending net]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {[string match BUF* [[$inst getMaster] getName]]} {
+      lappend enable_repeaters $inst
+      lappend pending [[$inst findITerm Y] getNet]
+    } else {
+      lappend enable_sinks $iterm
+    }
+  }
+}
+foreach inst $enable_repeaters {
+  set output [[$inst findITerm Y] getNet]
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output
+}
+foreach sink $enable_sinks {
+  $sink disconnect
+}
+
+set loads $enable_sinks
+set level 0
+set enable_buffers 0
+while {[llength $loads] > $enable_fanout} {
+  set span [expr {[lindex $enable_spans [expr {min($level, [llength $enable_spans] - 1)}]] * $dbu}]
+  set master [expr {$level == 0 ? $enable_leaf : $enable_upper}]
+  set inputs {}
+  set index 0
+  foreach group [split_sinks $loads $enable_fanout $span] {
+    set sum_x 0
+    set sum_y 0
+    foreach load $group {
+      lassign [$load getAvgXY] found x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+    set buffer [odb::dbInst_create $block $master scan_enable_buf_${level}_$index]
+    set net [odb::dbNet_create $block scan_enable_${level}_$index]
+    $buffer setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm Y] connect $net
+    foreach load $group {
+      $load connect $net
+    }
+    lappend inputs [$buffer findITerm A]
+    incr index
+    incr enable_buffers
+  }
+  set loads $inputs
+  incr level
+}
+foreach load $loads {
+  $load connect $enable_root
+}
+puts "scan enable: [llength $enable_sinks] loads, [llength $enable_repeaters] repair buffers removed, $enable_buffers buffers in $level levels"
+
 detailed_placement
 global_connect
 

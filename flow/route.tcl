@@ -93,6 +93,14 @@ puts [format "after rerouting: setup %.1f ps" [worst_slack -max -corner SS]]
 repair_setup_lvt_first -global_routing
 reroute_changed $build/reports/route_congestion_setup.rpt
 repair_hold 10 {HB1xp67}
+
+# The smallest delay cell can drive a long scan link, and nine scan inputs
+# read 0.32 to 0.37 ns of slew at SS once routed in run 24, past this
+# stage's repair at a 10% margin. The limits are repaired once more after
+# hold repair, at a 20% margin.
+unset_case_analysis [get_ports scan_en]
+repair_design -slew_margin 20 -cap_margin 20
+set_case_analysis 0 [get_ports scan_en]
 reroute_changed $build/reports/route_congestion_hold.rpt
 
 foreach corner {SS FF} {
