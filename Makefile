@@ -63,9 +63,9 @@ $(BUILD)/hash $(BUILD)/logs $(BUILD)/reports:
 # ----------------------------------------------------------------------------
 
 # Run-time copies of the slow, typical and fast views, unpacked for Yosys and ABC
-$(BUILD)/lib/.unpacked:
+$(BUILD)/lib/.three_vt:
 	mkdir -p $(BUILD)/lib
-	for file in $(KIT_LIBS)/asap7sc7p5t_{AO,INVBUF,OA,SEQ,SIMPLE}_{LVT,SLVT}_{SS,TT,FF}_nldm_*.lib* \
+	for file in $(KIT_LIBS)/asap7sc7p5t_{AO,INVBUF,OA,SEQ,SIMPLE}_{LVT,SLVT,RVT}_{SS,TT,FF}_nldm_*.lib* \
 	            $(KIT_LIBS)/fakeram_256x128.lib $(KIT_LIBS)/fakeram7_64x256.lib; do \
 	  case $$file in \
 	    *.gz) gunzip -c $$file > $(BUILD)/lib/$$(basename $$file .gz) ;; \
@@ -86,7 +86,7 @@ gplace:    $(BUILD)/gplace.odb
 stitch:    $(BUILD)/stitch.odb
 place:     $(BUILD)/placed.odb
 
-$(BUILD)/synth.v: $(BUILD)/hash/synth | $(BUILD)/lib/.unpacked $(BUILD)/logs $(BUILD)/reports
+$(BUILD)/synth.v: $(BUILD)/hash/synth | $(BUILD)/lib/.three_vt $(BUILD)/logs $(BUILD)/reports
 	rm -f $@
 	yosys -c flow/synth.tcl 2>&1 | tee $(BUILD)/logs/synth.log > /dev/null
 	test -s $@

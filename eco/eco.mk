@@ -36,18 +36,7 @@ eco: $(BUILD)/eco.odb
 # ----------------------------------------------------------------------------
 
 $(BUILD)/eco.gds: $(BUILD)/eco.odb $(KLAYOUT)/alp_port.lyt
-	rm -f $@
-	GDS_ALLOW_EMPTY='fakeram.*' klayout -zz \
-	  -rd design_name=$(TOP) \
-	  -rd in_def=$(BUILD)/eco.def \
-	  -rd in_files="$(KIT)/gds/asap7sc7p5t_28_L_220121a.gds $(KIT)/gds/asap7sc7p5t_28_SL_220121a.gds" \
-	  -rd seal_file= \
-	  -rd out_file=$@ \
-	  -rd tech_file=$(KLAYOUT)/alp_port.lyt \
-	  -rd layer_map= \
-	  -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(BUILD)/logs/eco_gds.log
-	! grep -q '^\[ERROR\]' $(BUILD)/logs/eco_gds.log
-	test -s $@
+	$(call stream_gds,eco,eco_gds)
 
 eco-gds: $(BUILD)/eco.gds
 

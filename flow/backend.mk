@@ -61,30 +61,38 @@ $(BUILD)/final.odb: $(BUILD)/hash/finish | $(BUILD)/logs $(BUILD)/reports
 
 # The technology file names its LEFs relative to the DEF's folder; a DEF read
 # from anywhere else streams without its vias and warns only
-$(KLAYOUT)/alp_port.lyt: $(KIT)/KLayout/asap7.lyt
+$(KLAYOUT)/alp_port.lyt: $(KIT)/KLayout/asap7.lyt flow/backend.mk
 	mkdir -p $(KLAYOUT)
 	python3 $(FLOW_HOME)/util/generate_klayout_tech.py \
 	  --template $< --output $@ --reference-dir $(BUILD) \
 	  --lef-files $(KIT)/lef/asap7_tech_1x_201209.lef \
 	              $(KIT)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
 	              $(KIT)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+	              $(KIT)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
 	              $(KIT)/lef/fakeram_256x128.lef \
 	              $(KIT)/lef/fakeram7_64x256.lef
 
-# The macros have no layout and stay empty cells in the GDS
+# The macros have no layout and stay empty cells in the GDS. Arguments: the
+# DEF's stem and the log's name.
+CELL_GDS := $(foreach vt,L SL R,$(KIT)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+define stream_gds
+rm -f $@
+GDS_ALLOW_EMPTY='fakeram.*' klayout -zz \
+  -rd design_name=$(TOP) \
+  -rd in_def=$(BUILD)/$(1).def \
+  -rd in_files="$(CELL_GDS)" \
+  -rd seal_file= \
+  -rd out_file=$@ \
+  -rd tech_file=$(KLAYOUT)/alp_port.lyt \
+  -rd layer_map= \
+  -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(BUILD)/logs/$(2).log
+! grep -q '^\[ERROR\]' $(BUILD)/logs/$(2).log
+test -s $@
+endef
+
 $(BUILD)/final.gds: $(BUILD)/final.odb $(KLAYOUT)/alp_port.lyt
-	rm -f $@
-	GDS_ALLOW_EMPTY='fakeram.*' klayout -zz \
-	  -rd design_name=$(TOP) \
-	  -rd in_def=$(BUILD)/final.def \
-	  -rd in_files="$(KIT)/gds/asap7sc7p5t_28_L_220121a.gds $(KIT)/gds/asap7sc7p5t_28_SL_220121a.gds" \
-	  -rd seal_file= \
-	  -rd out_file=$@ \
-	  -rd tech_file=$(KLAYOUT)/alp_port.lyt \
-	  -rd layer_map= \
-	  -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(BUILD)/logs/gds.log
-	! grep -q '^\[ERROR\]' $(BUILD)/logs/gds.log
-	test -s $@
+	$(call stream_gds,final,gds)
 
 gds: $(BUILD)/final.gds
 

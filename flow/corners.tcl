@@ -25,6 +25,35 @@ foreach master $macro_masters {
   read_liberty -corner FF $lib_dir/$master.lib
 }
 
+# RVT twins serve only the hold swaps on the routed database, so repair
+# never picks them. Their masters join a stage's database on request. The
+# kit holds two fast SIMPLE views, and the older one is sign-off's.
+foreach corner {SS FF} {
+  foreach family $cell_families {
+    read_liberty -corner $corner [lindex [lsort [glob $lib_dir/asap7sc7p5t_${family}_RVT_${corner}_*.lib]] 0]
+  }
+}
+lappend dont_use_patterns *_ASAP7_75t_R
+
+proc add_rvt_masters {} {
+  if {[[ord::get_db] findMaster BUFx2_ASAP7_75t_R] eq "NULL"} {
+    read_lef -library $::platform/lef/asap7sc7p5t_28_R_1x_220121a.lef
+  }
+}
+
+# Fill of each threshold flavour that the database holds
+proc filler_cells {} {
+  set cells {}
+  foreach vt {L SL R} {
+    foreach name [list FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt] {
+      if {[[ord::get_db] findMaster $name] ne "NULL"} {
+        lappend cells $name
+      }
+    }
+  }
+  return $cells
+}
+
 # ----------------------------------------------------------------------------
 # Scan enable in the flow
 # ----------------------------------------------------------------------------
@@ -100,7 +129,7 @@ proc route_and_fill {report stage} {
   }
   puts "detailed route markers: $markers"
 
-  filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+  filler_placement [filler_cells]
   check_placement -verbose
   global_connect
   check_supply_pins

@@ -13,8 +13,10 @@ relax_scan_enable
 # Threshold swaps
 # ----------------------------------------------------------------------------
 
-# The swap stage's list of cells and their SLVT twins, which share every pin
-# with the LVT cells, so no wire moves. The fillers are placed again after.
+# The swap stage's list of cells and their SLVT or RVT twins, which share
+# every pin with the LVT cells, so no wire moves. The fillers are placed
+# again after.
+add_rvt_masters
 set block [ord::get_db_block]
 set file [open $build/swaps.tcl]
 set swaps 0
@@ -25,13 +27,17 @@ foreach line [split [read $file] \n] {
   if {$inst eq "NULL"} {
     error "swap list names $name, which the routed database does not hold"
   }
-  $inst swapMaster [[ord::get_db] findMaster $master]
+  set twin [[ord::get_db] findMaster $master]
+  if {$twin eq "NULL"} {
+    error "swap list names the master $master, which the database does not hold"
+  }
+  $inst swapMaster $twin
   incr swaps
 }
 close $file
 puts "$swaps threshold swaps applied"
 remove_fillers
-filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+filler_placement [filler_cells]
 check_placement -verbose
 global_connect
 check_supply_pins

@@ -1,10 +1,11 @@
 # ============================================================================
-# swap.tcl  threshold swaps for setup, chosen on the routed database
+# swap.tcl  threshold swaps for setup and hold on the routed database
 # ============================================================================
 
 source $::env(FLOW_ROOT)/flow/corners.tcl
 
 load_stage routed
+add_rvt_masters
 set ::clock_tree_built 1
 read_constraints
 relax_scan_enable
@@ -102,6 +103,79 @@ puts "[dict size $swapped] cells swapped to SLVT, $restored restored for hold"
 report_slack swapped
 
 # ----------------------------------------------------------------------------
+# Swaps for hold
+# ----------------------------------------------------------------------------
+
+# A hold miss that the routed database keeps is mended without new wire as
+# well: the LVT cells of its path at FF, the launching flop included, take
+# their RVT twins, which are slower at every corner. In run 24 six fabric
+# write data port registers missed by up to 5.4 ps, launched 64 ps ahead of
+# their gated capture. A cell is swapped only while the setup slack at SS
+# through it exceeds the margin, since the twin is slower at SS too (about
+# a quarter over the LVT cell's delay).
+set hold_setup_margin 30.0
+
+proc slower_twin {inst} {
+  set master [[$inst getMaster] getName]
+  if {![string match *_ASAP7_75t_L $master] || [regexp {^(ICG|HB)} $master]} {
+    return ""
+  }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+      return ""
+    }
+  }
+  set twin [$::db findMaster [string map {_ASAP7_75t_L _ASAP7_75t_R} $master]]
+  if {$twin eq "NULL"} {
+    return ""
+  }
+  return [$twin getName]
+}
+
+proc setup_slack_through {name} {
+  set slack 1e9
+  foreach pin [get_pins -quiet $name/*] {
+    if {[get_property $pin direction] eq "output"} {
+      set slack [expr {min($slack, [get_property $pin slack_max])}]
+    }
+  }
+  return $slack
+}
+
+set slowed {}
+for {set round 0} {$round < 4} {incr round} {
+  set paths [find_timing_paths -path_delay min -corner FF -group_path_count 1000 \
+    -endpoint_path_count 1 -slack_max 0.0]
+  if {![llength $paths]} break
+  set count 0
+  foreach name [path_cells $paths] {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL" || [dict exists $slowed $name] || [set twin [slower_twin $inst]] eq ""} continue
+    if {[setup_slack_through $name] < $hold_setup_margin} continue
+    dict set slowed $name [[$inst getMaster] getName]
+    replace_cell $name $twin
+    incr count
+  }
+  report_slack "hold $round"
+  puts "  [llength $paths] failing endpoints, $count cells swapped to RVT"
+  if {!$count} break
+}
+
+# An RVT cell on a path that now misses setup at SS goes back to LVT
+set setup_paths [find_timing_paths -path_delay max -corner SS -group_path_count 5000 \
+  -endpoint_path_count 1 -slack_max 0.0]
+set restored 0
+foreach name [path_cells $setup_paths] {
+  if {[dict exists $slowed $name]} {
+    replace_cell $name [dict get $slowed $name]
+    dict unset slowed $name
+    incr restored
+  }
+}
+puts "[dict size $slowed] cells swapped to RVT, $restored restored for setup"
+report_slack final
+
+# ----------------------------------------------------------------------------
 # Swap list
 # ----------------------------------------------------------------------------
 
@@ -110,7 +184,7 @@ report_slack swapped
 # the routed database as read from disk.
 set file [open $build/swaps.tcl w]
 puts $file "# Threshold swaps chosen by flow/swap.tcl on [file tail $build]/routed.odb; generated"
-dict for {name master} $swapped {
+dict for {name master} [dict merge $swapped $slowed] {
   set inst [$block findInst $name]
   puts $file [list $name [[$inst getMaster] getName]]
 }

@@ -18,13 +18,14 @@ set_thread_count $::env(THREADS)
 # Each corner is written in a session of its own. With both corners loaded,
 # the fast view takes the slow clock-to-output and hides hold at the chip.
 read_lef $platform/lef/asap7_tech_1x_201209.lef
-read_lef $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef
-read_lef $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+foreach vt {L SL R} {
+  read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
 foreach master {fakeram_256x128 fakeram7_64x256} {
   read_lef $platform/lef/$master.lef
 }
 source $platform/liberty_suppressions.tcl
-foreach vt {LVT SLVT} {
+foreach vt {LVT SLVT RVT} {
   foreach family {AO INVBUF OA SEQ SIMPLE} {
     read_liberty [glob $lib_dir/asap7sc7p5t_${family}_${vt}_${corner}_*.lib]
   }
