@@ -2,7 +2,7 @@
 # backend.mk  clock tree, routing, repair, GDS and sign-off
 # ============================================================================
 
-.PHONY: cts route swap fix final gds views signoff clock-report clock-report-bad cell-report \
+.PHONY: cts route swap fix final gds base-views base-signoff clock-report clock-report-bad cell-report \
         headroom-report headroom-report-bad
 
 BACKEND  := $(SETTINGS) flow/corners.tcl $(SDC)
@@ -12,7 +12,7 @@ KIT      := $(FLOW_HOME)/platforms/asap7
 
 $(eval $(call stamp,cts,,$(BUILD)/placed.odb $(BACKEND) flow/cts.tcl))
 $(eval $(call stamp,route,,$(BUILD)/cts.odb $(BACKEND) flow/route.tcl))
-$(eval $(call stamp,swap,,$(BUILD)/routed.odb $(BACKEND) flow/swap.tcl))
+$(eval $(call stamp,swap,,$(BUILD)/routed.odb $(BACKEND) flow/swap.tcl flow/vt_swap.tcl))
 $(eval $(call stamp,fix,,$(BUILD)/routed.odb $(BUILD)/swaps.tcl $(BACKEND) flow/fix.tcl))
 $(eval $(call stamp,finish,,$(BUILD)/routed.odb $(BUILD)/swaps.tcl $(BACKEND) flow/finish.tcl))
 
@@ -102,12 +102,19 @@ gds: $(BUILD)/final.gds
 
 VIEW_CORNERS := SS FF
 
+# One session a corner: with both loaded, the fast view takes the slow
+# clock-to-output. The SPEF serves both corners, since one set of RC rules
+# does.
 $(BUILD)/$(TOP)_%.lib: $(BUILD)/final.odb flow/views.tcl $(SDC)
 	rm -f $@
-	VIEW_CORNER=$* $(OPENROAD) flow/views.tcl 2>&1 | tee $(BUILD)/logs/views_$*.log | grep -v '^\[INFO ODB-0227\]'
+	VIEW_CORNER=$* VIEW_STEM=final VIEW_LIB=$@ $(OPENROAD) flow/views.tcl 2>&1 | tee $(BUILD)/logs/views_$*.log | grep -v '^\[INFO ODB-0227\]'
 	test -s $@
 
-views: $(foreach corner,$(VIEW_CORNERS),$(BUILD)/$(TOP)_$(corner).lib)
+BASE_VIEWS := $(foreach corner,$(VIEW_CORNERS),$(BUILD)/$(TOP)_$(corner).lib) \
+              $(addprefix $(BUILD)/final.,gds lef v spef)
+
+base-views: $(BASE_VIEWS)
+	@printf '%s\n' $^ $(SDC) constraints/alp_port_shift.sdc
 
 # ----------------------------------------------------------------------------
 # Own checks on the final database
@@ -143,7 +150,7 @@ cell-report: $(BUILD)/final.odb
 # ----------------------------------------------------------------------------
 
 # Every check runs, and the target fails at the end if any of them failed
-signoff: $(BUILD)/final.gds views
+base-signoff: $(BUILD)/final.gds base-views
 	status=0; \
 	signoff run signoff/alp_port.toml -D build=$(BUILD) --out $(SIGNOFF) || status=1; \
 	scripts/check_scan_shift.sh $(BUILD)/final.v || status=1; \

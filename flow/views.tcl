@@ -1,5 +1,5 @@
 # ============================================================================
-# views.tcl  Liberty timing view of the final block
+# views.tcl  Liberty timing view of a routed revision
 # ============================================================================
 
 set platform  $::env(FLOW_HOME)/platforms/asap7
@@ -38,8 +38,10 @@ foreach master {fakeram_256x128 fakeram7_64x256} {
 # Routed block
 # ----------------------------------------------------------------------------
 
-read_db $build/final.odb
-read_spef $build/final.spef
+# The base's final database, or the ECO's
+set stem $::env(VIEW_STEM)
+read_db $build/$stem.odb
+read_spef $build/$stem.spef
 
 # The SDC's port driver would be counted into every arc of the view, so
 # the chip's own drivers would be counted twice
@@ -51,5 +53,6 @@ rename set_driving_cell {}
 rename sdc_set_driving_cell set_driving_cell
 set_propagated_clock [all_clocks]
 
-write_timing_model -library_name ${top}_$corner $build/${top}_$corner.lib
-puts "view $build/${top}_$corner.lib"
+set view $::env(VIEW_LIB)
+write_timing_model -library_name [file rootname [file tail $view]] $view
+puts "view $view"
