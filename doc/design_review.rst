@@ -305,3 +305,25 @@ their records.
        which share every pin, so no wire moves: +12.3 ps after 158 swaps,
        and setup passes at sign-off.
      - run 24
+   * - F10
+     - The scan enable reached the gate clones' test enables through the
+       repair's BUFx24 nets of about 80 loads each, at up to 0.486 ns of
+       slew at SS, and 148 pins were over the 0.32 ns limit at sign-off.
+     - moderate
+     - After gate cloning and before the clock tree, the repair's buffers
+       below the scan enable's port buffer are removed and a clustered
+       tree is built, at most 16 loads within 20 um at the leaves and 60,
+       150 and 400 um above: 1,469 buffers in three levels for 20,116
+       loads. The limits are repaired once more after the route stage's
+       last hold repair.
+     - run 25
+   * - F11
+     - Hold missed by 5.4 ps at FF on six fabric write data port
+       registers, launched 64 ps ahead of their gated capture, and on two
+       scan links, after routing, where delay cells would need new wires.
+     - moderate
+     - The LVT cells of each path that misses hold at FF, short of the
+       capturing flop, take their RVT twins, which share every pin, while
+       the setup slack through the cell exceeds 30 ps; a cell on a path
+       that then misses setup goes back.
+     - run 25

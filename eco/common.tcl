@@ -2,18 +2,22 @@
 # common.tcl  reports shared by the ECO rounds
 # ============================================================================
 
-set step_start [clock seconds]
-proc step_done {name} {
-  set now [clock seconds]
-  puts [format "step %-24s %6d s" $name [expr {$now - $::step_start}]]
-  set ::step_start $now
-}
-
-proc report_corners {label} {
+# A round starts from the database of the stage before it, under the ECO's
+# constraints. Parasitics are read from the given file, never extracted
+# here: an extraction in a session that then writes the database drops the
+# router's patches from its wires.
+proc open_round {stage spef} {
+  load_stage $stage
+  add_rvt_masters
+  set ::clock_tree_built 1
+  read_constraints
+  relax_scan_enable
+  check_constraints
   foreach corner {SS FF} {
-    puts [format "%-10s %s  setup %6.1f ps  hold %6.1f ps" $label $corner \
-      [path_slack max $corner] [path_slack min $corner]]
+    read_spef -corner $corner $spef
   }
+  report_slack $stage
+  puts [format "SLVT share at the start %.1f%%" [slvt_share]]
 }
 
 # Share of standard cells in SLVT, fill and taps aside
@@ -81,16 +85,6 @@ proc write_paths_report {report} {
 # ----------------------------------------------------------------------------
 # Touched instances
 # ----------------------------------------------------------------------------
-
-# Master, location and orientation of every instance
-proc cell_snapshot {} {
-  set cells [dict create]
-  foreach inst [[ord::get_db_block] getInsts] {
-    dict set cells [$inst getName] \
-      [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
-  }
-  return $cells
-}
 
 # Counts by kind against a snapshot, written to the report; returns the
 # changed instances. A swap keeps the cell's size and changes its threshold

@@ -12,7 +12,7 @@ ECO_SIGNOFF := build/so_eco
 # cells with an incremental route, for what round 1 leaves failing, and
 # joins the list only when the paths that round 1 reports call for it.
 ECO_ROUNDS  ?= round1
-ECO_COMMON  := $(BACKEND) $(ECO_SDC) eco/common.tcl flow/vt_swap.tcl
+ECO_COMMON  := $(BACKEND) $(ECO_SDC) eco/common.tcl flow/vt_swap.tcl flow/incremental.tcl
 
 # ----------------------------------------------------------------------------
 # Rounds

@@ -3,28 +3,15 @@
 # ============================================================================
 
 source $::env(FLOW_ROOT)/flow/corners.tcl
+source $::env(FLOW_ROOT)/flow/incremental.tcl
 source $::env(FLOW_ROOT)/flow/vt_swap.tcl
 source $::env(FLOW_ROOT)/eco/common.tcl
 
 set round eco_round1
 set sdc_file $::env(FLOW_ROOT)/eco/alp_port_eco_func.sdc
 
-load_stage final
-add_rvt_masters
-set ::clock_tree_built 1
-read_constraints
-relax_scan_enable
-check_constraints
-
-# Parasitics are read from the base's file, never extracted here: an
-# extraction in a session that then writes the database drops the router's
-# patches from its wires
+open_round final $build/final.spef
 set block [ord::get_db_block]
-foreach corner {SS FF} {
-  read_spef -corner $corner $build/final.spef
-}
-report_slack base
-puts [format "SLVT share of the base %.1f%%" [slvt_share]]
 step_done load
 
 # ----------------------------------------------------------------------------

@@ -13,7 +13,7 @@ KIT      := $(FLOW_HOME)/platforms/asap7
 $(eval $(call stamp,cts,,$(BUILD)/placed.odb $(BACKEND) flow/cts.tcl))
 $(eval $(call stamp,route,,$(BUILD)/cts.odb $(BACKEND) flow/route.tcl))
 $(eval $(call stamp,swap,,$(BUILD)/routed.odb $(BACKEND) flow/swap.tcl flow/vt_swap.tcl))
-$(eval $(call stamp,fix,,$(BUILD)/routed.odb $(BUILD)/swaps.tcl $(BACKEND) flow/fix.tcl))
+$(eval $(call stamp,fix,,$(BUILD)/routed.odb $(BUILD)/swaps.tcl $(BACKEND) flow/fix.tcl flow/incremental.tcl))
 $(eval $(call stamp,finish,,$(BUILD)/routed.odb $(BUILD)/swaps.tcl $(BACKEND) flow/finish.tcl))
 
 cts:   $(BUILD)/cts.odb
