@@ -148,7 +148,12 @@ South  ``clk``, ``rst_n``, ``apb_``, ``scan_``   M5, M7   125     chip clock, re
 The flit and fabric data buses sit on the north part of the west and east
 edges, beside the data buffers. The fabric request and invalidation pins sit
 on the south part of the east edge, and ``clk`` near the middle of the south
-edge. Exact positions are in the LEF.
+edge. The table below gives each port's pins, with the first and last pin's
+centre measured from the die's south-west corner, along the edge (north for
+the west and east edges, east for the south edge). Both revisions have the
+same pins, and the LEF gives every pin's shape.
+
+.. include:: pin_table.rst
 
 Signals inside the block use M1 to M7, and M8 and M9 carry its power straps.
 The block therefore covers every layer, and no chip signal may cross it. The
@@ -178,25 +183,53 @@ format carries at most 28.4 bytes of write data a cycle in a stream of
 8. Hand-off views
 =================
 
-``make`` builds the views below for each revision from a clean checkout.
+``make views`` builds the views below for both revisions from a clean
+checkout (``make base-views`` and ``make eco-views`` each build one).
 
-=============  ==============================================================
-View           Content
-=============  ==============================================================
-GDS            layout of the block, with the kit's macros as references
-LEF            abstract with the outline, pins, obstructions and power pads
-Liberty        timing model, one file for each sign-off corner
-Netlist        Verilog of kit cells and macros, with the scan chains
-SPEF           parasitics extracted from the routed database
-SDC            the block's constraints for modes ``func`` and ``shift``
-=============  ==============================================================
+==============  ========================================  ================================================
+View            Base, 900 MHz                             ECO, 937.5 MHz
+==============  ========================================  ================================================
+GDS             ``final.gds``                             ``eco.gds``
+LEF             ``final.lef``                             ``eco.lef``
+Liberty         ``alp_port_SS.lib``, ``alp_port_FF.lib``  ``alp_port_eco_SS.lib``, ``alp_port_eco_FF.lib``
+Netlist         ``final.v``                               ``eco.v``
+SPEF            ``final.spef``                            ``eco.spef``
+SDC, ``func``   ``constraints/alp_port_func.sdc``         ``eco/alp_port_eco_func.sdc``
+SDC, ``shift``  ``constraints/alp_port_shift.sdc``        ``eco/alp_port_eco_shift.sdc``
+==============  ========================================  ================================================
 
-The timing models (``make views``) are written for SS and FF, each in an
-OpenROAD session that holds only its own corner's libraries, and without the
-SDC's port driving cell, which the model would otherwise count into every
-arc ahead of the chip's own driver.
+The GDS holds the layout with the kit's macros as references. The LEF
+abstract holds the outline, pins, obstructions and power pads. The netlist
+is Verilog of kit cells and macros, with the scan chains. One SPEF serves
+both corners, since the kit has one set of extraction rules. The timing
+models are written for SS and FF, each in an OpenROAD session that holds
+only its own corner's libraries, and without the SDC's port driving cell,
+which the model would otherwise count into every arc ahead of the chip's
+own driver. Mode ``func`` is the functional mode and mode ``shift`` the
+scan shift mode, with both clocks at 100 MHz.
 
 The chip takes the macros' own views from the same kit. No path from a macro
 reaches a port, so the timing model does not rest on the macros' typical-only
-views. Each revision's views come from its own sign-off run, and the README
-states whether that run passed.
+views. Each revision's views come from its own routed database, and the
+README states whether its sign-off run passed.
+
+9. Placing four copies
+======================
+
+Each copy is placed in orientation R0, in which its power grid, IR drop and
+pad positions were analysed. A mirrored copy would need the chip's bump
+arrays to land on the mirrored pad positions and a new analysis of its drop,
+and none has been made.
+
+The block uses every metal layer, M1 to M7 for signals and M8 and M9 for
+its straps, so no chip wire may cross it. The die holds a margin of 2.16 um
+round the core in which no cell stands, so copies can abut on their north
+edges, which carry no pins. The south edge carries the clock, reset, APB
+and scan pins on M5 and M7, and the chip leaves a routing channel along it.
+The west edge abuts the link layer of its own link, and the east edge needs
+the channel of the fabric stop's wiring for its 706 pins on M4 and M6.
+
+Each copy's straps carry only its own current and its own bumps feed them,
+so the drop of one copy does not depend on its neighbours. The four copies
+share no signal, and each has its own ``clk``, ``apb_pclk``, resets and scan
+ports.

@@ -3,7 +3,7 @@
 # ============================================================================
 
 .PHONY: cts route swap fix final gds base-views base-signoff clock-report clock-report-bad cell-report \
-        headroom-report headroom-report-bad
+        headroom-report headroom-report-bad pin-table
 
 BACKEND  := $(SETTINGS) flow/corners.tcl $(SDC)
 SIGNOFF  := build/so_full
@@ -144,6 +144,10 @@ headroom-report-bad: $(BUILD)/final.odb
 
 cell-report: $(BUILD)/final.odb
 	CHECK_ODB=$(BUILD)/final.odb $(OPENROAD) scripts/cell_report.tcl
+
+# The integration notes' pin table, generated and committed
+pin-table: $(BUILD)/final.odb
+	CHECK_ODB=$(BUILD)/final.odb PIN_TABLE=doc/pin_table.rst $(OPENROAD) scripts/pin_table.tcl
 
 # ----------------------------------------------------------------------------
 # Sign-off
