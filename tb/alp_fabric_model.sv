@@ -313,6 +313,8 @@ module alp_fabric_model
               continue;
             if (fab_hold_dtag >= 0 && responses[i].dtag == fab_hold_dtag && responses[i].opcode != 2'd2)
               continue;
+            if (fab_held.exists(responses[i].dtag) && responses[i].opcode != 2'd2)
+              continue;
             if (fab_hold_walks && responses[i].opcode == 2'd2 && !responses[i].bogus)
               continue;
             candidates.push_back(i);

@@ -121,6 +121,8 @@ module alp_link_model
           note($sformatf("header dtags %0d %0d on the pins next cycle", rx_slot0[0], rx_slot1[0]));
         if (trace && rx_slot0[0] == -2)
           note("data flit on the pins next cycle");
+        if (rx_slot0[0] != -2 && port_idle())
+          expect_idle_entries(rx_slot0[0], rx_slot1[0]);
         if (rx_slot0[0] >= 0 && commands.exists(rx_slot0[0])) begin
           commands[rx_slot0[0]].t_header = cycle + 1;
           header_sent[rx_slot0[0]]       = cycle + 1;

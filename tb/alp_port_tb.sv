@@ -305,7 +305,8 @@ module alp_port_tb;
     mark = count_responses + count_fab_rw + count_fab_walk + count_rx_flits + count_tx_flits
            + count_fab_wd + count_invdone;
     if (mark != progress_mark || (outstanding() == 0 && inval_pending() == 0)
-        || fab_hold_rsp || fab_hold_dtag >= 0 || fab_hold_walks || fab_req_block || fab_wd_block || lnk_rx_hold
+        || fab_hold_rsp || fab_hold_dtag >= 0 || fab_held.size() > 0 || fab_hold_walks || fab_req_block
+        || fab_wd_block || lnk_rx_hold
         || (lnk_tx_mode == 2 && lnk_tx_budget == 0) || !rst_n) begin
       progress_mark  = mark;
       progress_cycle = cycle;
@@ -477,6 +478,7 @@ module alp_port_tb;
     fab_walk_early           = 0;
     fab_hold_rsp             = 0;
     fab_hold_dtag            = -1;
+    fab_held.delete();
     fab_interleave           = 0;
     fab_error_pct            = 0;
     lnk_rx_gap_pct           = 0;
@@ -1524,6 +1526,15 @@ module alp_port_tb;
   // ---------------------------------------------------------------------------
   // tracker_full
   // ---------------------------------------------------------------------------
+  // Read to a warm page with its response held, on a known tracker entry
+  function automatic int send_held(int list[$], int entry);
+    int dtag = command_in(pick(list), 2'd1, 2'd0);
+    fab_held[dtag]       = 1;
+    expected_entry[dtag] = entry;
+    send(dtag);
+    return dtag;
+  endfunction
+
   task automatic test_tracker_full();
     int        pages[$];
     int        misses[$];
@@ -1535,6 +1546,7 @@ module alp_port_tb;
     int        faulty;
     bit [51:0] hole;
     bit [19:0] pasid = 20'h0_7E7E;
+    int        released[3] = '{5, 16, 30};
 
     for (int i = 0; i < 8; i++)
       pages.push_back(map_page(pasid, page_at(pasid, i, 44'h88), 2'd0, 1, 1));
@@ -1658,6 +1670,34 @@ module alp_port_tb;
     lnk_rx_data_gap_pct = 0;
     fab_rt_min          = 16;
     fab_rt_max          = 24;
+
+    // An entry is released at each offset around the cycle in which a
+    // header takes the lowest free entry, while the entry two above it is
+    // free and the others below it are held. The two commands that follow
+    // must take the second lowest free entry and then the released one.
+    foreach (released[k])
+      for (int delay = 0; delay < 10; delay++) begin
+        int held[$];
+        int entry = released[k];
+        for (int e = 0; e < entry + 4; e++)
+          held.push_back(send_held(pages, e));
+        tick(entry + 40);
+        fab_held.delete(held[entry + 2]);
+        tick(30);
+        fab_held.delete(held[1]);
+        tick(30);
+        fab_held.delete(held[0]);
+        tick(30);
+        fab_held.delete(held[entry]);
+        tick(delay);
+        void'(send_held(pages, 0));
+        tick(30);
+        void'(send_held(pages, 1));
+        void'(send_held(pages, entry));
+        tick(30);
+        fab_held.delete();
+        wait_idle("entry released as the lowest is taken");
+      end
 
     // No entry may be lost on the way
     measure_tracker(pages, again);

@@ -51,6 +51,7 @@ package alp_ref_pkg;
   bit fab_walk_early           = '0;
   bit fab_hold_rsp             = '0;
   int fab_hold_dtag            = -1;
+  bit fab_held[int];
   bit fab_interleave           = '0;
   int fab_error_pct            = '0;
 
@@ -330,6 +331,29 @@ package alp_ref_pkg;
   endfunction
 
   // ---------------------------------------------------------------------------
+  // Tracker entries
+  // ---------------------------------------------------------------------------
+  int     expected_entry[int];
+  longint last_response = -1;
+
+  // The last flit of a response releases its entry, and the free entries are
+  // formed a cycle later, so two cycles are allowed before the port is idle.
+  function automatic bit port_idle();
+    foreach (commands[d])
+      if (commands[d].t_header >= 0)
+        return 0;
+    return cycle > last_response + 2;
+  endfunction
+
+  function automatic void expect_idle_entries(int dtag0, int dtag1);
+    int entry = 0;
+    if (dtag0 >= 0)
+      expected_entry[dtag0] = entry++;
+    if (dtag1 >= 0)
+      expected_entry[dtag1] = entry;
+  endfunction
+
+  // ---------------------------------------------------------------------------
   // Invalidations
   // ---------------------------------------------------------------------------
   typedef struct {
@@ -500,6 +524,8 @@ package alp_ref_pkg;
     first                     = pick;
     pick                      = order_queue[first];
     order_queue.delete(first);
+    if (expected_entry.exists(pick) && int'(tag[5:0]) != expected_entry[pick])
+      fail($sformatf("dtag %0d has tag %h, not the lowest free tracker entry %0d", pick, tag, expected_entry[pick]));
     commands[pick].issued     = 1;
     commands[pick].fab_tag    = tag;
     commands[pick].map_index  = index;
@@ -595,7 +621,9 @@ package alp_ref_pkg;
     if (!commands.exists(dtag))
       return;
     commands.delete(dtag);
+    expected_entry.delete(dtag);
     count_responses++;
+    last_response = cycle;
   endfunction
 
   // ---------------------------------------------------------------------------
@@ -607,6 +635,7 @@ package alp_ref_pkg;
     new_requests.delete();
     new_dtags.delete();
     commands.delete();
+    expected_entry.delete();
     order_queue.delete();
     inval_next = invals.size();
     last_core_reset = cycle;
