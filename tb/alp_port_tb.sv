@@ -576,6 +576,14 @@ module alp_port_tb;
   task automatic feed(int list[$], bit [1:0] size, int mode);
     while (u_link.rx_backlog() < 24) begin
       int dtag[2];
+      if (mode == 3) begin
+        send(command_in(pick(list), 2'd1, size), command_in(pick(list), 2'd1, size));
+        if (feed_index++ % 2 == 0)
+          send(command_in(pick(list), 2'd2, size));
+        else
+          send(-1, command_in(pick(list), 2'd2, size));
+        continue;
+      end
       for (int k = 0; k < 2; k++) begin
         bit [1:0] opcode;
         case (mode)
@@ -658,6 +666,20 @@ module alp_port_tb;
     $display("FIGURE rx_payload_bytes_per_cycle %.2f", 32.0 * real'(count_rx_data - base_data) / 2000.0);
     expect_rate("ingress flits", count_rx_flits - base, 2000);
     wait_idle("ingress window");
+
+    // Ingress flits, a header of two reads then a header of one write
+    for (int t = 0; t < 300; t++) begin
+      feed(pages, 2'd0, 3);
+      tick();
+    end
+    base = count_rx_flits;
+    for (int t = 0; t < 2000; t++) begin
+      feed(pages, 2'd0, 3);
+      tick();
+    end
+    $display("FIGURE rx_mixed_flit_bytes_per_cycle %.2f", 32.0 * real'(count_rx_flits - base) / 2000.0);
+    expect_rate("ingress flits of one- and two-slot headers", count_rx_flits - base, 2000);
+    wait_idle("mixed header window");
 
     // Egress flits, 128-byte reads, round trip 20 to 100
     fab_rt_min = 20;
