@@ -1500,6 +1500,38 @@ module alp_port_tb;
     wait_idle("trickle");
     if (u_link.rx_credit_max > 8)
       fail("more than 8 ingress credits held");
+
+    // Egress credits opened on a backlog of 128-byte reads while the fabric
+    // returns the interleaved beats of as many reads again. The backlog alone
+    // fills the window, so a flit must leave in every cycle of it.
+    for (int round = 0; round < 12; round++) begin
+      lnk_tx_mode   = 2;
+      lnk_tx_budget = 0;
+      core_reset();
+      wait_ready();
+      for (int i = 0; i < 22; i++)
+        send(command_in(pages[i % 8], 2'd1, 2'd2));
+      tick(300);
+      for (int i = 0; i < 22; i++) begin
+        int dtag = command_in(pages[i % 8], 2'd1, 2'd2);
+        fab_held[dtag] = 1;
+        send(dtag);
+      end
+      tick(200);
+      fab_interleave = 1;
+      fab_held.delete();
+      lnk_tx_mode    = 0;
+      flits_before   = count_tx_flits;
+      while (count_tx_flits == flits_before)
+        tick();
+      flits_before = count_tx_flits;
+      tick(90);
+      if (count_tx_flits - flits_before < 90)
+        fail($sformatf("%0d egress flits in the 90 cycles after credits opened on a backlog of 94",
+                       count_tx_flits - flits_before));
+      fab_interleave = 0;
+      wait_idle("backlog under read data");
+    end
   endtask
 
   // ---------------------------------------------------------------------------
