@@ -1725,6 +1725,28 @@ module alp_port_tb;
     fab_rt_min          = 16;
     fab_rt_max          = 24;
 
+    // Every entry in turn takes a 128-byte write whose data flits are held
+    // back until its request has left, with reads holding the entries below
+    for (int entry = 0; entry < entries; entry++) begin
+      int write;
+      fab_hold_rsp = 1;
+      for (int i = 0; i < entry; i += 2)
+        if (i + 1 < entry)
+          send(command_in(pick(pages), 2'd1, 2'd0), command_in(pick(pages), 2'd1, 2'd0));
+        else
+          send(command_in(pick(pages), 2'd1, 2'd0));
+      tick(entry / 2 + 12);
+      lnk_rx_data_gap_pct   = 100;
+      write                 = command_in(pick(pages), 2'd2, 2'd2);
+      expected_entry[write] = entry;
+      send(write);
+      tick(30);
+      lnk_rx_data_gap_pct = 0;
+      tick(30);
+      fab_hold_rsp = 0;
+      wait_idle("write data held after its request");
+    end
+
     // An entry is released at each offset around the cycle in which a
     // header takes the lowest free entry, while the entry two above it is
     // free and the others below it are held. The two commands that follow
