@@ -97,9 +97,22 @@ repair_hold 10 {HB1xp67}
 # The smallest delay cell can drive a long scan link, and nine scan inputs
 # read 0.32 to 0.37 ns of slew at SS once routed in run 24, past this
 # stage's repair at a 10% margin. The limits are repaired once more after
-# hold repair, at a 20% margin.
+# hold repair, at a 20% margin. In run 25 the repair refused to start here
+# (EST-0104, parasitics left invalid since the last estimate), so on that
+# refusal the wires are estimated afresh, from placement and then from the
+# global routes, and the repair runs again. A second refusal leaves the
+# limits to sign-off's electrical check, and the log says so.
 unset_case_analysis [get_ports scan_en]
-repair_design -slew_margin 20 -cap_margin 20
+set refused [catch {repair_design -slew_margin 20 -cap_margin 20} message]
+if {$refused && [string match *EST-0104* $message]} {
+  puts "repair_design refused ($message), parasitics estimated afresh"
+  estimate_parasitics -placement
+  estimate_parasitics -global_routing
+  set refused [catch {repair_design -slew_margin 20 -cap_margin 20} message]
+}
+if {$refused} {
+  puts "WARNING: limits not repaired after hold repair: $message"
+}
 set_case_analysis 0 [get_ports scan_en]
 reroute_changed $build/reports/route_congestion_hold.rpt
 
