@@ -6,15 +6,19 @@
 # moves no pin and needs no new wire. Clock gates, delay cells and the
 # tree's cells are left alone.
 
-# Slack figures from the paths themselves. After RVT swaps in a session the
-# timer's worst_slack read -869 ps at SS while no path was found failing,
-# and a fresh session read the same netlist at +12.3 ps (run 24).
+# Slack figures from the paths themselves, one path for each path group.
+# After a batch of swaps the delays are computed afresh
+# (sta::delays_invalid): the incremental update read hold at FF 5 ps worse
+# after a batch was taken back than before it was made (run 25's global
+# route database), and -869 ps of setup where a fresh session read
+# +12.3 ps (run 24).
+# One path comes back for each path group, so the worst is taken of them
 proc path_slack {delay corner} {
   set paths [find_timing_paths -path_delay $delay -corner $corner -group_path_count 1]
   if {![llength $paths]} {
     error "no $delay path at $corner"
   }
-  return [get_property [lindex $paths 0] slack]
+  tcl::mathfunc::min {*}[lmap path $paths {get_property $path slack}]
 }
 
 proc path_tns {corner} {
@@ -50,24 +54,47 @@ proc path_cells {paths {with_capture 1}} {
   return $cells
 }
 
+# Every cell that drives a net of the timer's clock network: the tree's
+# buffers, the delay buffers ahead of leaf nets and SRAM branches, and the
+# clock gates, whichever signal type their nets carry in the database
+proc clock_drivers {} {
+  if {![info exists ::clock_drivers]} {
+    set ::clock_drivers [dict create]
+    foreach net [sta::find_all_clk_nets] {
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          dict set ::clock_drivers [$iterm getInst] 1
+        }
+      }
+    }
+    puts "[dict size $::clock_drivers] cells drive the clock network"
+  }
+  return $::clock_drivers
+}
+
 proc vt_twin {inst from to} {
   set master [[$inst getMaster] getName]
   if {![string match *_ASAP7_75t_$from $master] || [regexp {^(ICG|HB)} $master]} {
     return NULL
   }
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
-      return NULL
-    }
+  # The kit's two fast RVT views of the simple cells share one library
+  # name, and in the one read the XOR, XNOR and half adder arcs differ from
+  # the slow view's (STA-1111), so those cells keep their threshold
+  if {$to eq "R" && [regexp {^(XOR|XNOR|HA)} $master]} {
+    return NULL
+  }
+  if {[dict exists [clock_drivers] $inst]} {
+    return NULL
   }
   [ord::get_db] findMaster [regsub "_ASAP7_75t_$from\$" $master "_ASAP7_75t_$to"]
 }
 
-# Worst setup slack at the cell's pins, so that a flop's own capture counts
-proc setup_slack_at {instance} {
+# Worst slack at the cell's pins, so that a flop's own capture counts
+proc slack_at {instance property {direction any}} {
   set slack 1e9
   foreach pin [get_pins -of_objects $instance] {
-    set pin_slack [get_property $pin slack_max]
+    if {$direction ne "any" && [get_property $pin direction] ne $direction} continue
+    set pin_slack [get_property $pin $property]
     if {$pin_slack ne "INF" && $pin_slack ne ""} {
       set slack [expr {min($slack, $pin_slack)}]
     }
@@ -97,6 +124,7 @@ proc swap_for_setup {} {
       $inst swapMaster $twin
       incr count
     }
+    sta::delays_invalid
     report_slack "setup $round"
     puts "  [llength $paths] failing endpoints, $count cells swapped to SLVT"
     if {!$count} break
@@ -112,6 +140,7 @@ proc swap_for_setup {} {
       incr restored
     }
   }
+  sta::delays_invalid
   puts "[dict size $swapped] cells swapped to SLVT, $restored restored for hold"
   return $swapped
 }
@@ -128,36 +157,59 @@ proc swap_for_setup {} {
 proc swap_for_hold {setup_margin} {
   set slowed {}
   for {set round 0} {$round < 4} {incr round} {
+    # Each search frees the paths of the one before, so the worst slack is
+    # read first
+    set before [path_slack min FF]
     set paths [find_timing_paths -path_delay min -corner FF -group_path_count 1000 \
       -endpoint_path_count 1 -slack_max 0.0]
     if {![llength $paths]} break
-    set count 0
+    # Candidates are chosen on the timing at the round's start, since each
+    # swap would otherwise update the timer before the next query
+    set round_swaps {}
     dict for {inst instance} [path_cells $paths 0] {
       if {[dict exists $slowed $inst]} continue
       set twin [vt_twin $inst L R]
-      if {$twin eq "NULL" || [setup_slack_at $instance] < $setup_margin} continue
-      dict set slowed $inst [$inst getMaster]
-      $inst swapMaster $twin
-      incr count
+      if {$twin eq "NULL" || [slack_at $instance slack_max] < $setup_margin} continue
+      # An RVT flop needs more hold at its own inputs
+      if {[[$inst getMaster] isSequential] && [slack_at $instance slack_min input] < 10.0} continue
+      dict set round_swaps $inst [list [$inst getMaster] $twin]
     }
+    dict for {inst masters} $round_swaps {
+      $inst swapMaster [lindex $masters 1]
+      dict set round_swaps $inst [lindex $masters 0]
+    }
+    sta::delays_invalid
     report_slack "hold $round"
-    puts "  [llength $paths] failing endpoints, $count cells swapped to RVT"
-    if {!$count} break
+    puts "  [llength $paths] failing endpoints, [dict size $round_swaps] cells swapped to RVT"
+
+    # A round that leaves the worst hold slack worse is taken back
+    if {[path_slack min FF] < $before} {
+      dict for {inst master} $round_swaps {
+        $inst swapMaster $master
+      }
+      sta::delays_invalid
+      puts "  round taken back, hold at FF [format %.1f [path_slack min FF]] ps"
+      break
+    }
+    set slowed [dict merge $slowed $round_swaps]
+    if {![dict size $round_swaps]} break
   }
 
   set paths [find_timing_paths -path_delay max -corner SS -group_path_count 5000 \
     -endpoint_path_count 1 -slack_max 0.0]
+  set failing_cells [dict keys [path_cells $paths]]
   if {[llength $paths]} {
     report_checks -path_delay max -corner SS -format full_clock_expanded -fields {slew cap} -digits 1
   }
   set restored 0
-  foreach inst [dict keys [path_cells $paths]] {
+  foreach inst $failing_cells {
     if {[dict exists $slowed $inst]} {
       $inst swapMaster [dict get $slowed $inst]
       dict unset slowed $inst
       incr restored
     }
   }
+  sta::delays_invalid
   puts "[dict size $slowed] cells swapped to RVT, $restored restored for setup"
   return $slowed
 }
