@@ -14,7 +14,7 @@ $(eval $(call stamp,cts,,$(BUILD)/placed.odb $(BACKEND) flow/cts.tcl))
 $(eval $(call stamp,route,,$(BUILD)/cts.odb $(BACKEND) flow/route.tcl))
 $(eval $(call stamp,swap,,$(BUILD)/routed.odb $(BACKEND) flow/swap.tcl flow/vt_swap.tcl))
 $(eval $(call stamp,fix,,$(BUILD)/routed.odb $(BUILD)/swaps.tcl $(BACKEND) flow/fix.tcl flow/incremental.tcl))
-$(eval $(call stamp,finish,,$(BUILD)/routed.odb $(BUILD)/swaps.tcl $(BACKEND) flow/finish.tcl))
+$(eval $(call stamp,finish,,$(BUILD)/fixed.odb $(BACKEND) flow/finish.tcl))
 
 cts:   $(BUILD)/cts.odb
 route: $(BUILD)/routed.odb
@@ -34,16 +34,14 @@ $(BUILD)/routed.odb: $(BUILD)/hash/route | $(BUILD)/logs $(BUILD)/reports
 	test -s $@
 
 # Setup repair by threshold swaps only, which leaves every wire in place;
-# the final stage applies the list
+# the fix stage applies the list
 $(BUILD)/swaps.tcl: $(BUILD)/hash/swap | $(BUILD)/logs $(BUILD)/reports
 	rm -f $@
 	$(OPENROAD) flow/swap.tcl 2>&1 | tee $(BUILD)/logs/swap.log | grep -v '^\[INFO ODB-0227\]'
 	test -s $@
 
-# Repair with new cells on the routed database, not in the chain to the
-# final views, since no run of it has yet ended with a clean detailed route
-# (runs 15 and 16, and two runs on run 22's database); it reads the swap
-# stage's parasitics
+# The swap list applied to the routed database, and delay cells on the
+# hold misses that swaps leave, with an incremental route
 $(BUILD)/fixed.odb: $(BUILD)/hash/fix | $(BUILD)/logs $(BUILD)/reports
 	rm -f $@
 	$(OPENROAD) flow/fix.tcl 2>&1 | tee $(BUILD)/logs/fix.log | grep -v '^\[INFO ODB-0227\]'

@@ -4,40 +4,12 @@
 
 source $::env(FLOW_ROOT)/flow/corners.tcl
 
-load_stage routed
+load_stage fixed
 set ::clock_tree_built 1
 read_constraints
 relax_scan_enable
-
-# ----------------------------------------------------------------------------
-# Threshold swaps
-# ----------------------------------------------------------------------------
-
-# The swap stage's list of cells and their SLVT or RVT twins, which share
-# every pin with the LVT cells, so no wire moves. The fillers are placed
-# again after.
 add_rvt_masters
 set block [ord::get_db_block]
-set file [open $build/swaps.tcl]
-set swaps 0
-foreach line [split [read $file] \n] {
-  if {$line eq "" || [string index $line 0] eq "#"} continue
-  lassign $line name master
-  set inst [$block findInst $name]
-  if {$inst eq "NULL"} {
-    error "swap list names $name, which the routed database does not hold"
-  }
-  set twin [[ord::get_db] findMaster $master]
-  if {$twin eq "NULL"} {
-    error "swap list names the master $master, which the database does not hold"
-  }
-  $inst swapMaster $twin
-  incr swaps
-}
-close $file
-puts "$swaps threshold swaps applied"
-remove_fillers
-filler_placement [filler_cells]
 check_placement -verbose
 global_connect
 check_supply_pins

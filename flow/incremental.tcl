@@ -17,6 +17,35 @@ proc report_corners {label} {
 }
 
 # ----------------------------------------------------------------------------
+# Threshold swaps
+# ----------------------------------------------------------------------------
+
+# The swap stage's list of cells and their SLVT or RVT twins, which share
+# every pin with the LVT cells, so no wire moves
+proc apply_swaps {list_file} {
+  add_rvt_masters
+  set block [ord::get_db_block]
+  set file [open $list_file]
+  set swaps 0
+  foreach line [split [read $file] \n] {
+    if {$line eq "" || [string index $line 0] eq "#"} continue
+    lassign $line name master
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      error "swap list names $name, which the database does not hold"
+    }
+    set twin [[ord::get_db] findMaster $master]
+    if {$twin eq "NULL"} {
+      error "swap list names the master $master, which the database does not hold"
+    }
+    $inst swapMaster $twin
+    incr swaps
+  }
+  close $file
+  puts "$swaps threshold swaps applied"
+}
+
+# ----------------------------------------------------------------------------
 # Snapshots
 # ----------------------------------------------------------------------------
 
