@@ -29,7 +29,7 @@ step_done paths
 # twin costs about a quarter of the LVT cell's delay at SS, hence the setup
 # margin of a hold swap.
 set cells_before [cell_snapshot]
-set swapped [swap_for_setup]
+set swapped [restore_for_hold [swap_for_setup] SS]
 set slowed [swap_for_hold 30.0]
 report_slack swapped
 report_touched $cells_before $build/reports/${round}_touched.txt
