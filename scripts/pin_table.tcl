@@ -39,7 +39,9 @@ proc edge_of {x y} {
 }
 
 set buses [dict create]
+# Supply pins are the straps' pads, given in the notes' power section
 foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} continue
   set name [$bterm getName]
   regsub {\[\d+\]$} $name {} bus
   set pins [$bterm getBPins]
@@ -109,4 +111,4 @@ foreach line [lrange $lines 1 end] {
 }
 puts $file $rule
 close $file
-puts "pin_table: [llength $rows] ports of [llength [$block getBTerms]] pins written to $::env(PIN_TABLE)"
+puts "pin_table: [llength $rows] ports written to $::env(PIN_TABLE)"
