@@ -58,7 +58,9 @@ $(BUILD)/final.odb: $(BUILD)/hash/finish | $(BUILD)/logs $(BUILD)/reports
 # ----------------------------------------------------------------------------
 
 # The technology file names its LEFs relative to the DEF's folder; a DEF read
-# from anywhere else streams without its vias and warns only
+# from anywhere else streams without its vias and warns only. The reader
+# would also take every LEF beside the DEF, and the block's own abstracts
+# of both revisions stand there, each a second MACRO alp_port.
 $(KLAYOUT)/alp_port.lyt: $(KIT)/KLayout/asap7.lyt flow/backend.mk
 	mkdir -p $(KLAYOUT)
 	python3 $(FLOW_HOME)/util/generate_klayout_tech.py \
@@ -69,6 +71,8 @@ $(KLAYOUT)/alp_port.lyt: $(KIT)/KLayout/asap7.lyt flow/backend.mk
 	              $(KIT)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
 	              $(KIT)/lef/fakeram_256x128.lef \
 	              $(KIT)/lef/fakeram7_64x256.lef
+	sed -i 's#<lefdef>#<lefdef>\n   <read-lef-with-def>false</read-lef-with-def>#' $@
+	grep -q '<read-lef-with-def>false' $@
 
 # The macros have no layout and stay empty cells in the GDS. Arguments: the
 # DEF's stem and the log's name.
