@@ -2,7 +2,7 @@
 # backend.mk  clock tree, routing, repair, GDS and sign-off
 # ============================================================================
 
-.PHONY: cts route swap fix final gds base-views base-signoff clock-report clock-report-bad cell-report \
+.PHONY: cts route swap fix limits final gds base-views base-signoff clock-report clock-report-bad cell-report \
         headroom-report headroom-report-bad pin-table
 
 BACKEND  := $(SETTINGS) flow/corners.tcl $(SDC)
@@ -14,12 +14,14 @@ $(eval $(call stamp,cts,,$(BUILD)/placed.odb $(BACKEND) flow/cts.tcl))
 $(eval $(call stamp,route,,$(BUILD)/cts.odb $(BACKEND) flow/route.tcl))
 $(eval $(call stamp,swap,,$(BUILD)/routed.odb $(BACKEND) flow/swap.tcl flow/vt_swap.tcl))
 $(eval $(call stamp,fix,,$(BUILD)/routed.odb $(BUILD)/swaps.tcl $(BACKEND) flow/fix.tcl flow/incremental.tcl))
-$(eval $(call stamp,finish,,$(BUILD)/fixed.odb $(BACKEND) flow/finish.tcl))
+$(eval $(call stamp,limits,,$(BUILD)/fixed.odb $(BACKEND) flow/limits.tcl flow/vt_swap.tcl flow/incremental.tcl))
+$(eval $(call stamp,finish,,$(BUILD)/fixed.odb $(BUILD)/limit_swaps.tcl $(BACKEND) flow/finish.tcl flow/incremental.tcl))
 
 cts:   $(BUILD)/cts.odb
 route: $(BUILD)/routed.odb
 swap:  $(BUILD)/swaps.tcl
 fix:   $(BUILD)/fixed.odb
+limits: $(BUILD)/limit_swaps.tcl
 final: $(BUILD)/final.gds
 
 # ----------------------------------------------------------------------------
@@ -45,6 +47,13 @@ $(BUILD)/swaps.tcl: $(BUILD)/hash/swap | $(BUILD)/logs $(BUILD)/reports
 $(BUILD)/fixed.odb: $(BUILD)/hash/fix | $(BUILD)/logs $(BUILD)/reports
 	rm -f $@
 	$(OPENROAD) flow/fix.tcl 2>&1 | tee $(BUILD)/logs/fix.log | grep -v '^\[INFO ODB-0227\]'
+	test -s $@
+
+# Drivers of pins near the slew limit on the routed wires take their SLVT
+# twins; the final stage applies the list
+$(BUILD)/limit_swaps.tcl: $(BUILD)/hash/limits | $(BUILD)/logs $(BUILD)/reports
+	rm -f $@
+	$(OPENROAD) flow/limits.tcl 2>&1 | tee $(BUILD)/logs/limits.log | grep -v '^\[INFO ODB-0227\]'
 	test -s $@
 
 $(BUILD)/final.odb: $(BUILD)/hash/finish | $(BUILD)/logs $(BUILD)/reports

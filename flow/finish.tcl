@@ -3,12 +3,13 @@
 # ============================================================================
 
 source $::env(FLOW_ROOT)/flow/corners.tcl
+source $::env(FLOW_ROOT)/flow/incremental.tcl
 
 load_stage fixed
 set ::clock_tree_built 1
 read_constraints
 relax_scan_enable
-add_rvt_masters
+apply_swaps $build/limit_swaps.tcl
 set block [ord::get_db_block]
 check_placement -verbose
 global_connect
