@@ -324,6 +324,17 @@ their records.
      - moderate
      - The LVT cells of each path that misses hold at FF, short of the
        capturing flop, take their RVT twins, which share every pin, while
-       the setup slack through the cell exceeds 30 ps; a cell on a path
-       that then misses setup goes back.
+       the setup slack through the cell exceeds 30 ps. In run 25 detailed
+       routing left -13.2 ps on 210 endpoints and the swaps cleared 113, so
+       a fix stage puts the smallest delay cells on the rest and routes
+       their nets incrementally: +3.7 ps at FF.
+     - run 25
+   * - F12
+     - A flop's 100 um scan link reached its scan input at 0.323 ns of slew
+       at SS, over the 0.32 ns limit, on a net that no repair had seen
+       since global routing.
+     - moderate
+     - A limits stage reads the fixed database's extracted wires and swaps
+       the driver of every pin within 5% of the limit to its SLVT twin,
+       unless hold suffers; the final stage applies the list.
      - run 25

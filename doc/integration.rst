@@ -43,16 +43,17 @@ pins, is at most 350 ps, and the flow aims at 300 ps. The figure of each
 revision is measured on its routed database and given with its hand-off
 views. The link layer and the fabric stop must balance their trees to that
 figure, because the block's port budgets count from the mean clock arrival at
-its port registers. The figures of the latest routed database (run 24,
-base revision, not yet signed off) are given below; the ECO revision keeps
-the same tree.
+its port registers. The figures below are those of run 25's final
+database (base revision), on its extracted parasitics; the ECO revision
+keeps the same tree, and its round 1 changed no clock cell.
 
 ====================  ==========  ==========
 Clock arrival         SS          FF
 ====================  ==========  ==========
-Mean, all registers   286.9 ps    198.7 ps
-Mean, port registers  288.9 ps    203.1 ps
-Latest register       326.8 ps    240.4 ps
+Mean, all registers   286.6 ps    196.6 ps
+Mean, port registers  284.9 ps    198.5 ps
+Earliest register     261.5 ps    173.4 ps
+Latest register       334.8 ps    245.8 ps
 ====================  ==========  ==========
 
 The share of the ``clk`` period left to the chip outside the block is given

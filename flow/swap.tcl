@@ -43,7 +43,7 @@ report_slack final
 # ----------------------------------------------------------------------------
 
 # The extraction drops the router's patches from the wires in this session,
-# so the database is not written here. The final stage applies the list to
+# so the database is not written here. The fix stage applies the list to
 # the routed database as read from disk.
 set file [open $build/swaps.tcl w]
 puts $file "# Threshold swaps chosen by flow/swap.tcl on [file tail $build]/routed.odb; generated"
