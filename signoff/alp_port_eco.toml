@@ -63,7 +63,7 @@ max    = 4.0
 # Feed points on the M9 straps under each 16 um bump pad, VDD and VSS on
 # 50 um arrays offset by 25 um, as written by scripts/bump_sources.tcl
 [power]
-workload = "test=workload"
+workload = "+test=workload +period_ns=1.0667"
 sources.VDD = [
   ["M9", 20.360, 6.500],
   ["M9", 20.360, 12.500],
