@@ -110,21 +110,36 @@ in either order.
 ========
 
 The block has one supply pair, VDD and VSS, with no power domains. Timing is
-signed off at 0.63 V at the slow corner. The power of one instance is about
-128 mW on the sustained workload of the routed database of run 16, of
-which about 87 mW is in the macros (run 14); the macros' share rests on the
-specification's figure for each macro and is an estimate.
+signed off at 0.63 V at the slow corner. The power of one instance is 126.2 mW
+on the sustained workload at 900 MHz (run 25's base, sign-off's power
+check); the macros' share rests on the specification's figure for each
+macro (5 mW a buffer bank, 4 mW a way, 56 mW in all) and is an estimate.
+The ECO revision takes 129.2 mW on the same workload at 937.5 MHz, and its
+static drop is 1.54% on VDD and 1.27% on VSS (run 25, ECO round 1,
+sign-off's power and ir checks run on their own).
 
 The block is fed from the chip's bumps directly above it. Each rail needs an
 array of bumps at a pitch of 50 um, the VDD and VSS arrays offset by 25 um in
 both directions, landing on the block's M9 straps. Each bump is taken as a
 16 um pad on its strap, and the pad positions are given in the block's LEF.
 On the outline of 181.332 x 362.880 um (die) the pads give 32 VDD and 21
-VSS bumps over the block and 237 feed points on the M9 straps (run 22's
-power grid). The static drop was last measured on the outline of runs 16
-and 18 (180.3 x 356.4 um), at 1.51% on VDD and 1.65% on VSS in run 18; it
-has not yet been measured on the present outline. A coarser array needs a
-new drop analysis of the block.
+VSS bumps over the block and 237 feed points on the M9 straps
+(``scripts/bump_sources.tcl``, run 22's power grid). The pads' centres are
+given below, from the die's south-west corner; the top row of VDD pads
+overhangs the north edge and lands on the straps with one feed point each.
+
+=====  ==================================  ================================
+Rail   Columns, x (um)                     Rows, y (um)
+=====  ==================================  ================================
+VDD    14.96, 63.56, 112.16, 160.76        12.5, then every 50 to 362.5
+VSS    36.56, 85.16, 139.16                37.5, then every 50 to 337.5
+=====  ==================================  ================================
+
+On this outline the static drop of run 25's base is 1.48% on VDD and
+1.22% on VSS at its workload power (sign-off's ir check, with the
+specification's macro powers), which leaves 1.52% and 1.78% of the 3% per
+rail to the levels above, whose drops add to the block's. The ECO revision
+leaves 1.46% and 1.73%. A coarser array needs a new drop analysis of the block.
 
 The block's static IR drop is at most 3% of the supply on each rail, from its
 bump pads to its cells. The drop above the pads, in the package and bumps,

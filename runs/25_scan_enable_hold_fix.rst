@@ -119,3 +119,77 @@ database, in a copy of the build folder:
   7 threshold swaps applied
   routed SS  setup 9.6 ps  hold 9.9 ps
   routed FF  setup 260.0 ps  hold 3.7 ps
+
+6 Sign-off of the base
+----------------------
+
+``signoff run signoff/alp_port.toml --record`` ran in full on that final
+database (53 minutes, beside the ECO's run):
+
+.. code-block:: text
+
+  PASS  electrical   13 of 13 items passed
+  PASS  slack        36 of 36 items passed
+  PASS  clocks       16 of 16 items passed
+  PASS  drc          3 of 3 items passed
+  PASS  lvs          7 of 7 items passed
+  PASS  ir           2 of 2 items passed
+        drop/VDD: 1.4803 % (at most 3), drop/VSS: 1.2219 % (at most 3)
+  FAIL  goals        8 of 9 items passed
+        fail bench_fab_write_bytes_per_cycle: 31.75 (at least 32)
+  SIGNOFF FAIL alp_port (not signed off): 27 passed; failed: goals
+
+Every check but goals passed: setup +9.6 ps and hold +3.7 ps, port skew
+42.1 ps of the 55.6 ps allowed at SS, power 126.2 mW, routing, equivalence,
+the function checks and mutants (96.7% and 95%). The one failing goal comes
+from the bench, not the layout: the workload's write window saw 127 beats
+in 128 cycles. It read 32.00 in run 24, before a new workload window
+(headers of one and two slots in turn, written to catch a mutant of the
+command queue's room) shifted the random stream of the windows after it.
+The idle cycle's cause has not been traced, and it stands in the pending
+list.
+
+7 Own checks
+------------
+
+On the same database: the scan shift simulation passed all 16 chains, the
+four-state reset simulation passed on the RTL and the final netlist, the
+floorplan and scan check passed every item, the cell report gave 81,482
+cells, 50.5% utilization and 4.8% SLVT, and the headroom report passed
+(density 54.8% in the tracker and 50.2% in the lookup, routing 24.2% and
+16.6% of track length). The clock report failed on the flow's aims:
+
+.. code-block:: text
+
+  group      corner  count    min_ps   mean_ps    max_ps spread_ps
+  flops      SS      17863     261.5     286.6     334.8      73.4
+  port       SS       1217     261.5     284.9     325.9      64.5
+  flops      FF      17863     173.4     196.6     245.8      72.4
+  missed: insertion SS 334.8 ps over the target of 330.0 ps
+  missed: clk flops SS spread over 73.4 ps
+
+Six SRAMs lie outside 30 to 70 ps of lead (write banks 0 and 1 at 90.3 and
+89.0 ps at SS, read banks 0 to 2 at 22.4 to 29.1 ps at FF, way 2 at
+29.7 ps at SS).
+
+==============================  ==================  ==================
+Final database                  Run 24              Run 25
+==============================  ==================  ==================
+Setup at SS                     +12.3 ps            +9.6 ps
+Hold at FF                      -5.4 ps             +3.7 ps
+Pins over the slew limit        148                 0
+Hold cells                      3,895               4,201
+Latest clk flop at SS           326.8 ps            334.8 ps
+Spread of clk flops at SS       68.1 ps             73.4 ps
+IR drop, VDD and VSS            not judged          1.48% and 1.22%
+Sign-off                        partial             27 passed, goals failed
+==============================  ==================  ==================
+
+8 Not done
+----------
+
+The final stage's second version ran in a copy of the build folder, since
+sign-off was still reading the first; both come from the same fixed
+database. One `make signoff` from a clean checkout has not been run at the
+latest commit. The latest clk flop moved from 326.8 to 334.8 ps against
+run 24, and the cause was not traced.

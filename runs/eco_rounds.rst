@@ -1,0 +1,92 @@
+937.5 MHz ECO rounds
+====================
+
+The rounds run on the base's final database (run 25) under the ECO's own
+constraints at 1.0667 ns, and each round's figures come from its own
+script's report unless the table names another source. Touched instances
+count against the base's 81,481 cells.
+
+1 Rounds
+--------
+
+=====================  ==================================
+Figure                 Round 1
+=====================  ==================================
+Commit                 29778ee
+Added, removed         0, 0
+Resized, moved         0, 0
+Threshold swaps        717 (LVT to SLVT)
+Touched, cumulative    717, 0.88% of the 4%
+Setup at SS            -34.7 ps before, +18.8 ps after
+TNS at SS              -3,591 ps before, 0 after
+Hold at FF, SS         +3.7 ps, +9.9 ps
+SLVT share             5.7%
+Insertion delay        334.8 ps max at SS (350 allowed)
+DRC                    not judged yet
+Equivalence            equiv and frozen pass
+Sign-off               no verdict yet
+=====================  ==================================
+
+2 Round 1: threshold swaps
+--------------------------
+
+The base met 900 MHz with +9.6 ps and missed 1.0667 ns by 34.7 ps on 320
+endpoints (TNS 3.59 ns). The round's path report put 266 of them in the
+tracker (the walk fault entry into the real address registers, -32.2 ps),
+and the worst in link egress and the write buffer's selects:
+
+.. code-block:: text
+
+  group                   count     worst  worst path
+  alloc_entry1                6     -34.7  u_egress_rsp.release_index[0] to alloc_entry1[5]
+  u_wbuf                      5     -34.1  u_egress_req.wb_wr_line[0] to write bank 0 ce_in
+  u_tracker                 266     -32.2  u_tracker.wk_fault_entry[0] to u_tracker.ent_ra[940]
+  rb_wr_data                 25     -11.8  rd_beat_entry[0] to rb_wr_data[80]
+  alloc_entry0                2     -11.2  u_egress_rsp.release_index[1] to alloc_entry0[0]
+
+Every path was short by less than a tenth of the period, and LVT cells
+made up most of each, so the round swaps the LVT cells on the worst path
+of each failing endpoint to their SLVT twins, which share every pin, so no
+wire moves and no cell is placed again. The base's parasitics serve
+unchanged. One round met setup:
+
+.. code-block:: text
+
+  final      setup -34.7 ps (TNS -3590.8 ps) at SS, hold 3.7 ps at FF
+  setup 0    setup 18.8 ps (TNS 0.0 ps) at SS, hold 3.7 ps at FF
+    320 failing endpoints, 718 cells swapped to SLVT
+  718 cells swapped to SLVT, 0 restored for hold
+  1 cells restored for hold at SS
+  0 cells swapped to RVT, 0 restored for setup
+
+A first run of the round on the final database before the limits stage
+(commit cae434b) met setup with +18.8 ps after 728 swaps but left hold at
+SS at -0.3 ps, which sign-off checks too, so a swapped cell on a path that misses
+hold at SS now goes back as well; one did. Hold at FF needed no RVT swap.
+
+3 Sign-off of round 1
+---------------------
+
+``signoff run signoff/alp_port_eco.toml`` ran three times on the round's
+database. The first two were killed by the machine running out of memory
+beside the base's run (the sign-off process held about 15 GB in its DRC
+part). Before that, the second passed lock, size, structure, design, bench,
+crossings, placement, coverage, equivalence, mutants, gate-level
+simulation, frozen (ports, pins, pin order, outline, logic and clock tree
+kept), grid and LVS, and failed power on the workload's period:
+
+.. code-block:: text
+
+  fail period/clk: the workload test=workload runs clk at 1.112 ns, and the
+       mode func signs it off at 1.0667 ns; pass the bench that period in
+       power.workload
+
+The ECO configuration's workload now passes ``+period_ns=1.0667`` to the
+bench. Power and ir then ran on their own and passed, at 129.2 mW and
+1.54% on VDD and 1.27% on VSS. The third full run was still going when
+these results were committed. The project's own checks on the round's
+database passed: the SRAMs stand where the base has them
+(``scripts/check_macro_places.tcl``), the cell report gave 5.7% SLVT, the
+scan shift simulation passed all 16 chains, and the clock report, held to
+the 350 ps cap, gave 334.8 ps at SS and failed only on the base's spread
+and SRAM leads.
