@@ -146,7 +146,9 @@ without masters in the database, and 28 STA-1111 warnings because the
 kit's two fast RVT views of the simple cells share a library name and
 differ from the slow view in the XOR, XNOR and half adder arcs, which the
 swaps therefore leave alone; `eco/round2.tcl` has not been run since it
-was reworked.
+was reworked; the hold restores of `eco/common.tcl` and `flow/limits.tcl`
+repeat the restore loop of `flow/vt_swap.tcl`, left apart so that the
+base's swap stage stays as run 25 ran it.
 
 ## Using the repository
 
