@@ -179,9 +179,10 @@ an unconstrained endpoint, a constraint that matches nothing, an illegal
 macro or an unconnected supply), `signoff run --early` on the placed
 database, and the floorplan check with its two deliberately bad cases. It
 ends with a line of passed and failed steps. `.ci/run` installs what is
-missing and calls it. On a clean clone of commit 1f099d9 with an empty
-HOME, at four threads beside a detailed route of eight and a bench run of
-four, `.ci/run` took 20 minutes 28 seconds.
+missing and calls it. On a clean clone of commit 95e1694 with an empty
+HOME, at four threads beside a full `signoff run`, `.ci/run` passed in 23
+minutes 14 seconds (20 minutes 28 seconds at commit 1f099d9, beside a
+detailed route), against an aim of 20 minutes.
 
 Required tools: `signoff` (the project's sign-off; only SIGNOFF PASS is
 signed off), Yosys with read_slang, OpenROAD, Verilator 5, Icarus Verilog,
