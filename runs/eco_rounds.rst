@@ -22,9 +22,9 @@ TNS at SS              -3,591 ps before, 0 after
 Hold at FF, SS         +3.7 ps, +9.9 ps
 SLVT share             5.7%
 Insertion delay        334.8 ps max at SS (350 allowed)
-DRC                    not judged yet
+DRC                    pass
 Equivalence            equiv and frozen pass
-Sign-off               no verdict yet
+Sign-off               FAIL: 28 passed, goals failed
 =====================  ==================================
 
 2 Round 1: threshold swaps
@@ -83,9 +83,24 @@ kept), grid and LVS, and failed power on the workload's period:
 
 The ECO configuration's workload now passes ``+period_ns=1.0667`` to the
 bench. Power and ir then ran on their own and passed, at 129.2 mW and
-1.54% on VDD and 1.27% on VSS. The third full run was still going when
-these results were committed. The project's own checks on the round's
-database passed: the SRAMs stand where the base has them
+1.54% on VDD and 1.27% on VSS. The third full run, with ``--record``, ended
+in 51 minutes:
+
+.. code-block:: text
+
+  PASS  frozen       6 of 6 items passed
+  PASS  slack        36 of 36 items passed
+  PASS  clocks       16 of 16 items passed
+  PASS  electrical, drc, lvs, power, ir, routing, equiv, rtl
+  FAIL  goals        10 of 11 items passed
+        fail bench_fab_write_bytes_per_cycle: 31.75 (at least 32)
+  SIGNOFF FAIL alp_port_eco (not signed off): 28 passed; failed: goals
+
+Its own goals passed: the period at 1.0667 ns and the touched share at
+0.88% of the 4%. Setup read +7.0 ps at SS at sign-off against the round's
++18.8 ps, and hold +3.7 ps; the gap was not traced. The failing goal is the
+base's bench figure, which the ECO does not touch. The project's own checks
+on the round's database passed: the SRAMs stand where the base has them
 (``scripts/check_macro_places.tcl``), the cell report gave 5.7% SLVT, the
 scan shift simulation passed all 16 chains, and the clock report, held to
 the 350 ps cap, gave 334.8 ps at SS and failed only on the base's spread

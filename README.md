@@ -24,7 +24,7 @@ on the kit's typical view, so those figures are estimates.
 
 | Target | Specification | Base, 900 MHz | ECO, 937.5 MHz | Source |
 |---|---|---|---|---|
-| Setup at SS | 1.111 ns; 1.0667 ns after the ECO | +9.6 ps after 148 SLVT swaps (-23.8 ps as routed) | +18.8 ps after 717 more SLVT swaps (the base at 1.0667 ns: -34.7 ps on 320 endpoints) | run 25, final stage and round 1 |
+| Setup at SS | 1.111 ns; 1.0667 ns after the ECO | +9.6 ps after 148 SLVT swaps (-23.8 ps as routed) | +18.8 ps in the round's report, +7.0 ps at sign-off, after 717 more SLVT swaps (the base at 1.0667 ns: -34.7 ps on 320 endpoints) | run 25, final stage, round 1 and signoff slack |
 | Hold at FF (and SS) | 8 ps uncertainty | +3.7 ps (+9.9 ps at SS), after 38 RVT swaps and 96 delay cells on the routed database | +3.7 ps (+9.9 ps at SS) | run 25, final stage and round 1 |
 | Clock insertion delay | at most 350 ps | 334.8 ps max, 286.6 ps mean at SS; 245.8 and 196.6 ps at FF | the base's tree, unchanged | run 25, clock report |
 | Clock spread | clk flops within 60 ps (flow's aim) | 73.4 ps at SS, 72.4 ps at FF | as the base | run 25, clock report |
@@ -45,8 +45,8 @@ on the kit's typical view, so those figures are estimates.
 | Coverage | 90% of lines and branches | passed, 3 of 3 items | | run 25, signoff coverage |
 | Static IR drop | 3% per rail | 1.48% on VDD, 1.22% on VSS | 1.54% on VDD, 1.27% on VSS (at the ECO period) | run 25, signoff ir |
 | Power | | 126.2 mW on the workload at 900 MHz (56 mW of it in the SRAMs, by the specification's figures) | 129.2 mW on the workload at 937.5 MHz | run 25, signoff power |
-| Port skew | sign-off's bound, 55.6 ps at 900 MHz | 42.1 ps at SS, 44.2 ps at FF | the base's tree; not judged at the ECO period when these results were committed | run 25, signoff clocks |
-| Sign-off | SIGNOFF PASS | FAIL: 27 checks passed, goals failed on the fab_wd write figure alone | not reached: the full run was still going when these results were committed; 16 checks had passed, none failed, in runs cut short by memory and in power and ir run alone | run 25, `signoff run` in full |
+| Port skew | sign-off's bound, 55.6 ps at 900 MHz | 42.1 ps at SS, 44.2 ps at FF | 42.1 ps at SS (53.3 ps allowed at 937.5 MHz) | run 25, signoff clocks |
+| Sign-off | SIGNOFF PASS | FAIL: 27 checks passed, goals failed on the fab_wd write figure alone | FAIL: 28 checks passed, goals failed on the same bench figure alone | run 25, `signoff run` in full |
 
 A stream of 128-byte writes carries at most 28.4 bytes of write data a cycle
 on the link, because each write needs half a header flit; the port takes a
@@ -62,13 +62,12 @@ mutants), and failed only the goals check, on one figure of the bench:
 127 write beats on `fab_wd` in the 128-cycle write window, 31.75 bytes a
 cycle against 32 (run 24 read 32.00). That figure stands in
 `signoff/pending` for both configurations, with its cause not yet found.
-The ECO revision's full `signoff run` had not ended when these results were
-committed: two full runs were stopped by the machine running out of memory
-beside the base's run, and a third was still going. Across those runs, and
-power and ir run alone at the ECO's own workload period, 16 checks had
-passed (among them frozen, equivalence, LVS, power and IR drop) and none
-had failed; slack, clocks, electrical, DRC and goals at 1.0667 ns were not
-yet judged. The runs were made stage by stage with fixes between them, as
+The ECO revision's full `signoff run` (round 1 on the same base) passed 28
+checks, among them slack at 1.0667 ns (+7.0 ps of setup at SS), frozen
+(ports, pins, pin order, outline, logic and clock tree kept), equivalence,
+clocks, electrical, DRC, LVS, power (129.2 mW) and IR drop, and failed only
+goals on the same bench figure; its touched share is 0.88% and its period
+1.0667 ns, both within its own goals. The runs were made stage by stage with fixes between them, as
 run 25's record lists, so one `make signoff` from a clean checkout has not
 yet been run at the latest commit.
 
@@ -109,9 +108,8 @@ shift on the ECO's (run 25).
 Open:
 
 - The bench's write figure on `fab_wd` (31.75 bytes a cycle, 32 wanted)
-  fails sign-off's goals on both revisions; see above.
-- The ECO revision has no sign-off verdict yet (see above). Round 1's own
-  report met 1.0667 ns with +18.8 ps at SS and hold with +3.7 ps at FF.
+  fails sign-off's goals on both revisions, the only check that fails on
+  either; see above.
 - The clock report fails on the flow's own aims, not on the
   specification's cap: the latest clk flop is at 334.8 ps at SS (330 ps
   aimed at, 350 ps allowed), the clk flops spread over 73.4 ps at SS and
