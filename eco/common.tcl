@@ -20,25 +20,6 @@ proc open_round {stage spef} {
   puts [format "SLVT share at the start %.1f%%" [slvt_share]]
 }
 
-# A swapped cell on a path that misses hold at the given corner goes back.
-# The swap procs check hold at FF; round 1's SLVT swaps also left hold at
-# SS at -0.3 ps on run 25's base, which sign-off checks as well.
-proc restore_for_hold {swapped corner} {
-  set paths [find_timing_paths -path_delay min -corner $corner -group_path_count 5000 \
-    -endpoint_path_count 1 -slack_max 0.0]
-  set restored 0
-  foreach inst [dict keys [path_cells $paths]] {
-    if {[dict exists $swapped $inst]} {
-      $inst swapMaster [dict get $swapped $inst]
-      dict unset swapped $inst
-      incr restored
-    }
-  }
-  sta::delays_invalid
-  puts "$restored cells restored for hold at $corner"
-  return $swapped
-}
-
 # Share of standard cells in SLVT, fill and taps aside
 proc slvt_share {} {
   set cells 0

@@ -29,6 +29,8 @@ step_done paths
 # twin costs about a quarter of the LVT cell's delay at SS, hence the setup
 # margin of a hold swap.
 set cells_before [cell_snapshot]
+# The swap procs check hold at FF; round 1's SLVT swaps also left hold at
+# SS at -0.3 ps on run 25's base, which sign-off checks as well
 set swapped [restore_for_hold [swap_for_setup] SS]
 set slowed [swap_for_hold 30.0]
 report_slack swapped

@@ -10,7 +10,6 @@ set ::clock_tree_built 1
 read_constraints
 relax_scan_enable
 apply_swaps $build/limit_swaps.tcl
-set block [ord::get_db_block]
 check_placement -verbose
 global_connect
 check_supply_pins

@@ -81,16 +81,7 @@ puts "[dict size $swapped] drivers swapped to SLVT, [llength [slew_violators]] p
 
 set_case_analysis 0 [get_ports scan_en]
 foreach corner {FF SS} {
-  set paths [find_timing_paths -path_delay min -corner $corner -group_path_count 5000 \
-    -endpoint_path_count 1 -slack_max 0.0]
-  foreach inst [dict keys [path_cells $paths]] {
-    if {[dict exists $swapped $inst]} {
-      $inst swapMaster [dict get $swapped $inst]
-      dict unset swapped $inst
-      puts "  [$inst getName] restored for hold at $corner"
-    }
-  }
-  sta::delays_invalid
+  set swapped [restore_for_hold $swapped $corner]
 }
 report_slack limits
 

@@ -12,7 +12,6 @@
 # after a batch was taken back than before it was made (run 25's global
 # route database), and -869 ps of setup where a fresh session read
 # +12.3 ps (run 24).
-# One path comes back for each path group, so the worst is taken of them
 proc path_slack {delay corner} {
   set paths [find_timing_paths -path_delay $delay -corner $corner -group_path_count 1]
   if {![llength $paths]} {
@@ -130,7 +129,15 @@ proc swap_for_setup {} {
     if {!$count} break
   }
 
-  set paths [find_timing_paths -path_delay min -corner FF -group_path_count 5000 \
+  set swapped [restore_for_hold $swapped FF]
+  puts "[dict size $swapped] cells swapped to SLVT"
+  return $swapped
+}
+
+# A swapped cell on a path that misses hold at the given corner goes back to
+# its former master. Takes and returns the swapped cells with those masters.
+proc restore_for_hold {swapped corner} {
+  set paths [find_timing_paths -path_delay min -corner $corner -group_path_count 5000 \
     -endpoint_path_count 1 -slack_max 0.0]
   set restored 0
   foreach inst [dict keys [path_cells $paths]] {
@@ -141,7 +148,7 @@ proc swap_for_setup {} {
     }
   }
   sta::delays_invalid
-  puts "[dict size $swapped] cells swapped to SLVT, $restored restored for hold"
+  puts "$restored cells restored for hold at $corner"
   return $swapped
 }
 
