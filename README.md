@@ -144,9 +144,9 @@ without masters in the database, and 28 STA-1111 warnings because the
 kit's two fast RVT views of the simple cells share a library name and
 differ from the slow view in the XOR, XNOR and half adder arcs, which the
 swaps therefore leave alone; `eco/round2.tcl` has not been run since it
-was reworked; the hold restores of `eco/common.tcl` and `flow/limits.tcl`
-repeat the restore loop of `flow/vt_swap.tcl`, left apart so that the
-base's swap stage stays as run 25 ran it.
+was reworked; the hold restore was made one procedure after run 25 (commit
+1bd6d73), so the swap stage has not run at that commit, while the limits
+stage rerun on run 25's fixed database gave the same list.
 
 ## Using the repository
 
