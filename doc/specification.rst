@@ -340,10 +340,12 @@ the data flits on ``lnk_tx``.
 ----------
 
 Each write request loaded into C5 pushes its entry and size into a write-data
-queue of 64 entries, which cannot fill. The head write's beats are read from
-the write buffer as soon as each is present (a present bit per line and beat)
-and pass through a short queue into the ``fab_wd`` register, so that one beat
-can leave each cycle. The 256 data flip-flops of that register sit behind a
+queue of 64 entries, which cannot fill. Up to eight beats are listed ahead of
+``fab_wd``, two of the head write in a cycle, so that the list refills while
+one beat leaves each cycle. A listed beat is read from the write buffer once it
+is present (a present bit per line and beat), out of order if the oldest one
+sits on the bank that ingress writes in that cycle, and passes through a short
+queue into the ``fab_wd`` register. The 256 data flip-flops of that register sit behind a
 clock gate enabled by the load, so ``fab_wd_ready`` reaches a few gate
 enables instead of the select of every data bit.
 

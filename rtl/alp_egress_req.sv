@@ -322,10 +322,18 @@ module alp_egress_req
   // ---------------------------------------------------------------------------
   // Beats are listed in fab_wd order up to BEATS ahead. Any listed beat that
   // is present may be read, so a read can avoid the bank that ingress is
-  // writing in this cycle.
+  // writing in this cycle. Two beats of a write are listed in a cycle where
+  // there is room, because reads and fab_wd both move one beat a cycle and
+  // the list would otherwise never refill after a short order queue.
   logic [1:0]            list_beat;
+  logic [1:0]            list_next;
   logic                  list_final;
+  logic                  list_next_final;
+  logic                  list_done;
   logic                  beat_list;
+  logic                  list_two;
+  logic [2:0]            list_slot;
+  logic [2:0]            list_next_slot;
   logic [BEAT_PTR_W-1:0] beat_head_ptr;
   logic [BEAT_PTR_W-1:0] beat_tail_ptr;
   logic [BEAT_PTR_W-1:0] beat_count;
@@ -335,14 +343,21 @@ module alp_egress_req
   logic [BEATS-1:0]      beat_listed;
   logic [3:0]            beat_bank   [BEATS];
   logic [1:0]            list_bank;
+  logic [1:0]            list_next_bank;
   logic [BEATS-1:0]      beat_present;
   logic [BEATS-1:0]      beat_issued;
   logic [BEATS-1:0]      beat_arrived;
   logic [1:0]            beat_stage  [BEATS];
 
   assign beat_count = beat_tail_ptr - beat_head_ptr;
-  assign list_final = list_beat == final_beat(order_head_size);
-  assign beat_list  = !order_empty && beat_count != BEAT_PTR_W'(BEATS);
+  assign list_next       = list_beat + 2'd1;
+  assign list_final      = list_beat == final_beat(order_head_size);
+  assign list_next_final = list_next == final_beat(order_head_size);
+  assign beat_list       = !order_empty && beat_count != BEAT_PTR_W'(BEATS);
+  assign list_two        = beat_list && !list_final && beat_count < BEAT_PTR_W'(BEATS - 1);
+  assign list_done       = list_two ? list_next_final : list_final;
+  assign list_slot       = beat_tail_ptr[2:0];
+  assign list_next_slot  = beat_tail_ptr[2:0] + 3'd1;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -354,25 +369,34 @@ module alp_egress_req
         order_wr_ptr <= next_place(order_wr_ptr);
       end
       if (beat_list) begin
-        if (list_final) begin
+        if (list_done) begin
           order_rd_ptr <= next_place(order_rd_ptr);
           list_beat    <= 2'd0;
         end else begin
-          list_beat <= list_beat + 2'd1;
+          list_beat <= list_two ? list_beat + 2'd2 : list_next;
         end
       end
     end
   end
 
-  assign list_bank = order_head_line[1:0] + list_beat;
+  assign list_bank      = order_head_line[1:0] + list_beat;
+  assign list_next_bank = order_head_line[1:0] + list_next;
 
   always_ff @(posedge clk) begin
     if (beat_list) begin
-      beat_line[beat_tail_ptr[2:0]]   <= order_head_line;
-      beat_number[beat_tail_ptr[2:0]] <= list_beat;
-      beat_last[beat_tail_ptr[2:0]]   <= list_final;
+      beat_line[list_slot]   <= order_head_line;
+      beat_number[list_slot] <= list_beat;
+      beat_last[list_slot]   <= list_final;
       for (int b = 0; b < 4; b++) begin
-        beat_bank[beat_tail_ptr[2:0]][b] <= list_bank == 2'(b);
+        beat_bank[list_slot][b] <= list_bank == 2'(b);
+      end
+    end
+    if (list_two) begin
+      beat_line[list_next_slot]   <= order_head_line;
+      beat_number[list_next_slot] <= list_next;
+      beat_last[list_next_slot]   <= list_next_final;
+      for (int b = 0; b < 4; b++) begin
+        beat_bank[list_next_slot][b] <= list_next_bank == 2'(b);
       end
     end
   end
@@ -488,8 +512,11 @@ module alp_egress_req
       stage_busy    <= '0;
     end else begin
       if (beat_list) begin
-        beat_tail_ptr                   <= beat_tail_ptr + 1'b1;
-        beat_listed[beat_tail_ptr[2:0]] <= 1'b1;
+        beat_tail_ptr          <= beat_tail_ptr + (list_two ? BEAT_PTR_W'(2) : BEAT_PTR_W'(1));
+        beat_listed[list_slot] <= 1'b1;
+      end
+      if (list_two) begin
+        beat_listed[list_next_slot] <= 1'b1;
       end
       if (wd_load) begin
         beat_head_ptr          <= beat_head_ptr + 1'b1;
@@ -508,9 +535,12 @@ module alp_egress_req
   // a listed beat takes its present bit along and then watches ingress
   always_ff @(posedge clk) begin
     for (int k = 0; k < BEATS; k++) begin
-      if (beat_list && beat_tail_ptr[2:0] == 3'(k)) begin
+      if (beat_list && list_slot == 3'(k)) begin
         beat_present[k] <= present[order_head_line][list_beat]
                            || (seen_valid && seen_line == order_head_line && seen_beat == list_beat);
+      end else if (list_two && list_next_slot == 3'(k)) begin
+        beat_present[k] <= present[order_head_line][list_next]
+                           || (seen_valid && seen_line == order_head_line && seen_beat == list_next);
       end else if (seen_valid && seen_line == beat_line[k] && seen_beat == beat_number[k]) begin
         beat_present[k] <= 1'b1;
       end
@@ -519,8 +549,12 @@ module alp_egress_req
 
   always_ff @(posedge clk) begin
     if (beat_list) begin
-      beat_issued[beat_tail_ptr[2:0]]  <= 1'b0;
-      beat_arrived[beat_tail_ptr[2:0]] <= 1'b0;
+      beat_issued[list_slot]  <= 1'b0;
+      beat_arrived[list_slot] <= 1'b0;
+    end
+    if (list_two) begin
+      beat_issued[list_next_slot]  <= 1'b0;
+      beat_arrived[list_next_slot] <= 1'b0;
     end
     if (read_accept) begin
       beat_issued[read_slot] <= 1'b1;
