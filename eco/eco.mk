@@ -101,10 +101,11 @@ eco-signoff: eco-views
 	scripts/check_scan_shift.sh $(BUILD)/eco.v || status=1; \
 	exit $$status
 
-# Both revisions from a clean checkout: the base, then the ECO on it. Each
+# Both revisions from a clean checkout: the base, then the ECO on it, then
+# the two sign-offs side by side (about 30 GB together at their peak). Each
 # part runs to its end, and the target fails if either failed.
 signoff:
 	status=0; \
-	$(MAKE) base-signoff || status=1; \
-	$(MAKE) eco-signoff || status=1; \
+	$(MAKE) -k views || status=1; \
+	$(MAKE) -k -j2 base-signoff eco-signoff || status=1; \
 	exit $$status
