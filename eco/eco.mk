@@ -93,7 +93,7 @@ check-macro-places-bad: $(BUILD)/final.odb
 # the specification's cap itself rather than to the base's aim below it
 eco-signoff: eco-views
 	status=0; \
-	signoff run signoff/alp_port_eco.toml -D build=$(BUILD) --out $(ECO_SIGNOFF) || status=1; \
+	signoff run signoff/alp_port_eco.toml -D build=$(BUILD) --out $(ECO_SIGNOFF) $(SIGNOFF_RECORD) || status=1; \
 	BASE_ODB=$(BUILD)/final.odb CHECK_ODB=$(BUILD)/eco.odb $(OPENROAD) scripts/check_macro_places.tcl || status=1; \
 	CLOCK_ODB=$(BUILD)/eco.odb CLOCK_TARGET_PS=350 FLOW_SDC=eco/alp_port_eco_func.sdc \
 	  $(OPENROAD) scripts/clock_report.tcl || status=1; \
@@ -107,5 +107,5 @@ eco-signoff: eco-views
 signoff:
 	status=0; \
 	$(MAKE) -k views || status=1; \
-	$(MAKE) -k -j2 base-signoff eco-signoff || status=1; \
+	$(MAKE) -k -j2 base-signoff eco-signoff SIGNOFF_RECORD=--record || status=1; \
 	exit $$status

@@ -164,10 +164,14 @@ pin-table: $(BUILD)/final.odb
 # Sign-off
 # ----------------------------------------------------------------------------
 
-# Every check runs, and the target fails at the end if any of them failed
+# Every check runs, and the target fails at the end if any of them failed.
+# make signoff sets SIGNOFF_RECORD=--record, so that a whole run from a clean
+# checkout writes its figures to runs/signoff.csv.
+SIGNOFF_RECORD ?=
+
 base-signoff: $(BUILD)/final.gds base-views
 	status=0; \
-	signoff run signoff/alp_port.toml -D build=$(BUILD) --out $(SIGNOFF) || status=1; \
+	signoff run signoff/alp_port.toml -D build=$(BUILD) --out $(SIGNOFF) $(SIGNOFF_RECORD) || status=1; \
 	scripts/check_scan_shift.sh $(BUILD)/final.v || status=1; \
 	scripts/check_reset_x.sh rtl || status=1; \
 	scripts/check_reset_x.sh netlist $(BUILD)/final.v || status=1; \
