@@ -338,3 +338,16 @@ their records.
        the driver of every pin within 5% of the limit to its SLVT twin,
        unless hold suffers; the final stage applies the list.
      - run 25
+   * - F13
+     - The write window of the workload bench moved 127 beats on
+       ``fab_wd`` in 128 cycles (31.75 bytes a cycle, 32 required). The
+       beats listed ahead of ``fab_wd`` fell to four while the order queue
+       was empty at the window's start, and with listing, reads and
+       ``fab_wd`` all at one beat a cycle the list never refilled. A cycle
+       in which every open beat lay on the bank that ingress wrote lost a
+       read for good.
+     - serious
+     - Two beats of the head write are listed in a cycle where there is
+       room, so the list refills to eight and always offers a bank other
+       than the writer's: 32.00 on seeds 1 to 5 of the bench.
+     - run 26
