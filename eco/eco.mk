@@ -102,10 +102,13 @@ eco-signoff: eco-views
 	exit $$status
 
 # Both revisions from a clean checkout: the base, then the ECO on it, then
-# the two sign-offs side by side (about 30 GB together at their peak). Each
-# part runs to its end, and the target fails if either failed.
+# the two sign-offs one after the other. Side by side they ran out of the
+# machine's 47 GB (each run's own process holds about 15 GB), and the kernel
+# killed one. Each part runs to its end, and the target fails if either
+# failed.
 signoff:
 	status=0; \
 	$(MAKE) -k views || status=1; \
-	$(MAKE) -k -j2 base-signoff eco-signoff SIGNOFF_RECORD=--record || status=1; \
+	$(MAKE) base-signoff SIGNOFF_RECORD=--record || status=1; \
+	$(MAKE) eco-signoff SIGNOFF_RECORD=--record || status=1; \
 	exit $$status
