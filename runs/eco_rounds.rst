@@ -1,34 +1,117 @@
 937.5 MHz ECO rounds
 ====================
 
-The rounds run on the base's final database (run 25) under the ECO's own
+The rounds run on the base's final database under the ECO's own
 constraints at 1.0667 ns, and each round's figures come from its own
 script's report unless the table names another source. Touched instances
-count against the base's 81,481 cells.
+count against the base's cells before the first round: 82,336 in run 26
+and 81,481 in run 25. Run 26 is the current base (commit abf6fa9), after
+the egress change that lists two write beats a cycle; run 25's round is
+kept below as the earlier attempt on the previous base.
 
 1 Rounds
 --------
 
-=====================  ==================================
-Figure                 Round 1
-=====================  ==================================
-Commit                 29778ee
-Added, removed         0, 0
-Resized, moved         0, 0
-Threshold swaps        717 (LVT to SLVT)
-Touched, cumulative    717, 0.88% of the 4%
-Setup at SS            -34.7 ps before, +18.8 ps after
-TNS at SS              -3,591 ps before, 0 after
-Hold at FF, SS         +3.7 ps, +9.9 ps
-SLVT share             5.7%
-Insertion delay        334.8 ps max at SS (350 allowed)
-DRC                    pass
-Equivalence            equiv and frozen pass
-Sign-off               FAIL: 28 passed, goals failed
-=====================  ==================================
+The table gives round 1 on each base.
 
-2 Round 1: threshold swaps
---------------------------
+=====================  ==================================  ==================================
+Figure                 Round 1, run 26                     Round 1, run 25
+=====================  ==================================  ==================================
+Commit                 abf6fa9                             29778ee
+Added, removed         0, 0                                0, 0
+Resized, moved         0, 0                                0, 0
+Threshold swaps        425 (LVT to SLVT)                   717 (LVT to SLVT)
+Touched, cumulative    425, 0.52% of the 4%                717, 0.88% of the 4%
+Setup at SS            -35.9 ps before, +6.1 ps after      -34.7 ps before, +18.8 ps after
+TNS at SS              -902 ps before, 0 after             -3,591 ps before, 0 after
+Hold at FF, SS         +5.1 ps, +8.5 ps                    +3.7 ps, +9.9 ps
+SLVT share             5.9%                                5.7%
+Insertion delay        336.5 ps max at SS (350 allowed)    334.8 ps max at SS (350 allowed)
+DRC                    pass                                pass
+Equivalence            equiv and frozen pass               equiv and frozen pass
+Sign-off               PASS: 29 passed                     FAIL: 28 passed, goals failed
+=====================  ==================================  ==================================
+
+2 Round 1 on run 26
+-------------------
+
+The base met 900 MHz with +8.4 ps and missed 1.0667 ns by 35.9 ps on 69
+endpoints (TNS 0.90 ns). The round's path report put 52 of them in the
+tracker, where the buffer read beat's entry fans out into the entry state:
+
+.. code-block:: text
+
+  group                   count     worst  worst path
+  u_tracker                  52     -35.9  rd_beat_entry[4] to u_tracker.ent_state[101]
+  u_rbuf                      1     -27.0  u_egress_rsp.fill_bank[3] to read bank 0 ce_in
+  fab_req_addr                2     -17.6  u_egress_req.wake_entry[4] to fab_req_addr[30]
+  ev_fault                    1     -13.2  u_xlate.scan_clear[1] to ev_fault[1]
+  ev_fault_page               4      -6.2  u_xlate.scan_clear[1] to ev_fault_page[34]
+  rb_wr_data                  7      -3.1  rd_beat_entry[4] to rb_wr_data[133]
+
+As in run 25, every path was short by less than a tenth of the period and
+ran mostly through LVT cells, so the round swapped the LVT cells on the
+worst path of each failing endpoint to their SLVT twins. No wire moved, and
+no swap had to go back for hold:
+
+.. code-block:: text
+
+  final      setup -35.9 ps (TNS -901.8 ps) at SS, hold 5.1 ps at FF
+  setup 0    setup 6.1 ps (TNS 0.0 ps) at SS, hold 5.1 ps at FF
+    69 failing endpoints, 425 cells swapped to SLVT
+  0 cells restored for hold at FF
+  0 cells restored for hold at SS
+  total           425  0.52% of 82336 cells before the round
+
+3 Sign-off of round 1 on run 26
+-------------------------------
+
+``signoff run signoff/alp_port_eco.toml`` ran twice on the round's
+database. The first, started by ``make signoff`` beside the base's, passed
+every check but one and failed the record check, because the recorded
+touched share was run 25's:
+
+.. code-block:: text
+
+  fail touched_pct: 0.51617, recorded as 0.87995 (within 0.0176)
+  SIGNOFF FAIL alp_port_eco (not signed off): 29 passed; failed: record
+
+The second, with ``--record`` after the base's sign-off, passed in 31
+minutes:
+
+.. code-block:: text
+
+  PASS  frozen       6 of 6 items passed
+  PASS  slack        36 of 36 items passed
+  PASS  clocks       16 of 16 items passed
+  PASS  goals        11 of 11 items passed
+  N/A   record       27 figures were written to runs/signoff.csv, not compared
+  SIGNOFF PASS alp_port_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+Setup read +6.08 ps at SS (``u_egress_rsp.release_index[1]`` into
+``cpl_pick_entry[0]``), hold +5.1 ps at FF and +9.2 ps at SS, port skew
+50.3 ps of the 53.3 ps allowed at 937.5 MHz, power 130.6 mW on the
+workload at 1.0667 ns, and IR drop 1.23% on VDD and 1.21% on VSS. Its own
+goals passed: the period at 1.0667 ns and the touched share at 0.52% of the
+4%. The project's own checks on the round's database passed: the SRAMs
+stand where the base has them (``scripts/check_macro_places.tcl``), the
+cell report gave 5.9% SLVT, and the scan shift simulation passed all 16
+chains. The clock report, held to the 350 ps cap, gave 336.5 ps at SS and
+failed only on the base's spread and SRAM leads.
+
+The round's own timing chooses the port reference register before it reads
+the parasitics, with both corners loaded, while sign-off chooses it in a
+session of one corner with its parasitics read. On run 25 this put the
+round's view of the ``fab_wd_ready`` path to the write data clock gate
+11.8 ps above sign-off's (+18.8 ps against +7.0 ps). On run 26 a timing
+session built as sign-off's (SS alone, parasitics read before and after the
+constraints) gave +6.08 ps on an internal path and +15.06 ps on that port
+path, and sign-off read +6.08 ps, so the round's +6.1 ps held. The round's
+script still reads the constraints first; it is listed among the known
+weaknesses.
+
+4 Round 1 on run 25
+-------------------
 
 The base met 900 MHz with +9.6 ps and missed 1.0667 ns by 34.7 ps on 320
 endpoints (TNS 3.59 ns). The round's path report put 266 of them in the
@@ -64,8 +147,8 @@ A first run of the round on the final database before the limits stage
 SS at -0.3 ps, which sign-off checks too, so a swapped cell on a path that misses
 hold at SS now goes back as well; one did. Hold at FF needed no RVT swap.
 
-3 Sign-off of round 1
----------------------
+5 Sign-off of round 1 on run 25
+-------------------------------
 
 ``signoff run signoff/alp_port_eco.toml`` ran three times on the round's
 database. The first two were killed by the machine running out of memory

@@ -23,3 +23,5 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells
 23_tree_order_chains,6ee4a12,cts,-7.9,-23.5,8.3,,,,
 24_tree_balance,5779750,final (routed),12.3,0.0,-5.4,0,0,13739,79893
 25_scan_enable_hold_fix,29778ee,final (routed),9.6,0.0,3.7,0,0,13686.5,81482
+26_egress_listing,abf6fa9,final (routed),8.4,0.0,5.1,0,0,13770.1,82337
+26_eco_round1,abf6fa9,eco round 1 at 1.0667 ns,6.1,0.0,5.1,0,0,13770.1,82337

@@ -10,43 +10,43 @@ cache-line requests leave on the coherent fabric on the east edge, with
 on the south edge. The block is built flat in ASAP7 for sign-off at 900 MHz
 and a timing ECO to 937.5 MHz.
 
-![Routed layout of the base, run 25](runs/25_final.png)
+![Routed layout of the base, run 26](runs/26_final.png)
 
 ## Targets and results
 
 The table gives each target of the specification against the latest
-measurement of both revisions. Run 25 rebuilt the base from an empty build
-folder (the stages and their commits are listed in its record) and
-ran ECO round 1 on its final database (commit 29778ee for both). Timing is on
-extracted parasitics at the slow corner (SS, 0.63 V, 100 C, 5% OCV, 32 ps
-uncertainty) for setup and at the fast corner for hold. SRAM timing rests
-on the kit's typical view, so those figures are estimates.
+measurement of both revisions. Run 26 rebuilt every stage from an empty
+build folder with `make signoff` on a clean clone of commit abf6fa9, ran
+ECO round 1 on its final database, and signed off both revisions (its
+record lists what ran twice and why). Timing is on extracted parasitics at
+the slow corner (SS, 0.63 V, 100 C, 5% OCV, 32 ps uncertainty) for setup and
+at the fast corner for hold. SRAM timing rests on the kit's typical view, so
+those figures are estimates.
 
 | Target | Specification | Base, 900 MHz | ECO, 937.5 MHz | Source |
 |---|---|---|---|---|
-| Setup at SS | 1.111 ns; 1.0667 ns after the ECO | +9.6 ps after 148 SLVT swaps (-23.8 ps as routed) | +18.8 ps in the round's report, +7.0 ps at sign-off, after 717 more SLVT swaps (the base at 1.0667 ns: -34.7 ps on 320 endpoints) | run 25, final stage, round 1 and signoff slack |
-| Hold at FF (and SS) | 8 ps uncertainty | +3.7 ps (+9.9 ps at SS), after 38 RVT swaps and 96 delay cells on the routed database | +3.7 ps (+9.9 ps at SS) | run 25, final stage and round 1 |
-| Clock insertion delay | at most 350 ps | 334.8 ps max, 286.6 ps mean at SS; 245.8 and 196.6 ps at FF | the base's tree, unchanged | run 25, clock report |
-| Clock spread | clk flops within 60 ps (flow's aim) | 73.4 ps at SS, 72.4 ps at FF | as the base | run 25, clock report |
-| Port registers | within sign-off's port-skew bound | 261.5 to 325.9 ps against a mean of 284.9 ps at SS | as the base | run 25, clock report |
-| SRAM lead | 30 to 70 ps ahead of the launching flops (flow's aim) | 22.4 to 90.3 ps; six of twelve inside at both corners | as the base | run 25, clock report |
-| SLVT share | at most 28% (base under 20%) | 4.8% | 5.7% | run 25, cell report and round 1 |
-| Touched instances | at most 4% over all ECO rounds | | 717 of 81,481 cells (0.88%), all threshold swaps | run 25, round 1 |
-| Outline | 2:1 rectangle at 52% utilization; die 65,450 to 66,000 um2, aspect 1.99 to 2.01 | die 181.332 x 362.880 um, 65,802 um2, aspect 2.0012; 50.5% | the same | run 25, floorplan check and cell report |
-| Layers | signals M1-M7, power M8-M9 | signals M2-M7 routed (M1 for pin access); straps M1, M2, M5-M9 | the same wires | run 25, floorplan check |
-| Routing | no overflow before detailed routing, no marker after | 0 overflow; 0 markers after five passes, and 0 after the fix stage's incremental route | no wire moved | run 25, route and fix stages |
-| Hold cells | reported apart | 4,201: 3,201 HB3 at the tree stage, 1,000 HB2 at global routing and in the fix stage | no cell added | run 25, final netlist |
-| ECO headroom | base SLVT under 20%, density under 70% and routing under 85% in the tracker and lookup | 4.8%; 54.8% and 50.2%; 24.2% and 16.6% of track length | | run 25, headroom report |
-| Commands a cycle | at least 1.0 | 1.000 | the same netlist function | bench, workload |
-| Flit bytes a cycle, rx and tx | at least 32.0 | 32.00 and 32.00 | | bench, workload |
-| Write bytes a cycle on fab_wd | at least 32.0 | 31.75 (one transfer short at the window's edge, within the bench's allowance) | | bench, workload |
-| Hit latency | at most 7 cycles | 6 | | bench, workload |
-| Mutants | 85% of 30, 70% of 20 in control | 96.7% and 95% (1 and 1 survivors) | | run 25, signoff mutants |
-| Coverage | 90% of lines and branches | passed, 3 of 3 items | | run 25, signoff coverage |
-| Static IR drop | 3% per rail | 1.48% on VDD, 1.22% on VSS | 1.54% on VDD, 1.27% on VSS (at the ECO period) | run 25, signoff ir |
-| Power | | 126.2 mW on the workload at 900 MHz (56 mW of it in the SRAMs, by the specification's figures) | 129.2 mW on the workload at 937.5 MHz | run 25, signoff power |
-| Port skew | sign-off's bound, 55.6 ps at 900 MHz | 42.1 ps at SS, 44.2 ps at FF | 42.1 ps at SS (53.3 ps allowed at 937.5 MHz) | run 25, signoff clocks |
-| Sign-off | SIGNOFF PASS | FAIL: 27 checks passed, goals failed on the fab_wd write figure alone | FAIL: 28 checks passed, goals failed on the same bench figure alone | run 25, `signoff run` in full |
+| Setup at SS | 1.111 ns; 1.0667 ns after the ECO | +8.4 ps after 648 SLVT swaps (-49.1 ps as routed) | +6.1 ps after 425 more SLVT swaps (the base at 1.0667 ns: -35.9 ps on 69 endpoints) | run 26, signoff slack |
+| Hold at FF (and SS) | 8 ps uncertainty | +5.1 ps (+9.2 ps at SS), after 26 delay cells on the routed database | +5.1 ps (+9.2 ps at SS) | run 26, signoff slack |
+| Clock insertion delay | at most 350 ps | 336.5 ps max, 285.8 ps mean at SS; 243.7 and 193.6 ps at FF | the base's tree, unchanged | run 26, clock report |
+| Clock spread | clk flops within 60 ps (flow's aim) | 78.1 ps at SS, 75.7 ps at FF | as the base | run 26, clock report |
+| Port skew | sign-off's bound, 55.6 ps at 900 MHz, 53.3 ps at 937.5 MHz | 50.3 ps at SS, 49.6 ps at FF | 50.3 ps at SS | run 26, signoff clocks |
+| SRAM lead | 30 to 70 ps ahead of the launching flops (flow's aim) | 27.3 to 80.1 ps; seven of twelve inside at both corners | as the base | run 26, clock report |
+| SLVT share | at most 28% (base under 20%) | 5.4% | 5.9% | run 26, cell report |
+| Touched instances | at most 4% over all ECO rounds | | 425 of 82,337 cells (0.52%), all threshold swaps | run 26, signoff frozen |
+| Outline | 2:1 rectangle at 52% utilization; die 65,450 to 66,000 um2, aspect 1.99 to 2.01 | die 181.332 x 362.880 um, 65,802 um2, aspect 2.0012; 50.6% | the same | run 26, floorplan check and cell report |
+| Layers | signals M1-M7, power M8-M9 | signals M2-M7 routed (M1 for pin access); straps M1, M2, M5-M9 | the same wires | run 26, floorplan check |
+| Routing | no overflow before detailed routing, no marker after | 0 overflow; 0 markers after eight passes, and 0 after the fix stage's incremental route | no wire moved | run 26, route and fix stages |
+| Hold cells | reported apart | 3,908: 3,388 HB3 at the tree stage, 520 HB2 at global routing and in the fix stage | no cell added | run 26, final netlist |
+| ECO headroom | base SLVT under 20%, density under 70% and routing under 85% in the tracker and lookup | 5.4%; 56.2% and 52.6%; 24.5% and 16.2% of track length | | run 26, headroom report |
+| Commands a cycle | at least 1.0 | 1.000 | the same netlist function | run 26, signoff goals |
+| Flit bytes a cycle, rx and tx | at least 32.0 | 32.00 and 32.00 | | run 26, signoff goals |
+| Write bytes a cycle on fab_wd | at least 32.0 | 32.00 | | run 26, signoff goals |
+| Hit latency | at most 7 cycles | 6 | | run 26, signoff goals |
+| Mutants | 85% of 30, 70% of 20 in control | 96.7% and 95% (1 and 1 survivors) | | run 26, signoff mutants |
+| Coverage | 90% of lines and branches | 100% of lines, 99.8% of branches | | run 26, signoff coverage |
+| Static IR drop | 3% per rail | 1.21% on VDD, 1.16% on VSS | 1.23% on VDD, 1.21% on VSS (at the ECO period) | run 26, signoff ir |
+| Power | | 127.6 mW on the workload at 900 MHz (56 mW of it in the SRAMs, by the specification's figures) | 130.6 mW on the workload at 937.5 MHz | run 26, signoff power |
+| Sign-off | SIGNOFF PASS | PASS: 28 checks passed, 6 not applicable | PASS: 29 checks passed, 5 not applicable | run 26, `signoff run` in full |
 
 A stream of 128-byte writes carries at most 28.4 bytes of write data a cycle
 on the link, because each write needs half a header flit; the port takes a
@@ -55,26 +55,28 @@ the link format.
 
 ## Status
 
-Neither revision is signed off, and release 1.0 is not declared. Run 25's
-base passed 27 of sign-off's checks in one full `signoff run` (every check
-of layout, timing, DRC, LVS, IR drop, power, equivalence, the benches and
-mutants), and failed only the goals check, on one figure of the bench:
-127 write beats on `fab_wd` in the 128-cycle write window, 31.75 bytes a
-cycle against 32 (run 24 read 32.00). That figure stands in
-`signoff/pending` for both configurations, with its cause not yet found.
-The ECO revision's full `signoff run` (round 1 on the same base) passed 28
-checks, among them slack at 1.0667 ns (+7.0 ps of setup at SS), frozen
-(ports, pins, pin order, outline, logic and clock tree kept), equivalence,
-clocks, electrical, DRC, LVS, power (129.2 mW) and IR drop, and failed only
-goals on the same bench figure; its touched share is 0.88% and its period
-1.0667 ns, both within its own goals. The runs were made stage by stage with fixes between them, as
-run 25's record lists, so one `make signoff` from a clean checkout has not
-yet been run at the latest commit.
+Both revisions are signed off. Run 26 built every stage from an empty build
+folder with `make signoff` on a clean clone of commit abf6fa9, and
+`signoff run` gave SIGNOFF PASS for the base (`signoff/alp_port.toml`, 28
+checks passed) and for the ECO revision (`signoff/alp_port_eco.toml`, 29
+checks passed, with ports, pins, pin order, outline, logic and clock tree
+frozen), each with `--record`. The project's own checks passed on both
+final databases, except the clock report, which misses the flow's own aims
+below the specification's cap; that row stands in `signoff/pending` after
+three attempts. The make run did not go through in one piece. It ran the
+two sign-offs side by side, and the kernel killed the base's for memory;
+the ECO's finished and failed only its record check, because the recorded
+touched share was still run 25's. The base's and then the ECO's sign-off
+were run again, one after the other and with `--record`, in the same clone
+and build folder, which is how `make signoff` now runs them. Run 26's
+record gives the details.
 
-RTL freeze is declared at commit 3ab5460, the last RTL change; after it, an
-RTL change needs a reason from a report, a review or a failing test. The
-outline of the freeze stands among the specification's limits (die area
-and aspect), and the floorplan draws it:
+The RTL was frozen at commit 3ab5460. One change followed, with its reason
+in the commit: the write data scheduler lists two beats of the head write a
+cycle (commit c031a6d), because the bench's write figure on `fab_wd` failed
+sign-off's goals at 31.75 bytes a cycle. The outline of the freeze stands
+among the specification's limits (die area and aspect), and the floorplan
+draws it:
 
 | Item | Value | Source |
 |---|---|---|
@@ -83,7 +85,7 @@ and aspect), and the floorplan draws it:
 | Core, 2.16 um margins | 177.012 x 358.560 um, 51.9% of it for the routed area | specification, section 8.1 |
 | Tracker | 44 entries | `TRACKER_ENTRIES` |
 
-The base's flow now ends with three stages on the routed database, none of
+The base's flow ends with three stages on the routed database, none of
 which moves a wire it does not have to: threshold swaps to SLVT for setup
 and to RVT for hold (`flow/swap.tcl`), delay cells on the hold misses that
 remain with an incremental route (`flow/fix.tcl`), and SLVT swaps of the
@@ -95,37 +97,37 @@ might leave, was not needed, and has not run to its end.
 Closed: the specification, interface and review documents; the protocol
 models; the full RTL; the testbench, with mutants and coverage passing; the
 constraints of both modes and both revisions; the flow from synthesis to
-GDS and the views of both revisions; setup and hold at 900 MHz in both modes at both corners, slew,
-capacitance and fanout, routing, DRC, LVS, IR drop, power, the power grid,
-equivalence against the RTL and the synthesized netlist, crossings,
-structure, gate-level simulation, clocks with port skew, and the
-constraints, all at sign-off on run 25's base; the scan shift
-simulation (16 chains), the four-state reset simulation on RTL and netlist,
-the floorplan and scan check, the cell report and the headroom report on
-the base's final database, and the SRAM place check, cell report and scan
-shift on the ECO's (run 25).
+GDS and the views of both revisions; sign-off of the base at 900 MHz
+(run 26, SIGNOFF PASS: setup and hold in both modes at all corners, slew,
+capacitance and fanout, clocks and port skew, routing, DRC, LVS, IR drop,
+power, the power grid, equivalence, crossings, structure, gate-level
+simulation, the bench's goals and the constraints); sign-off of the ECO revision at
+937.5 MHz (run 26, SIGNOFF PASS, 0.52% of the instances touched); the scan
+shift simulation (16 chains), the four-state reset simulation on RTL and
+netlist, the floorplan and scan check, the cell report and the headroom
+report on the base's final database, and the SRAM place check, cell report
+and scan shift on the ECO's (run 26).
 
 Open:
 
-- The bench's write figure on `fab_wd` (31.75 bytes a cycle, 32 wanted)
-  fails sign-off's goals on both revisions, the only check that fails on
-  either; see above.
 - The clock report fails on the flow's own aims, not on the
-  specification's cap: the latest clk flop is at 334.8 ps at SS (330 ps
-  aimed at, 350 ps allowed), the clk flops spread over 73.4 ps at SS and
-  72.4 ps at FF (60 aimed at), and six SRAMs lie outside 30 to 70 ps of
-  lead (write banks 0 and 1 by 90.3 and 89.0 ps at SS, read banks 0 to 2
-  by 22.4 to 29.1 ps at FF, way 2 by 29.7 ps at SS). It stands in
-  `signoff/pending`.
+  specification's cap: the latest clk flop is at 336.5 ps at SS (330 ps
+  aimed at, 350 ps allowed), the clk flops spread over 78.1 ps at SS and
+  75.7 ps at FF (60 aimed at), and five SRAMs lie outside 30 to 70 ps of
+  lead (write banks 0 and 1 by 70.1 and 80.1 ps at SS, read banks 1 and 2
+  and way 0 by 27.3 to 29.7 ps at FF). Three tree designs (runs 22, 24
+  and 25) missed these aims; the row stands in `signoff/pending`.
 - The tracker is not fenced: three fenced placements diverged, missed
   timing or failed legalization (run 21); the tree balances without the
-  fence (2,062 gate clones).
+  fence (2,055 gate clones in run 26).
 - The credits run's backlog case, which requires one egress flit in every
   cycle of a 90-cycle window, passes with the bench's seed and fails with
-  seeds 2, 4 and 5 (89 flits in 90 cycles, where interleaved read data
-  held the bank of the oldest waiting flit). Either the RTL misses the Port
-  Interface's section 3.3 under bank conflicts or that section must bound
-  its promise; `tb/README.rst` lists the case.
+  seeds 2 to 6 (88 or 89 flits in 90 cycles). The read buffer's fill write
+  always takes its bank, so interleaved read data can hold the bank of the
+  oldest waiting flit for several cycles; a holding register for fill
+  data is the fix that the testbench notes describe. Until then either the
+  RTL misses the Port Interface's section 3.3 under bank conflicts or that
+  section must bound its promise.
 
 Known weaknesses: two mutants survive the bench (way 3's chip enable held
 at 1, and a buffer line's present bit left set when read), since neither
@@ -135,18 +137,18 @@ drawn, since `save_image` fails in an off-screen GUI session (GUI-0078), so
 the run records give the global router's layer table instead; the headroom
 report's routing figure is routed wire over track length, with no allowance
 for the power straps; the tap choice rests on an estimate corrected once
-from the leads as built; the swap procs check hold at FF and the ECO round
-adds the check at SS, but the base's swap stage does not (its hold at SS
-was +9.9 ps); the limits stage left 61 pins between 304 and 320 ps of slew
-after its swaps, and its log does not say why each was left; every stage that reads
-the RVT views logs some 400 lines of ORD-2056 warnings for RVT cells
-without masters in the database, and 28 STA-1111 warnings because the
-kit's two fast RVT views of the simple cells share a library name and
-differ from the slow view in the XOR, XNOR and half adder arcs, which the
-swaps therefore leave alone; `eco/round2.tcl` has not been run since it
-was reworked; the hold restore was made one procedure after run 25 (commit
-1bd6d73), so the swap stage has not run at that commit, while the limits
-stage rerun on run 25's fixed database gave the same list.
+from the leads as built; the flow's and the ECO round's timing sessions
+read the constraints before the parasitics, with both corners loaded, so
+the port reference register is chosen differently from sign-off's (on run
+25 the round saw the `fab_wd_ready` path 11.8 ps better than sign-off; on
+run 26 the two agreed); the limits stage left 60 pins between 304 and 320
+ps of slew after its swaps, and its log does not say why each was left;
+every stage that reads the RVT views logs some 400 lines of ORD-2056
+warnings for RVT cells without masters in the database, and 28 STA-1111
+warnings because the kit's two fast RVT views of the simple cells share a
+library name and differ from the slow view in the XOR, XNOR and half adder
+arcs, which the swaps therefore leave alone; `eco/round2.tcl` has not been
+run since it was reworked.
 
 ## Using the repository
 
@@ -177,10 +179,9 @@ an unconstrained endpoint, a constraint that matches nothing, an illegal
 macro or an unconnected supply), `signoff run --early` on the placed
 database, and the floorplan check with its two deliberately bad cases. It
 ends with a line of passed and failed steps. `.ci/run` installs what is
-missing and calls it. On a clean clone of commit 95e1694 with an empty
-HOME, at four threads beside a full `signoff run`, `.ci/run` passed in 23
-minutes 14 seconds (20 minutes 28 seconds at commit 1f099d9, beside a
-detailed route), against an aim of 20 minutes.
+missing and calls it. On a clean clone of commit abf6fa9 with an empty
+HOME, at four threads beside run 26's flow at eight, `.ci/run` passed in
+19 minutes 4 seconds, against an aim of 20 minutes.
 
 Required tools: `signoff` (the project's sign-off; only SIGNOFF PASS is
 signed off), Yosys with read_slang, OpenROAD, Verilator 5, Icarus Verilog,
@@ -188,16 +189,19 @@ KLayout, ImageMagick, and rumur for `make model`. The ASAP7 platform files
 are read from `$FLOW_HOME/platforms/asap7` (default `/opt/orfs/flow`);
 run-time copies go under `build/`.
 
-`make signoff` rebuilds every stage from a clean checkout, runs
-`signoff run` in full on the base into `build/so_full`, then the ECO's
-rounds and `signoff run signoff/alp_port_eco.toml` into `build/so_eco`, and
-the project's own checks on each final database: the scan shift simulation,
-the four-state reset simulation (on the RTL and the base netlist), the
-clock report (the ECO's against the 350 ps cap, since its tree is the
-base's), the floorplan and scan check, the cell report, the headroom report
-and, for the ECO, the SRAMs' places against the base's. The block is
-implemented flat, as one level, so flat timing is sign-off's own timing of
-that level and no script of the project's stands in for it.
+`make signoff` rebuilds every stage from a clean checkout and builds the
+views of both revisions, then runs `signoff run` in full on the base into
+`build/so_full` and on the ECO (`signoff/alp_port_eco.toml`) into
+`build/so_eco`, one after the other, each with `--record`, so that the run
+writes its figures to `runs/signoff.csv`. After each it runs the project's
+own checks on that final database: the scan shift simulation, the
+four-state reset simulation (on the RTL and the base netlist), the clock
+report (the ECO's against the 350 ps cap, since its tree is the base's),
+the floorplan and scan check, the cell report, the headroom report and, for
+the ECO, the SRAMs' places against the base's. `make base-signoff` and
+`make eco-signoff` alone compare with the recorded figures instead. The
+block is implemented flat, as one level, so flat timing is sign-off's own
+timing of that level and no script of the project's stands in for it.
 
 ## Layout
 
