@@ -71,6 +71,12 @@ were run again, one after the other and with `--record`, in the same clone
 and build folder, which is how `make signoff` now runs them. Run 26's
 record gives the details.
 
+Release 1.0 is declared at commit eaa22f0, with run 26's databases. Its RTL,
+constraints and flow are those of commit abf6fa9; the commits between
+change documents, records and the make rules of the sign-off targets only.
+It is handed over with the clock report's aims and the credits run's
+backlog case open, as listed below.
+
 The RTL was frozen at commit 3ab5460. One change followed, with its reason
 in the commit: the write data scheduler lists two beats of the head write a
 cycle (commit c031a6d), because the bench's write figure on `fab_wd` failed
