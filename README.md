@@ -143,7 +143,9 @@ drawn, since `save_image` fails in an off-screen GUI session (GUI-0078), so
 the run records give the global router's layer table instead; the headroom
 report's routing figure is routed wire over track length, with no allowance
 for the power straps; the tap choice rests on an estimate corrected once
-from the leads as built; the flow's and the ECO round's timing sessions
+from the leads as built; the base's swap stage checks hold at FF only, and
+in run 26 its swapped database missed hold at SS by 35.4 ps until the fix
+stage's delay cells cleared it; the flow's and the ECO round's timing sessions
 read the constraints before the parasitics, with both corners loaded, so
 the port reference register is chosen differently from sign-off's (on run
 25 the round saw the `fab_wd_ready` path 11.8 ps better than sign-off; on
