@@ -187,9 +187,10 @@ an unconstrained endpoint, a constraint that matches nothing, an illegal
 macro or an unconnected supply), `signoff run --early` on the placed
 database, and the floorplan check with its two deliberately bad cases. It
 ends with a line of passed and failed steps. `.ci/run` installs what is
-missing and calls it. On a clean clone of commit abf6fa9 with an empty
-HOME, at four threads beside run 26's flow at eight, `.ci/run` passed in
-19 minutes 4 seconds, against an aim of 20 minutes.
+missing and calls it. On a clean clone of commit 1dbf024 with an empty
+HOME, alone on the machine at eight threads, `.ci/run` passed in 13 minutes
+36 seconds (19 minutes 4 seconds at commit abf6fa9, at four threads beside
+run 26's flow), against an aim of 20 minutes.
 
 Required tools: `signoff` (the project's sign-off; only SIGNOFF PASS is
 signed off), Yosys with read_slang, OpenROAD, Verilator 5, Icarus Verilog,
