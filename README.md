@@ -55,7 +55,10 @@ the link format.
 
 ## Status
 
-Both revisions are signed off. Run 26 built every stage from an empty build
+Both revisions give SIGNOFF PASS, and every check of the specification's
+limits is met; one of the project's own checks, the clock report, still
+fails on the flow's aims below the specification's cap, so that item stays
+open. Run 26 built every stage from an empty build
 folder with `make signoff` on a clean clone of commit abf6fa9, and
 `signoff run` gave SIGNOFF PASS for the base (`signoff/alp_port.toml`, 28
 checks passed) and for the ECO revision (`signoff/alp_port_eco.toml`, 29
