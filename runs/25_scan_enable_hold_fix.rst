@@ -110,8 +110,12 @@ repair had looked at since global routing. A new limits stage (commit
 limit (304 ps) at either corner with the scan enable free, swaps their
 drivers to SLVT where a twin exists, restores any swap that costs hold, and
 writes a list that the final stage applies. It found 71 pins over 304 ps
-and swapped 7 drivers (the flop above among them); 61 pins stayed between
-304 and 320 ps. The final stage was then run again from the same fixed
+and swapped 7 drivers (the flop above among them); 61 pins stayed over
+304 ps. An earlier version of this record put them between 304 and 320 ps,
+which was not read from the log. Run 26's final database, read again, shows
+what its stage left: 60 pins on the tie-low net of the four ways' unused
+data inputs, at up to 1.72 ns in the flow's timing, which sign-off's slew
+report does not list. Run 25's database was not read again. The final stage was then run again from the same fixed
 database, in a copy of the build folder:
 
 .. code-block:: text

@@ -152,8 +152,13 @@ stage's delay cells cleared it; the flow's and the ECO round's timing sessions
 read the constraints before the parasitics, with both corners loaded, so
 the port reference register is chosen differently from sign-off's (on run
 25 the round saw the `fab_wd_ready` path 11.8 ps better than sign-off; on
-run 26 the two agreed); the limits stage left 60 pins between 304 and 320
-ps of slew after its swaps, and its log does not say why each was left;
+run 26 the two agreed); the limits stage's own timing counts the 60
+unused data inputs of the four ways (15 a way), which one TIELO cell
+drives over a net that spans the ways, at up to 1.72 ns of slew at SS,
+and no threshold swap can mend that net (read on run 26's final database;
+sign-off's slew report, whose worst pin is 0.301 ns, does not list it), so
+the stage's figure of pins left over 304 ps is that net alone, not the 304
+to 320 ps that earlier records gave;
 every stage that reads the RVT views logs some 400 lines of ORD-2056
 warnings for RVT cells without masters in the database, and 28 STA-1111
 warnings because the kit's two fast RVT views of the simple cells share a
