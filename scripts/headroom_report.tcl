@@ -140,8 +140,8 @@ dict for {name region} $regions {
 # ----------------------------------------------------------------------------
 
 # Routed signal wire on each layer inside a region, over the length of that
-# layer's tracks across the region; the placed database, with no wires,
-# fails here
+# layer's tracks across the region that power leaves free; the placed
+# database, with no wires, fails here
 set wire_length [dict create]
 set segments 0
 foreach net [$block getNets] {
@@ -178,7 +178,53 @@ if {!$segments} {
   fail "no routed signal wire"
 }
 
+proc intersect {a b} {
+  lassign $a ax1 ay1 ax2 ay2
+  lassign $b bx1 by1 bx2 by2
+  list [expr {max($ax1, $bx1)}] [expr {max($ay1, $by1)}] [expr {min($ax2, $bx2)}] [expr {min($ay2, $by2)}]
+}
+
+# Power rails and straps on a signal layer take the tracks under them and
+# half a pitch beside each edge. Under a macro, M2 to M4 count once, with
+# the macro.
 set tech [ord::get_db_tech]
+set strap_area [dict create]
+set straps 0
+foreach net [$block getNets] {
+  if {![$net isSpecial]} continue
+  foreach swire [$net getSWires] {
+    foreach sbox [$swire getWires] {
+      if {[$sbox isVia]} continue
+      set layer_name [[$sbox getTechLayer] getName]
+      if {$layer_name ni $signal_layers} continue
+      set half [expr {[[$tech findLayer $layer_name] getPitch] / 2}]
+      set box [list [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax]]
+      if {[$sbox getDX] < [$sbox getDY]} {
+        lset box 0 [expr {[lindex $box 0] - $half}]
+        lset box 2 [expr {[lindex $box 2] + $half}]
+      } else {
+        lset box 1 [expr {[lindex $box 1] - $half}]
+        lset box 3 [expr {[lindex $box 3] + $half}]
+      }
+      dict for {name region} $regions {
+        set blocked [overlap $box $region]
+        if {$blocked == 0.0} continue
+        if {$layer_name in {M2 M3 M4}} {
+          foreach macro $macro_bodies {
+            set blocked [expr {$blocked - [overlap [intersect $box $macro] $region]}]
+          }
+        }
+        dict set strap_area $name $layer_name [expr {[dict exists $strap_area $name $layer_name] ?
+          [dict get $strap_area $name $layer_name] + $blocked : $blocked}]
+      }
+      incr straps
+    }
+  }
+}
+if {!$straps} {
+  fail "no power rail or strap on a signal layer"
+}
+
 dict for {name region} $regions {
   lassign $region x1 y1 x2 y2
   set total_used 0.0
@@ -193,6 +239,9 @@ dict for {name region} $regions {
       foreach macro $macro_bodies {
         set area [expr {$area - [overlap $macro $region]}]
       }
+    }
+    if {[dict exists $strap_area $name $layer_name]} {
+      set area [expr {$area - [dict get $strap_area $name $layer_name]}]
     }
     set capacity [expr {$area / [$layer getPitch]}]
     set length [expr {[dict exists $wire_length $name $layer_name] ? [dict get $wire_length $name $layer_name] : 0.0}]
