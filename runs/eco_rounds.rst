@@ -188,3 +188,51 @@ on the round's database passed: the SRAMs stand where the base has them
 scan shift simulation passed all 16 chains, and the clock report, held to
 the 350 ps cap, gave 334.8 ps at SS and failed only on the base's spread
 and SRAM leads.
+
+6 Round 2 alone on run 26's base
+--------------------------------
+
+Round 2 (``eco/round2.tcl``: sizing, delay cells on hold misses, legal
+placement of changed cells with the others locked, an incremental route of
+the changed nets) had not run to its end since it was reworked. It was run
+once at commit 809a415, at four threads, in a build folder of its own in
+which run 26's final database stood in for round 1's, so that it met the
+same 69 failing endpoints as round 1 did. The script read the same path
+report as section 2, kept the 4,953 clock nets and 4,951 cells that drive
+them out of reach, and sized LVT cells up before any SLVT:
+
+.. code-block:: text
+
+  [INFO RSZ-0051] Resized 23 instances: 23 up, 0 up match, 0 down, 0 VT
+  after LVT repair: setup 5.9 ps
+  repaired   SS  setup    5.9 ps  hold    8.5 ps
+  repaired   FF  setup  231.8 ps  hold    5.1 ps
+  82314 unchanged cells locked
+  resized          23
+  moved            13
+  total            36  0.04% of 82336 cells before the round
+
+Hold needed no delay cell. The router's first pass on the 72 changed nets
+left 400 markers and its fifth none, in 30.6 minutes; the antenna check
+found no violation. Figures from the round's own report on the
+extracted wires:
+
+The table compares the two rounds on the same base.
+
+=====================  ==================================  ==================================
+Figure                 Round 1, run 26                     Round 2 alone, run 26's base
+=====================  ==================================  ==================================
+Touched                425 swaps, 0.52%                    23 resized (13 of them moved), 0.04%
+Setup at SS            +6.1 ps                             +4.5 ps
+Hold at FF, SS         +5.1 ps, +8.5 ps                    +5.1 ps, +8.5 ps
+SLVT share             5.9%                                5.4%
+Wires moved            none                                72 nets rerouted, 0 markers
+=====================  ==================================  ==================================
+
+Round 2 reaches the period with a twelfth of round 1's changes and no
+SLVT, at the cost of an incremental route, which a threshold swap does not
+need. Round 1 stays the ECO's round, because it moves no wire and its
+database is the one signed off. Not run on round 2's database: ``signoff
+run`` (equivalence, the frozen table, DRC, LVS and timing at sign-off), the
+project's own checks and the views. The run was at four threads, not the
+flow's eight.

@@ -37,7 +37,7 @@ those figures are estimates.
 | Layers | signals M1-M7, power M8-M9 | signals M2-M7 routed (M1 for pin access); straps M1, M2, M5-M9 | the same wires | run 26, floorplan check |
 | Routing | no overflow before detailed routing, no marker after | 0 overflow; 0 markers after eight passes, and 0 after the fix stage's incremental route | no wire moved | run 26, route and fix stages |
 | Hold cells | reported apart | 3,908: 3,388 HB3 at the tree stage, 520 HB2 at global routing and in the fix stage | no cell added | run 26, final netlist |
-| ECO headroom | base SLVT under 20%, density under 70% and routing under 85% in the tracker and lookup | 5.4%; 56.2% and 52.6%; 24.5% and 16.2% of track length | | run 26, headroom report |
+| ECO headroom | base SLVT under 20%, density under 70% and routing under 85% in the tracker and lookup | 5.4%; 56.2% and 52.6%; 26.5% and 17.5% of the track length that power leaves free | | run 26, headroom report of commit fb111ab |
 | Commands a cycle | at least 1.0 | 1.000 | the same netlist function | run 26, signoff goals |
 | Flit bytes a cycle, rx and tx | at least 32.0 | 32.00 and 32.00 | | run 26, signoff goals |
 | Write bytes a cycle on fab_wd | at least 32.0 | 32.00 | | run 26, signoff goals |
@@ -101,7 +101,10 @@ remain with an incremental route (`flow/fix.tcl`), and SLVT swaps of the
 drivers of pins near the slew limit (`flow/limits.tcl`). The ECO's round 1
 (`eco/round1.tcl`) swaps thresholds only; round 2 (`eco/round2.tcl`, sizing
 and delay cells with an incremental route) is written for what round 1
-might leave, was not needed, and has not run to its end.
+might leave and was not needed. Run alone on run 26's base as a trial, it
+met 1.0667 ns at +4.5 ps with 23 upsized cells (0.04% touched, 0 markers
+after its incremental route), and was not signed off (ECO rounds record,
+section 6).
 
 Closed: the specification, interface and review documents; the protocol
 models; the full RTL; the testbench, with mutants and coverage passing; the
@@ -143,9 +146,7 @@ at 1, and a buffer line's present bit left set when read), since neither
 shows at the ports; `alp_egress_req` and `alp_egress_rsp` carry two copies
 of the same read-ahead pick logic; the congestion heat map could not be
 drawn, since `save_image` fails in an off-screen GUI session (GUI-0078), so
-the run records give the global router's layer table instead; the headroom
-report's routing figure is routed wire over track length, with no allowance
-for the power straps; the tap choice rests on an estimate corrected once
+the run records give the global router's layer table instead; the tap choice rests on an estimate corrected once
 from the leads as built; the base's swap stage checks hold at FF only, and
 in run 26 its swapped database missed hold at SS by 35.4 ps until the fix
 stage's delay cells cleared it; the flow's and the ECO round's timing sessions
@@ -163,8 +164,7 @@ every stage that reads the RVT views logs some 400 lines of ORD-2056
 warnings for RVT cells without masters in the database, and 28 STA-1111
 warnings because the kit's two fast RVT views of the simple cells share a
 library name and differ from the slow view in the XOR, XNOR and half adder
-arcs, which the swaps therefore leave alone; `eco/round2.tcl` has not been
-run since it was reworked.
+arcs, which the swaps therefore leave alone.
 
 ## Using the repository
 
