@@ -25,3 +25,4 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells
 25_scan_enable_hold_fix,29778ee,final (routed),9.6,0.0,3.7,0,0,13686.5,81482
 26_egress_listing,abf6fa9,final (routed),8.4,0.0,5.1,0,0,13770.1,82337
 26_eco_round1,abf6fa9,eco round 1 at 1.0667 ns,6.1,0.0,5.1,0,0,13770.1,82337
+26_eco_round2_trial,809a415,eco round 2 alone at 1.0667 ns (not signed off),4.5,0.0,5.1,0,0,13770.7,82337
