@@ -5,6 +5,10 @@
 SHELL       := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 
+# A stage can write its database before a later check in it fails, and the
+# next make would then take that database as built
+.DELETE_ON_ERROR:
+
 THREADS      ?= 8
 FLOW_HOME    ?= /opt/orfs/flow
 BUILD        ?= build/flow

@@ -152,36 +152,78 @@ proc destroy_wires {nets} {
   return $destroyed
 }
 
-# The router can stop at a pin of an untouched net that has lost its access
-# point beside a new cell (DRT-1231). That net's wire is destroyed as well and
-# the route is run again.
-proc route_changed {label stage} {
+# Nets of the pins that DRT-1231 names in a router log
+proc access_nets {log} {
   set block [ord::get_db_block]
+  set nets {}
+  foreach {line inst_name pin_name} [regexp -all -inline {DRT-1231\] Pin (\S+)/(\S+) does not} $log] {
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} {
+      set inst [$block findInst [string map {\\ {}} $inst_name]]
+    }
+    if {$inst eq "NULL"} {
+      error "DRT-1231 names $inst_name/$pin_name, which is not in the design"
+    }
+    set net [[$inst findITerm $pin_name] getNet]
+    if {$net ne "NULL"} {
+      lappend nets $net
+    }
+  }
+  if {![llength $nets]} {
+    error "DRT-1231 without a pin that can be read from the log"
+  }
+  return $nets
+}
+
+# Signal nets that the markers of a detailed route report name
+proc marker_nets {drc_report} {
+  set block [ord::get_db_block]
+  set file [open $drc_report]
+  set text [read $file]
+  close $file
+  set nets [dict create]
+  foreach {match name} [regexp -all -inline {net:(\S+)} $text] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      set net [$block findNet [string map {\\ {}} $name]]
+    }
+    if {$net eq "NULL"} {
+      error "$drc_report names the net $name, which is not in the design"
+    }
+    if {![$net isSpecial]} {
+      dict set nets [$net getName] $net
+    }
+  }
+  if {![dict size $nets]} {
+    error "$drc_report names no signal net"
+  }
+  dict values $nets
+}
+
+# The router can stop at a pin of an untouched net that has lost its access
+# point beside a new cell (DRT-1231). It can also end with markers that its
+# passes no longer reduce, where new wires meet untouched ones in a crowded
+# spot: run 27's fix stage stayed at 204 markers from its fourth pass to its
+# fortieth. The nets named lose their wires, fill comes out again, and the
+# route is run again from their guides.
+proc route_changed {label stage} {
   for {set attempt 1} {1} {incr attempt} {
     utl::teeStringBegin
     set failed [catch {route_and_fill $label $stage} message]
     set log [utl::teeStringEnd]
     if {!$failed} break
-    if {$attempt == 5 || ![string match *DRT-1231* $message]} {
+    if {$attempt == 5} {
       error $message
     }
-    set nets {}
-    foreach {line inst_name pin_name} [regexp -all -inline {DRT-1231\] Pin (\S+)/(\S+) does not} $log] {
-      set inst [$block findInst $inst_name]
-      if {$inst eq "NULL"} {
-        set inst [$block findInst [string map {\\ {}} $inst_name]]
-      }
-      if {$inst eq "NULL"} {
-        error "DRT-1231 names $inst_name/$pin_name, which is not in the design"
-      }
-      set net [[$inst findITerm $pin_name] getNet]
-      if {$net ne "NULL"} {
-        lappend nets $net
-      }
+    if {[string match *DRT-1231* $message]} {
+      set nets [access_nets $log]
+    } elseif {[regexp {leaves [0-9]+ markers} $message]} {
+      remove_fillers
+      set nets [marker_nets $::build/reports/${label}_drc.rpt]
+    } else {
+      error $message
     }
-    if {![llength $nets]} {
-      error "DRT-1231 without a pin that can be read from the log"
-    }
-    puts "attempt $attempt stopped on [join [lmap net $nets {$net getName}] {, }]: [destroy_wires $nets] wires destroyed"
+    set names [lmap net $nets {$net getName}]
+    puts "attempt $attempt: [destroy_wires $nets] wires destroyed of [llength $nets] nets, first [join [lrange $names 0 4] {, }]"
   }
 }
