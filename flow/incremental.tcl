@@ -175,37 +175,78 @@ proc access_nets {log} {
   return $nets
 }
 
-# Signal nets that the markers of a detailed route report name
-proc marker_nets {drc_report} {
-  set block [ord::get_db_block]
+# Whether a box touches one of the given boxes
+proc touches {boxes x1 y1 x2 y2} {
+  foreach box $boxes {
+    lassign $box bx1 by1 bx2 by2
+    if {$x2 >= $bx1 && $x1 <= $bx2 && $y2 >= $by1 && $y1 <= $by2} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Signal nets with wire within a micron of a marker of a detailed route
+# report
+proc nets_near_markers {drc_report} {
+  set reach 1000
+  set boxes {}
   set file [open $drc_report]
-  set text [read $file]
+  foreach line [split [read $file] \n] {
+    if {[regexp {bbox = \(([0-9.]+), ([0-9.]+)\) - \(([0-9.]+), ([0-9.]+)\)} $line -> x1 y1 x2 y2]} {
+      lappend boxes [list [expr {int($x1 * 1000) - $reach}] [expr {int($y1 * 1000) - $reach}] \
+        [expr {int($x2 * 1000) + $reach}] [expr {int($y2 * 1000) + $reach}]]
+    }
+  }
   close $file
-  set nets [dict create]
-  foreach {match name} [regexp -all -inline {net:(\S+)} $text] {
-    set net [$block findNet $name]
-    if {$net eq "NULL"} {
-      set net [$block findNet [string map {\\ {}} $name]]
+  if {![llength $boxes]} {
+    error "$drc_report holds no marker that can be read"
+  }
+
+  set nets {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial]} continue
+    set wire [$net getWire]
+    if {$wire eq "NULL"} continue
+    set decoder [odb::dbWireDecoder]
+    $decoder begin $wire
+    set previous {}
+    set near 0
+    while {!$near} {
+      set opcode [$decoder next]
+      if {$opcode == $odb::dbWireDecoder_END_DECODE} break
+      if {$opcode == $odb::dbWireDecoder_PATH || $opcode == $odb::dbWireDecoder_JUNCTION ||
+          $opcode == $odb::dbWireDecoder_SHORT} {
+        set previous {}
+        continue
+      }
+      if {$opcode == $odb::dbWireDecoder_POINT || $opcode == $odb::dbWireDecoder_POINT_EXT} {
+        set point [lrange [$decoder getPoint] 0 1]
+        if {![llength $previous]} {
+          set previous $point
+        }
+        lassign $previous px py
+        lassign $point x y
+        set near [touches $boxes [expr {min($px, $x)}] [expr {min($py, $y)}] \
+          [expr {max($px, $x)}] [expr {max($py, $y)}]]
+        set previous $point
+      }
     }
-    if {$net eq "NULL"} {
-      error "$drc_report names the net $name, which is not in the design"
-    }
-    if {![$net isSpecial]} {
-      dict set nets [$net getName] $net
+    if {$near} {
+      lappend nets $net
     }
   }
-  if {![dict size $nets]} {
-    error "$drc_report names no signal net"
-  }
-  dict values $nets
+  return $nets
 }
 
 # The router can stop at a pin of an untouched net that has lost its access
-# point beside a new cell (DRT-1231). It can also end with markers that its
-# passes no longer reduce, where new wires meet untouched ones in a crowded
-# spot: run 27's fix stage stayed at 204 markers from its fourth pass to its
-# fortieth. The nets named lose their wires, fill comes out again, and the
-# route is run again from their guides.
+# point beside a new cell (DRT-1231): that net loses its wire and the route
+# runs again. It can also end with markers that its passes no longer
+# reduce, where new wires meet untouched ones in a crowded spot. Run 27's
+# fix stage stayed at 204 markers from its fourth pass to its fortieth, and
+# again after the 124 nets that the markers named were routed anew. With
+# every net within a micron of a marker routed anew (3,653 nets), the same
+# database routed clean in 21 minutes, so fill comes out and that is done.
 proc route_changed {label stage} {
   for {set attempt 1} {1} {incr attempt} {
     utl::teeStringBegin
@@ -219,7 +260,7 @@ proc route_changed {label stage} {
       set nets [access_nets $log]
     } elseif {[regexp {leaves [0-9]+ markers} $message]} {
       remove_fillers
-      set nets [marker_nets $::build/reports/${label}_drc.rpt]
+      set nets [nets_near_markers $::build/reports/${label}_drc.rpt]
     } else {
       error $message
     }
