@@ -152,119 +152,36 @@ proc destroy_wires {nets} {
   return $destroyed
 }
 
-# Nets of the pins that DRT-1231 names in a router log
-proc access_nets {log} {
-  set block [ord::get_db_block]
-  set nets {}
-  foreach {line inst_name pin_name} [regexp -all -inline {DRT-1231\] Pin (\S+)/(\S+) does not} $log] {
-    set inst [$block findInst $inst_name]
-    if {$inst eq "NULL"} {
-      set inst [$block findInst [string map {\\ {}} $inst_name]]
-    }
-    if {$inst eq "NULL"} {
-      error "DRT-1231 names $inst_name/$pin_name, which is not in the design"
-    }
-    set net [[$inst findITerm $pin_name] getNet]
-    if {$net ne "NULL"} {
-      lappend nets $net
-    }
-  }
-  if {![llength $nets]} {
-    error "DRT-1231 without a pin that can be read from the log"
-  }
-  return $nets
-}
-
-# Whether a box touches one of the given boxes
-proc touches {boxes x1 y1 x2 y2} {
-  foreach box $boxes {
-    lassign $box bx1 by1 bx2 by2
-    if {$x2 >= $bx1 && $x1 <= $bx2 && $y2 >= $by1 && $y1 <= $by2} {
-      return 1
-    }
-  }
-  return 0
-}
-
-# Signal nets with wire within a micron of a marker of a detailed route
-# report
-proc nets_near_markers {drc_report} {
-  set reach 1000
-  set boxes {}
-  set file [open $drc_report]
-  foreach line [split [read $file] \n] {
-    if {[regexp {bbox = \(([0-9.]+), ([0-9.]+)\) - \(([0-9.]+), ([0-9.]+)\)} $line -> x1 y1 x2 y2]} {
-      lappend boxes [list [expr {int($x1 * 1000) - $reach}] [expr {int($y1 * 1000) - $reach}] \
-        [expr {int($x2 * 1000) + $reach}] [expr {int($y2 * 1000) + $reach}]]
-    }
-  }
-  close $file
-  if {![llength $boxes]} {
-    error "$drc_report holds no marker that can be read"
-  }
-
-  set nets {}
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net isSpecial]} continue
-    set wire [$net getWire]
-    if {$wire eq "NULL"} continue
-    set decoder [odb::dbWireDecoder]
-    $decoder begin $wire
-    set previous {}
-    set near 0
-    while {!$near} {
-      set opcode [$decoder next]
-      if {$opcode == $odb::dbWireDecoder_END_DECODE} break
-      if {$opcode == $odb::dbWireDecoder_PATH || $opcode == $odb::dbWireDecoder_JUNCTION ||
-          $opcode == $odb::dbWireDecoder_SHORT} {
-        set previous {}
-        continue
-      }
-      if {$opcode == $odb::dbWireDecoder_POINT || $opcode == $odb::dbWireDecoder_POINT_EXT} {
-        set point [lrange [$decoder getPoint] 0 1]
-        if {![llength $previous]} {
-          set previous $point
-        }
-        lassign $previous px py
-        lassign $point x y
-        set near [touches $boxes [expr {min($px, $x)}] [expr {min($py, $y)}] \
-          [expr {max($px, $x)}] [expr {max($py, $y)}]]
-        set previous $point
-      }
-    }
-    if {$near} {
-      lappend nets $net
-    }
-  }
-  return $nets
-}
-
 # The router can stop at a pin of an untouched net that has lost its access
-# point beside a new cell (DRT-1231): that net loses its wire and the route
-# runs again. It can also end with markers that its passes no longer
-# reduce, where new wires meet untouched ones in a crowded spot. Run 27's
-# fix stage stayed at 204 markers from its fourth pass to its fortieth, and
-# again after the 124 nets that the markers named were routed anew. With
-# every net within a micron of a marker routed anew (3,653 nets), the same
-# database routed clean in 21 minutes, so fill comes out and that is done.
+# point beside a new cell (DRT-1231). That net's wire is destroyed as well and
+# the route is run again.
 proc route_changed {label stage} {
+  set block [ord::get_db_block]
   for {set attempt 1} {1} {incr attempt} {
     utl::teeStringBegin
     set failed [catch {route_and_fill $label $stage} message]
     set log [utl::teeStringEnd]
     if {!$failed} break
-    if {$attempt == 5} {
+    if {$attempt == 5 || ![string match *DRT-1231* $message]} {
       error $message
     }
-    if {[string match *DRT-1231* $message]} {
-      set nets [access_nets $log]
-    } elseif {[regexp {leaves [0-9]+ markers} $message]} {
-      remove_fillers
-      set nets [nets_near_markers $::build/reports/${label}_drc.rpt]
-    } else {
-      error $message
+    set nets {}
+    foreach {line inst_name pin_name} [regexp -all -inline {DRT-1231\] Pin (\S+)/(\S+) does not} $log] {
+      set inst [$block findInst $inst_name]
+      if {$inst eq "NULL"} {
+        set inst [$block findInst [string map {\\ {}} $inst_name]]
+      }
+      if {$inst eq "NULL"} {
+        error "DRT-1231 names $inst_name/$pin_name, which is not in the design"
+      }
+      set net [[$inst findITerm $pin_name] getNet]
+      if {$net ne "NULL"} {
+        lappend nets $net
+      }
     }
-    set names [lmap net $nets {$net getName}]
-    puts "attempt $attempt: [destroy_wires $nets] wires destroyed of [llength $nets] nets, first [join [lrange $names 0 4] {, }]"
+    if {![llength $nets]} {
+      error "DRT-1231 without a pin that can be read from the log"
+    }
+    puts "attempt $attempt stopped on [join [lmap net $nets {$net getName}] {, }]: [destroy_wires $nets] wires destroyed"
   }
 }
