@@ -13,7 +13,7 @@ KIT      := $(FLOW_HOME)/platforms/asap7
 $(eval $(call stamp,cts,,$(BUILD)/placed.odb $(BACKEND) flow/cts.tcl))
 $(eval $(call stamp,route,,$(BUILD)/cts.odb $(BACKEND) flow/route.tcl))
 $(eval $(call stamp,swap,,$(BUILD)/routed.odb $(BACKEND) flow/swap.tcl flow/vt_swap.tcl))
-$(eval $(call stamp,fix,,$(BUILD)/routed.odb $(BUILD)/swaps.tcl $(BACKEND) flow/fix.tcl flow/incremental.tcl))
+$(eval $(call stamp,fix,,$(BUILD)/routed.odb $(BUILD)/swaps.tcl $(BACKEND) flow/fix.tcl flow/reroute.tcl flow/incremental.tcl))
 $(eval $(call stamp,limits,,$(BUILD)/fixed.odb $(BACKEND) flow/limits.tcl flow/vt_swap.tcl flow/incremental.tcl))
 $(eval $(call stamp,finish,,$(BUILD)/fixed.odb $(BUILD)/limit_swaps.tcl $(BACKEND) flow/finish.tcl flow/incremental.tcl))
 
@@ -43,11 +43,20 @@ $(BUILD)/swaps.tcl: $(BUILD)/hash/swap | $(BUILD)/logs $(BUILD)/reports
 	test -s $@
 
 # The swap list applied to the routed database, and delay cells on the
-# hold misses that swaps leave, with an incremental route
+# hold misses that swaps leave, with an incremental route. A failed route
+# leaves fixed_retry.odb, which flow/reroute.tcl routes again in a new
+# session, up to four times.
 $(BUILD)/fixed.odb: $(BUILD)/hash/fix | $(BUILD)/logs $(BUILD)/reports
-	rm -f $@
-	$(OPENROAD) flow/fix.tcl 2>&1 | tee $(BUILD)/logs/fix.log | grep -v '^\[INFO ODB-0227\]'
+	rm -f $@ $(BUILD)/fixed_retry.odb
+	$(OPENROAD) flow/fix.tcl 2>&1 | tee $(BUILD)/logs/fix.log | grep -v '^\[INFO ODB-0227\]' || \
+	for attempt in 2 3 4 5; do \
+	  test -s $(BUILD)/fixed_retry.odb || exit 1; \
+	  REROUTE_STAGE=fixed REROUTE_LABEL=fix $(OPENROAD) flow/reroute.tcl 2>&1 | \
+	    tee $(BUILD)/logs/fix_route$$attempt.log | grep -v '^\[INFO ODB-0227\]' && break; \
+	  test $$attempt != 5 || exit 1; \
+	done
 	test -s $@
+	test ! -e $(BUILD)/fixed_retry.odb
 
 # Drivers of pins near the slew limit on the routed wires take their SLVT
 # twins; the final stage applies the list

@@ -152,36 +152,119 @@ proc destroy_wires {nets} {
   return $destroyed
 }
 
-# The router can stop at a pin of an untouched net that has lost its access
-# point beside a new cell (DRT-1231). That net's wire is destroyed as well and
-# the route is run again.
-proc route_changed {label stage} {
+# Nets of the pins that DRT-1231 names in a router log
+proc access_nets {log} {
   set block [ord::get_db_block]
-  for {set attempt 1} {1} {incr attempt} {
-    utl::teeStringBegin
-    set failed [catch {route_and_fill $label $stage} message]
-    set log [utl::teeStringEnd]
-    if {!$failed} break
-    if {$attempt == 5 || ![string match *DRT-1231* $message]} {
-      error $message
+  set nets {}
+  foreach {line inst_name pin_name} [regexp -all -inline {DRT-1231\] Pin (\S+)/(\S+) does not} $log] {
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} {
+      set inst [$block findInst [string map {\\ {}} $inst_name]]
     }
-    set nets {}
-    foreach {line inst_name pin_name} [regexp -all -inline {DRT-1231\] Pin (\S+)/(\S+) does not} $log] {
-      set inst [$block findInst $inst_name]
-      if {$inst eq "NULL"} {
-        set inst [$block findInst [string map {\\ {}} $inst_name]]
-      }
-      if {$inst eq "NULL"} {
-        error "DRT-1231 names $inst_name/$pin_name, which is not in the design"
-      }
-      set net [[$inst findITerm $pin_name] getNet]
-      if {$net ne "NULL"} {
-        lappend nets $net
-      }
+    if {$inst eq "NULL"} {
+      error "DRT-1231 names $inst_name/$pin_name, which is not in the design"
     }
-    if {![llength $nets]} {
-      error "DRT-1231 without a pin that can be read from the log"
+    set net [[$inst findITerm $pin_name] getNet]
+    if {$net ne "NULL"} {
+      lappend nets $net
     }
-    puts "attempt $attempt stopped on [join [lmap net $nets {$net getName}] {, }]: [destroy_wires $nets] wires destroyed"
   }
+  if {![llength $nets]} {
+    error "DRT-1231 without a pin that can be read from the log"
+  }
+  return $nets
+}
+
+# Whether a box touches one of the given boxes
+proc touches {boxes x1 y1 x2 y2} {
+  foreach box $boxes {
+    lassign $box bx1 by1 bx2 by2
+    if {$x2 >= $bx1 && $x1 <= $bx2 && $y2 >= $by1 && $y1 <= $by2} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Signal nets with wire within a micron of a marker of a detailed route
+# report
+proc nets_near_markers {drc_report} {
+  set reach 1000
+  set boxes {}
+  set file [open $drc_report]
+  foreach line [split [read $file] \n] {
+    if {[regexp {bbox = \(([0-9.]+), ([0-9.]+)\) - \(([0-9.]+), ([0-9.]+)\)} $line -> x1 y1 x2 y2]} {
+      lappend boxes [list [expr {int($x1 * 1000) - $reach}] [expr {int($y1 * 1000) - $reach}] \
+        [expr {int($x2 * 1000) + $reach}] [expr {int($y2 * 1000) + $reach}]]
+    }
+  }
+  close $file
+  if {![llength $boxes]} {
+    error "$drc_report holds no marker that can be read"
+  }
+
+  set nets {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial]} continue
+    set wire [$net getWire]
+    if {$wire eq "NULL"} continue
+    set decoder [odb::dbWireDecoder]
+    $decoder begin $wire
+    set previous {}
+    set near 0
+    while {!$near} {
+      set opcode [$decoder next]
+      if {$opcode == $odb::dbWireDecoder_END_DECODE} break
+      if {$opcode == $odb::dbWireDecoder_PATH || $opcode == $odb::dbWireDecoder_JUNCTION ||
+          $opcode == $odb::dbWireDecoder_SHORT} {
+        set previous {}
+        continue
+      }
+      if {$opcode == $odb::dbWireDecoder_POINT || $opcode == $odb::dbWireDecoder_POINT_EXT} {
+        set point [lrange [$decoder getPoint] 0 1]
+        if {![llength $previous]} {
+          set previous $point
+        }
+        lassign $previous px py
+        lassign $point x y
+        set near [touches $boxes [expr {min($px, $x)}] [expr {min($py, $y)}] \
+          [expr {max($px, $x)}] [expr {max($py, $y)}]]
+        set previous $point
+      }
+    }
+    if {$near} {
+      lappend nets $net
+    }
+  }
+  return $nets
+}
+
+# The router can stop at a pin of an untouched net that has lost its access
+# point beside a new cell (DRT-1231), or end with markers that its passes no
+# longer reduce where new wires meet untouched ones. It keeps its own copy of
+# the design between calls in one session, with the shapes of a stopped or
+# failed pass: in run 27 every retry in the fix stage's session ended at the
+# same 204 markers, naming shapes that the database's wires did not hold,
+# while the same nets routed anew from the saved database in a new session
+# ended clean. So a failed route destroys the wires of the nets concerned
+# (the pin's net, or every net within a micron of a marker), writes
+# STAGE_retry.odb without fill, and stops; make runs flow/reroute.tcl on it
+# in a new session.
+proc route_changed {label stage} {
+  utl::teeStringBegin
+  set failed [catch {route_and_fill $label $stage} message]
+  set log [utl::teeStringEnd]
+  if {!$failed} return
+  if {[string match *DRT-1231* $message]} {
+    set nets [access_nets $log]
+  } elseif {[regexp {leaves [0-9]+ markers} $message]} {
+    remove_fillers
+    set nets [nets_near_markers $::build/reports/${label}_drc.rpt]
+  } else {
+    error $message
+  }
+  set names [lmap net $nets {$net getName}]
+  puts "route failed: [destroy_wires $nets] wires destroyed of [llength $nets] nets, first [join [lrange $names 0 4] {, }]"
+  write_db $::build/${stage}_retry.odb
+  error "route of $stage to be run again from ${stage}_retry.odb: $message"
 }
