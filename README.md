@@ -10,7 +10,7 @@ cache-line requests leave on the coherent fabric on the east edge, with
 on the south edge. The block is built flat in ASAP7 for sign-off at 900 MHz
 and a timing ECO to 937.5 MHz.
 
-![Routed layout of the base, run 26](runs/26_final.png)
+![Routed layout of the base, run 27 (not signed off; run 26's is signed off)](runs/27_final.png)
 
 ## Targets and results
 
@@ -80,6 +80,20 @@ change documents, records and the make rules of the sign-off targets only.
 It is handed over with the clock report's aims and the credits run's
 backlog case open, as listed below.
 
+Run 27 ran `make signoff` again on a clean clone of commit 809a415 to see
+the release flow go through in one run, and it did not. Its placed
+database was identical to run 26's, but the flow repeats itself only up to
+the tree stage (one instance more was mirrored there), and the fix stage's
+incremental route on its different routed database stayed at 204 markers.
+Retries inside the stage's session ended at the same 204 markers, while a
+new session on the saved database routed clean; since commit 03c4e42 the
+stage writes its failed route to a database of its own and make routes it
+again in a new session. With that commit, run 27's fix stage routed clean
+in a new session, its final database met 900 MHz in the flow's own timing
+(+7.5 ps at SS, hold +5.0 ps at FF), and ECO round 1 met 1.0667 ns with
+93 threshold swaps (+4.4 ps). Neither revision of run 27 was signed off,
+since the session ended first, and the release stays run 26's.
+
 The RTL was frozen at commit 3ab5460. One change followed, with its reason
 in the commit: the write data scheduler lists two beats of the head write a
 cycle (commit c031a6d), because the bench's write figure on `fab_wd` failed
@@ -141,7 +155,13 @@ Open:
   RTL misses the Port Interface's section 3.3 under bank conflicts or that
   section must bound its promise.
 
-Known weaknesses: two mutants survive the bench (way 3's chip enable held
+- The flow does not rebuild the same database twice: from the tree
+  stage on, runs 26 and 27 differ, and a clean `make signoff` at the
+  present commit has not been seen to end in SIGNOFF PASS (run 27).
+
+Known weaknesses: `eco/round2.tcl` shares the incremental route procedure
+but make has no new-session retry for it, so a failed route stops that
+round; two mutants survive the bench (way 3's chip enable held
 at 1, and a buffer line's present bit left set when read), since neither
 shows at the ports; `alp_egress_req` and `alp_egress_rsp` carry two copies
 of the same read-ahead pick logic; the congestion heat map could not be
