@@ -160,6 +160,10 @@ that follow the fix stage.
   commits 5ca98b9, 7afbad2 and 03c4e42, which change only the fix stage's
   route retry and the Makefile's handling of a failed recipe, so no
   earlier stage was redone.
+- In the stage's last run the route stopped only on DRT-1231, and the new
+  session then routed clean, so the branch that routes every net within a
+  micron of a marker again has run only in the separate session on the
+  saved database described in section 3, not inside the stage.
 - Neither revision of run 27 was signed off, and the views and the
   project's own checks were not run on its databases.
 - Because the flow repeats only up to the tree stage, a clean run does not
