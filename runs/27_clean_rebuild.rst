@@ -147,9 +147,30 @@ tracker, none worse than -14.0 ps.
 5 Sign-off
 ----------
 
-Not run: the session's time did not allow the base's and the ECO's
-sign-off (about 35 minutes each, one after the other) after the stages
-that follow the fix stage.
+The full sign-off of either revision was not run, since the session's
+time did not allow the two runs of about 35 minutes each after the stages
+that follow the fix stage. The base's timing checks alone ran on its final
+database with ``signoff run signoff/alp_port.toml --only
+slack,clocks,electrical`` (own ``--out``):
+
+.. code-block:: text
+
+  PASS  electrical   13 of 13 items passed, 598 s
+  PASS  slack        36 of 36 items passed, 600 s
+  FAIL  clocks       14 of 16 items passed, 1358 s
+        fail port_skew/func/SS/clk: 0.056877 ns (at most 0.05555),
+             u_inval.queue_slot[307]$_DFFE_PP_/CLK at 0.3364, mean 0.2795;
+             15 of 1264 port registers over
+        fail port_skew/func/FF/clk: 0.056152 ns (at most 0.05555), ...;
+             5 of 1264 port registers over
+
+Setup read +7.5 ps at SS, hold +5.1 ps at FF and +9.9 ps at SS in the
+functional mode, and the worst slew 0.302 ns (0.32 ns allowed).
+Port skew fails: the latest invalidation queue register sits 56.9 ps from
+the port registers' mean at SS and 56.2 ps at FF, against run 26's 50.3
+and 49.6 ps on the same tree stage, so the clock wires routed after the
+tree stage moved these sinks by some 6 ps. Run 27's base would not sign
+off as built; its cause was not traced further.
 
 6 Not run or not met
 --------------------

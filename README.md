@@ -91,8 +91,12 @@ stage writes its failed route to a database of its own and make routes it
 again in a new session. With that commit, run 27's fix stage routed clean
 in a new session, its final database met 900 MHz in the flow's own timing
 (+7.5 ps at SS, hold +5.0 ps at FF), and ECO round 1 met 1.0667 ns with
-93 threshold swaps (+4.4 ps). Neither revision of run 27 was signed off,
-since the session ended first, and the release stays run 26's.
+93 threshold swaps (+4.4 ps). On the base's final database, sign-off's
+slack and electrical checks passed alone (+7.5 ps setup at SS, +5.1 ps
+hold at FF), and its clocks check failed on port skew (56.9 ps at SS
+against 55.6 ps allowed, 15 of 1,264 port registers over; run 26 read
+50.3 ps on the same tree stage). Neither revision of run 27 was signed off
+in full, since the session ended first, and the release stays run 26's.
 
 The RTL was frozen at commit 3ab5460. One change followed, with its reason
 in the commit: the write data scheduler lists two beats of the head write a
