@@ -161,7 +161,9 @@ Open:
 
 - The flow does not rebuild the same database twice: from the tree
   stage on, runs 26 and 27 differ, and a clean `make signoff` at the
-  present commit has not been seen to end in SIGNOFF PASS (run 27).
+  present commit has not been seen to end in SIGNOFF PASS. Run 27's base
+  misses sign-off's port-skew bound by 1.3 ps at SS; `signoff/pending`
+  holds run 26's state, which passes, so it lists no row for it.
 
 Known weaknesses: `eco/round2.tcl` shares the incremental route procedure
 but make has no new-session retry for it, so a failed route stops that
