@@ -265,39 +265,43 @@ foreach clock_port {clk apb_pclk} {
 }
 set pull_limit [expr {15.0 * $dbu}]
 set pull_share 0.6
-for {set pass 0} {$pass < 2} {incr pass} {
-  set moved 0
-  foreach inst $tree_buffers {
-    set output [$inst findITerm Y]
-    if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
+proc pull_buffers {buffers passes} {
+  global pull_limit pull_share
+  for {set pass 0} {$pass < $passes} {incr pass} {
+    set moved 0
+    foreach inst $buffers {
+      set output [$inst findITerm Y]
+      if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
 
-    set sum_x 0
-    set sum_y 0
-    set loads 0
-    foreach iterm [[$output getNet] getITerms] {
-      if {[$iterm isOutputSignal]} continue
-      lassign [$iterm getAvgXY] found x y
-      incr sum_x $x
-      incr sum_y $y
-      incr loads
+      set sum_x 0
+      set sum_y 0
+      set loads 0
+      foreach iterm [[$output getNet] getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        lassign [$iterm getAvgXY] found x y
+        incr sum_x $x
+        incr sum_y $y
+        incr loads
+      }
+      if {!$loads} continue
+      set centre_x [expr {$sum_x / $loads}]
+      set centre_y [expr {$sum_y / $loads}]
+
+      # The buffers at the clock ports stay beside them
+      set driver [driver_iterm [[$inst findITerm A] getNet]]
+      if {$driver eq ""} continue
+      lassign [$driver getAvgXY] found driver_x driver_y
+      lassign [$inst getLocation] x y
+      if {abs($x - $centre_x) + abs($y - $centre_y) < $pull_limit} continue
+      $inst setLocation \
+        [expr {int($driver_x + $pull_share * ($centre_x - $driver_x))}] \
+        [expr {int($driver_y + $pull_share * ($centre_y - $driver_y))}]
+      incr moved
     }
-    if {!$loads} continue
-    set centre_x [expr {$sum_x / $loads}]
-    set centre_y [expr {$sum_y / $loads}]
-
-    # The buffers at the clock ports stay beside them
-    set driver [driver_iterm [[$inst findITerm A] getNet]]
-    if {$driver eq ""} continue
-    lassign [$driver getAvgXY] found driver_x driver_y
-    lassign [$inst getLocation] x y
-    if {abs($x - $centre_x) + abs($y - $centre_y) < $pull_limit} continue
-    $inst setLocation \
-      [expr {int($driver_x + $pull_share * ($centre_x - $driver_x))}] \
-      [expr {int($driver_y + $pull_share * ($centre_y - $driver_y))}]
-    incr moved
+    puts "pass $pass: $moved tree buffers pulled to their loads"
   }
-  puts "pass $pass: $moved tree buffers pulled to their loads"
 }
+pull_buffers $tree_buffers 2
 
 # ----------------------------------------------------------------------------
 # Tree cells off the macros
@@ -309,7 +313,7 @@ estimate_parasitics -placement
 worst_slack -max
 
 # ----------------------------------------------------------------------------
-# Gate delay
+# Net-repair buffers lifted one level
 # ----------------------------------------------------------------------------
 
 # Flops at the end of a clock net, through the tree's buffers
@@ -339,6 +343,71 @@ proc flops_below {net} {
   }
   return $flops
 }
+
+# The tree builder balances its tree before its net repair puts a buffer on
+# each long net (wire*), so every such buffer adds a stage that the balance
+# never saw to the flops below it. On run 27's tree, the flops below four of
+# them were 24 to 41 ps behind the mean of all clk flops at this stage and 30
+# to 51 ps behind it as routed; their port registers, the invalidation inputs
+# on the east edge, were the ones over sign-off's port-skew bound (56.9 ps
+# against 55.6 ps), while no port register elsewhere was more than 32 ps
+# behind. A repair buffer whose flops are more than 20 ps behind the mean
+# takes its input from its driver's input net instead, one buffer delay
+# (about 30 ps at SS) earlier, and is pulled to its loads from there; a
+# driver left with no load is removed.
+set lift_behind 20.0
+set clk_flops {}
+foreach inst [$block getInsts] {
+  if {![is_flop $inst]} continue
+  set clock_pin [$inst findITerm CLK]
+  if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} continue
+  set vertex [lindex [[sta::find_pin [$inst getName]/CLK] vertices] 0]
+  if {[dict exists [::clock_arrival::at_vertex $vertex rise 1] clk]} {
+    lappend clk_flops $inst
+  }
+}
+set flop_mean [mean_arrival_ps $clk_flops SS]
+set lifted {}
+set removed {}
+foreach inst $tree_buffers {
+  if {[dict exists $removed $inst] || ![string match wire* [$inst getName]]} continue
+  set input [$inst findITerm A]
+  set upper [$input getNet]
+  set driver [driver_iterm $upper]
+  if {$driver eq "" || ![is_repeater [$driver getInst]]} continue
+  set flops [flops_below [[$inst findITerm Y] getNet]]
+  if {![llength $flops] || [catch {mean_arrival_ps $flops SS} below_mean]} continue
+  set behind [expr {$below_mean - $flop_mean}]
+  if {$behind <= $lift_behind} continue
+  set driver_inst [$driver getInst]
+  $input disconnect
+  $input connect [[$driver_inst findITerm A] getNet]
+  puts [format "%s lifted above %s: %d flops %.1f ps behind the mean of %.1f ps" \
+    [$inst getName] [$driver_inst getName] [llength $flops] $behind $flop_mean]
+  lappend lifted $inst
+  if {[llength [$upper getITerms]] == 1} {
+    dict set removed $driver_inst 1
+    odb::dbInst_destroy $driver_inst
+    odb::dbNet_destroy $upper
+  }
+}
+puts "[llength $lifted] net-repair buffers lifted, [dict size $removed] drivers removed"
+if {[llength $lifted]} {
+  pull_buffers $lifted 1
+  cells_off_macros
+  detailed_placement
+  estimate_parasitics -placement
+  worst_slack -max
+  foreach inst $lifted {
+    set flops [flops_below [[$inst findITerm Y] getNet]]
+    puts [format "%s: %d flops %.1f ps from the mean of %.1f ps" [$inst getName] [llength $flops] \
+      [expr {[mean_arrival_ps $flops SS] - [mean_arrival_ps $clk_flops SS]}] [mean_arrival_ps $clk_flops SS]]
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Gate delay
+# ----------------------------------------------------------------------------
 
 # Where the tree builder clocks flops ahead of the mean of the ungated ones,
 # the clock gets one LVT BUFx2 (about 20 ps at SS) for each 20 ps of that
