@@ -188,7 +188,9 @@ their request. Requests leave on ``fab_req`` in the order of section 5.
 
 A read is answered by 2^size read data beats (opcode 0) in address order,
 with ``fab_rsp_last`` on the last. A write is answered by one acknowledge
-beat (opcode 1). A walk is answered by one walk reply beat (opcode 2).
+beat (opcode 1), which the fabric must not send before it has accepted the
+write's last ``fab_wd`` beat, because the port frees the write's buffer line
+on the acknowledge. A walk is answered by one walk reply beat (opcode 2).
 Responses to different tags may come in any order, and the beats of
 different reads may interleave. A response whose tag has no outstanding
 request of that kind is dropped and recorded in ``ERR_STATUS``.
