@@ -4,33 +4,35 @@
 The rounds run on the base's final database under the ECO's own
 constraints at 1.0667 ns, and each round's figures come from its own
 script's report unless the table names another source. Touched instances
-count against the base's cells before the first round: 82,336 in run 26
-and 81,481 in run 25. Run 26 is the current base (commit abf6fa9), after
-the egress change that lists two write beats a cycle; run 25's round is
-kept below as the earlier attempt on the previous base.
+count against the base's cells before the first round: 82,126 in run 29,
+82,336 in run 26 and 81,481 in run 25. Run 29 is the current base (commit
+b8c4d5c, built and signed off by one ``make signoff`` from a clean
+checkout; section 7). Run 26's round (commit abf6fa9, after the egress
+change that lists two write beats a cycle) and run 25's (the previous
+base) are kept below as the earlier attempts.
 
 1 Rounds
 --------
 
 The table gives round 1 on each base.
 
-=====================  ==================================  ==================================
-Figure                 Round 1, run 26                     Round 1, run 25
-=====================  ==================================  ==================================
-Commit                 abf6fa9                             29778ee
-Added, removed         0, 0                                0, 0
-Resized, moved         0, 0                                0, 0
-Threshold swaps        425 (LVT to SLVT)                   717 (LVT to SLVT)
-Touched, cumulative    425, 0.52% of the 4%                717, 0.88% of the 4%
-Setup at SS            -35.9 ps before, +6.1 ps after      -34.7 ps before, +18.8 ps after
-TNS at SS              -902 ps before, 0 after             -3,591 ps before, 0 after
-Hold at FF, SS         +5.1 ps, +8.5 ps                    +3.7 ps, +9.9 ps
-SLVT share             5.9%                                5.7%
-Insertion delay        336.5 ps max at SS (350 allowed)    334.8 ps max at SS (350 allowed)
-DRC                    pass                                pass
-Equivalence            equiv and frozen pass               equiv and frozen pass
-Sign-off               PASS: 29 passed                     FAIL: 28 passed, goals failed
-=====================  ==================================  ==================================
+=====================  ==================================  ==================================  ==================================
+Figure                 Round 1, run 29                     Round 1, run 26                     Round 1, run 25
+=====================  ==================================  ==================================  ==================================
+Commit                 b8c4d5c                             abf6fa9                             29778ee
+Added, removed         0, 0                                0, 0                                0, 0
+Resized, moved         0, 0                                0, 0                                0, 0
+Threshold swaps        174 (LVT to SLVT)                   425 (LVT to SLVT)                   717 (LVT to SLVT)
+Touched, cumulative    174, 0.21% of the 4%                425, 0.52% of the 4%                717, 0.88% of the 4%
+Setup at SS            -36.4 ps before, +4.0 ps after      -35.9 ps before, +6.1 ps after      -34.7 ps before, +18.8 ps after
+TNS at SS              -291 ps before, 0 after             -902 ps before, 0 after             -3,591 ps before, 0 after
+Hold at FF, SS         +3.9 ps, +16.7 ps                   +5.1 ps, +8.5 ps                    +3.7 ps, +9.9 ps
+SLVT share             5.9%                                5.9%                                5.7%
+Insertion delay        331.2 ps max at SS (350 allowed)    336.5 ps max at SS (350 allowed)    334.8 ps max at SS (350 allowed)
+DRC                    pass                                pass                                pass
+Equivalence            equiv and frozen pass               equiv and frozen pass               equiv and frozen pass
+Sign-off               PASS: 29 passed                     PASS: 29 passed                     FAIL: 28 passed, goals failed
+=====================  ==================================  ==================================  ==================================
 
 2 Round 1 on run 26
 -------------------
@@ -236,3 +238,65 @@ database is the one signed off. Not run on round 2's database: ``signoff
 run`` (equivalence, the frozen table, DRC, LVS and timing at sign-off), the
 project's own checks and the views. The run was at four threads, not the
 flow's eight.
+
+7 Round 1 on run 29
+-------------------
+
+Run 29's base (``make signoff THREADS=8`` on a clean clone of commit
+b8c4d5c) met 900 MHz at +7.9 ps and missed 1.0667 ns by 36.4 ps on 30
+endpoints (TNS 0.29 ns). The round's path report, as ``make signoff`` ran
+it:
+
+.. code-block:: text
+
+  group                   count     worst  worst path
+  u_tracker                  13     -36.4  rd_beat_entry[1] to u_tracker.ent_status[17]
+  u_rbuf                      1     -19.1  u_egress_rsp.fill_bank[3] to read bank 0 ce_in
+  fab_req_addr                3     -16.2  u_egress_req.wake_entry[4] to fab_req_addr[29]
+  u_egress_rsp                8     -10.6  cpl_pick_entry[3] to u_egress_rsp.hdr_status[0]
+  u_egress_req                4      -2.3  fab_wd_ready to u_egress_req.u_wd_cg.u_icg_clone25/ENA
+  u_regs                      1      -1.1  rd_beat_entry[1] to u_regs.err_event[1]
+
+The tracker, read bank 0's chip enable and ``fab_req_addr`` lead as on
+run 26, with 30 endpoints against 69; run 29's base swap stage had taken
+940 cells to SLVT for 900 MHz against run 26's 648, which may account for
+part of the difference (not traced). The round swapped the LVT cells on the worst path of each failing
+endpoint to their SLVT twins; no swap had to go back for hold, and no wire
+moved:
+
+.. code-block:: text
+
+  final      setup -36.4 ps (TNS -290.6 ps) at SS, hold 3.9 ps at FF
+  setup 0    setup 4.0 ps (TNS 0.0 ps) at SS, hold 3.9 ps at FF
+    30 failing endpoints, 174 cells swapped to SLVT
+  0 cells restored for hold at FF
+  0 cells restored for hold at SS
+  total           174  0.21% of 82126 cells before the round
+
+``make signoff`` then ran ``signoff run signoff/alp_port_eco.toml -D
+build=build/flow --out build/so_eco --record`` after the base's sign-off,
+in 27 minutes:
+
+.. code-block:: text
+
+  PASS  frozen       6 of 6 items passed, 343 s
+  PASS  slack        36 of 36 items passed, 832 s
+  PASS  clocks       16 of 16 items passed, 1510 s
+  PASS  goals        11 of 11 items passed, 0 s
+  N/A   record       27 figures were written to runs/signoff.csv, not compared
+  SIGNOFF PASS alp_port_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+Setup read +4.0 ps at SS (``rd_beat_entry[5]`` into
+``u_tracker.ent_state[94]``), the same figure as the round's own, hold
++3.9 ps at FF and +14.5 ps at SS, port skew 44.4 ps at SS and 48.9 ps at
+FF of the 53.3 ps allowed at 937.5 MHz, power 130.6 mW on the workload at
+1.0667 ns, IR drop 1.23% on VDD and 1.34% on VSS, and the frozen table
+found no change to ports, pins, pin order, outline, logic or clock tree.
+Its own goals passed: the period at 1.0667 ns and the touched share at
+0.21% of the 4%. The project's own checks on the round's database, run by
+the same make target: the SRAMs stand where the base has them
+(``scripts/check_macro_places.tcl``, PASS), the cell report gave 5.9% SLVT
+(PASS), the scan shift simulation passed all 16 chains, and the clock
+report, held to the 350 ps cap, passed the cap (331.2 ps at SS) and failed
+only on the base's spread and SRAM leads, as the base's row in
+``signoff/pending`` gives them.

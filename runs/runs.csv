@@ -28,3 +28,5 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells
 26_eco_round2_trial,809a415,eco round 2 alone at 1.0667 ns (not signed off),4.5,0.0,5.1,0,0,13770.7,82337
 27_clean_rebuild,03c4e42,final (routed),7.5,0.0,5.0,0,0,13769.6,82330
 27_eco_round1,03c4e42,eco round 1 at 1.0667 ns (not signed off),4.4,0.0,5.0,0,0,,82330
+28_clean_rebuild,ab2cc2f,final (routed; build lost with the machine; not signed off),5.0,0.0,5.2,0,0,,
+29_clean_release,b8c4d5c,final (routed),7.9,0.0,3.9,0,0,13752.1,82127

@@ -11,20 +11,20 @@ alp_port,bench_same_page_span_cycles,16
 alp_port,bench_tracker_entries,44
 alp_port,bench_tx_flit_bytes_per_cycle,32
 alp_port,bench_tx_payload_bytes_per_cycle,30.11
-alp_port,cell_area_um2,13770.1
+alp_port,cell_area_um2,13752.1
 alp_port,core_area_um2,63469.4
 alp_port,die_area_um2,65801.8
 alp_port,die_aspect,2.00119
 alp_port,excepted_endpoints,348
 alp_port,exceptions,10
-alp_port,hold_slack_ns,0.005119
+alp_port,hold_slack_ns,0.00388
 alp_port,max_delays_ns,11.111
 alp_port,period_ns,1.111
-alp_port,power_mw,127.56
-alp_port,setup_slack_ns,0.008396
+alp_port,power_mw,127.595
+alp_port,setup_slack_ns,0.007917
 alp_port,synth_cells,75553
 alp_port,timed_endpoints,82644
-alp_port,wire_length_um,1.17917e+06
+alp_port,wire_length_um,1.17888e+06
 alp_port_eco,bench_commands_per_cycle,1
 alp_port_eco,bench_cycles,12215
 alp_port_eco,bench_fab_write_bytes_per_cycle,32
@@ -37,18 +37,18 @@ alp_port_eco,bench_same_page_span_cycles,16
 alp_port_eco,bench_tracker_entries,44
 alp_port_eco,bench_tx_flit_bytes_per_cycle,32
 alp_port_eco,bench_tx_payload_bytes_per_cycle,30.11
-alp_port_eco,cell_area_um2,13770.1
+alp_port_eco,cell_area_um2,13752.1
 alp_port_eco,core_area_um2,63469.4
 alp_port_eco,die_area_um2,65801.8
 alp_port_eco,die_aspect,2.00119
 alp_port_eco,excepted_endpoints,348
 alp_port_eco,exceptions,10
-alp_port_eco,hold_slack_ns,0.005119
+alp_port_eco,hold_slack_ns,0.00388
 alp_port_eco,max_delays_ns,11.0667
 alp_port_eco,period_ns,1.0667
-alp_port_eco,power_mw,130.586
-alp_port_eco,setup_slack_ns,0.00608
+alp_port_eco,power_mw,130.61
+alp_port_eco,setup_slack_ns,0.004029
 alp_port_eco,synth_cells,75553
 alp_port_eco,timed_endpoints,82644
-alp_port_eco,touched_pct,0.516171
-alp_port_eco,wire_length_um,1.17917e+06
+alp_port_eco,touched_pct,0.211867
+alp_port_eco,wire_length_um,1.17888e+06
