@@ -351,3 +351,17 @@ their records.
        room, so the list refills to eight and always offers a bank other
        than the writer's: 32.00 on seeds 1 to 5 of the bench.
      - run 26
+   * - F14
+     - Port registers at the block's south-east corner sat 56.9 ps from
+       the port registers' mean clock arrival at SS, over sign-off's
+       55.6 ps bound, in a clean rebuild (run 27). They lie below
+       net-repair buffers that the tree builder adds after it has
+       balanced the tree, whose flops ran 30 to 51 ps behind the mean of
+       all clk flops as routed.
+     - serious
+     - Each net-repair buffer whose flops run more than 20 ps behind the
+       mean at the tree stage's estimate takes its driver's input net,
+       one level up; a driver left without loads is removed and the
+       lifted buffers are pulled towards their loads again. Run 29: seven
+       buffers lifted, port skew 44.4 ps at SS and 48.9 ps at FF.
+     - run 29

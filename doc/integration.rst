@@ -43,17 +43,18 @@ pins, is at most 350 ps, and the flow aims at 300 ps. The figure of each
 revision is measured on its routed database and given with its hand-off
 views. The link layer and the fabric stop must balance their trees to that
 figure, because the block's port budgets count from the mean clock arrival at
-its port registers. The figures below are those of run 26's final
-database (base revision), on its extracted parasitics; the ECO revision
-keeps the same tree, and its round 1 changed no clock cell.
+its port registers. The figures below are those of run 29's final
+database (base revision, the project's clock report on its extracted
+parasitics); the ECO revision keeps the same tree, and its round 1 changed
+no clock cell.
 
 ====================  ==========  ==========
 Clock arrival         SS          FF
 ====================  ==========  ==========
-Mean, all registers   285.8 ps    193.6 ps
-Mean, port registers  287.9 ps    201.8 ps
-Earliest register     258.3 ps    168.0 ps
-Latest register       336.5 ps    243.7 ps
+Mean, all registers   283.5 ps    192.4 ps
+Mean, port registers  285.5 ps    200.8 ps
+Earliest register     257.5 ps    167.1 ps
+Latest register       331.2 ps    241.7 ps
 ====================  ==========  ==========
 
 The share of the ``clk`` period left to the chip outside the block is given
@@ -111,11 +112,11 @@ in either order.
 
 The block has one supply pair, VDD and VSS, with no power domains. Timing is
 signed off at 0.63 V at the slow corner. The power of one instance is 127.6 mW
-on the sustained workload at 900 MHz (run 26's base, sign-off's power
+on the sustained workload at 900 MHz (run 29's base, sign-off's power
 check); the macros' share rests on the specification's figure for each
 macro (5 mW a buffer bank, 4 mW a way, 56 mW in all) and is an estimate.
 The ECO revision takes 130.6 mW on the same workload at 937.5 MHz, and its
-static drop is 1.23% on VDD and 1.21% on VSS (run 26, ECO round 1,
+static drop is 1.23% on VDD and 1.34% on VSS (run 29, ECO round 1,
 sign-off's power and ir checks).
 
 The block is fed from the chip's bumps directly above it. Each rail needs an
@@ -135,11 +136,11 @@ VDD    14.96, 63.56, 112.16, 160.76        12.5, then every 50 to 362.5
 VSS    36.56, 85.16, 139.16                37.5, then every 50 to 337.5
 =====  ==================================  ================================
 
-On this outline the static drop of run 26's base is 1.21% on VDD and
-1.16% on VSS at its workload power (sign-off's ir check, with the
-specification's macro powers), which leaves 1.79% and 1.84% of the 3% per
+On this outline the static drop of run 29's base is 1.21% on VDD and
+1.29% on VSS at its workload power (sign-off's ir check, with the
+specification's macro powers), which leaves 1.79% and 1.71% of the 3% per
 rail to the levels above, whose drops add to the block's. The ECO revision
-leaves 1.77% and 1.79%. A coarser array needs a new drop analysis of the block.
+leaves 1.77% and 1.66%. A coarser array needs a new drop analysis of the block.
 
 The block's static IR drop is at most 3% of the supply on each rail, from its
 bump pads to its cells. The drop above the pads, in the package and bumps,

@@ -10,43 +10,43 @@ cache-line requests leave on the coherent fabric on the east edge, with
 on the south edge. The block is built flat in ASAP7 for sign-off at 900 MHz
 and a timing ECO to 937.5 MHz.
 
-![Routed layout of the base, run 27 (not signed off; run 26's is signed off)](runs/27_final.png)
+![Routed layout of the base, run 29 (signed off)](runs/29_final.png)
 
 ## Targets and results
 
 The table gives each target of the specification against the latest
-measurement of both revisions. Run 26 rebuilt every stage from an empty
-build folder with `make signoff` on a clean clone of commit abf6fa9, ran
-ECO round 1 on its final database, and signed off both revisions (its
-record lists what ran twice and why). Timing is on extracted parasitics at
-the slow corner (SS, 0.63 V, 100 C, 5% OCV, 32 ps uncertainty) for setup and
-at the fast corner for hold. SRAM timing rests on the kit's typical view, so
-those figures are estimates.
+measurement of both revisions. Run 29 built every stage of both revisions
+from an empty build folder with one `make signoff THREADS=8` on a clean
+clone of commit b8c4d5c, ran ECO round 1 on the base's final database, and
+signed off both revisions in the same make run (runs/29_clean_release.rst).
+Timing is on extracted parasitics at the slow corner (SS, 0.63 V, 100 C,
+5% OCV, 32 ps uncertainty) for setup and at the fast corner for hold. SRAM
+timing rests on the kit's typical view, so those figures are estimates.
 
 | Target | Specification | Base, 900 MHz | ECO, 937.5 MHz | Source |
 |---|---|---|---|---|
-| Setup at SS | 1.111 ns; 1.0667 ns after the ECO | +8.4 ps after 648 SLVT swaps (-49.1 ps as routed) | +6.1 ps after 425 more SLVT swaps (the base at 1.0667 ns: -35.9 ps on 69 endpoints) | run 26, signoff slack |
-| Hold at FF (and SS) | 8 ps uncertainty | +5.1 ps (+9.2 ps at SS), after 26 delay cells on the routed database | +5.1 ps (+9.2 ps at SS) | run 26, signoff slack |
-| Clock insertion delay | at most 350 ps | 336.5 ps max, 285.8 ps mean at SS; 243.7 and 193.6 ps at FF | the base's tree, unchanged | run 26, clock report |
-| Clock spread | clk flops within 60 ps (flow's aim) | 78.1 ps at SS, 75.7 ps at FF | as the base | run 26, clock report |
-| Port skew | sign-off's bound, 55.6 ps at 900 MHz, 53.3 ps at 937.5 MHz | 50.3 ps at SS, 49.6 ps at FF | 50.3 ps at SS | run 26, signoff clocks |
-| SRAM lead | 30 to 70 ps ahead of the launching flops (flow's aim) | 27.3 to 80.1 ps; seven of twelve inside at both corners | as the base | run 26, clock report |
-| SLVT share | at most 28% (base under 20%) | 5.4% | 5.9% | run 26, cell report |
-| Touched instances | at most 4% over all ECO rounds | | 425 of 82,337 cells (0.52%), all threshold swaps | run 26, signoff frozen |
-| Outline | 2:1 rectangle at 52% utilization; die 65,450 to 66,000 um2, aspect 1.99 to 2.01 | die 181.332 x 362.880 um, 65,802 um2, aspect 2.0012; 50.6% | the same | run 26, floorplan check and cell report |
-| Layers | signals M1-M7, power M8-M9 | signals M2-M7 routed (M1 for pin access); straps M1, M2, M5-M9 | the same wires | run 26, floorplan check |
-| Routing | no overflow before detailed routing, no marker after | 0 overflow; 0 markers after eight passes, and 0 after the fix stage's incremental route | no wire moved | run 26, route and fix stages |
-| Hold cells | reported apart | 3,908: 3,388 HB3 at the tree stage, 520 HB2 at global routing and in the fix stage | no cell added | run 26, final netlist |
-| ECO headroom | base SLVT under 20%, density under 70% and routing under 85% in the tracker and lookup | 5.4%; 56.2% and 52.6%; 26.5% and 17.5% of the track length that power leaves free | | run 26, headroom report of commit fb111ab |
-| Commands a cycle | at least 1.0 | 1.000 | the same netlist function | run 26, signoff goals |
-| Flit bytes a cycle, rx and tx | at least 32.0 | 32.00 and 32.00 | | run 26, signoff goals |
-| Write bytes a cycle on fab_wd | at least 32.0 | 32.00 | | run 26, signoff goals |
-| Hit latency | at most 7 cycles | 6 | | run 26, signoff goals |
-| Mutants | 85% of 30, 70% of 20 in control | 96.7% and 95% (1 and 1 survivors) | | run 26, signoff mutants |
-| Coverage | 90% of lines and branches | 100% of lines, 99.8% of branches | | run 26, signoff coverage |
-| Static IR drop | 3% per rail | 1.21% on VDD, 1.16% on VSS | 1.23% on VDD, 1.21% on VSS (at the ECO period) | run 26, signoff ir |
-| Power | | 127.6 mW on the workload at 900 MHz (56 mW of it in the SRAMs, by the specification's figures) | 130.6 mW on the workload at 937.5 MHz | run 26, signoff power |
-| Sign-off | SIGNOFF PASS | PASS: 28 checks passed, 6 not applicable | PASS: 29 checks passed, 5 not applicable | run 26, `signoff run` in full |
+| Setup at SS | 1.111 ns; 1.0667 ns after the ECO | +7.9 ps after 940 SLVT swaps (-40.4 ps as routed) | +4.0 ps after 174 more SLVT swaps (the base at 1.0667 ns: -36.4 ps on 30 endpoints) | run 29, signoff slack |
+| Hold at FF (and SS) | 8 ps uncertainty | +3.9 ps (+14.5 ps at SS), after 12 delay cells on the routed database | +3.9 ps (+14.5 ps at SS) | run 29, signoff slack |
+| Clock insertion delay | at most 350 ps | 331.2 ps max, 283.5 ps mean at SS; 241.7 and 192.4 ps at FF | the base's tree, unchanged | run 29, clock report |
+| Clock spread | clk flops within 60 ps (flow's aim) | 73.8 ps at SS, 74.6 ps at FF | as the base | run 29, clock report |
+| Port skew | sign-off's bound, 55.6 ps at 900 MHz, 53.3 ps at 937.5 MHz | 44.4 ps at SS, 48.9 ps at FF | 44.4 ps at SS, 48.9 ps at FF | run 29, signoff clocks |
+| SRAM lead | 30 to 70 ps ahead of the launching flops (flow's aim) | 29.3 to 71.8 ps; nine of twelve inside at both corners | as the base | run 29, clock report |
+| SLVT share | at most 28% (base under 20%) | 5.7% | 5.9% | run 29, cell report |
+| Touched instances | at most 4% over all ECO rounds | | 174 of 82,126 cells (0.21%), all threshold swaps | run 29, signoff frozen and goals |
+| Outline | 2:1 rectangle at 52% utilization; die 65,450 to 66,000 um2, aspect 1.99 to 2.01 | die 181.332 x 362.880 um, 65,802 um2, aspect 2.0012; 50.6% | the same | run 29, floorplan check and cell report |
+| Layers | signals M1-M7, power M8-M9 | signals M2-M7 routed (M1 for pin access); straps M1, M2, M5-M9 | the same wires | run 29, floorplan check |
+| Routing | no overflow before detailed routing, no marker after | 0 overflow; 0 markers after six passes, and 0 after the fix stage's incremental route (four passes) | no wire moved | run 29, route and fix stages |
+| Hold cells | reported apart | 3,675 in the final netlist: 3,278 HB3 from the tree stage and 397 HB2, of which the stage logs give 377 to global routing and 12 to the fix stage (the other 8 not traced) | no cell added | run 29, final netlist and stage logs |
+| ECO headroom | base SLVT under 20%, density under 70% and routing under 85% in the tracker and lookup | 5.7%; 56.2% and 52.7%; 26.5% and 17.5% of the track length that power leaves free | | run 29, headroom report |
+| Commands a cycle | at least 1.0 | 1.000 | the same netlist function | run 29, signoff goals |
+| Flit bytes a cycle, rx and tx | at least 32.0 | 32.00 and 32.00 | | run 29, signoff goals |
+| Write bytes a cycle on fab_wd | at least 32.0 | 32.00 | | run 29, signoff goals |
+| Hit latency | at most 7 cycles | 6 | | run 29, signoff goals |
+| Mutants | 85% of 30, 70% of 20 in control | 96.7% and 95% (1 and 1 survivors) | | run 29, signoff mutants |
+| Coverage | 90% of lines and branches | 100% of lines, 99.8% of branches | | run 29, signoff coverage |
+| Static IR drop | 3% per rail | 1.21% on VDD, 1.29% on VSS | 1.23% on VDD, 1.34% on VSS (at the ECO period) | run 29, signoff ir |
+| Power | | 127.6 mW on the workload at 900 MHz (56 mW of it in the SRAMs, by the specification's figures) | 130.6 mW on the workload at 937.5 MHz | run 29, signoff power |
+| Sign-off | SIGNOFF PASS | PASS: 28 checks passed, 6 not applicable | PASS: 29 checks passed, 5 not applicable | run 29, `signoff run` in full, called by `make signoff` |
 
 A stream of 128-byte writes carries at most 28.4 bytes of write data a cycle
 on the link, because each write needs half a header flit; the port takes a
@@ -55,48 +55,36 @@ the link format.
 
 ## Status
 
-Both revisions give SIGNOFF PASS, and every check of the specification's
-limits is met; one of the project's own checks, the clock report, still
-fails on the flow's aims below the specification's cap, so that item stays
-open. Run 26 built every stage from an empty build
-folder with `make signoff` on a clean clone of commit abf6fa9, and
-`signoff run` gave SIGNOFF PASS for the base (`signoff/alp_port.toml`, 28
-checks passed) and for the ECO revision (`signoff/alp_port_eco.toml`, 29
-checks passed, with ports, pins, pin order, outline, logic and clock tree
-frozen), each with `--record`. The project's own checks passed on both
-final databases, except the clock report, which misses the flow's own aims
-below the specification's cap; that row stands in `signoff/pending` after
-three attempts. The make run did not go through in one piece. It ran the
-two sign-offs side by side, and the kernel killed the base's for memory;
-the ECO's finished and failed only its record check, because the recorded
-touched share was still run 25's. The base's and then the ECO's sign-off
-were run again, one after the other and with `--record`, in the same clone
-and build folder, which is how `make signoff` now runs them. Run 26's
-record gives the details.
+Release 1.0 is commit b8c4d5c, with run 29's databases. On a clean clone
+of that commit, one `make signoff THREADS=8` into an empty build folder
+built every stage of both revisions and their views, and `signoff run`
+gave SIGNOFF PASS for the base (`signoff/alp_port.toml`, 28 checks passed)
+and for the ECO revision (`signoff/alp_port_eco.toml`, 29 checks passed,
+with ports, pins, pin order, outline, logic and clock tree frozen), each
+with `--record`, one after the other in the same make run (09:44 to 12:38
+UTC, nothing run by hand in between). The commits after b8c4d5c change
+run records and documents only. The earlier declaration at eaa22f0 (run
+26) is replaced, because run 26's make run had not gone through in one
+piece.
 
-Release 1.0 is declared at commit eaa22f0, with run 26's databases. Its RTL,
-constraints and flow are those of commit abf6fa9; the commits between
-change documents, records and the make rules of the sign-off targets only.
-It is handed over with the clock report's aims and the credits run's
-backlog case open, as listed below.
+The project's own checks passed on both final databases in that run (scan
+shift of all 16 chains, four-state reset on the RTL and the netlist, the
+floorplan and scan check, the cell report, the headroom report, and the
+SRAM place check on the ECO's), except the clock report, which meets the
+specification's 350 ps cap but misses the flow's own aims below it
+(330 ps, a 60 ps spread, SRAM leads of 30 to 70 ps). That row stands in
+`signoff/pending` after three tree designs missed it, and because the
+report fails, `make signoff` ends with an error after both sign-offs have
+passed. Every check of the specification's limits is met by both
+revisions.
 
-Run 27 ran `make signoff` again on a clean clone of commit 809a415 to see
-the release flow go through in one run, and it did not. Its placed
-database was identical to run 26's, but the flow repeats itself only up to
-the tree stage (one instance more was mirrored there), and the fix stage's
-incremental route on its different routed database stayed at 204 markers.
-Retries inside the stage's session ended at the same 204 markers, while a
-new session on the saved database routed clean; since commit 03c4e42 the
-stage writes its failed route to a database of its own and make routes it
-again in a new session. With that commit, run 27's fix stage routed clean
-in a new session, its final database met 900 MHz in the flow's own timing
-(+7.5 ps at SS, hold +5.0 ps at FF), and ECO round 1 met 1.0667 ns with
-93 threshold swaps (+4.4 ps). On the base's final database, sign-off's
-slack and electrical checks passed alone (+7.5 ps setup at SS, +5.1 ps
-hold at FF), and its clocks check failed on port skew (56.9 ps at SS
-against 55.6 ps allowed, 15 of 1,264 port registers over; run 26 read
-50.3 ps on the same tree stage). Neither revision of run 27 was signed off
-in full, since the session ended first, and the release stays run 26's.
+Run 27's base had missed sign-off's port-skew bound (56.9 ps at SS against
+55.6 ps): the latest port registers sat below net-repair buffers that the
+tree builder adds after balancing. Since commit ab2cc2f the tree stage
+gives such buffers their driver's input net when their flops run more than
+20 ps behind the mean, and run 29 read 44.4 ps at SS (review finding F14).
+Run 28 ran the same flow on the previous machine and ended, unfinished,
+when that machine was replaced; its build folder was lost with it.
 
 The RTL was frozen at commit 3ab5460. One change followed, with its reason
 in the commit: the write data scheduler lists two beats of the head write a
@@ -128,28 +116,30 @@ Closed: the specification, interface and review documents; the protocol
 models; the full RTL; the testbench, with mutants and coverage passing; the
 constraints of both modes and both revisions; the flow from synthesis to
 GDS and the views of both revisions; sign-off of the base at 900 MHz
-(run 26, SIGNOFF PASS: setup and hold in both modes at all corners, slew,
+(run 29, SIGNOFF PASS: setup and hold in both modes at all corners, slew,
 capacitance and fanout, clocks and port skew, routing, DRC, LVS, IR drop,
 power, the power grid, equivalence, crossings, structure, gate-level
-simulation, the bench's goals and the constraints); sign-off of the ECO revision at
-937.5 MHz (run 26, SIGNOFF PASS, 0.52% of the instances touched); the scan
-shift simulation (16 chains), the four-state reset simulation on RTL and
+simulation, the bench's goals and the constraints); sign-off of the ECO
+revision at 937.5 MHz (run 29, SIGNOFF PASS, 0.21% of the instances
+touched); both from one `make signoff` on a clean checkout; the scan shift
+simulation (16 chains), the four-state reset simulation on RTL and
 netlist, the floorplan and scan check, the cell report and the headroom
 report on the base's final database, and the SRAM place check, cell report
-and scan shift on the ECO's (run 26).
+and scan shift on the ECO's (run 29).
 
 Open:
 
 - The clock report fails on the flow's own aims, not on the
-  specification's cap: the latest clk flop is at 336.5 ps at SS (330 ps
-  aimed at, 350 ps allowed), the clk flops spread over 78.1 ps at SS and
-  75.7 ps at FF (60 aimed at), and five SRAMs lie outside 30 to 70 ps of
-  lead (write banks 0 and 1 by 70.1 and 80.1 ps at SS, read banks 1 and 2
-  and way 0 by 27.3 to 29.7 ps at FF). Three tree designs (runs 22, 24
-  and 25) missed these aims; the row stands in `signoff/pending`.
+  specification's cap: the latest clk flop is at 331.2 ps at SS (330 ps
+  aimed at, 350 ps allowed), the clk flops spread over 73.8 ps at SS and
+  74.6 ps at FF (60 aimed at), and three SRAMs lie outside 30 to 70 ps of
+  lead (read bank 3 by 71.8 ps at SS, read bank 1 and way 0 by 29.4 and
+  29.3 ps at FF; run 29). Three tree designs (runs 22, 24 and 25) missed
+  these aims, and run 29's came nearer without meeting them; the row
+  stands in `signoff/pending`.
 - The tracker is not fenced: three fenced placements diverged, missed
   timing or failed legalization (run 21); the tree balances without the
-  fence (2,055 gate clones in run 26).
+  fence.
 - The credits run's backlog case, which requires one egress flit in every
   cycle of a 90-cycle window, passes with the bench's seed and fails with
   seeds 2 to 6 (88 or 89 flits in 90 cycles). The read buffer's fill write
@@ -158,19 +148,25 @@ Open:
   data is the fix that the testbench notes describe. Until then either the
   RTL misses the Port Interface's section 3.3 under bank conflicts or that
   section must bound its promise.
+- The flow does not rebuild the same database twice: it repeats exactly
+  only up to the tree stage at a fixed thread count (runs 26 to 29), and
+  from the global route on every run differs. Run 29 signed off; runs 27
+  and 28 met other routed databases, and run 27's missed port skew before
+  commit ab2cc2f. Another clean run gives another routed database, which
+  has not been seen to sign off as well.
 
-- The flow does not rebuild the same database twice: from the tree
-  stage on, runs 26 and 27 differ, and a clean `make signoff` at the
-  present commit has not been seen to end in SIGNOFF PASS. Run 27's base
-  misses sign-off's port-skew bound by 1.3 ps at SS; `signoff/pending`
-  holds run 26's state, which passes, so it lists no row for it.
-
-Known weaknesses: `eco/round2.tcl` shares the incremental route procedure
+Known weaknesses: the fix stage's new-session retry (`flow/reroute.tcl`)
+has run inside the make chain only on its DRT-1231 branch (runs 27 and 28;
+run 29 did not call it), and its branch for markers only outside the
+stage; `eco/round2.tcl` shares the incremental route procedure
 but make has no new-session retry for it, so a failed route stops that
 round; two mutants survive the bench (way 3's chip enable held
-at 1, and a buffer line's present bit left set when read), since neither
-shows at the ports; `alp_egress_req` and `alp_egress_rsp` carry two copies
-of the same read-ahead pick logic; the congestion heat map could not be
+at 1, and a buffer line's present bit left set when read), and the
+testbench notes trace both on the RTL to states that the ports do not show
+in defined behaviour; `alp_egress_req` and `alp_egress_rsp` carry two copies
+of the same read-ahead pick logic; the wire-segment walk of the fix
+stage's marker rip-up (`flow/incremental.tcl`) repeats the one in
+`scripts/headroom_report.tcl`; the congestion heat map could not be
 drawn, since `save_image` fails in an off-screen GUI session (GUI-0078), so
 the run records give the global router's layer table instead; the tap choice rests on an estimate corrected once
 from the leads as built; the base's swap stage checks hold at FF only, and
@@ -179,7 +175,7 @@ stage's delay cells cleared it; the flow's and the ECO round's timing sessions
 read the constraints before the parasitics, with both corners loaded, so
 the port reference register is chosen differently from sign-off's (on run
 25 the round saw the `fab_wd_ready` path 11.8 ps better than sign-off; on
-run 26 the two agreed); the limits stage's own timing counts the 60
+runs 26 and 29 the two agreed); the limits stage's own timing counts the 60
 unused data inputs of the four ways (15 a way), which one TIELO cell
 drives over a net that spans the ways, at up to 1.72 ns of slew at SS,
 and no threshold swap can mend that net (read on run 26's final database;
@@ -221,10 +217,10 @@ an unconstrained endpoint, a constraint that matches nothing, an illegal
 macro or an unconnected supply), `signoff run --early` on the placed
 database, and the floorplan check with its two deliberately bad cases. It
 ends with a line of passed and failed steps. `.ci/run` installs what is
-missing and calls it. On a clean clone of commit 1dbf024 with an empty
-HOME, alone on the machine at eight threads, `.ci/run` passed in 13 minutes
-36 seconds (19 minutes 4 seconds at commit abf6fa9, at four threads beside
-run 26's flow), against an aim of 20 minutes.
+missing and calls it. On a clean clone of commit b8c4d5c with an empty
+HOME, at four threads beside run 29's flow at eight, `.ci/run` passed in
+13 minutes 53 seconds (13 minutes 36 seconds at commit 1dbf024 alone on
+the machine at eight threads), against an aim of 20 minutes.
 
 Required tools: `signoff` (the project's sign-off; only SIGNOFF PASS is
 signed off), Yosys with read_slang, OpenROAD, Verilator 5, Icarus Verilog,
@@ -243,6 +239,8 @@ report (the ECO's against the 350 ps cap, since its tree is the base's),
 the floorplan and scan check, the cell report, the headroom report and, for
 the ECO, the SRAMs' places against the base's. `make base-signoff` and
 `make eco-signoff` alone compare with the recorded figures instead. The
+target fails at its end if any check failed, so with the clock report's
+row open it ends with an error even when both sign-offs pass (run 29). The
 block is implemented flat, as one level, so flat timing is sign-off's own
 timing of that level and no script of the project's stands in for it.
 
