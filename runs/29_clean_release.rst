@@ -53,8 +53,11 @@ Run 29's tree stage:
 -----------------------
 
 Synthesis, floorplan, power grid, scan insertion, global placement, chain
-stitching and legal placement gave the same netlist and placement figures
-as runs 26 and 27 (70,214 cells placed, +22.4 ps). The table compares the
+stitching and legal placement gave 70,214 placed cells at +22.4 ps; the
+placed databases of runs 26 to 28 are gone with the previous machine, so
+whether run 29's is identical to theirs was not checked. The tree stage's
+figures (+6.8 ps, hold +14.5 ps at SS and +7.4 ps at FF, 3,278 hold cells)
+are those read from run 28's log. The table compares the
 stages at SS unless named; the figures come from each stage's log.
 
 ==============================  ====================  ====================
