@@ -39,7 +39,9 @@ synchronizes between them internally, so the chip needs no phase relation
 between the two. In scan shift both clocks run at 100 MHz.
 
 The block's clock insertion delay, from the ``clk`` pin to its register clock
-pins, is at most 350 ps, and the flow aims at 300 ps. The figure of each
+pins, is at most 350 ps. The specification aims at 300 ps, and the
+project's clock report holds it to 330 ps at SS, 20 ps under the cap for
+the ECO; run 29 reads 331.2 ps, so neither aim is met. The figure of each
 revision is measured on its routed database and given with its hand-off
 views. The link layer and the fabric stop must balance their trees to that
 figure, because the block's port budgets count from the mean clock arrival at

@@ -131,7 +131,8 @@ Open:
 
 - The clock report fails on the flow's own aims, not on the
   specification's cap: the latest clk flop is at 331.2 ps at SS (330 ps
-  aimed at, 350 ps allowed), the clk flops spread over 73.8 ps at SS and
+  aimed at by the report, 300 ps by the specification's plan, 350 ps
+  allowed), the clk flops spread over 73.8 ps at SS and
   74.6 ps at FF (60 aimed at), and three SRAMs lie outside 30 to 70 ps of
   lead (read bank 3 by 71.8 ps at SS, read bank 1 and way 0 by 29.4 and
   29.3 ps at FF; run 29). Three tree designs (runs 22, 24 and 25) missed
