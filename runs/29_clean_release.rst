@@ -83,8 +83,8 @@ Cells, utilization              82,330, 50.6%         82,127, 50.6%
 
 The final netlist holds 3,278 HB3 and 397 HB2 cells; the stage logs give
 377 of the HB2 to global routing and 12 to the fix stage, and the other 8
-were not traced to a log line. Run 27's figure is the sum of its logs'
-counts, since its build folder is gone.
+were not traced to a log line. Run 27's figure is the sum of the counts in
+run 27's record, since its build folder is gone.
 
 The fix stage's incremental route ran clean in its own session, without
 the DRT-1231 stop that runs 27 and 28 met, so the new-session retry of
@@ -115,7 +115,7 @@ against 279.5 ps. Sign-off's figures: setup +7.9 ps at SS, hold +3.9 ps at FF an
 +14.5 ps at SS in the functional mode; port skew 44.4 ps at SS and 48.9 ps
 at FF (55.6 ps allowed); clock arrival 283.5 ps mean at SS; clock slew
 30.6 ps; 0 router violations; 0 DRC markers in the judged rules; IR drop
-1.29%; power 127.6 mW on the workload; mutants 96.7% and 95.0%; coverage
+1.21% on VDD and 1.29% on VSS; power 127.6 mW on the workload; mutants 96.7% and 95.0%; coverage
 100% of lines and 99.8% of branches; every bench goal met (commands 1.0 a
 cycle, flits 32.0 bytes a cycle each way, write data 32.0 bytes a cycle,
 hit latency 6 cycles).
@@ -193,9 +193,10 @@ the details.
 - The fix stage's new-session retry (``flow/reroute.tcl``) was not called,
   since the fix stage routed clean at once; neither of its branches ran in
   this run.
-- The flow repeats exactly up to the tree stage: run 28 (previous machine,
-  same flow, same thread count) and run 29 have the same tree stage
-  figures and differ from the global route on (run 28's stage end read
+- Run 28 (previous machine, same flow, same thread count) and run 29
+  have the same tree stage figures (whether the databases are identical
+  was not checked, since run 28's is gone) and differ from the global
+  route on (run 28's stage end read
   +2.4 ps, run 29's +1.8 ps).
 - CI (``.ci/run``) passed on a clean clone of b8c4d5c with an empty HOME,
   at four threads beside the run, in 13 minutes 53 seconds.

@@ -149,9 +149,10 @@ Open:
   data is the fix that the testbench notes describe. Until then either the
   RTL misses the Port Interface's section 3.3 under bank conflicts or that
   section must bound its promise.
-- The flow does not rebuild the same database twice: it repeats exactly
-  only up to the tree stage at a fixed thread count (runs 26 to 29), and
-  from the global route on every run differs. Run 29 signed off; runs 27
+- The flow does not rebuild the same database twice: runs 26 and 27 had
+  byte-identical placed databases and parted at the tree stage's last
+  legalization; runs 28 and 29 gave the same tree-stage figures (their
+  databases were not compared) and parted at the global route. Run 29 signed off; runs 27
   and 28 met other routed databases, and run 27's missed port skew before
   commit ab2cc2f. Another clean run gives another routed database, which
   has not been seen to sign off as well.
