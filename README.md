@@ -142,8 +142,9 @@ Open:
   timing or failed legalization (run 21); the tree balances without the
   fence.
 - The credits run's backlog case, which requires one egress flit in every
-  cycle of a 90-cycle window, passes with the bench's seed and fails with
-  seeds 2 to 6 (88 or 89 flits in 90 cycles). The read buffer's fill write
+  cycle of a 90-cycle window, passes with the bench's seed and, on run
+  29's bench binary, fails with seeds 2, 3, 4, 5, 6 and 8 of 1 to 8 (88
+  or 89 flits in 90 cycles); its row is in `signoff/pending`. The read buffer's fill write
   always takes its bank, so interleaved read data can hold the bank of the
   oldest waiting flit for several cycles; a holding register for fill
   data is the fix that the testbench notes describe. Until then either the
