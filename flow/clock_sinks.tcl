@@ -102,6 +102,21 @@ proc clock_path {iterm} {
   error "clock path of [[$iterm getInst] getName] is too deep"
 }
 
+# Instances without repeats, in the order of their names. A list sorted as
+# it stands would follow the handles' memory addresses, which differ from
+# one session to the next, and the sums and ties taken over it with them.
+proc by_name {insts} {
+  set named {}
+  foreach inst $insts {
+    dict set named [$inst getName] $inst
+  }
+  set sorted {}
+  foreach name [lsort [dict keys $named]] {
+    lappend sorted [dict get $named $name]
+  }
+  return $sorted
+}
+
 proc is_gated {flop} {
   lindex [clock_path [$flop findITerm CLK]] 1
 }
@@ -140,7 +155,7 @@ proc launching_flops {macro} {
     }
     set nets $next
   }
-  return [lsort -unique $flops]
+  return [by_name $flops]
 }
 
 # Flops that take an input port or drive an output port, through repeaters
@@ -175,5 +190,5 @@ proc port_registers {block} {
       }
     }
   }
-  return [lsort -unique $flops]
+  return [by_name $flops]
 }

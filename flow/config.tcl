@@ -188,12 +188,18 @@ proc check_macros {} {
 # ----------------------------------------------------------------------------
 
 # Setup repair at the slow corner in LVT, then with SLVT for what LVT leaves
-# failing; parasitics come from placement or from the global route
-proc repair_setup_lvt_first {parasitics} {
+# failing. The repair updates the parasitics of the nets that it changed,
+# from the estimate that the stage made before it. No estimate is made
+# between the passes: an estimate outside a repair leaves the estimator
+# watching the database, and when the LVT pass had met setup, the detailed
+# placement and supply connection of the route stage's next incremental
+# route marked nets invalid that the estimate from the global routes then
+# left marked, so that the following repair refused to start (EST-0104,
+# inconsistent parasitics state; tests/cases/est0104.tcl).
+proc repair_setup_lvt_first {} {
   set slvt [get_lib_cells */$::slvt_cells]
   set_dont_use $slvt
   repair_timing -setup -setup_margin 0 -repair_tns 100 -max_utilization 70
-  estimate_parasitics $parasitics
   if {[worst_slack -max -corner SS] < 0} {
     unset_dont_use $slvt
     apply_dont_use
@@ -240,14 +246,18 @@ proc cells_off_macros {} {
   puts "$moved cells moved off the macros"
 }
 
-# Legal placement after repair, with every check that a stage must pass
-proc legalize_and_check {} {
+# Legal placement after repair, with every check that a stage must pass.
+# With mirror 0 the cells keep the orientation of their rows, for a later
+# session to mirror (see the clock tree stage).
+proc legalize_and_check {{mirror 1}} {
   cells_off_macros
   if {[catch {detailed_placement} message]} {
     write_db $::build/legalize_failed.odb
     error "legalization failed, database in $::build/legalize_failed.odb: $message"
   }
-  optimize_mirroring
+  if {$mirror} {
+    optimize_mirroring
+  }
   check_placement -verbose
   check_macros
   global_connect

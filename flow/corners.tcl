@@ -55,6 +55,29 @@ proc filler_cells {} {
 }
 
 # ----------------------------------------------------------------------------
+# Fingerprints
+# ----------------------------------------------------------------------------
+
+# One log line with checksums of the session's cells (name, master,
+# location, orientation) and of its worst slacks, so that the logs of two
+# builds show the first step at which they part. Each line takes about 25 s
+# on this design; the nets' connections are left out, since a line that
+# walked them too took 30 s.
+proc fingerprint {label} {
+  set block [ord::get_db_block]
+  set cells {}
+  foreach inst [$block getInsts] {
+    lappend cells [$inst getName] [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]
+  }
+  set slacks {}
+  foreach corner {SS FF} {
+    lappend slacks [format %.6f [worst_slack -max -corner $corner]] [format %.6f [worst_slack -min -corner $corner]]
+  }
+  puts [format "fingerprint %-14s cells %08x slacks %08x (%d cells; %s)" $label \
+    [zlib crc32 $cells] [zlib crc32 $slacks] [llength [$block getInsts]] $slacks]
+}
+
+# ----------------------------------------------------------------------------
 # Scan enable in the flow
 # ----------------------------------------------------------------------------
 

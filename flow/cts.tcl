@@ -892,7 +892,7 @@ unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin 10 -cap_margin 10
 set_case_analysis 0 [get_ports scan_en]
 
-repair_setup_lvt_first -placement
+repair_setup_lvt_first
 
 # ----------------------------------------------------------------------------
 # Hold repair at the fast corner
@@ -909,7 +909,7 @@ repair_hold 10 {HB1xp67 HB2xp67 HB3xp67}
 # repair in run 17), so setup is repaired once more here. The route stage
 # repairs hold again on its own parasitics.
 estimate_parasitics -placement
-repair_setup_lvt_first -placement
+repair_setup_lvt_first
 
 # A delay cell that took a shared net can drive more than its limits allow
 # (run 18: 0.38 ns of slew behind one), so the limits are repaired last
@@ -921,7 +921,13 @@ set_case_analysis 0 [get_ports scan_en]
 # Legal placement
 # ----------------------------------------------------------------------------
 
-legalize_and_check
+# The cells are mirrored at the start of the route stage, not here. In two
+# clean builds of one commit on one machine, every step of this stage gave
+# the same log up to the mirroring, which then mirrored 34,123 cells in one
+# and 34,124 in the other, so that the databases parted from here on; the
+# mirroring of one database read afresh gave the same file in each of four
+# sessions, at one thread and at four (runs/30_33_repeatable_release.rst).
+legalize_and_check 0
 
 save_stage cts
 

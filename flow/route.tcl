@@ -13,6 +13,17 @@ check_constraints
 set block [ord::get_db_block]
 
 # ----------------------------------------------------------------------------
+# Mirroring
+# ----------------------------------------------------------------------------
+
+# The tree stage leaves its cells in the orientation of their rows, and they
+# are mirrored here, on the database as read, where the result follows the
+# database alone (flow/cts.tcl)
+optimize_mirroring
+check_placement -verbose
+fingerprint mirrored
+
+# ----------------------------------------------------------------------------
 # Clock port nets
 # ----------------------------------------------------------------------------
 
@@ -55,6 +66,7 @@ if {$overflow} {
 # ----------------------------------------------------------------------------
 
 estimate_parasitics -global_routing
+fingerprint global_route
 report_stage route_global
 
 # scan_en is freed again, as in the clock tree stage: with placement
@@ -64,7 +76,8 @@ unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin 10 -cap_margin 10
 set_case_analysis 0 [get_ports scan_en]
 
-repair_setup_lvt_first -global_routing
+repair_setup_lvt_first
+fingerprint repair_setup
 
 # The repair picks the largest delay cell, and each HB4xp67 that it put on
 # a net shared with a setup-critical path cost up to 113 ps at SS (run 18:
@@ -72,6 +85,7 @@ repair_setup_lvt_first -global_routing
 # here are small (27 ps at most in runs 18 and 19), so the two smallest
 # delay cells serve.
 repair_hold 10 {HB1xp67 HB2xp67}
+fingerprint repair_hold
 puts [format "after hold repair, before rerouting: setup %.1f ps" [worst_slack -max -corner SS]]
 
 # Moved and new cells are legalized and their nets routed again
@@ -84,37 +98,28 @@ proc reroute_changed {report} {
   estimate_parasitics -global_routing
 }
 reroute_changed $build/reports/route_congestion_repair.rpt
+fingerprint reroute
 puts [format "after rerouting: setup %.1f ps" [worst_slack -max -corner SS]]
 
 # Even with the small cells, the stage lost about 50 ps after its setup
 # repair (run 20; 12 ps in run 22), so setup is repaired once more on the
 # rerouted nets. That repair took hold at FF from +10 to -26.4 ps in run 22,
 # so hold is repaired again after it, with the smallest cell only.
-repair_setup_lvt_first -global_routing
+repair_setup_lvt_first
 reroute_changed $build/reports/route_congestion_setup.rpt
 repair_hold 10 {HB1xp67}
+fingerprint repair_hold_2
 
 # The smallest delay cell can drive a long scan link, and nine scan inputs
 # read 0.32 to 0.37 ns of slew at SS once routed in run 24, past this
 # stage's repair at a 10% margin. The limits are repaired once more after
-# hold repair, at a 20% margin. In run 25 the repair refused to start here
-# (EST-0104, parasitics left invalid since the last estimate), so on that
-# refusal the wires are estimated afresh, from placement and then from the
-# global routes, and the repair runs again. A second refusal leaves the
-# limits to sign-off's electrical check, and the log says so.
+# hold repair, at a 20% margin. A refusal of the repair stops the stage
+# with the tool's message.
 unset_case_analysis [get_ports scan_en]
-set refused [catch {repair_design -slew_margin 20 -cap_margin 20} message]
-if {$refused && [string match *EST-0104* $message]} {
-  puts "repair_design refused ($message), parasitics estimated afresh"
-  estimate_parasitics -placement
-  estimate_parasitics -global_routing
-  set refused [catch {repair_design -slew_margin 20 -cap_margin 20} message]
-}
-if {$refused} {
-  puts "WARNING: limits not repaired after hold repair: $message"
-}
+repair_design -slew_margin 20 -cap_margin 20
 set_case_analysis 0 [get_ports scan_en]
 reroute_changed $build/reports/route_congestion_hold.rpt
+fingerprint reroute_3
 
 foreach corner {SS FF} {
   puts [format "global route %s  setup %.1f ps  hold %.1f ps" $corner \
