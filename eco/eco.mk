@@ -64,11 +64,16 @@ $(BUILD)/$(TOP)_eco_%.lib: $(BUILD)/eco.odb flow/views.tcl eco/alp_port_eco_func
 	  $(OPENROAD) flow/views.tcl 2>&1 | tee $(BUILD)/logs/eco_views_$*.log | grep -v '^\[INFO ODB-0227\]'
 	test -s $@
 
+# The hand-off SDCs of the ECO, as the base's (flow/backend.mk)
+$(HANDOFF)/$(TOP)_eco_%.sdc: $(BUILD)/eco.odb $(BUILD)/eco.spef eco/$(TOP)_eco_%.sdc $(HANDOFF_RUN)
+	$(call handoff_sdc,eco,eco/$(TOP)_eco_$*.sdc)
+
 ECO_VIEWS := $(foreach corner,$(VIEW_CORNERS),$(BUILD)/$(TOP)_eco_$(corner).lib) \
-             $(addprefix $(BUILD)/eco.,gds lef v spef)
+             $(addprefix $(BUILD)/eco.,gds lef v spef) \
+             $(foreach mode,func shift,$(HANDOFF)/$(TOP)_eco_$(mode).sdc)
 
 eco-views: $(ECO_VIEWS)
-	@printf '%s\n' $^ $(ECO_SDC)
+	@printf '%s\n' $^
 
 # Hand-off views of both revisions
 views: base-views eco-views
@@ -93,7 +98,7 @@ check-macro-places-bad: $(BUILD)/final.odb
 # the specification's cap itself rather than to the base's aim below it
 eco-signoff: eco-views
 	status=0; \
-	signoff run signoff/alp_port_eco.toml -D build=$(BUILD) --out $(ECO_SIGNOFF) $(SIGNOFF_RECORD) || status=1; \
+	$(SIGNOFF_RUN) signoff/alp_port_eco.toml -D build=$(BUILD) --out $(ECO_SIGNOFF) $(SIGNOFF_RECORD) || status=1; \
 	BASE_ODB=$(BUILD)/final.odb CHECK_ODB=$(BUILD)/eco.odb $(OPENROAD) scripts/check_macro_places.tcl || status=1; \
 	CLOCK_ODB=$(BUILD)/eco.odb CLOCK_TARGET_PS=350 FLOW_SDC=eco/alp_port_eco_func.sdc \
 	  $(OPENROAD) scripts/clock_report.tcl || status=1; \

@@ -3,14 +3,14 @@
 # ============================================================================
 
 .PHONY: cts route swap fix limits final gds base-views base-signoff clock-report clock-report-bad cell-report \
-        headroom-report headroom-report-bad pin-table
+        headroom-report headroom-report-bad pin-table stage-hashes handoff-sdc-bad est0104-case
 
 BACKEND  := $(SETTINGS) flow/corners.tcl $(SDC)
 SIGNOFF  := build/so_full
 KLAYOUT  := $(BUILD)/klayout
 KIT      := $(FLOW_HOME)/platforms/asap7
 
-$(eval $(call stamp,cts,,$(BUILD)/placed.odb $(BACKEND) flow/cts.tcl))
+$(eval $(call stamp,cts,,$(BUILD)/placed.odb $(BACKEND) flow/cts.tcl flow/clock_sinks.tcl))
 $(eval $(call stamp,route,,$(BUILD)/cts.odb $(BACKEND) flow/route.tcl))
 $(eval $(call stamp,swap,,$(BUILD)/routed.odb $(BACKEND) flow/swap.tcl flow/vt_swap.tcl))
 $(eval $(call stamp,fix,,$(BUILD)/routed.odb $(BUILD)/swaps.tcl $(BACKEND) flow/fix.tcl flow/reroute.tcl flow/incremental.tcl))
@@ -72,6 +72,37 @@ $(BUILD)/final.odb: $(BUILD)/hash/finish | $(BUILD)/logs $(BUILD)/reports
 	test -s $@
 
 # ----------------------------------------------------------------------------
+# The estimator's refusal, run alone
+# ----------------------------------------------------------------------------
+
+# The route stage's order of steps on the placed database: with an estimate
+# before a new cell the repair must refuse (EST-0104), with a repair before
+# it the repair must run (tests/cases/est0104.tcl, a few minutes each)
+est0104-case: $(BUILD)/placed.odb
+	for order in old new; do \
+	  EST_ORDER=$$order CHECK_ODB=$(BUILD)/placed.odb $(OPENROAD) tests/cases/est0104.tcl 2>&1 | \
+	    tee $(BUILD)/logs/est0104_$$order.log | grep '^est0104' || exit 1; \
+	done
+
+# ----------------------------------------------------------------------------
+# Stage hashes
+# ----------------------------------------------------------------------------
+
+# The content hash of each stage's saved result that the build holds, in
+# the order of the chain, so that two builds can be compared stage by stage.
+# A database written from the same content is the same file, so equal hashes
+# mean equal stages; a missing result is named as missing. The SPEF is left
+# out, since its header carries the date of its writing.
+STAGE_RESULTS := synth.v floorplan.odb pdn.odb scan.odb gplace.odb stitch.odb placed.odb \
+                 cts.odb route_global.odb routed.odb swaps.tcl fixed.odb limit_swaps.tcl \
+                 final.odb final.v eco_round1.odb eco_round2.odb eco.odb eco.v
+
+stage-hashes:
+	@cd $(BUILD) && for result in $(STAGE_RESULTS); do \
+	  if [ -e $$result ]; then sha256sum $$result; else echo "missing $$result"; fi; \
+	done
+
+# ----------------------------------------------------------------------------
 # GDS
 # ----------------------------------------------------------------------------
 
@@ -130,11 +161,49 @@ $(BUILD)/$(TOP)_%.lib: $(BUILD)/final.odb flow/views.tcl $(SDC)
 	VIEW_CORNER=$* VIEW_STEM=final VIEW_LIB=$@ $(OPENROAD) flow/views.tcl 2>&1 | tee $(BUILD)/logs/views_$*.log | grep -v '^\[INFO ODB-0227\]'
 	test -s $@
 
+# ----------------------------------------------------------------------------
+# Hand-off SDCs
+# ----------------------------------------------------------------------------
+
+# The flow's SDC of each mode, written back by the timing tool on a
+# revision's final database with every budget a number and every reference
+# pin named, then read into a fresh session that must time the ports as the
+# flow's SDC did. Arguments: the revision's stem and the flow's SDC.
+HANDOFF     := $(BUILD)/handoff
+HANDOFF_RUN := $(BACKEND) flow/handoff_sdc.tcl
+
+define handoff_sdc
+mkdir -p $(HANDOFF)
+rm -f $@ $@.new
+HANDOFF_ACTION=write HANDOFF_STEM=$(1) HANDOFF_SDC_IN=$(2) HANDOFF_SDC=$@.new \
+  HANDOFF_FIGURES=$(basename $@).figures \
+  $(OPENROAD) flow/handoff_sdc.tcl 2>&1 | tee $(BUILD)/logs/handoff_$(notdir $(basename $@)).log | grep -v '^\[INFO ODB-0227\]'
+HANDOFF_ACTION=check HANDOFF_STEM=$(1) HANDOFF_SDC_IN=$(2) HANDOFF_SDC=$@.new \
+  HANDOFF_FIGURES=$(basename $@).figures \
+  $(OPENROAD) flow/handoff_sdc.tcl 2>&1 | tee $(BUILD)/logs/handoff_$(notdir $(basename $@))_check.log | grep -v '^\[INFO ODB-0227\]'
+mv $@.new $@
+endef
+
+$(HANDOFF)/$(TOP)_%.sdc: $(BUILD)/final.odb $(BUILD)/final.spef constraints/$(TOP)_%.sdc $(HANDOFF_RUN)
+	$(call handoff_sdc,final,constraints/$(TOP)_$*.sdc)
+
+# One link input budget 20 ps later must fail the check
+handoff-sdc-bad: $(HANDOFF)/$(TOP)_func.sdc
+	tests/cases/handoff_sdc_shifted.sh $< $(HANDOFF)/bad_func.sdc
+	if HANDOFF_ACTION=check HANDOFF_STEM=final HANDOFF_SDC_IN=constraints/$(TOP)_func.sdc \
+	   HANDOFF_SDC=$(HANDOFF)/bad_func.sdc HANDOFF_FIGURES=$(HANDOFF)/$(TOP)_func.figures \
+	   $(OPENROAD) flow/handoff_sdc.tcl 2>&1 | grep -v '^\[INFO ODB-0227\]'; then \
+	  echo "handoff_sdc passed a link input budget 20 ps later"; exit 1; \
+	else \
+	  echo "handoff_sdc failed on the link input budget 20 ps later, as expected"; \
+	fi
+
 BASE_VIEWS := $(foreach corner,$(VIEW_CORNERS),$(BUILD)/$(TOP)_$(corner).lib) \
-              $(addprefix $(BUILD)/final.,gds lef v spef)
+              $(addprefix $(BUILD)/final.,gds lef v spef) \
+              $(foreach mode,func shift,$(HANDOFF)/$(TOP)_$(mode).sdc)
 
 base-views: $(BASE_VIEWS)
-	@printf '%s\n' $^ $(SDC) constraints/alp_port_shift.sdc
+	@printf '%s\n' $^
 
 # ----------------------------------------------------------------------------
 # Own checks on the final database
@@ -178,9 +247,15 @@ pin-table: $(BUILD)/final.odb
 # checkout writes its figures to runs/signoff.csv.
 SIGNOFF_RECORD ?=
 
+# SIGNOFF_LOCK names a lock file that each sign-off run takes, so that two
+# builds on one machine run their sign-offs one at a time (two side by side
+# ran out of the machine's 47 GB)
+SIGNOFF_LOCK ?=
+SIGNOFF_RUN  := $(if $(SIGNOFF_LOCK),flock $(SIGNOFF_LOCK) )signoff run
+
 base-signoff: $(BUILD)/final.gds base-views
 	status=0; \
-	signoff run signoff/alp_port.toml -D build=$(BUILD) --out $(SIGNOFF) $(SIGNOFF_RECORD) || status=1; \
+	$(SIGNOFF_RUN) signoff/alp_port.toml -D build=$(BUILD) --out $(SIGNOFF) $(SIGNOFF_RECORD) || status=1; \
 	scripts/check_scan_shift.sh $(BUILD)/final.v || status=1; \
 	scripts/check_reset_x.sh rtl || status=1; \
 	scripts/check_reset_x.sh netlist $(BUILD)/final.v || status=1; \
