@@ -301,9 +301,16 @@ module alp_fabric_model
 
       if (current_id < 0) begin
         pick = -1;
-        if (locked_id >= 0)
+        if (fab_beat_order.size() > 0) begin
+          foreach (responses[i])
+            if (responses[i].dtag == fab_beat_order[0] && responses[i].opcode == 2'd0
+                && responses[i].due <= cycle) begin
+              pick = i;
+              break;
+            end
+        end else if (locked_id >= 0)
           pick = find_response(locked_id);
-        if (pick < 0) begin
+        if (pick < 0 && fab_beat_order.size() == 0) begin
           locked_id = -1;
           candidates.delete();
           foreach (responses[i]) begin
@@ -332,7 +339,7 @@ module alp_fabric_model
         end
         if (pick >= 0) begin
           present(pick);
-          if (!fab_interleave && responses[pick].beats > 1)
+          if (fab_beat_order.size() == 0 && !fab_interleave && responses[pick].beats > 1)
             locked_id = responses[pick].id;
         end else begin
           fab_rsp_valid  <= 1'b0;
@@ -368,6 +375,8 @@ module alp_fabric_model
     if (trace)
       note($sformatf("fab_rsp op %0d tag %h beat %0d", responses[index].opcode, responses[index].tag,
                      responses[index].sent));
+    if (fab_beat_order.size() > 0 && responses[index].dtag == fab_beat_order[0])
+      void'(fab_beat_order.pop_front());
     responses[index].sent++;
     if (responses[index].opcode == 2'd2 && !responses[index].bogus) begin
       walk_taken(responses[index].map_index, responses[index].walk_time);

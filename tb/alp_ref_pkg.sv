@@ -53,6 +53,7 @@ package alp_ref_pkg;
   int fab_hold_dtag            = -1;
   bit fab_held[int];
   bit fab_interleave           = '0;
+  int fab_beat_order[$];                // read beats by dtag, sent in this order, held or not
   int fab_error_pct            = '0;
 
   int lnk_rx_gap_pct      = '0;
