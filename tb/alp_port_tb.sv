@@ -480,6 +480,7 @@ module alp_port_tb;
     fab_hold_dtag            = -1;
     fab_held.delete();
     fab_interleave           = 0;
+    fab_beat_order.delete();
     fab_error_pct            = 0;
     lnk_rx_gap_pct           = 0;
     lnk_rx_data_gap_pct      = 0;
@@ -1442,6 +1443,7 @@ module alp_port_tb;
   task automatic test_credits();
     int     pages[$];
     longint flits_before;
+    longint least = 90;
 
     for (int i = 0; i < 8; i++)
       pages.push_back(map_page(20'h0_C4ED, page_at(20'h0_C4ED, 100 + i, 44'h4), 2'd0, 1, 1));
@@ -1529,9 +1531,108 @@ module alp_port_tb;
       if (count_tx_flits - flits_before < 90)
         fail($sformatf("%0d egress flits in the 90 cycles after credits opened on a backlog of 94",
                        count_tx_flits - flits_before));
+      if (count_tx_flits - flits_before < least)
+        least = count_tx_flits - flits_before;
       fab_interleave = 0;
       wait_idle("backlog under read data");
     end
+    note($sformatf("backlog under read data: at least %0d egress flits in every window of 90 cycles", least));
+
+    credits_bank_conflict();
+  endtask
+
+  // Beat k of tracker entry n is written to read bank (k + n) mod 4, so each
+  // held 128-byte read has one beat for the bank of the oldest waiting flit.
+  // The beats ahead of it are sent before the credits open, which leaves one
+  // beat a cycle for that bank in the window.
+  task automatic credits_bank_conflict();
+    int     pages[$];
+    int     backlog[$];
+    int     fills[$];
+    int     entry;
+    int     bank;
+    int     flits;
+    longint start;
+    longint stall;
+    longint flits_before;
+
+    for (int i = 0; i < 8; i++)
+      pages.push_back(map_page(20'h0_C4ED, page_at(20'h0_C4ED, 108 + i, 44'h4), 2'd0, 1, 1));
+    lnk_tx_mode   = 2;
+    lnk_tx_budget = 0;
+    core_reset();
+    wait_ready();
+
+    // Backlog and held reads, each on a line of its own
+    for (int i = 0; i < 22; i++) begin
+      backlog.push_back(command_at(pages[i % 8], 2'd1, 2'd2, 12'(128 * (i / 8))));
+      fab_held[backlog[i]] = 1;
+      send(backlog[i]);
+    end
+    tick(300);
+    for (int i = 0; i < 22; i++) begin
+      fills.push_back(command_at(pages[i % 8], 2'd1, 2'd2, 12'(128 * (3 + i / 8))));
+      fab_held[fills[i]] = 1;
+      send(fills[i]);
+    end
+    tick(200);
+
+    // Backlog data in entry order, so that the headers are the same in every
+    // run, and the first data flit is in the bank of the lowest entry
+    entry = 64;
+    foreach (backlog[i])
+      if (!commands.exists(backlog[i]) || !commands[backlog[i]].issued)
+        fail($sformatf("bank conflict: backlog dtag %0d did not reach the fabric", backlog[i]));
+      else if (int'(commands[backlog[i]].fab_tag[5:0]) < entry)
+        entry = int'(commands[backlog[i]].fab_tag[5:0]);
+    bank = entry % 4;
+    foreach (backlog[i])
+      repeat (4)
+        fab_beat_order.push_back(backlog[i]);
+
+    // Beats of each held read ahead of its beat for that bank
+    foreach (fills[i])
+      if (!commands.exists(fills[i]) || !commands[fills[i]].issued)
+        fail($sformatf("bank conflict: held dtag %0d did not reach the fabric", fills[i]));
+      else
+        repeat ((bank - int'(commands[fills[i]].fab_tag[1:0]) + 4) % 4)
+          fab_beat_order.push_back(fills[i]);
+
+    for (int t = 0; t < 400 && fab_beat_order.size() > 0; t++)
+      tick();
+    if (fab_beat_order.size() > 0)
+      fail($sformatf("bank conflict: %0d read beats not taken before the credits opened", fab_beat_order.size()));
+    fab_beat_order.delete();
+    tick(20);
+
+    // Credits and the beats for the bank from the same cycle
+    foreach (fills[i])
+      fab_beat_order.push_back(fills[i]);
+    lnk_tx_mode  = 0;
+    flits_before = count_tx_flits;
+    for (int t = 0; t < 100 && count_tx_flits == flits_before; t++)
+      tick();
+
+    start = cycle;
+    stall = -1;
+    flits = 0;
+    for (int t = 0; t < 90; t++) begin
+      flits_before = count_tx_flits;
+      tick();
+      if (count_tx_flits == flits_before && stall < 0)
+        stall = cycle;
+      flits += int'(count_tx_flits - flits_before);
+    end
+    if (flits < 90)
+      fail($sformatf("bank conflict: %0d egress flits in the 90 cycles from cycle %0d, none in cycle %0d, bank %0d",
+                     flits, start, stall, bank));
+    else
+      note($sformatf("bank conflict: %0d egress flits in the 90 cycles from cycle %0d, bank %0d",
+                     flits, start, bank));
+
+    fab_beat_order.delete();
+    fab_held.delete();
+    wait_idle("bank conflict");
   endtask
 
   // ---------------------------------------------------------------------------
