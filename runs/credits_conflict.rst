@@ -80,12 +80,15 @@ stimulus alone leaves room for one flit a cycle.
 ----------------
 
 ``signoff run signoff/alp_port.toml --only bench``, confined to two cores,
-built the bench and ran its 12 runs in 97 s. Only the credits run failed:
+built the bench and ran its 12 runs in 97 s. Only the credits run failed.
+It ran before the message was shortened from "read data on bank" to "bank".
+That and the comment above the case are the only changes made to the bench
+since.
 
 .. code-block:: text
 
   FAIL  bench        15 of 16 items passed, 97 s
-          fail run/test=credits: BENCH FAIL, after: ERROR [cycle 16122] bank conflict: 77 egress flits in the 90 cycles from cycle 16032, none in cycle 16040, bank 0
+          fail run/test=credits: BENCH FAIL, after: ERROR [cycle 16122] bank conflict: 77 egress flits in the 90 cycles from cycle 16032, none in cycle 16040, read data on bank 0
 
 The other runs gave output identical, line for line, to the bench before
 the change, as the table below shows for seed 1.
