@@ -20,11 +20,11 @@ depended on the seed and sign-off, which runs seed 1, passed.
 2 Case
 ------
 
-A directed case was added at the end of the credits run (commit 3fdf9ff).
+A directed case was added at the end of the credits run (commit c764c78).
 After a core reset, 22 128-byte reads take tracker entries 0 to 21 and wait
 for egress credits as a backlog of 94 flits, and 22 more reads take entries
 22 to 43 and are held at the fabric. The fabric model was given a list of
-device tags whose read beats it sends in that order (commit d5740c8). The
+device tags whose read beats it sends in that order (commit 0f48268). The
 backlog's data is returned in entry order, and for each held read the beats
 ahead of its beat for bank 0, the bank of the first data flit of the
 backlog, are sent before the credits open. From the cycle in which credits
@@ -94,7 +94,7 @@ The other runs gave output identical, line for line, to the bench before
 the change, as the table below shows for seed 1.
 
 ==================  ======================  ======================
-Run                 Bench at 5bce18b        Bench at 3fdf9ff
+Run                 Bench at 5bce18b        Bench at c764c78
 ==================  ======================  ======================
 ``credits``         PASS, 15,077 cycles     FAIL, 16,239 cycles
 ``random``          PASS, 19,995 cycles     PASS, the same output
@@ -105,14 +105,18 @@ ten other runs      PASS                    PASS, the same output
 ---------------------
 
 The fix is a holding register for fill data in the RTL, so that the read
-takes the bank and only the fill waits, with ``fab_rsp_ready`` lowered when
-the register is full. Until then the credits run fails with every seed, so
-sign-off's bench check fails. Mutants and the gate-level runs need every
-run to pass without a fault, so they will fail on this run as well.
+takes the bank and only the fill waits. Until the RTL has it, the case runs
+only with ``+bank_conflict`` on the credits run (``+test=credits
++bank_conflict``), and sign-off's credits run, which does not pass that
+argument, is the same as before the case was added. The case joins
+sign-off's run with the fix.
 
 Mutants, coverage and the gate-level runs were not run. No RTL fix was
 simulated. The case compares every data flit with memory, and each line
 that it reads held the data of another address before, so a fix that loses
 fill data fails it. It does not read a line while that line's last beat
 could still sit in a holding register, so a fix that reads the bank
-without looking at the register would pass it.
+without looking at the register would pass it. The aim rests on the
+specification's bank mapping and on the lowest finished entry being sent
+first, and the case checks only the flit count, so a change to either
+could let it pass without a conflict taking place.
