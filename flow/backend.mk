@@ -91,15 +91,19 @@ est0104-case: $(BUILD)/placed.odb
 # The content hash of each stage's saved result that the build holds, in
 # the order of the chain, so that two builds can be compared stage by stage.
 # A database written from the same content is the same file, so equal hashes
-# mean equal stages; a missing result is named as missing. The SPEF is left
-# out, since its header carries the date of its writing.
+# mean equal stages; a missing result is named as missing. A SPEF is hashed
+# without a header line *DATE, so that a date of writing, where the writer
+# gives one, does not part two equal extractions.
 STAGE_RESULTS := synth.v floorplan.odb pdn.odb scan.odb gplace.odb stitch.odb placed.odb \
                  cts.odb route_global.odb routed.odb swaps.tcl fixed.odb limit_swaps.tcl \
-                 final.odb final.v eco_round1.odb eco_round2.odb eco.odb eco.v
+                 final.odb final.v final.spef eco_round1.odb eco_round2.odb eco.odb eco.v eco.spef
 
 stage-hashes:
 	@cd $(BUILD) && for result in $(STAGE_RESULTS); do \
-	  if [ -e $$result ]; then sha256sum $$result; else echo "missing $$result"; fi; \
+	  if [ ! -e $$result ]; then echo "missing $$result"; \
+	  elif [ "$${result##*.}" = spef ]; then \
+	    echo "$$(grep -v '^\*DATE' $$result | sha256sum | cut -d' ' -f1)  $$result (without *DATE)"; \
+	  else sha256sum $$result; fi; \
 	done
 
 # ----------------------------------------------------------------------------
