@@ -89,21 +89,32 @@ est0104-case: $(BUILD)/placed.odb
 # ----------------------------------------------------------------------------
 
 # The content hash of each stage's saved result that the build holds, in
-# the order of the chain, so that two builds can be compared stage by stage.
-# A database written from the same content is the same file, so equal hashes
-# mean equal stages; a missing result is named as missing. A SPEF is hashed
-# without a header line *DATE, so that a date of writing, where the writer
-# gives one, does not part two equal extractions.
+# the order of the chain, so that two builds can be compared stage by stage;
+# a missing result is named as missing. A database is hashed as the DEF that
+# it writes, which holds every cell, pin, net and wire in the order of their
+# ids. The database file itself also holds state that DEF leaves out, and two
+# clean builds whose DEFs were the same file from every stage differed there
+# in about 170 bytes from the route stage on (runs/34_35_release.rst). A SPEF
+# is hashed without a header line *DATE, so that a date of writing, where the
+# writer gives one, does not part two equal extractions.
 STAGE_RESULTS := synth.v floorplan.odb pdn.odb scan.odb gplace.odb stitch.odb placed.odb \
                  cts.odb route_global.odb routed.odb swaps.tcl fixed.odb limit_swaps.tcl \
                  final.odb final.v final.spef eco_round1.odb eco_round2.odb eco.odb eco.v eco.spef
 
 stage-hashes:
-	@cd $(BUILD) && for result in $(STAGE_RESULTS); do \
-	  if [ ! -e $$result ]; then echo "missing $$result"; \
+	@mkdir -p $(BUILD)/stage_def
+	@for result in $(STAGE_RESULTS); do \
+	  file=$(BUILD)/$$result; \
+	  if [ ! -e $$file ]; then echo "missing $$result"; \
+	  elif [ "$${result##*.}" = odb ]; then \
+	    def=$(BUILD)/stage_def/$${result%.odb}.def; \
+	    STAGE_DB=$$file STAGE_DEF=$$def openroad -exit -no_init -threads 1 flow/stage_def.tcl > $$def.log 2>&1 \
+	      || { echo "DEF of $$result not written, see $$def.log"; exit 1; }; \
+	    echo "$$(sha256sum < $$def | cut -d' ' -f1)  $$result (as DEF)"; \
+	    rm $$def; \
 	  elif [ "$${result##*.}" = spef ]; then \
-	    echo "$$(grep -v '^\*DATE' $$result | sha256sum | cut -d' ' -f1)  $$result (without *DATE)"; \
-	  else sha256sum $$result; fi; \
+	    echo "$$(grep -v '^\*DATE' $$file | sha256sum | cut -d' ' -f1)  $$result (without *DATE)"; \
+	  else echo "$$(sha256sum < $$file | cut -d' ' -f1)  $$result"; fi; \
 	done
 
 # ----------------------------------------------------------------------------
