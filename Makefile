@@ -150,6 +150,7 @@ endif
 ifneq ($(wildcard flow/backend.mk),)
 include flow/backend.mk
 include eco/eco.mk
+include eco/fill.mk
 endif
 
 # ----------------------------------------------------------------------------
