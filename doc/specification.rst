@@ -329,12 +329,62 @@ Each direction has four banks of 64 x 256 bits (8 KB), which is 64 lines of
 ``n``. A 128-byte transfer then touches each bank once, and 32-byte transfers
 of consecutive lines spread over all four banks instead of meeting in bank 0.
 
-The write port of a buffer is always accepted. The read port gets its bank in
-a cycle in which the bank is not written, so a read that meets the write
-follows one cycle later. A bank's chip enable is high only when it is
-accessed. The write buffer is written from data flits in C1 and read for
-``fab_wd``. The read buffer is written from ``fab_rsp`` read data and read for
-the data flits on ``lnk_tx``.
+The write port of a buffer is always accepted. In revision 1.0 the read port
+gets its bank in a cycle in which the bank is not written, so a read that
+meets the write follows one cycle later. A bank's chip enable is high only
+when it is accessed. The write buffer is written from data flits in C1 and
+read for ``fab_wd``. The read buffer is written from ``fab_rsp`` read data and
+read for the data flits on ``lnk_tx``.
+
+Revision 1.0 is the RTL from which the 900 MHz base database is built, and
+that database keeps it. Revision 1.1 changes the read buffer alone and is
+applied to a routed database as a functional ECO. Its RTL is the base RTL
+with the fill hold patch of ``eco/`` applied (``make fill-rtl``), which sets
+``HOLD_DEPTH`` of ``alp_buffer`` to 4 for the read buffer. The write buffer
+keeps ``HOLD_DEPTH`` at 0, and its logic is the same in both revisions.
+
+In revision 1.1 a read of the read buffer keeps its bank, and read data for
+that bank waits in a hold queue of four entries. The outcome of each case in
+a cycle is given below, where the head is the oldest held fill.
+
+==================================================  =====================================
+Case                                                Outcome in revision 1.1
+==================================================  =====================================
+incoming fill on the bank that is read              fill joins the queue
+incoming fill on a bank that holds a fill           fill joins the queue
+incoming fill on any other bank                     fill written
+head on a bank that is not read                     head written
+head on the bank that is read                       head waits
+read of a line and beat that is held                read refused and picked again
+queue full, or a read refused in the cycle before   head's bank closed to reads
+core reset                                          queue emptied
+==================================================  =====================================
+
+Each bank is therefore written in arrival order, and up to two banks are
+written in a cycle, the head and an incoming fill. Each bank takes its write
+data and row from the head or from the fill register by a registered one-hot
+of the head's bank, so the read address, which comes late from the egress
+pick, reaches only the bank enables and the address select. The banks closed
+to reads are registered too, and the egress keeps its reads off them. A
+refused read still enables its bank. Held fills are dropped by a core reset
+together with the session that they belong to.
+
+The depth follows from a run of read data for one bank. While a fill for one
+bank arrives in every cycle, each read of that bank adds a fill to the queue.
+A 128-byte line has one beat in each bank, so the link reads a given bank for
+one flit in four, and a run of L cycles meets about L/4 reads of its bank,
+less those that the prefetch queue made before the run. The testbench's bank
+conflict case returns 22 beats for one bank in consecutive cycles while 94
+flits wait. With one to four entries its window held 79, 82, 86 and 90 of 90
+flits, and four entries add 1,068 flip-flops and 7,507 cells to the
+synthesized netlist (fill hold run record in ``runs/``).
+
+A longer run fills the queue, and the head's bank then stays closed to reads
+until the run ends, as the fill's bank was in revision 1.0. With 44 tracker
+entries the fabric can return a run of up to 43 beats for one bank. Such runs
+were not simulated, so the Port Interface's promise of one egress flit in
+every cycle with credits and work (section 3.3) is shown in revision 1.1 for
+the testbench's cases only.
 
 3.9 Egress
 ----------
@@ -359,8 +409,11 @@ Completions are packed into response headers of up to four slots, taking the
 lowest DONE entry whose write data has all arrived. A header is sent when it
 holds four slots or when no further entry is waiting. The data flits of its
 read slots with status 0 or 2 follow from the read buffer through a prefetch
-queue of a few flits, so that a flit leaves each cycle while credits last. An
-entry is released once its last flit, or the header when it has no data, has
+queue of a few flits, so that a flit leaves each cycle while credits last. In
+revision 1.0 a read keeps off the bank that read data writes in that cycle,
+and the buffer always accepts it. In revision 1.1 a read keeps off only the
+banks that the read buffer closes (section 3.8), and a read that the buffer
+refuses is picked again. An entry is released once its last flit, or the header when it has no data, has
 been sent. One flit is sent for each egress credit, and the credit counter
 (6 bits) is zero after reset.
 
