@@ -151,6 +151,7 @@ ifneq ($(wildcard flow/backend.mk),)
 include flow/backend.mk
 include eco/eco.mk
 include eco/fill.mk
+include eco/fill_eco.mk
 endif
 
 # ----------------------------------------------------------------------------
