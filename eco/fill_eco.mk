@@ -2,11 +2,14 @@
 # fill_eco.mk  fill holding register on the routed base
 # ============================================================================
 
-# Included after eco/eco.mk and eco/fill.mk, whose rules and FILL_RTL it uses
-.PHONY: fill-synth fill-compare
+# Included after eco/eco.mk and eco/fill.mk, whose rules, FILL_RTL and
+# FILL_PATCH it uses
+.PHONY: fill fill-synth fill-compare fill-compare-bad fill-views fill-signoff
 
 FILL_SYNTH_BUILD := $(BUILD)/fill_synth
 FILL_SYNTH       := $(FILL_SYNTH_BUILD)/synth.v
+FILL_SIGNOFF     := build/so_fill
+FILL_SCRIPTS     := $(BACKEND) flow/incremental.tcl flow/clock_sinks.tcl eco/fill_logic.tcl
 
 # ----------------------------------------------------------------------------
 # Reference netlist of 1.1
@@ -34,3 +37,81 @@ $(BUILD)/fill_endpoints.txt: $(BUILD)/hash/fill_compare | $(BUILD)/lib/.three_vt
 	test -s $@
 
 fill-compare: $(BUILD)/fill_endpoints.txt
+
+# ----------------------------------------------------------------------------
+# Patch, placement and route
+# ----------------------------------------------------------------------------
+
+$(eval $(call stamp,fill_routed,,$(BUILD)/final.odb $(BUILD)/final.spef $(FILL_SYNTH) \
+  $(BUILD)/fill_endpoints.txt $(FILL_SCRIPTS) eco/fill_compare.tcl eco/fill_patch.tcl flow/reroute.tcl))
+
+# A failed route leaves fill_routed_retry.odb, which flow/reroute.tcl routes
+# again in a new session, up to four times, as in the fix stage
+$(BUILD)/fill_routed.odb: $(BUILD)/hash/fill_routed | $(BUILD)/logs $(BUILD)/reports
+	rm -f $@ $(BUILD)/fill_routed_retry.odb
+	FILL_START=final FILL_REFERENCE=$(FILL_SYNTH) FILL_ENDPOINTS=$(BUILD)/fill_endpoints.txt \
+	  $(OPENROAD) eco/fill_patch.tcl 2>&1 | tee $(BUILD)/logs/fill_patch.log | grep -v '^\[INFO ODB-0227\]' || \
+	for attempt in 2 3 4 5; do \
+	  test -s $(BUILD)/fill_routed_retry.odb || exit 1; \
+	  REROUTE_STAGE=fill_routed REROUTE_LABEL=fill $(OPENROAD) flow/reroute.tcl 2>&1 | \
+	    tee $(BUILD)/logs/fill_route$$attempt.log | grep -v '^\[INFO ODB-0227\]' && break; \
+	  test $$attempt != 5 || exit 1; \
+	done
+	test -s $@
+	test ! -e $(BUILD)/fill_routed_retry.odb
+
+# The patch stage holds its netlist to the reference before placing it. One
+# new NAND2 made an AND2 in that netlist must fail the same compare.
+$(BUILD)/fill_patched.v: $(BUILD)/fill_routed.odb
+	test -s $@
+
+fill-compare-bad: $(BUILD)/fill_patched.v $(FILL_SYNTH)
+	tests/cases/fill_wrong_gate.sh $< $(BUILD)/bad_fill_patched.v
+	if COMPARE_GOLD=$(FILL_SYNTH) COMPARE_GATE=$(BUILD)/bad_fill_patched.v COMPARE_EQUAL=1 \
+	   COMPARE_REPORT=$(BUILD)/reports/bad_fill_compare.txt \
+	   yosys -c eco/fill_compare.tcl > $(BUILD)/logs/bad_fill_compare.log 2>&1; then \
+	  echo "fill_compare passed a new NAND2 made an AND2"; exit 1; \
+	else \
+	  grep '^compare:' $(BUILD)/logs/bad_fill_compare.log; \
+	  echo "fill_compare failed on the new NAND2 made an AND2, as expected"; \
+	fi
+
+# ----------------------------------------------------------------------------
+# Database, views and GDS
+# ----------------------------------------------------------------------------
+
+$(eval $(call stamp,fill_finish,,$(BUILD)/fill_routed.odb $(FILL_SCRIPTS) eco/fill_finish.tcl))
+
+$(BUILD)/fill.odb: $(BUILD)/hash/fill_finish | $(BUILD)/logs $(BUILD)/reports
+	rm -f $@
+	$(OPENROAD) eco/fill_finish.tcl 2>&1 | tee $(BUILD)/logs/fill_finish.log | grep -v '^\[INFO ODB-0227\]'
+	test -s $@
+
+$(addprefix $(BUILD)/fill.,def spef lef v): $(BUILD)/fill.odb
+	test -s $@
+
+$(BUILD)/fill.gds: $(BUILD)/fill.odb $(KLAYOUT)/alp_port.lyt
+	$(call stream_gds,fill,fill_gds)
+
+fill: $(BUILD)/fill.gds
+
+fill-views: $(addprefix $(BUILD)/fill.,odb def v spef lef gds)
+	@printf '%s\n' $^
+
+# ----------------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------------
+
+# The sign-off of 1.1 and the project's own checks on its database. The tree
+# and the SRAMs are the base's, so the clock report holds the ECO to the
+# specification's cap and the SRAM check to the base's places.
+fill-signoff: fill-views
+	status=0; \
+	$(SIGNOFF_RUN) signoff/alp_port_fill.toml -D build=$(BUILD) --out $(FILL_SIGNOFF) $(SIGNOFF_RECORD) || status=1; \
+	scripts/check_scan_shift.sh $(BUILD)/fill.v || status=1; \
+	scripts/check_reset_x.sh rtl --patch $(FILL_PATCH) || status=1; \
+	scripts/check_reset_x.sh netlist $(BUILD)/fill.v || status=1; \
+	BASE_ODB=$(BUILD)/final.odb CHECK_ODB=$(BUILD)/fill.odb $(OPENROAD) scripts/check_macro_places.tcl || status=1; \
+	CLOCK_ODB=$(BUILD)/fill.odb CLOCK_TARGET_PS=350 $(OPENROAD) scripts/clock_report.tcl || status=1; \
+	CHECK_ODB=$(BUILD)/fill.odb $(OPENROAD) scripts/cell_report.tcl || status=1; \
+	exit $$status
