@@ -4,7 +4,7 @@
 
 # Included after eco/eco.mk and eco/fill.mk, whose rules, FILL_RTL and
 # FILL_PATCH it uses
-.PHONY: fill fill-synth fill-compare fill-compare-bad fill-views fill-signoff
+.PHONY: fill fill-synth fill-compare fill-patched fill-compare-bad fill-views fill-signoff
 
 FILL_SYNTH_BUILD := $(BUILD)/fill_synth
 FILL_SYNTH       := $(FILL_SYNTH_BUILD)/synth.v
@@ -42,15 +42,45 @@ fill-compare: $(BUILD)/fill_endpoints.txt
 # Patch, placement and route
 # ----------------------------------------------------------------------------
 
-$(eval $(call stamp,fill_routed,,$(BUILD)/final.odb $(BUILD)/final.spef $(FILL_SYNTH) \
-  $(BUILD)/fill_endpoints.txt $(FILL_SCRIPTS) eco/fill_compare.tcl eco/fill_patch.tcl flow/reroute.tcl))
+# A netlist held to the reference: the patched or final netlist of 1.1 and
+# the name of its report and log
+define fill_check
+COMPARE_GOLD=$(FILL_SYNTH) COMPARE_GATE=$(1) COMPARE_EQUAL=1 COMPARE_REPORT=$(BUILD)/reports/$(2).txt \
+  yosys -c eco/fill_compare.tcl > $(BUILD)/logs/$(2).log 2>&1 || \
+  { tail -n 3 $(BUILD)/logs/$(2).log; exit 1; }
+grep '^compare:' $(BUILD)/logs/$(2).log
+endef
 
-# A failed route leaves fill_routed_retry.odb, which flow/reroute.tcl routes
-# again in a new session, up to four times, as in the fix stage
+FILL_PATCH_RUN := FILL_START=final FILL_REFERENCE=$(FILL_SYNTH) FILL_ENDPOINTS=$(BUILD)/fill_endpoints.txt \
+                  $(OPENROAD) eco/fill_patch.tcl
+
+$(eval $(call stamp,fill_patched,,$(BUILD)/final.odb $(BUILD)/final.spef $(FILL_SYNTH) \
+  $(BUILD)/fill_endpoints.txt $(FILL_SCRIPTS) eco/fill_compare.tcl eco/fill_patch.tcl))
+
+# The patch alone, up to its checkpoint, and its netlist against the
+# reference
+$(BUILD)/fill_patched.odb: $(BUILD)/hash/fill_patched | $(BUILD)/logs $(BUILD)/reports
+	rm -f $@ $(BUILD)/fill_patched.v
+	FILL_STOP=patched $(FILL_PATCH_RUN) 2>&1 | tee $(BUILD)/logs/fill_patched.log | grep -v '^\[INFO ODB-0227\]'
+	test -s $@
+	$(call fill_check,$(BUILD)/fill_patched.v,fill_check)
+
+$(BUILD)/fill_patched.v: $(BUILD)/fill_patched.odb
+	test -s $@
+
+fill-patched: $(BUILD)/fill_patched.odb
+
+# The route stage makes the patch again in its own session, since the
+# global router's incremental mode follows only the changes made after its
+# start in the same session. A failed route leaves fill_routed_retry.odb,
+# which flow/reroute.tcl routes again in a new session, up to four times,
+# as in the fix stage.
+$(eval $(call stamp,fill_routed,,$(BUILD)/fill_patched.odb $(BUILD)/final.spef $(FILL_SYNTH) \
+  $(BUILD)/fill_endpoints.txt $(FILL_SCRIPTS) eco/fill_patch.tcl flow/reroute.tcl))
+
 $(BUILD)/fill_routed.odb: $(BUILD)/hash/fill_routed | $(BUILD)/logs $(BUILD)/reports
 	rm -f $@ $(BUILD)/fill_routed_retry.odb
-	FILL_START=final FILL_REFERENCE=$(FILL_SYNTH) FILL_ENDPOINTS=$(BUILD)/fill_endpoints.txt \
-	  $(OPENROAD) eco/fill_patch.tcl 2>&1 | tee $(BUILD)/logs/fill_patch.log | grep -v '^\[INFO ODB-0227\]' || \
+	$(FILL_PATCH_RUN) 2>&1 | tee $(BUILD)/logs/fill_patch.log | grep -v '^\[INFO ODB-0227\]' || \
 	for attempt in 2 3 4 5; do \
 	  test -s $(BUILD)/fill_routed_retry.odb || exit 1; \
 	  REROUTE_STAGE=fill_routed REROUTE_LABEL=fill $(OPENROAD) flow/reroute.tcl 2>&1 | \
@@ -60,11 +90,8 @@ $(BUILD)/fill_routed.odb: $(BUILD)/hash/fill_routed | $(BUILD)/logs $(BUILD)/rep
 	test -s $@
 	test ! -e $(BUILD)/fill_routed_retry.odb
 
-# The patch stage holds its netlist to the reference before placing it. One
-# new NAND2 made an AND2 in that netlist must fail the same compare.
-$(BUILD)/fill_patched.v: $(BUILD)/fill_routed.odb
-	test -s $@
-
+# One new NAND2 made an AND2 in the patched netlist must fail the same
+# compare
 fill-compare-bad: $(BUILD)/fill_patched.v $(FILL_SYNTH)
 	tests/cases/fill_wrong_gate.sh $< $(BUILD)/bad_fill_patched.v
 	if COMPARE_GOLD=$(FILL_SYNTH) COMPARE_GATE=$(BUILD)/bad_fill_patched.v COMPARE_EQUAL=1 \
@@ -86,6 +113,7 @@ $(BUILD)/fill.odb: $(BUILD)/hash/fill_finish | $(BUILD)/logs $(BUILD)/reports
 	rm -f $@
 	$(OPENROAD) eco/fill_finish.tcl 2>&1 | tee $(BUILD)/logs/fill_finish.log | grep -v '^\[INFO ODB-0227\]'
 	test -s $@
+	$(call fill_check,$(BUILD)/fill.v,fill_final_check)
 
 $(addprefix $(BUILD)/fill.,def spef lef v): $(BUILD)/fill.odb
 	test -s $@

@@ -1061,20 +1061,18 @@ puts "$enable_buffers scan enable buffers for [llength $new_flops] new flops"
 step_done scan
 
 # ----------------------------------------------------------------------------
-# Function against the reference
+# Patched checkpoint
 # ----------------------------------------------------------------------------
 
-# The patched netlist must equal the reference at every register, SRAM pin
-# and port before anything is placed or routed
-write_verilog $build/fill_patched.v
-set check_report $build/reports/fill_check.txt
-if {[catch {exec env COMPARE_GOLD=$reference COMPARE_GATE=$build/fill_patched.v \
-      COMPARE_REPORT=$check_report COMPARE_EQUAL=1 \
-      yosys -c $::env(FLOW_ROOT)/eco/fill_compare.tcl > $build/logs/fill_check.log 2>@1}]} {
-  error "the patched netlist differs from $reference, see $check_report and $build/logs/fill_check.log"
+# With FILL_STOP=patched the stage ends at the patched netlist and database,
+# before anything is legalized or repaired, and make holds that netlist to
+# the reference in a Yosys session of its own
+if {[info exists ::env(FILL_STOP)] && $::env(FILL_STOP) eq "patched"} {
+  write_verilog $build/fill_patched.v
+  save_stage fill_patched
+  step_done patched
+  exit
 }
-puts "patched netlist equal to $reference"
-step_done check
 
 # ----------------------------------------------------------------------------
 # Timing of the changed logic
