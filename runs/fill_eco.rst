@@ -1,0 +1,210 @@
+.. ============================================================================
+.. fill_eco.rst  fill hold of revision 1.1 on the routed base
+.. ============================================================================
+
+Fill hold of revision 1.1 on the routed base
+============================================
+
+1 Stage
+-------
+
+Revision 1.1 adds the read buffer's fill hold queue (``eco/fill_hold.patch``,
+runs/fill_hold_rtl.rst) to the base's final database without a new place
+and route. ``make fill-synth`` synthesizes the patched copy of the RTL with
+the frozen synthesis script into the reference netlist, and ``make
+fill-compare`` lists the endpoints whose function differs from the base's
+final netlist. ``eco/fill_patch.tcl`` then works on ``final.odb``:
+
+- every changed endpoint takes its fan-in cone from the reference netlist.
+  Registers, clock gates and SRAM pins are found by name, and a net of the
+  cone is taken from the database wherever a net there has the same
+  simulated signature;
+- the four registers that revision 1.1 drops are removed, and every base
+  cell left without a load is swept and listed;
+- new cells are placed near the endpoints that they serve, on free sites
+  only, with every base cell and SRAM locked;
+- each new flop takes the nearest ungated leaf net of the tree whose mean
+  arrival lies within a tolerance of its neighbours' mean, and joins the
+  scan chain of the nearest base flop;
+- ``FILL_STOP=patched`` ends the stage here with ``fill_patched.v`` and
+  ``fill_patched.odb``, which ``make fill-patched`` holds to the reference
+  with ``eco/fill_compare.tcl``;
+- otherwise the changed logic is legalized and repaired for slew, setup and
+  hold with every base logic cell and unchanged net kept, and the changed
+  nets are routed incrementally into ``fill_routed.odb``.
+
+``eco/fill_finish.tcl`` writes ``fill.odb``, ``fill.def``, ``fill.v``,
+``fill.lef`` and ``fill.spef``, and the removed cells as the ``[frozen]``
+exceptions of ``signoff/alp_port_fill.toml``. ``make fill`` streams
+``fill.gds`` and compares ``fill.v`` with the reference.
+
+2 Runs
+------
+
+The runs below were made on ``build/flow`` (the base of run 29, its
+``final.odb`` of 22:45) with the scripts of this commit, four threads, and
+each command as the make rule gives it. The reference netlist and the
+endpoint list are those of commit 49d73a8.
+
+The table lists each run, with the log that it left in ``build/flow/logs``.
+
+=====  ===================================  ==============  ==============================================
+Start  Run                                  Log             Result
+=====  ===================================  ==============  ==============================================
+00:20  patch to its checkpoint              fill_patched    ``fill_patched.odb`` and ``.v`` in 4.5 minutes
+00:24  compare of ``fill_patched.v``        fill_check      equal to the reference, then killed at exit
+00:30  patch, repair and route              fill_patch      repaired and legalized, global route unfinished
+=====  ===================================  ==============  ==============================================
+
+An earlier version of ``eco/fill_patch.tcl``, which started the compare from
+its own session, reached the same global route at 23:42 and left no
+database. Its netlist (23:35) is the one on which ``make fill-compare-bad``
+ran.
+
+3 Patch
+-------
+
+The endpoint list names 1,102 changed endpoints, 1,072 new registers and 4
+removed ones. The patch's own lines from the checkpoint run:
+
+.. code-block:: text
+
+  endpoints: 1102 changed, 1072 registers new, 4 removed
+  patch: 5255 cells and 6327 nets made, 90 nets found by function (29 through a new inverter), 2174 pins reconnected
+  1033 cells removed, listed in build/flow/reports/fill_removed.txt
+  449 base nets hand their new loads to a buffer
+  6227 of 6776 new cells moved off crowded bins
+  1072 new flops on 310 leaf nets
+  68 scan enable buffers for 1072 new flops
+
+The next table counts the cells of ``fill_patched.v`` against the base's
+``final.v`` by kind (checkpoint run, fill cells aside).
+
+==================  ======  =======
+Kind                Added   Removed
+==================  ======  =======
+Scan flops          1,072   4
+Logic gates         5,199   322
+Buffers             517     695
+Inverters           56      12
+Total               6,844   1,033
+==================  ======  =======
+
+The new flops are the hold queue's registers (1,024 ``hold_data``, 24
+``hold_line``, 8 ``hold_beat``, 4 each of ``head_bank`` and ``hold_valid``,
+2 each of ``hold_head`` and ``hold_tail``) and 4 of ``rb_rd_block``, all
+``SDFHx1_ASAP7_75t_L``. The removed flops are ``u_egress_rsp.fill_bank[0]``
+to ``[3]``. Of the 517 buffers, 449 take the new loads of a base net, so
+that repair can work on the new side alone, and 68 drive the new flops'
+scan enable. The removed buffers and gates are the base's fan-in of the
+read banks' write data, address and enables that the new logic replaces.
+
+The new flops sit on 310 leaf nets. The leaf that each took lies on
+average 10.6 ps and at most 28.6 ps from the mean arrival of the flop's
+neighbours in the reference netlist, and its nearest flop lies on average
+69 um and at most 114 um away (``reports/fill_clock_leaves.txt``). The
+chains that took new flops grew as follows (chains of 1,187 to 1,191 flops,
+each allowed a quarter more).
+
+=====  ==========
+Chain  New flops
+=====  ==========
+7      168
+8      298
+9      298
+10     297
+13     9
+14     2
+=====  ==========
+
+4 Equivalence
+-------------
+
+The patched netlist of the checkpoint run equals the reference at every
+register, SRAM pin and port:
+
+.. code-block:: text
+
+  compare: 0 endpoints changed, 0 registers new, 0 registers removed
+  End of script. Logfile hash: 9ab63bf848, time: 180.63s, user: 137.76s, system: 25.48s, MEM: 3439.32 MB peak
+
+The kernel then killed the Yosys process for memory as it exited, beside
+two sign-off runs of other builds, so the command returned 137 although
+the report is empty and the verdict line was written.
+
+``make fill-compare-bad`` changes the first new NAND2 into an AND2 and must
+fail the same compare. It did on the netlist of the earlier patch run
+(23:35), with one changed endpoint:
+
+.. code-block:: text
+
+  changed  pin      u_rbuf.gen_bank[0].u_bank.u_macro wd_in[68]
+  compare: 1 endpoints changed, 0 registers new, 0 registers removed
+
+5 Repair and route
+------------------
+
+The repair works on the changed logic alone. Every base logic cell and
+every net that the patch left as it was is marked do-not-touch, and the
+base's extracted parasitics stand for the unchanged nets while the changed
+ones take the placement estimate. The next lines, from
+``reports/fill_timing.txt`` of the 00:30 run, give the worst slack of the
+changed endpoints (the D pins of new flops, the changed register and SRAM
+pins and the changed ports) in functional mode after each step.
+
+.. code-block:: text
+
+  placed         setup SS -1621.0 ps (2164 failing)  hold FF    -0.7 ps (3)  hold SS    52.2 ps (0)
+  design_repair  setup SS  -499.9 ps (94 failing)  hold FF    30.3 ps (0)  hold SS    72.6 ps (0)
+  setup_repair   setup SS     4.5 ps (0 failing)  hold FF    30.3 ps (0)  hold SS    72.6 ps (0)
+  repaired       setup SS     4.5 ps (0 failing)  hold FF    30.3 ps (0)  hold SS    72.6 ps (0)
+
+The table gives what each repair step added in the same run.
+
+================  ===================================================
+Step              Change
+================  ===================================================
+Slew and load     1,554 buffers on 491 nets, 8 cells resized
+Setup, LVT        89 buffers, 82 cells sized up
+Setup, SLVT       27 cells resized, 26 of them swapped to SLVT
+Hold              23 delay cells
+Legalization      8,510 cells, 0.2 um mean and 22.7 um largest move
+================  ===================================================
+
+Hold repair frees the scan enable, as the flow's own repair does, and left
+63 endpoints failing, the worst a new flop's scan input at -26.1 ps:
+
+.. code-block:: text
+
+  final |       0 |      23 |            0 |    +0.0% | -26.150 | -125.996 | u_rbuf.gen_hold.hold_data[979]$_DFFE_PP_/SI
+  [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+  hold repair round 0: -26.1 ps to -26.1 ps
+
+The chain link into the first new flop of each group is a base net, which
+the repair may not buffer, so the shift mode's hold on these links is
+still open.
+
+Legalization then left 9,706 changed nets, of which 1,196 had routed wires
+that were destroyed. The incremental global route of these nets
+(``global_route -end_incremental``) had printed nothing after 16 minutes,
+with the router in its maze routing, as had the earlier version's at
+23:42.
+
+6 Not run
+---------
+
+The following were not run, and each remains open for revision 1.1:
+
+- the detailed route, ``eco/fill_finish.tcl`` and the GDS, so no
+  ``fill.odb``, ``fill.v``, ``fill.spef`` or ``fill.gds`` exists;
+- the compare of the final netlist ``fill.v`` with the reference;
+- ``make fill-signoff``: sign-off of ``signoff/alp_port_fill.toml``
+  (equivalence, frozen placement, timing, layout, decks and power), the
+  scan shift and reset checks on the new netlist, the SRAM place check and
+  the clock report;
+- timing of the whole design after the patch, since the figures above
+  cover the changed endpoints only.
+
+``signoff validate`` reads ``signoff/alp_port_fill.toml`` when the file
+that it includes from the build, ``fill_frozen.toml``, exists. That file is
+written by ``eco/fill_finish.tcl``.
