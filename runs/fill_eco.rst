@@ -53,7 +53,8 @@ Start  Run                                  Log             Result
 =====  ===================================  ==============  ==============================================
 00:20  patch to its checkpoint              fill_patched    ``fill_patched.odb`` and ``.v`` in 4.5 minutes
 00:24  compare of ``fill_patched.v``        fill_check      equal to the reference, then killed at exit
-00:30  patch, repair and route              fill_patch      repaired and legalized, global route unfinished
+00:30  patch, repair and route              fill_patch      repaired and legalized, global route stopped
+01:08  compare of ``fill_patched.v``        fill_check      equal to the reference, exit status 0
 =====  ===================================  ==============  ==============================================
 
 An earlier version of ``eco/fill_patch.tcl``, which started the compare from
@@ -128,9 +129,11 @@ register, SRAM pin and port:
   compare: 0 endpoints changed, 0 registers new, 0 registers removed
   End of script. Logfile hash: 9ab63bf848, time: 180.63s, user: 137.76s, system: 25.48s, MEM: 3439.32 MB peak
 
-The kernel then killed the Yosys process for memory as it exited, beside
-two sign-off runs of other builds, so the command returned 137 although
-the report is empty and the verdict line was written.
+The kernel killed that Yosys process for memory as it exited, beside two
+sign-off runs of other builds, so the command returned 137 although the
+report was empty and the verdict line written. The same compare was run
+once more at 01:08, after the route was stopped, and ended with the same
+verdict and exit status 0 in 112 s (3.4 GB peak).
 
 ``make fill-compare-bad`` changes the first new NAND2 into an AND2 and must
 fail the same compare. It did on the netlist of the earlier patch run
@@ -180,15 +183,31 @@ Hold repair frees the scan enable, as the flow's own repair does, and left
   [WARNING RSZ-0064] Unable to repair all hold checks within margin.
   hold repair round 0: -26.1 ps to -26.1 ps
 
-The chain link into the first new flop of each group is a base net, which
-the repair may not buffer, so the shift mode's hold on these links is
-still open.
+The failing scan inputs were not traced. A likely cause is that the link
+into the first new flop of a group is a base flop's output net, which also
+loads base logic and so stays out of the repair's reach. The shift mode's
+hold on these links is open.
 
 Legalization then left 9,706 changed nets, of which 1,196 had routed wires
 that were destroyed. The incremental global route of these nets
-(``global_route -end_incremental``) had printed nothing after 16 minutes,
-with the router in its maze routing, as had the earlier version's at
-23:42.
+(``global_route -end_incremental``) had printed nothing after 27 minutes,
+and was stopped at 01:08 so that the deadline of this session left room
+for the compare. A stack taken at 01:04 showed the router in its maze
+routing of the dirty nets:
+
+.. code-block:: text
+
+  #0  grt::FastRouteCore::mazeRouteMSMD(...)
+  #1  grt::FastRouteCore::run()
+  #2  grt::GlobalRouter::findRouting(...)
+  #3  grt::GlobalRouter::updateDirtyRoutes(bool)
+  #4  grt::GlobalRouter::endIncremental(bool)
+
+The earlier version of the script stopped at the same step at 23:42. The
+cause was not found. The likely one is congestion beside the read banks,
+where the queue's 1,024 data flops and their selects meet the banks'
+write data pins. The next attempt should look at the congestion map
+of the placed patch and spread the new cells before it routes.
 
 6 Not run
 ---------
