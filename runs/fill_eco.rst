@@ -52,11 +52,12 @@ The table lists each run, with the log that it left in ``build/flow/logs``.
 Start  Run                                  Log             Result
 =====  ===================================  ==============  ==============================================
 00:20  patch to its checkpoint              fill_patched    ``fill_patched.odb`` and ``.v`` in 4.5 minutes
-00:24  compare of ``fill_patched.v``        fill_check      equal to the reference, then killed at exit
+00:24  compare of ``fill_patched.v``        fill_check (1)  equal to the reference, then killed at exit
 00:30  patch, repair and route              fill_patch      repaired and legalized, global route stopped
 01:08  compare of ``fill_patched.v``        fill_check      equal to the reference, exit status 0
 =====  ===================================  ==============  ==============================================
 
+The first compare's log was kept as ``fill_check_killed.log`` (marked (1)).
 An earlier version of ``eco/fill_patch.tcl``, which started the compare from
 its own session, reached the same global route at 23:42 and left no
 database. Its netlist (23:35) is the one on which ``make fill-compare-bad``
@@ -99,6 +100,24 @@ to ``[3]``. Of the 517 buffers, 449 take the new loads of a base net, so
 that repair can work on the new side alone, and 68 drive the new flops'
 scan enable. The removed buffers and gates are the base's fan-in of the
 read banks' write data, address and enables that the new logic replaces.
+
+The new cells were placed beside the read banks, which occupy x = 124.3
+to 157.6 um and y = 166.3 to 360.0 um. The table gives their places in
+``fill_patched.odb`` (checkpoint run, before legalization, which then
+moved cells by 0.2 um on average and 22.7 um at most in the 00:30 run),
+with the distance from the box around the four banks.
+
+===========  ======  ==============  ==============  ======  ======  =======
+Cells        Count   x (um)          y (um)          Median  90%     Largest
+===========  ======  ==============  ==============  ======  ======  =======
+Scan flops   1,072   95.5 to 115.5   236.0 to 308.0  20.8    24.8    28.8
+Other cells  5,772   60.0 to 168.0   108.0 to 336.0  10.5    16.5    122.6
+===========  ======  ==============  ==============  ======  ======  =======
+
+The distances are in micrometres. The legalizer ran with every base cell of
+an unchanged master locked (81,105 cells) and the SRAMs fixed. Whether any
+base cell moved or changed its master was not checked, since sign-off's
+frozen check did not run.
 
 The new flops sit on 310 leaf nets. The leaf that each took lies on
 average 10.6 ps and at most 28.6 ps from the mean arrival of the flop's

@@ -30,3 +30,4 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells
 27_eco_round1,03c4e42,eco round 1 at 1.0667 ns (not signed off),4.4,0.0,5.0,0,0,,82330
 28_clean_rebuild,ab2cc2f,final (routed; build lost with the machine; not signed off),5.0,0.0,5.2,0,0,,
 29_clean_release,b8c4d5c,final (routed),7.9,0.0,3.9,0,0,13752.1,82127
+fill_eco,94e4ff3,fill ECO patched and legalized (global route stopped; not routed; not signed off),,,,,,,
