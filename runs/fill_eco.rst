@@ -245,4 +245,16 @@ The following were not run, and each remains open for revision 1.1:
 
 ``signoff validate`` reads ``signoff/alp_port_fill.toml`` when the file
 that it includes from the build, ``fill_frozen.toml``, exists. That file is
-written by ``eco/fill_finish.tcl``.
+written by ``eco/fill_finish.tcl``, so until the finish stage has run no
+group of the configuration can run, not even the design and bench checks
+of the patched RTL:
+
+.. code-block:: text
+
+  $ signoff run signoff/alp_port_fill.toml --only design,bench --out build/signoff/fill_design_bench
+  SIGNOFF ERROR: build/flow/fill_frozen.toml: [Errno 2] No such file or directory: 'build/flow/fill_frozen.toml'
+
+None of ``make fill``, ``make fill-patched``, ``make fill-signoff`` or
+``make fill-compare-bad`` was run through make in this form. The runs
+above used the rules' commands directly, to keep make from looking at the
+base's stages, whose results the build holds only in part.
