@@ -41,9 +41,9 @@ exceptions of ``signoff/alp_port_fill.toml``. ``make fill`` streams
 2 Runs
 ------
 
-The runs below were made on ``build/flow`` (the base of run 29, its
-``final.odb`` of 22:45) with the scripts of this commit, four threads, and
-each command as the make rule gives it. The reference netlist and the
+The runs below were made on the base's final database in ``build/flow``
+(``final.odb`` of 22:45) with the scripts of commit c0fa8d7, four threads,
+and each command as the make rule gives it. The reference netlist and the
 endpoint list are those of commit 49d73a8.
 
 The table lists each run, with the log that it left in ``build/flow/logs``.
