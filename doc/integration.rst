@@ -41,22 +41,22 @@ between the two. In scan shift both clocks run at 100 MHz.
 The block's clock insertion delay, from the ``clk`` pin to its register clock
 pins, is at most 350 ps. The specification aims at 300 ps, and the
 project's clock report holds it to 330 ps at SS, 20 ps under the cap for
-the ECO; run 29 reads 331.2 ps, so neither aim is met. The figure of each
+the ECO; runs 34 and 35 read 330.9 ps, so neither aim is met. The figure of each
 revision is measured on its routed database and given with its hand-off
 views. The link layer and the fabric stop must balance their trees to that
 figure, because the block's port budgets count from the mean clock arrival at
-its port registers. The figures below are those of run 29's final
-database (base revision, the project's clock report on its extracted
+its port registers. The figures below are those of the final
+database of runs 34 and 35 (base revision, the project's clock report on its extracted
 parasitics); the ECO revision keeps the same tree, and its round 1 changed
 no clock cell.
 
 ====================  ==========  ==========
 Clock arrival         SS          FF
 ====================  ==========  ==========
-Mean, all registers   283.5 ps    192.4 ps
-Mean, port registers  285.5 ps    200.8 ps
-Earliest register     257.5 ps    167.1 ps
-Latest register       331.2 ps    241.7 ps
+Mean, all registers   286.6 ps    194.5 ps
+Mean, port registers  288.8 ps    203.0 ps
+Earliest register     258.8 ps    168.6 ps
+Latest register       330.9 ps    241.6 ps
 ====================  ==========  ==========
 
 The share of the ``clk`` period left to the chip outside the block is given
@@ -114,7 +114,7 @@ in either order.
 
 The block has one supply pair, VDD and VSS, with no power domains. Timing is
 signed off at 0.63 V at the slow corner. The power of one instance is 127.6 mW
-on the sustained workload at 900 MHz (run 29's base, sign-off's power
+on the sustained workload at 900 MHz (base of runs 34 and 35, sign-off's power
 check); the macros' share rests on the specification's figure for each
 macro (5 mW a buffer bank, 4 mW a way, 56 mW in all) and is an estimate.
 The ECO revision takes 130.6 mW on the same workload at 937.5 MHz, and its
@@ -138,8 +138,8 @@ VDD    14.96, 63.56, 112.16, 160.76        12.5, then every 50 to 362.5
 VSS    36.56, 85.16, 139.16                37.5, then every 50 to 337.5
 =====  ==================================  ================================
 
-On this outline the static drop of run 29's base is 1.21% on VDD and
-1.29% on VSS at its workload power (sign-off's ir check, with the
+On this outline the static drop of the base of runs 34 and 35 is 1.21% on
+VDD and 1.29% on VSS at its workload power (sign-off's ir check, with the
 specification's macro powers), which leaves 1.79% and 1.71% of the 3% per
 rail to the levels above, whose drops add to the block's. The ECO revision
 leaves 1.77% and 1.66%. A coarser array needs a new drop analysis of the block.
@@ -213,8 +213,8 @@ LEF             ``final.lef``                             ``eco.lef``
 Liberty         ``alp_port_SS.lib``, ``alp_port_FF.lib``  ``alp_port_eco_SS.lib``, ``alp_port_eco_FF.lib``
 Netlist         ``final.v``                               ``eco.v``
 SPEF            ``final.spef``                            ``eco.spef``
-SDC, ``func``   ``constraints/alp_port_func.sdc``         ``eco/alp_port_eco_func.sdc``
-SDC, ``shift``  ``constraints/alp_port_shift.sdc``        ``eco/alp_port_eco_shift.sdc``
+SDC, ``func``   ``handoff/alp_port_func.sdc``             ``handoff/alp_port_eco_func.sdc``
+SDC, ``shift``  ``handoff/alp_port_shift.sdc``            ``handoff/alp_port_eco_shift.sdc``
 ==============  ========================================  ================================================
 
 The GDS holds the layout with the kit's macros as references. The LEF
@@ -226,6 +226,20 @@ only its own corner's libraries, and without the SDC's port driving cell,
 which the model would otherwise count into every arc ahead of the chip's
 own driver. Mode ``func`` is the functional mode and mode ``shift`` the
 scan shift mode, with both clocks at 100 MHz.
+
+The flow's SDCs take their port budgets from the layout's mean clock
+arrival through a procedure of the sign-off tool, which the chip does not
+have. The hand-off SDCs are those files written back by the timing tool on
+each revision's final database and parasitics, with every budget a number
+in ps and every budget's reference pin named (the clk or apb_pclk register
+whose arrival is nearest its clock's mean at both corners). The header of
+each file gives the mean insertion delay of both clocks at SS and FF that
+the budgets assume. The reference pins lie inside the block, so the files
+time the netlist with its SPEF. They were not read with the Liberty model,
+whose arcs start at the clock port and already hold the insertion delay. Each file is read again in a fresh
+session of the same netlist, parasitics and libraries, which must give the
+same path count, worst slack and summed slack for every port group at both
+corners as the flow's SDC (``flow/handoff_sdc.tcl``).
 
 The chip takes the macros' own views from the same kit. No path from a macro
 reaches a port, so the timing model does not rest on the macros' typical-only

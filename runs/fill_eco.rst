@@ -42,9 +42,9 @@ exceptions of ``signoff/alp_port_fill.toml``. ``make fill`` streams
 ------
 
 The runs below were made on the base's final database in ``build/flow``
-(``final.odb`` of 22:45) with the scripts of commit c0fa8d7, four threads,
+(``final.odb`` of 22:45) with the scripts of commit 20c9a24, four threads,
 and each command as the make rule gives it. The reference netlist and the
-endpoint list are those of commit 49d73a8.
+endpoint list are those of commit ca8cf47.
 
 The table lists each run, with the log that it left in ``build/flow/logs``.
 

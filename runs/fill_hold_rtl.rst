@@ -25,7 +25,7 @@ random, fails on 11 of seeds 1 to 16 for the same cause
 2 Design
 --------
 
-Revision 1.1 is ``eco/fill_hold.patch`` (commit 0b1b875), which ``make
+Revision 1.1 is ``eco/fill_hold.patch`` (commit 974ad8e), which ``make
 fill-rtl`` applies to a copy of ``rtl/``. The read of the read buffer keeps
 its bank, and a fill that meets it, or that arrives for a bank with a fill
 already held, joins a queue of four. Held fills are written in arrival

@@ -30,4 +30,12 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells
 27_eco_round1,03c4e42,eco round 1 at 1.0667 ns (not signed off),4.4,0.0,5.0,0,0,,82330
 28_clean_rebuild,ab2cc2f,final (routed; build lost with the machine; not signed off),5.0,0.0,5.2,0,0,,
 29_clean_release,b8c4d5c,final (routed),7.9,0.0,3.9,0,0,13752.1,82127
-fill_eco,94e4ff3,fill ECO patched and legalized (global route stopped; not routed; not signed off),,,,,,,
+fill_eco,20c9a24,fill ECO patched and legalized (global route stopped; not routed; not signed off),,,,,,,
+30_repeat_a,1f81f25,tree stage (compared with run 31; route stopped after its first repair),,,,,,,
+31_repeat_b,1f81f25,tree stage (parted from run 30 at its last mirroring),,,,,,,
+32_release_a,5bce18b,detailed route (build lost with the machine),,,,0,,,
+33_release_b,5bce18b,detailed route (build lost with the machine),,,,0,,,
+34_clean_release,d307b38,final (routed),14.5,0.0,5.2,0,0,13753.6,82138
+34_eco_round1,d307b38,eco round 1 at 1.0667 ns,2.3,0.0,3.8,0,0,,82138
+35_clean_release,d307b38,final (routed),14.5,0.0,5.2,0,0,13753.6,82138
+35_eco_round1,d307b38,eco round 1 at 1.0667 ns,2.3,0.0,3.8,0,0,,82138

@@ -10,43 +10,44 @@ cache-line requests leave on the coherent fabric on the east edge, with
 on the south edge. The block is built flat in ASAP7 for sign-off at 900 MHz
 and a timing ECO to 937.5 MHz.
 
-![Routed layout of the base, run 29 (signed off)](runs/29_final.png)
+![Routed layout of the base, run 34 (signed off)](runs/34_final.png)
 
 ## Targets and results
 
 The table gives each target of the specification against the latest
-measurement of both revisions. Run 29 built every stage of both revisions
-from an empty build folder with one `make signoff THREADS=8` on a clean
-clone of commit b8c4d5c, ran ECO round 1 on the base's final database, and
-signed off both revisions in the same make run (runs/29_clean_release.rst).
-Timing is on extracted parasitics at the slow corner (SS, 0.63 V, 100 C,
-5% OCV, 32 ps uncertainty) for setup and at the fast corner for hold. SRAM
-timing rests on the kit's typical view, so those figures are estimates.
+measurement of both revisions. Runs 34 and 35 each built every stage of
+both revisions from an empty build folder with one `make signoff THREADS=7`
+on a clean clone of commit d307b38, ran ECO round 1 on the base's final
+database, and signed off both revisions (runs/34_35_release.rst). Both gave
+the same stage results, so one column serves both. Timing is on extracted
+parasitics at the slow corner (SS, 0.63 V, 100 C, 5% OCV, 32 ps
+uncertainty) for setup and at the fast corner for hold. SRAM timing rests
+on the kit's typical view, so those figures are estimates.
 
 | Target | Specification | Base, 900 MHz | ECO, 937.5 MHz | Source |
 |---|---|---|---|---|
-| Setup at SS | 1.111 ns; 1.0667 ns after the ECO | +7.9 ps after 940 SLVT swaps (-40.4 ps as routed) | +4.0 ps after 174 more SLVT swaps (the base at 1.0667 ns: -36.4 ps on 30 endpoints) | run 29, signoff slack |
-| Hold at FF (and SS) | 8 ps uncertainty | +3.9 ps (+14.5 ps at SS), after 12 delay cells on the routed database | +3.9 ps (+14.5 ps at SS) | run 29, signoff slack |
-| Clock insertion delay | at most 350 ps | 331.2 ps max, 283.5 ps mean at SS; 241.7 and 192.4 ps at FF | the base's tree, unchanged | run 29, clock report |
-| Clock spread | clk flops within 60 ps (flow's aim) | 73.8 ps at SS, 74.6 ps at FF | as the base | run 29, clock report |
-| Port skew | sign-off's bound, 55.6 ps at 900 MHz, 53.3 ps at 937.5 MHz | 44.4 ps at SS, 48.9 ps at FF | 44.4 ps at SS, 48.9 ps at FF | run 29, signoff clocks |
-| SRAM lead | 30 to 70 ps ahead of the launching flops (flow's aim) | 29.3 to 71.8 ps; nine of twelve inside at both corners | as the base | run 29, clock report |
-| SLVT share | at most 28% (base under 20%) | 5.7% | 5.9% | run 29, cell report |
-| Touched instances | at most 4% over all ECO rounds | | 174 of 82,126 cells (0.21%), all threshold swaps | run 29, signoff frozen and goals |
-| Outline | 2:1 rectangle at 52% utilization; die 65,450 to 66,000 um2, aspect 1.99 to 2.01 | die 181.332 x 362.880 um, 65,802 um2, aspect 2.0012; 50.6% | the same | run 29, floorplan check and cell report |
-| Layers | signals M1-M7, power M8-M9 | signals M2-M7 routed (M1 for pin access); straps M1, M2, M5-M9 | the same wires | run 29, floorplan check |
-| Routing | no overflow before detailed routing, no marker after | 0 overflow; 0 markers after six passes, and 0 after the fix stage's incremental route (four passes) | no wire moved | run 29, route and fix stages |
-| Hold cells | reported apart | 3,675 in the final netlist: 3,278 HB3 from the tree stage and 397 HB2, of which the stage logs give 377 to global routing and 12 to the fix stage (the other 8 not traced) | no cell added | run 29, final netlist and stage logs |
-| ECO headroom | base SLVT under 20%, density under 70% and routing under 85% in the tracker and lookup | 5.7%; 56.2% and 52.7%; 26.5% and 17.5% of the track length that power leaves free | | run 29, headroom report |
-| Commands a cycle | at least 1.0 | 1.000 | the same netlist function | run 29, signoff goals |
-| Flit bytes a cycle, rx and tx | at least 32.0 | 32.00 and 32.00 | | run 29, signoff goals |
-| Write bytes a cycle on fab_wd | at least 32.0 | 32.00 | | run 29, signoff goals |
-| Hit latency | at most 7 cycles | 6 | | run 29, signoff goals |
-| Mutants | 85% of 30, 70% of 20 in control | 96.7% and 95% (1 and 1 survivors) | | run 29, signoff mutants |
-| Coverage | 90% of lines and branches | 100% of lines, 99.8% of branches | | run 29, signoff coverage |
-| Static IR drop | 3% per rail | 1.21% on VDD, 1.29% on VSS | 1.23% on VDD, 1.34% on VSS (at the ECO period) | run 29, signoff ir |
-| Power | | 127.6 mW on the workload at 900 MHz (56 mW of it in the SRAMs, by the specification's figures) | 130.6 mW on the workload at 937.5 MHz | run 29, signoff power |
-| Sign-off | SIGNOFF PASS | PASS: 28 checks passed, 6 not applicable | PASS: 29 checks passed, 5 not applicable | run 29, `signoff run` in full, called by `make signoff` |
+| Setup at SS | 1.111 ns; 1.0667 ns after the ECO | +14.5 ps after 892 SLVT swaps (-71.3 ps as routed) | +2.3 ps after 148 more SLVT swaps (the base at 1.0667 ns: -29.8 ps on 69 endpoints) | runs 34 and 35, signoff slack |
+| Hold at FF (and SS) | 8 ps uncertainty | +5.2 ps (+13.8 ps at SS), after 19 delay cells on the routed database | +3.8 ps (+13.8 ps at SS) | runs 34 and 35, signoff slack |
+| Clock insertion delay | at most 350 ps | 330.9 ps max, 286.6 ps mean at SS; 241.6 and 194.5 ps at FF | the base's tree, unchanged | runs 34 and 35, clock report |
+| Clock spread | clk flops within 60 ps (flow's aim) | 72.2 ps at SS, 73.0 ps at FF | as the base | runs 34 and 35, clock report |
+| Port skew | sign-off's bound, 55.6 ps at 900 MHz, 53.3 ps at 937.5 MHz | 42.3 ps at SS, 46.6 ps at FF | 42.3 ps at SS, 46.6 ps at FF | runs 34 and 35, signoff clocks |
+| SRAM lead | 30 to 70 ps ahead of the launching flops (flow's aim) | 26.6 to 73.4 ps; six of twelve inside at both corners | as the base | runs 34 and 35, clock report |
+| SLVT share | at most 28% (base under 20%) | 5.7% | 5.9% | runs 34 and 35, cell report |
+| Touched instances | at most 4% over all ECO rounds | | 148 of 82,138 cells (0.18%), all threshold swaps | runs 34 and 35, signoff frozen and goals |
+| Outline | 2:1 rectangle at 52% utilization; die 65,450 to 66,000 um2, aspect 1.99 to 2.01 | die 181.332 x 362.880 um, 65,802 um2, aspect 2.0012; 50.6% | the same | runs 34 and 35, floorplan check and cell report |
+| Layers | signals M1-M7, power M8-M9 | signals M2-M7 routed (M1 for pin access); straps M1, M2, M5-M9 | the same wires | runs 34 and 35, floorplan check |
+| Routing | no overflow before detailed routing, no marker after | 0 overflow; 0 markers after five passes, and 0 after the fix stage's incremental route (at its third try, after two DRT-1231 stops) | no wire moved | runs 34 and 35, route and fix stages |
+| Hold cells | reported apart | 3,684 in the final netlist: 3,278 HB3 from the tree stage, 390 from global routing and 19 from the fix stage, by the stage logs (three of them gone by the final netlist, not traced) | no cell added | runs 34 and 35, final netlist and stage logs |
+| ECO headroom | base SLVT under 20%, density under 70% and routing under 85% in the tracker and lookup | 5.7%; 56.2% and 52.7%; 26.5% and 17.4% of the track length that power leaves free | | runs 34 and 35, headroom report |
+| Commands a cycle | at least 1.0 | 1.000 | the same netlist function | runs 34 and 35, signoff goals |
+| Flit bytes a cycle, rx and tx | at least 32.0 | 32.00 and 32.00 | | runs 34 and 35, signoff goals |
+| Write bytes a cycle on fab_wd | at least 32.0 | 32.00 | | runs 34 and 35, signoff goals |
+| Hit latency | at most 7 cycles | 6 | | runs 34 and 35, signoff goals |
+| Mutants | 85% of 30, 70% of 20 in control | 96.7% and 95% (1 and 1 survivors) | | runs 34 and 35, signoff mutants |
+| Coverage | 90% of lines and branches | 100% of lines, 99.8% of branches | | runs 34 and 35, signoff coverage |
+| Static IR drop | 3% per rail | 1.21% on VDD, 1.29% on VSS | 1.23% on VDD, 1.34% on VSS (at the ECO period) | runs 34 and 35, signoff ir |
+| Power | | 127.6 mW on the workload at 900 MHz (the SRAMs' share rests on the specification's figures and is an estimate) | 130.6 mW on the workload at 937.5 MHz | runs 34 and 35, signoff power |
+| Sign-off | SIGNOFF PASS | PASS: 28 checks passed, 6 not applicable | PASS: 29 checks passed, 5 not applicable | runs 34 and 35, `signoff run` in full, called by `make signoff` |
 
 A stream of 128-byte writes carries at most 28.4 bytes of write data a cycle
 on the link, because each write needs half a header flit; the port takes a
@@ -55,21 +56,52 @@ the link format.
 
 ## Status
 
-Release 1.0 is commit b8c4d5c, with run 29's databases. On a clean clone
-of that commit, one `make signoff THREADS=8` into an empty build folder
-built every stage of both revisions and their views, and `signoff run`
-gave SIGNOFF PASS for the base (`signoff/alp_port.toml`, 28 checks passed)
-and for the ECO revision (`signoff/alp_port_eco.toml`, 29 checks passed,
-with ports, pins, pin order, outline, logic and clock tree frozen), each
-with `--record`, one after the other in the same make run (09:44 to 12:38
-UTC, nothing run by hand in between). The commits after b8c4d5c change
-run records and documents only. The earlier declaration at eaa22f0 (run
-26) is replaced, because run 26's make run had not gone through in one
-piece.
+Release 1.0 is commit d307b38, with the databases of runs 34 and 35. Two
+clean clones of that commit were built side by side on one machine, each
+with one `make signoff THREADS=7` into an empty build folder, and `make
+stage-hashes` (of commit 2698c6b, which reads each database as the DEF that
+it writes) gave the same hash for every stage's result from synthesis to
+the final and ECO databases, their netlists and SPEFs
+(runs/34_35_release.rst). `signoff run` gave SIGNOFF PASS for the base
+(`signoff/alp_port.toml`, 28 checks passed) in both runs, with the same
+report apart from its folder names. The ECO revision
+(`signoff/alp_port_eco.toml`, with ports, pins, pin order, outline, logic
+and clock tree frozen) gave SIGNOFF PASS with 29 checks passed in both
+runs ECO_34. In run 35 the kernel killed the ECO's sign-off for memory twice,
+while other runs shared the machine, and it was run again with `make
+eco-signoff` in the same build folder, which rebuilt nothing. The commits
+after d307b38 add the revision 1.1 work in `eco/` (not called by `make
+signoff`), change `make stage-hashes`, and change documents, records and
+the pending list, so `make signoff` builds and checks the same at the
+latest commit.
 
-The project's own checks passed on both final databases in that run (scan
-shift of all 16 chains, four-state reset on the RTL and the netlist, the
-floorplan and scan check, the cell report, the headroom report, and the
+What changed since b8c4d5c, the first declaration of release 1.0, and why:
+
+- A clean rebuild of b8c4d5c's flow stopped in the route stage on
+  `EST-0104` (inconsistent parasitics state). An estimate between the two
+  passes of the setup repair left the estimator watching the database, so
+  that the next incremental route left nets marked and the hold repair
+  refused. The estimate is gone, and so is the catch that let the route
+  stage go on past the same refusal; a refusal now stops the stage
+  (`make est0104-case` repeats the order on a placed database).
+- Two clean builds parted at the tree stage's last mirroring, which
+  follows the state of the session. The tree stage now legalizes without
+  mirroring, and the route stage mirrors the cells in a fresh session; the
+  tree stage's sink lists are taken in name order. The route stage prints
+  a fingerprint of cells and slacks after each step.
+- The hand-off SDCs (`build/flow/handoff/`) hold the port budgets as
+  numbers with reference pins, written by the timing tool on each final
+  database, so that they stand without the sign-off tool's procedures.
+- `make stage-hashes` prints each stage result's hash (databases as the
+  DEF that they write). `SIGNOFF_LOCK` lets two builds share a machine
+  with one sign-off run at a time.
+- The bench has a directed bank conflict case for the credits miss, run
+  with `+bank_conflict` until the read buffer holds fill data, and the
+  revision 1.1 fill hold exists as an RTL patch in `eco/` (below).
+
+The project's own checks passed on both final databases in both runs
+(scan shift of all 16 chains, four-state reset on the RTL and the netlist,
+the floorplan and scan check, the cell report, the headroom report, and the
 SRAM place check on the ECO's), except the clock report, which meets the
 specification's 350 ps cap but misses the flow's own aims below it
 (330 ps, a 60 ps spread, SRAM leads of 30 to 70 ps). That row stands in
@@ -142,25 +174,43 @@ Open:
   timing or failed legalization (run 21); the tree balances without the
   fence.
 - The credits run's backlog case, which requires one egress flit in every
-  cycle of a 90-cycle window, passes with the bench's seed and, on run
-  29's bench binary, fails with seeds 2, 3, 4, 5, 6 and 8 of 1 to 8 (88
-  or 89 flits in 90 cycles); its row is in `signoff/pending`. The read buffer's fill write
-  always takes its bank, so interleaved read data can hold the bank of the
-  oldest waiting flit for several cycles; a holding register for fill
-  data is the fix that the testbench notes describe. Until then either the
-  RTL misses the Port Interface's section 3.3 under bank conflicts or that
-  section must bound its promise.
-- The flow does not rebuild the same database twice: runs 26 and 27 had
-  byte-identical placed databases and parted at the tree stage's last
-  legalization; runs 28 and 29 gave the same tree-stage figures (their
-  databases were not compared) and parted at the global route. Run 29 signed off; runs 27
-  and 28 met other routed databases, and run 27's missed port skew before
-  commit ab2cc2f. Another clean run gives another routed database, which
-  has not been seen to sign off as well.
+  cycle of a 90-cycle window, passes with the bench's seed and fails with
+  11 of the seeds 1 to 16 (86 to 89 flits in 90 cycles) on revision 1.0,
+  and the directed bank conflict case (`+test=credits +bank_conflict`)
+  gives 77 flits on every seed (runs/credits_conflict.rst). The read
+  buffer's fill write always takes its bank, so read data can hold the bank
+  of the oldest waiting flit. Its row stays in `signoff/pending` until
+  revision 1.1 is built and signed off.
+- Revision 1.1, the fix, is in progress. Its RTL is a patch in `eco/`
+  (`eco/fill_hold.patch`, applied to a copy of `rtl/` by `make fill-rtl`),
+  which gives the read buffer a queue of four held fills. On the RTL it
+  passes both cases on seeds 1 to 16 and keeps the workload figures
+  (runs/fill_hold_rtl.rst). It adds 1,068 flip-flops and about 7,500 cells
+  to the synthesized netlist. A run longer than about 22 beats for one
+  bank fills the queue, and the head's bank then closes to reads as in
+  1.0, so the Port Interface's section 3.3 holds on 1.1 for the bench's
+  cases only. The review of the change and the mutants drawn from its
+  logic are not finished. The functional ECO that makes the change on the
+  routed base (`make fill-patched`, `make fill`, eco/fill_eco.mk) patched
+  the database to a netlist that matches the 1.1 reference netlist, but its
+  incremental global route did not finish in 27 minutes, so no 1.1
+  database exists and `signoff/alp_port_fill.toml` has not run
+  (runs/fill_eco.rst). The 937.5 MHz rounds on the 1.1 base, its views and
+  release 1.1 follow it.
+- The place stage still mirrors its cells in the session that repaired
+  them. Its result matched in the clean builds of each commit (runs 30 and
+  31; runs 32, 33, 34 and 35), but differed between the two commits, so it
+  follows the session's state as the tree stage's mirroring did.
+- The database files of runs 34 and 35 differ in 166 to 176 bytes from the
+  route stage on, while their DEFs, netlists, SPEFs and a listing of every
+  cell, net and guide are the same; what those bytes hold was not traced.
+- The hand-off SDCs were checked with the netlist, SPEF and cell libraries,
+  not with the block's Liberty model, since their reference pins lie
+  inside the block.
 
 Known weaknesses: the fix stage's new-session retry (`flow/reroute.tcl`)
-has run inside the make chain only on its DRT-1231 branch (runs 27 and 28;
-run 29 did not call it), and its branch for markers only outside the
+has run inside the make chain only on its DRT-1231 branch (runs 27 and 28,
+and twice in each of runs 34 and 35; run 29 did not call it), and its branch for markers only outside the
 stage; `eco/round2.tcl` shares the incremental route procedure
 but make has no new-session retry for it, so a failed route stops that
 round; two mutants survive the bench (way 3's chip enable held
@@ -209,6 +259,11 @@ content of its inputs changes.
 | `make signoff` | every stage of both revisions, both `signoff run` configurations, and the project's own checks on both final databases (`make base-signoff`, `make eco-signoff`) |
 | `make clock-report`, `make headroom-report`, `make cell-report` | insertion delay, spread and SRAM leads by sink group; ECO headroom in the tracker and lookup; utilization and SLVT share |
 | `make pin-table` | the integration notes' pin table from the final database |
+| `make stage-hashes` | the hash of each stage's result in the build folder (databases as the DEF that they write, SPEFs without their date), to compare two builds |
+| `make est0104-case` | repeats, on the placed database, the estimate order that made the route stage's hold repair refuse (EST-0104), and the present order |
+| `make handoff-sdc-bad` | the hand-off SDC check on a copy with one link input budget 20 ps late, which must fail |
+| `make fill-rtl`, `make fill-seeds` | revision 1.1's RTL (`rtl/` with `eco/fill_hold.patch`) under `build/flow/fill_rtl/`; the credits run with `+bank_conflict` on seeds 1 to 16 |
+| `make fill-synth`, `make fill-compare`, `make fill-patched`, `make fill` | revision 1.1's reference netlist; its endpoints compared with the base's; the functional ECO on the base's final database, to its patched checkpoint or to the end (not finished, runs/fill_eco.rst) |
 | `make model` | the two Murphi models of the protocol (rumur; outside CI) |
 | `make ci` | the test command: what continuous integration runs |
 | `scripts/check_reset_x.sh rtl` | four-state reset simulation in Icarus |
@@ -220,10 +275,9 @@ an unconstrained endpoint, a constraint that matches nothing, an illegal
 macro or an unconnected supply), `signoff run --early` on the placed
 database, and the floorplan check with its two deliberately bad cases. It
 ends with a line of passed and failed steps. `.ci/run` installs what is
-missing and calls it. On a clean clone of commit b8c4d5c with an empty
-HOME, at four threads beside run 29's flow at eight, `.ci/run` passed in
-13 minutes 53 seconds (13 minutes 36 seconds at commit 1dbf024 alone on
-the machine at eight threads), against an aim of 20 minutes.
+missing and calls it. On a clean clone of commit 861265c with an empty
+HOME, at four threads beside a sign-off run of run 35, `.ci/run` passed in
+18 minutes 24 seconds, against an aim of 20 minutes.
 
 Required tools: `signoff` (the project's sign-off; only SIGNOFF PASS is
 signed off), Yosys with read_slang, OpenROAD, Verilator 5, Icarus Verilog,
@@ -243,8 +297,11 @@ the floorplan and scan check, the cell report, the headroom report and, for
 the ECO, the SRAMs' places against the base's. `make base-signoff` and
 `make eco-signoff` alone compare with the recorded figures instead. The
 target fails at its end if any check failed, so with the clock report's
-row open it ends with an error even when both sign-offs pass (run 29). The
-block is implemented flat, as one level, so flat timing is sign-off's own
+row open it ends with an error even when both sign-offs pass (runs 29, 34
+and 35). With `SIGNOFF_LOCK=FILE` each `signoff run` first takes a lock on
+that file, so that builds sharing a machine run one sign-off at a time
+(each takes 12 to 18 GB). Release 1.0 is rebuilt from its commit, d307b38,
+by a clean clone and `make signoff`. The block is implemented flat, as one level, so flat timing is sign-off's own
 timing of that level and no script of the project's stands in for it.
 
 ## Layout
@@ -257,7 +314,7 @@ timing of that level and no script of the project's stands in for it.
 | `model/` | protocol models in Murphi |
 | `constraints/` | one SDC a mode, `func` and `shift` |
 | `flow/` | one Tcl script a stage |
-| `eco/` | the 937.5 MHz ECO: its SDCs, rounds and make rules |
+| `eco/` | the 937.5 MHz ECO (its SDCs, rounds and make rules), and revision 1.1: its RTL patch, design description and functional ECO scripts |
 | `signoff/` | sign-off configurations of both revisions and the specification's limits |
 | `scripts/` | the project's own checks |
 | `tests/cases/` | the deliberately bad inputs that each own check must fail on |
