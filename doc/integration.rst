@@ -118,7 +118,7 @@ on the sustained workload at 900 MHz (base of runs 34 and 35, sign-off's power
 check); the macros' share rests on the specification's figure for each
 macro (5 mW a buffer bank, 4 mW a way, 56 mW in all) and is an estimate.
 The ECO revision takes 130.6 mW on the same workload at 937.5 MHz, and its
-static drop is 1.23% on VDD and 1.34% on VSS (run 29, ECO round 1,
+static drop is 1.23% on VDD and 1.34% on VSS (runs 34 and 35, ECO round 1,
 sign-off's power and ir checks).
 
 The block is fed from the chip's bumps directly above it. Each rail needs an

@@ -147,29 +147,30 @@ section 6).
 Closed: the specification, interface and review documents; the protocol
 models; the full RTL; the testbench, with mutants and coverage passing; the
 constraints of both modes and both revisions; the flow from synthesis to
-GDS and the views of both revisions; sign-off of the base at 900 MHz
-(run 29, SIGNOFF PASS: setup and hold in both modes at all corners, slew,
+GDS and the views of both revisions, with hand-off SDCs; sign-off of the
+base at 900 MHz (runs 34 and 35, SIGNOFF PASS: setup and hold in both modes at all corners, slew,
 capacitance and fanout, clocks and port skew, routing, DRC, LVS, IR drop,
 power, the power grid, equivalence, crossings, structure, gate-level
 simulation, the bench's goals and the constraints); sign-off of the ECO
-revision at 937.5 MHz (run 29, SIGNOFF PASS, 0.21% of the instances
-touched); both from one `make signoff` on a clean checkout; the scan shift
+revision at 937.5 MHz (runs 34 and 35, SIGNOFF PASS, 0.18% of the
+instances touched); both from `make signoff` on two clean checkouts of one
+commit, with equal stage hashes; the scan shift
 simulation (16 chains), the four-state reset simulation on RTL and
 netlist, the floorplan and scan check, the cell report and the headroom
 report on the base's final database, and the SRAM place check, cell report
-and scan shift on the ECO's (run 29).
+and scan shift on the ECO's (runs 34 and 35).
 
 Open:
 
 - The clock report fails on the flow's own aims, not on the
-  specification's cap: the latest clk flop is at 331.2 ps at SS (330 ps
+  specification's cap: the latest clk flop is at 330.9 ps at SS (330 ps
   aimed at by the report, 300 ps by the specification's plan, 350 ps
-  allowed), the clk flops spread over 73.8 ps at SS and
-  74.6 ps at FF (60 aimed at), and three SRAMs lie outside 30 to 70 ps of
-  lead (read bank 3 by 71.8 ps at SS, read bank 1 and way 0 by 29.4 and
-  29.3 ps at FF; run 29). Three tree designs (runs 22, 24 and 25) missed
-  these aims, and run 29's came nearer without meeting them; the row
-  stands in `signoff/pending`.
+  allowed), the clk flops spread over 72.2 ps at SS and 73.0 ps at FF (60
+  aimed at), and six SRAMs lie outside 30 to 70 ps of lead (read bank 3
+  and write banks 0 and 1 over at SS, up to 73.4 ps; read bank 1, write
+  bank 2 and way 0 under at FF, down to 26.6 ps; runs 34 and 35). Three
+  tree designs (runs 22, 24 and 25) missed these aims, and run 29's came
+  nearer without meeting them; the row stands in `signoff/pending`.
 - The tracker is not fenced: three fenced placements diverged, missed
   timing or failed legalization (run 21); the tree balances without the
   fence.
