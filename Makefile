@@ -152,6 +152,7 @@ include flow/backend.mk
 include eco/eco.mk
 include eco/fill.mk
 include eco/fill_eco.mk
+include tests/cases/fill_review.mk
 endif
 
 # ----------------------------------------------------------------------------

@@ -1,0 +1,81 @@
+# ============================================================================
+# fill_review.mk  review cases of the read buffer fill hold
+# ============================================================================
+
+# Included after eco/fill.mk, whose patched copy and file lists it uses
+.PHONY: fill-review fill-review-formal fill-review-cases
+
+REVIEW       := $(BUILD)/fill_review
+REVIEW_CASES ?= bank_run_22 bank_run_30 bank_run_36 fill_core_reset fill_apb_reset workload
+REVIEW_SEED  ?= 1
+REVIEW_JOBS  ?= 4
+
+# ----------------------------------------------------------------------------
+# Bounded and unbounded proofs on the read buffer
+# ----------------------------------------------------------------------------
+
+# Yosys reads no concurrent assertion with an implication, so the copy that
+# the proofs read states the buffer's own assertions as immediate ones
+$(REVIEW)/alp_buffer.sv: $(FILL_RTL)/.patched
+	mkdir -p $(REVIEW)
+	perl -0pe 's{(\w+)\s*:\s*assert property \(\@\(posedge clk\) disable iff \(!rst_n\)\s*(.*?)\);}{my ($$label, $$body) = ($$1, $$2); $$body =~ s/^(.*?)\s*\|->\s*(.*)$$/!($$1) || ($$2)/s; "always \@(posedge clk) if (rst_n) $$label : assert ($$body);"}gse' \
+	  $(FILL_RTL)/alp_buffer.sv > $@
+	test $$(grep -c 'assert property' $@) -eq 0
+
+# Deliberate fault for the proofs: the buffer accepts a read of a held beat
+$(REVIEW)/alp_buffer_mutant.sv: $(REVIEW)/alp_buffer.sv
+	sed 's/assign rd_ready    = !read_held \&\& /assign rd_ready    = /' $< > $@
+	! cmp -s $< $@
+
+# data, progress and cover must pass, and mutant must fail
+fill-review-formal: $(REVIEW)/alp_buffer.sv $(REVIEW)/alp_buffer_mutant.sv
+	cd tests/cases && for task in data progress cover mutant; do \
+	  status=0; \
+	  sby -f -d ../../$(REVIEW)/formal_$$task fill_hold_buffer.sby $$task > /dev/null || status=$$?; \
+	  tail -n 1 ../../$(REVIEW)/formal_$$task/logfile.txt; \
+	  if [ $$task = mutant ]; then [ $$status -ne 0 ] || failed=1; else [ $$status -eq 0 ] || failed=1; fi; \
+	done; exit $${failed:-0}
+
+# ----------------------------------------------------------------------------
+# Bench cases on both revisions
+# ----------------------------------------------------------------------------
+
+# The probe reads the read buffer by name, so it is compiled only into the
+# revision 1.1 bench
+REVIEW_PATCHED := $(patsubst rtl/%,$(FILL_RTL)/%,$(FILL_DESIGN)) $(FILL_MODELS) $(FILL_BENCH) tests/cases/fill_hold_probe.sv
+REVIEW_BASE    := $(FILL_DESIGN) $(FILL_MODELS) $(FILL_BENCH)
+
+$(REVIEW)/%/alp_port_tb: $(FILL_RTL)/.patched $(FILL_DESIGN) $(FILL_BENCH) tests/cases/fill_hold_probe.sv scripts/asap7_cell_models.pl
+	rm -rf $(REVIEW)/$*
+	mkdir -p $(REVIEW)/$*
+	perl scripts/asap7_cell_models.pl "L" "ICGx1" \
+	  $(FILL_KIT)/asap7sc7p5t_{AO,INVBUF,OA,SEQ,SIMPLE}_RVT_TT_*.v $(FILL_KIT)/empty.v > $(REVIEW)/$*/cells.v
+	verilator --binary --timing --assert -Wno-fatal --timescale 1ns/1ps -j $(REVIEW_JOBS) \
+	  --top-module alp_port_tb --Mdir $(REVIEW)/$*/obj -o ../alp_port_tb \
+	  $(if $(filter patched,$*),$(REVIEW_PATCHED),$(REVIEW_BASE)) $(REVIEW)/$*/cells.v \
+	  > $(REVIEW)/$*/build.log 2>&1 || { tail -n 20 $(REVIEW)/$*/build.log; exit 1; }
+	test -x $@
+
+# A case passes when the run exits with 0 and its last verdict is BENCH PASS
+fill-review-cases: $(REVIEW)/base/alp_port_tb $(REVIEW)/patched/alp_port_tb
+	@failed=0; \
+	for case in $(REVIEW_CASES); do \
+	  case $$case in \
+	    bank_run_*)  args="+test=credits +bank_run=$${case#bank_run_}" ;; \
+	    workload)    args="+test=workload" ;; \
+	    *)           args="+test=credits +$$case" ;; \
+	  esac; \
+	  for set in base patched; do \
+	    log=$(REVIEW)/$$set/$$case.log; \
+	    status=0; \
+	    timeout 600 $(REVIEW)/$$set/alp_port_tb $$args +seed=$(REVIEW_SEED) +period_ns=1.111 > $$log 2>&1 || status=$$?; \
+	    verdict=$$(grep -o 'BENCH [A-Z]*' $$log | tail -n 1); \
+	    window=$$(grep -o 'bank conflict: [0-9]* egress flits in the [0-9]* cycles' $$log | tail -n 1 | sed 's/bank conflict: //'); \
+	    if [ $$status -eq 0 ] && [ "$$verdict" = "BENCH PASS" ]; then result=pass; else result=FAIL; failed=$$((failed + 1)); fi; \
+	    printf '%-16s %-8s %-5s %s\n' $$case $$set $$result "$$window"; \
+	  done; \
+	done; \
+	echo "fill-review-cases: $$failed runs failed"; \
+	test $$failed -eq 0
+
+fill-review: fill-review-formal fill-review-cases
