@@ -1444,6 +1444,7 @@ module alp_port_tb;
     int     pages[$];
     longint flits_before;
     longint least = 90;
+    int     run_reads;
 
     for (int i = 0; i < 8; i++)
       pages.push_back(map_page(20'h0_C4ED, page_at(20'h0_C4ED, 100 + i, 44'h4), 2'd0, 1, 1));
@@ -1543,38 +1544,57 @@ module alp_port_tb;
     // buffer holds fill data (Known misses in the testbench notes)
     if ($test$plusargs("bank_conflict"))
       credits_bank_conflict();
+
+    // Read buffer hold queue cases, each on request
+    if ($value$plusargs("bank_run=%d", run_reads))
+      credits_bank_conflict(44 - run_reads, run_reads, 116, "", 1);
+    if ($test$plusargs("fill_core_reset"))
+      credits_bank_conflict(22, 22, 124, "core", 1);
+    if ($test$plusargs("fill_apb_reset"))
+      credits_bank_conflict(22, 22, 132, "apb", 1);
   endtask
 
   // Beat k of tracker entry n is written to read bank (k + n) mod 4, so each
   // held 128-byte read has one beat for the bank of the oldest waiting flit.
   // The beats ahead of it are sent before the credits open, which leaves one
-  // beat a cycle for that bank in the window.
-  task automatic credits_bank_conflict();
+  // beat a cycle for that bank in the window. The window is 90 cycles, or
+  // shorter where the backlog holds fewer flits.
+  //
+  // With a reset kind the window is cut by a core or an APB reset eight
+  // cycles after it starts, while fills wait in the read buffer. With reuse,
+  // writes and reads that take every line again follow, and the scoreboard
+  // compares their data.
+  task automatic credits_bank_conflict(int backlog_reads = 22, int held_reads = 22, int set_base = 108,
+                                       string reset_kind = "", bit reuse = 0);
     int     pages[$];
     int     backlog[$];
     int     fills[$];
     int     entry;
     int     bank;
     int     flits;
+    int     window;
     longint start;
     longint stall;
     longint flits_before;
 
+    window = 4 * backlog_reads + (backlog_reads + 3) / 4 - 2;
+    if (window > 90)
+      window = 90;
     for (int i = 0; i < 8; i++)
-      pages.push_back(map_page(20'h0_C4ED, page_at(20'h0_C4ED, 108 + i, 44'h4), 2'd0, 1, 1));
+      pages.push_back(map_page(20'h0_C4ED, page_at(20'h0_C4ED, set_base + i, 44'h4), 2'd0, 1, 1));
     lnk_tx_mode   = 2;
     lnk_tx_budget = 0;
     core_reset();
     wait_ready();
 
     // Backlog and held reads, each on a line of its own
-    for (int i = 0; i < 22; i++) begin
+    for (int i = 0; i < backlog_reads; i++) begin
       backlog.push_back(command_at(pages[i % 8], 2'd1, 2'd2, 12'(128 * (i / 8))));
       fab_held[backlog[i]] = 1;
       send(backlog[i]);
     end
     tick(300);
-    for (int i = 0; i < 22; i++) begin
+    for (int i = 0; i < held_reads; i++) begin
       fills.push_back(command_at(pages[i % 8], 2'd1, 2'd2, 12'(128 * (3 + i / 8))));
       fab_held[fills[i]] = 1;
       send(fills[i]);
@@ -1620,23 +1640,55 @@ module alp_port_tb;
     start = cycle;
     stall = -1;
     flits = 0;
-    for (int t = 0; t < 90; t++) begin
+    for (int t = 0; t < window; t++) begin
       flits_before = count_tx_flits;
+      if (t == 8 && reset_kind == "core")
+        break;
+      if (t == 8 && reset_kind == "apb")
+        fork
+          begin
+            @(negedge apb_pclk);
+            apb_presetn = 1'b0;
+            repeat (3) @(negedge apb_pclk);
+            apb_presetn = 1'b1;
+          end
+        join_none
       tick();
       if (count_tx_flits == flits_before && stall < 0)
         stall = cycle;
       flits += int'(count_tx_flits - flits_before);
     end
-    if (flits < 90)
-      fail($sformatf("bank conflict: %0d egress flits in the 90 cycles from cycle %0d, none in cycle %0d, bank %0d",
-                     flits, start, stall, bank));
+
+    if (reset_kind == "core") begin
+      note($sformatf("bank conflict: core reset in cycle %0d, %0d beats for bank %0d still to come",
+                     cycle, fab_beat_order.size(), bank));
+      fab_beat_order.delete();
+      fab_held.delete();
+      core_reset();
+      wait_ready();
+    end else if (flits < window)
+      fail($sformatf("bank conflict: %0d egress flits in the %0d cycles from cycle %0d, none in cycle %0d, bank %0d",
+                     flits, window, start, stall, bank));
     else
-      note($sformatf("bank conflict: %0d egress flits in the 90 cycles from cycle %0d, bank %0d",
-                     flits, start, bank));
+      note($sformatf("bank conflict: %0d egress flits in the %0d cycles from cycle %0d, bank %0d",
+                     flits, window, start, bank));
 
     fab_beat_order.delete();
     fab_held.delete();
     wait_idle("bank conflict");
+
+    // Every line taken again by a write and then a read of its address,
+    // with interleaved beats
+    if (reuse) begin
+      if (reset_kind == "apb")
+        u_apb.expect_read(REG_ID, ID_VALUE, ALL);
+      fab_interleave = 1;
+      for (int i = 0; i < 44; i++)
+        send(command_at(pages[i % 8], 2'd2, 2'd2, 12'(128 * (i / 8))),
+             command_at(pages[i % 8], 2'd1, 2'd2, 12'(128 * (i / 8))));
+      wait_idle("lines reused after the bank conflict");
+      fab_interleave = 0;
+    end
   endtask
 
   // ---------------------------------------------------------------------------
