@@ -3,7 +3,7 @@
 # ============================================================================
 
 # Included after eco/fill.mk, whose patched copy and file lists it uses
-.PHONY: fill-review fill-review-formal fill-review-cases
+.PHONY: fill-review fill-review-formal fill-review-cases fill-review-flops
 
 REVIEW       := $(BUILD)/fill_review
 REVIEW_CASES ?= bank_run_22 bank_run_30 bank_run_36 fill_core_reset fill_apb_reset workload
@@ -35,6 +35,36 @@ fill-review-formal: $(REVIEW)/alp_buffer.sv $(REVIEW)/alp_buffer_mutant.sv
 	  tail -n 1 ../../$(REVIEW)/formal_$$task/logfile.txt; \
 	  if [ $$task = mutant ]; then [ $$status -ne 0 ] || failed=1; else [ $$status -eq 0 ] || failed=1; fi; \
 	done; exit $${failed:-0}
+
+# ----------------------------------------------------------------------------
+# Flip-flops added
+# ----------------------------------------------------------------------------
+
+# Flop bits of the two changed units on each RTL set, with the bank macros
+# left as black boxes
+REVIEW_UNITS := alp_buffer alp_egress_rsp
+
+$(REVIEW)/macro_box.sv:
+	mkdir -p $(REVIEW)
+	printf '%s\n' '(* blackbox *)' \
+	  'module fakeram7_64x256 (output logic [255:0] rd_out, input logic [5:0] addr_in, input logic we_in,' \
+	  '                        input logic [255:0] wd_in, input logic clk, input logic ce_in);' \
+	  'endmodule' > $@
+
+fill-review-flops: $(FILL_RTL)/.patched $(REVIEW)/macro_box.sv
+	@for set in base patched; do \
+	  dir=$$([ $$set = base ] && echo rtl || echo $(FILL_RTL)); \
+	  depth=$$([ $$set = base ] && echo 0 || echo 4); \
+	  for unit in $(REVIEW_UNITS); do \
+	    yosys -m slang -q -p "read_slang --ignore-assertions -D SYNTHESIS $$dir/alp_pkg.sv $$dir/alp_sram_64x256.sv \
+	      $$dir/alp_buffer.sv $$dir/alp_egress_rsp.sv $(REVIEW)/macro_box.sv --top $$unit \
+	      $$([ $$unit = alp_buffer ] && echo -G HOLD_DEPTH=$$depth || echo -G TRACKER_ENTRIES=44); \
+	      hierarchy -top $$unit; proc; flatten; opt -fast; memory_map; opt -fast; techmap; opt -fast; \
+	      tee -q -o $(REVIEW)/flops_$${set}_$$unit.txt stat"; \
+	    printf '%-8s %-15s %6s flop bits\n' $$set $$unit \
+	      $$(grep -E '\$$_S?DFF' $(REVIEW)/flops_$${set}_$$unit.txt | awk '{ bits += $$1 } END { print bits }'); \
+	  done; \
+	done
 
 # ----------------------------------------------------------------------------
 # Bench cases on both revisions
@@ -78,4 +108,4 @@ fill-review-cases: $(REVIEW)/base/alp_port_tb $(REVIEW)/patched/alp_port_tb
 	echo "fill-review-cases: $$failed runs failed"; \
 	test $$failed -eq 0
 
-fill-review: fill-review-formal fill-review-cases
+fill-review: fill-review-formal fill-review-flops fill-review-cases
