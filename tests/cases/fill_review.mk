@@ -3,10 +3,10 @@
 # ============================================================================
 
 # Included after eco/fill.mk, whose patched copy and file lists it uses
-.PHONY: fill-review fill-review-formal fill-review-cases fill-review-flops
+.PHONY: fill-review fill-review-formal fill-review-cases fill-review-flops fill-review-sweep
 
 REVIEW       := $(BUILD)/fill_review
-REVIEW_CASES ?= bank_run_22 bank_run_30 bank_run_36 fill_core_reset fill_apb_reset workload
+REVIEW_CASES ?= bank_run_22 bank_run_26 bank_run_30 bank_run_36 fill_core_reset fill_apb_reset workload
 REVIEW_SEED  ?= 1
 REVIEW_JOBS  ?= 4
 
@@ -107,5 +107,38 @@ fill-review-cases: $(REVIEW)/base/alp_port_tb $(REVIEW)/patched/alp_port_tb
 	done; \
 	echo "fill-review-cases: $$failed runs failed"; \
 	test $$failed -eq 0
+
+# ----------------------------------------------------------------------------
+# Runs for one bank against the queue depth
+# ----------------------------------------------------------------------------
+
+# A copy of the patched RTL with another read buffer depth, and the bank run
+# case for every run length from 23 to 42 on it
+REVIEW_DEPTH ?= 8
+REVIEW_RUNS  ?= $(shell seq 23 42)
+
+$(REVIEW)/depth%/alp_port_tb: $(FILL_RTL)/.patched $(FILL_BENCH) $(REVIEW)/patched/alp_port_tb
+	rm -rf $(REVIEW)/depth$*
+	mkdir -p $(REVIEW)/depth$*/rtl
+	cp $(FILL_RTL)/*.sv $(REVIEW)/depth$*/rtl/
+	sed -i 's/\.HOLD_DEPTH (4)/.HOLD_DEPTH ($*)/' $(REVIEW)/depth$*/rtl/alp_port.sv
+	grep -q 'HOLD_DEPTH ($*)' $(REVIEW)/depth$*/rtl/alp_port.sv
+	verilator --binary --timing --assert -Wno-fatal --timescale 1ns/1ps -j $(REVIEW_JOBS) \
+	  --top-module alp_port_tb --Mdir $(REVIEW)/depth$*/obj -o ../alp_port_tb \
+	  $(patsubst rtl/%,$(REVIEW)/depth$*/rtl/%,$(FILL_DESIGN)) $(FILL_MODELS) $(FILL_BENCH) $(REVIEW)/patched/cells.v \
+	  > $(REVIEW)/depth$*/build.log 2>&1 || { tail -n 20 $(REVIEW)/depth$*/build.log; exit 1; }
+	test -x $@
+
+fill-review-sweep: $(REVIEW)/patched/alp_port_tb $(REVIEW)/depth$(REVIEW_DEPTH)/alp_port_tb
+	@for run in $(REVIEW_RUNS); do \
+	  line="run $$run"; \
+	  for set in patched depth$(REVIEW_DEPTH); do \
+	    log=$(REVIEW)/$$set/run_$$run.log; \
+	    $(REVIEW)/$$set/alp_port_tb +test=credits +bank_run=$$run +seed=$(REVIEW_SEED) +period_ns=1.111 > $$log 2>&1; \
+	    count=$$(grep -o 'bank conflict: [0-9]* egress flits in the [0-9]* cycles' $$log | sed 's/bank conflict: \([0-9]*\) egress flits in the \([0-9]*\) cycles/\1 of \2/'); \
+	    line="$$line  $$set $$count $$(grep -o 'BENCH [A-Z]*' $$log | tail -n 1)"; \
+	  done; \
+	  echo "$$line"; \
+	done
 
 fill-review: fill-review-formal fill-review-flops fill-review-cases
