@@ -365,3 +365,98 @@ their records.
        lifted buffers are pulled towards their loads again. Run 29: seven
        buffers lifted, port skew 44.4 ps at SS and 48.9 ps at FF.
      - run 29
+
+3. Review of revision 1.1
+=========================
+
+Revision 1.1, the read buffer's fill hold queue (``eco/fill_hold.patch``),
+was reviewed in the same way on the patched RTL. The read buffer alone is
+proved with SymbiYosys (``tests/cases/fill_hold_buffer.sby``): the data of
+every read by induction, with resets at any point and reads kept to the
+egress's rules, and the oldest waiting beat read within seven cycles once
+no more read data arrives for its bank, to a depth of 24 cycles. A core
+reset with four fills held, an APB reset at the same point, lines reused
+after the queue was full, reads of held beats in the workload run, two
+banks written in one cycle and a full queue beside a read of another bank
+showed no fault. ``make fill-review`` runs the proofs
+and bench cases, and the findings below have a failing case each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 9 33 15
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - H1
+     - Revision 1.1 is to be applied to a routed database as a functional
+       ECO, but the 900 MHz base keeps revision 1.0, and the 937.5 MHz ECO
+       allows no added flip-flop, at most 4% of instances touched and a
+       netlist equivalent to the frozen one (specification, section 12.2).
+       The patch adds 1,072 flip-flops to the read buffer and removes 4 from
+       the link egress, and synthesis gives 7,507 more cells, about 10% of
+       revision 1.0's netlist (Read buffer fill hold on the RTL, section 2).
+       Revision 1.1 has a design description but no sign-off configuration
+       or flow.
+     - serious
+     - Open. Revision 1.1 needs a database of its own, built from the
+       patched RTL and signed off with its own configuration, or the
+       specification must state which limits of section 12 it is exempt
+       from.
+     - ``make fill-review-flops`` (5 and 1,077 flip-flops in
+       ``alp_buffer``, 3,210 and 3,206 in ``alp_egress_rsp``)
+   * - H2
+     - A run of read data for one bank that the queue cannot absorb. With
+       ``+bank_run=30`` (14 backlog reads, 30 beats for bank 0 in
+       consecutive cycles) the fourth read of bank 0 in the run fills the
+       queue, bank 0 then stays closed for 16 cycles while a fill for it
+       arrives in every cycle, and the link goes five cycles without a
+       flit: 53 flits in 58 cycles (37 on revision 1.0). Every run from 26
+       to 37 beats fails. The Port Interface promises a flit in
+       every cycle with credits and work (section 3.3), and the fabric may
+       return up to 43 such beats.
+     - moderate
+     - Open. Either the Port Interface bounds the promise by the run for
+       one bank, or the queue grows. A queue of 8 passed every run from 23
+       to 42 beats of this case.
+     - ``credits`` with ``+bank_run=26``, ``30`` and ``36`` (known misses),
+       ``make fill-review-sweep``
+   * - H3
+     - The Port Interface orders a write and a read on one buffer bank in
+       one cycle with the write first and the read a cycle later
+       (section 5). In revision 1.1's read buffer the read goes first and
+       the fill waits in the queue: in cycle 15901 of ``+bank_run=30`` the
+       read of line 2 beat 2 takes bank 0, and the fill of line 22 beat 2
+       for bank 0 is held.
+     - minor
+     - Open. The row holds for revision 1.0 and for the write buffer, and
+       needs revision 1.1's rule for the read buffer beside it.
+     - ``credits`` with ``+bank_run=30 +probe_from=15897 +probe_to=15925``
+       on the review bench of revision 1.1
+   * - H4
+     - Section 3.8 says that the late read address reaches only the bank
+       enables and the address select. In the RTL it also reaches the
+       compare with the four held lines, ``rd_ready`` and the egress's read
+       registers (``beat_issued``, ``beat_stage``, ``stage_busy``,
+       ``read_inflight``), and through ``bank_written`` the queue's
+       ``hold_valid``, ``hold_head``, ``hold_tail``, ``head_bank`` and
+       ``block_bank``.
+     - moderate
+     - Open. The text must name these paths, and revision 1.1 must be
+       timed, since no stage of the flow has run on it.
+     - reading of the patched RTL, no timing run
+   * - H5
+     - Outside the change, in both revisions: the workload's ``fab_wd``
+       window moves 127 beats in 128 cycles (31.75 bytes a cycle against
+       32.0, section 11.3) on seeds 15, 16 and 33 of 1 to 40 on revision
+       1.0 and on seeds 7, 22 and 33 on revision 1.1. On seed 15 of
+       revision 1.0 ``fab_wd_valid`` is low with ``fab_wd_ready`` high in
+       cycle 11968, 92 cycles into the window. The bench passes, because it
+       allows one transfer for the window edges. F13 was shown on seeds 1
+       to 5.
+     - moderate
+     - Open. The cause is not traced.
+     - ``workload`` with ``+seed=15`` on either RTL set (the figure is
+       printed)
