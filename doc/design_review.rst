@@ -378,8 +378,8 @@ no more read data arrives for its bank, to a depth of 24 cycles. A core
 reset with four fills held, an APB reset at the same point, lines reused
 after the queue was full, reads of held beats in the workload run, two
 banks written in one cycle and a full queue beside a read of another bank
-showed no fault. ``make fill-review`` runs the proofs
-and bench cases, and the findings below have a failing case each.
+showed no fault. ``make fill-review`` runs the proofs and bench cases, and
+fails while H2 is open. The findings below have a failing case each.
 
 .. list-table::
    :header-rows: 1
