@@ -414,9 +414,9 @@ fails while H2 is open. The findings below have a failing case each.
        queue, bank 0 then stays closed for 16 cycles while a fill for it
        arrives in every cycle, and the link goes five cycles without a
        flit: 53 flits in 58 cycles (37 on revision 1.0). Every run from 26
-       to 37 beats fails. The Port Interface promises a flit in
-       every cycle with credits and work (section 3.3), and the fabric may
-       return up to 43 such beats.
+       to 37 beats fails. The Port Interface promises a flit in every
+       cycle with credits and work (section 3.3), and the fabric may return
+       up to 43 such beats.
      - moderate
      - Open. Either the Port Interface bounds the promise by the run for
        one bank, or the queue grows. A queue of 8 passed every run from 23
@@ -452,8 +452,9 @@ fails while H2 is open. The findings below have a failing case each.
        window moves 127 beats in 128 cycles (31.75 bytes a cycle against
        32.0, section 11.3) on seeds 15, 16 and 33 of 1 to 40 on revision
        1.0 and on seeds 7, 22 and 33 on revision 1.1. On seed 15 of
-       revision 1.0 ``fab_wd_valid`` is low with ``fab_wd_ready`` high in
-       cycle 11968, 92 cycles into the window. The bench passes, because it
+       revision 1.0 an instrumented copy, not kept, showed ``fab_wd_valid``
+       low with ``fab_wd_ready`` high in cycle 11968, 92 cycles into the
+       window. The bench passes, because it
        allows one transfer for the window edges. F13 was shown on seeds 1
        to 5.
      - moderate
