@@ -404,7 +404,10 @@ fails while H2 is open. The findings below have a failing case each.
      - Open. Revision 1.1 needs a database of its own, built from the
        patched RTL and signed off with its own configuration, or the
        specification must state which limits of section 12 it is exempt
-       from.
+       from. The functional ECO on the routed base (``make fill``) and its
+       configuration (``signoff/alp_port_fill.toml``) are written, but the
+       stage's incremental global route did not finish (Fill ECO run
+       record), so no such database exists yet.
      - ``make fill-review-flops`` (5 and 1,077 flip-flops in
        ``alp_buffer``, 3,210 and 3,206 in ``alp_egress_rsp``)
    * - H2

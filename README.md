@@ -190,8 +190,16 @@ Open:
   to the synthesized netlist. A run longer than about 22 beats for one
   bank fills the queue, and the head's bank then closes to reads as in
   1.0, so the Port Interface's section 3.3 holds on 1.1 for the bench's
-  cases only. The review of the change and the mutants drawn from its
-  logic are not finished. The functional ECO that makes the change on the
+  cases only. The review of the change (design review, section 3)
+  found no fault of data or deadlock, proved the read buffer's data by
+  induction, and left five findings open: the change's size against the
+  ECO's limits (H1), runs of 26 to 37 beats for one bank that still lose
+  flits, where a queue of eight passed (H2, `make fill-review` fails while
+  it is open), the Port Interface's section 5 ordering and the
+  specification's account of the late read address (H3, H4), and a lost
+  `fab_wd` cycle on three of 40 workload seeds in both revisions (H5).
+  Mutants drawn from the new logic have not been run to the end. The
+  functional ECO that makes the change on the
   routed base (`make fill-patched`, `make fill`, eco/fill_eco.mk) patched
   the database to a netlist that matches the 1.1 reference netlist, but its
   incremental global route did not finish in 27 minutes, so no 1.1
