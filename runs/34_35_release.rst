@@ -117,14 +117,15 @@ run 34's base sign-off and other work on the machine). ``make eco-signoff``
 was run again in run 35's build folder, rebuilt nothing, and was killed the
 same way beside run 34's base sign-off. The third try held the lock while
 run 34's ECO sign-off waited for it, and passed. The base
-sign-offs of both runs gave the same report apart from their folder names.
+sign-offs of both runs gave the same report apart from their folder names,
+and so did the ECO sign-offs.
 
 .. code-block:: text
 
   run 35  SIGNOFF PASS alp_port: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
   run 34  SIGNOFF PASS alp_port: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
   run 35  SIGNOFF PASS alp_port_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
-  RUN34_ECO_LINE
+  run 34  SIGNOFF PASS alp_port_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
 
 The sign-off figures of both revisions are given below against run 29.
 
@@ -160,3 +161,11 @@ both make runs ended with an error after their sign-offs passed, as run
   outside the first make run, after two were killed for memory.
 - The pin table of the integration notes was not generated again from
   these databases.
+
+7 Continuous integration
+------------------------
+
+``.ci/run`` on clean clones with an empty HOME and four threads passed
+5 of 5 steps at commit 861265c in 18 minutes 24 seconds, beside a sign-off
+of run 35, and at commit 52e88a5 in 14 minutes 3 seconds, beside run 34's
+ECO sign-off.

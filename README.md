@@ -67,13 +67,15 @@ the final and ECO databases, their netlists and SPEFs
 report apart from its folder names. The ECO revision
 (`signoff/alp_port_eco.toml`, with ports, pins, pin order, outline, logic
 and clock tree frozen) gave SIGNOFF PASS with 29 checks passed in both
-runs ECO_34. In run 35 the kernel killed the ECO's sign-off for memory twice,
+runs, with the same report apart from its folder names. In run 35 the kernel killed the ECO's sign-off for memory twice,
 while other runs shared the machine, and it was run again with `make
 eco-signoff` in the same build folder, which rebuilt nothing. The commits
-after d307b38 add the revision 1.1 work in `eco/` (not called by `make
-signoff`), change `make stage-hashes`, and change documents, records and
-the pending list, so `make signoff` builds and checks the same at the
-latest commit.
+after d307b38 add the revision 1.1 work in `eco/` and `tests/cases/` (not
+called by `make signoff`), bench cases that run only with their own
+plusargs, a new `make stage-hashes`, and documents, records and the
+pending list. `make signoff` at the latest commit therefore builds the
+same databases; its bench compiles the changed testbench, whose sign-off
+runs CI passed at commit 52e88a5.
 
 What changed since b8c4d5c, the first declaration of release 1.0, and why:
 
@@ -284,9 +286,10 @@ an unconstrained endpoint, a constraint that matches nothing, an illegal
 macro or an unconnected supply), `signoff run --early` on the placed
 database, and the floorplan check with its two deliberately bad cases. It
 ends with a line of passed and failed steps. `.ci/run` installs what is
-missing and calls it. On a clean clone of commit 861265c with an empty
-HOME, at four threads beside a sign-off run of run 35, `.ci/run` passed in
-18 minutes 24 seconds, against an aim of 20 minutes.
+missing and calls it. On a clean clone of commit 52e88a5 with an empty
+HOME, at four threads beside run 34's ECO sign-off, `.ci/run` passed in
+14 minutes 3 seconds (18 minutes 24 seconds at commit 861265c beside a
+sign-off of run 35), against an aim of 20 minutes.
 
 Required tools: `signoff` (the project's sign-off; only SIGNOFF PASS is
 signed off), Yosys with read_slang, OpenROAD, Verilator 5, Icarus Verilog,
