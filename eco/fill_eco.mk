@@ -79,16 +79,7 @@ $(eval $(call stamp,fill_routed,,$(BUILD)/fill_patched.odb $(BUILD)/final.spef $
   $(BUILD)/fill_endpoints.txt $(FILL_SCRIPTS) eco/fill_patch.tcl flow/reroute.tcl))
 
 $(BUILD)/fill_routed.odb: $(BUILD)/hash/fill_routed | $(BUILD)/logs $(BUILD)/reports
-	rm -f $@ $(BUILD)/fill_routed_retry.odb
-	$(FILL_PATCH_RUN) 2>&1 | tee $(BUILD)/logs/fill_patch.log | grep -v '^\[INFO ODB-0227\]' || \
-	for attempt in 2 3 4 5; do \
-	  test -s $(BUILD)/fill_routed_retry.odb || exit 1; \
-	  REROUTE_STAGE=fill_routed REROUTE_LABEL=fill $(OPENROAD) flow/reroute.tcl 2>&1 | \
-	    tee $(BUILD)/logs/fill_route$$attempt.log | grep -v '^\[INFO ODB-0227\]' && break; \
-	  test $$attempt != 5 || exit 1; \
-	done
-	test -s $@
-	test ! -e $(BUILD)/fill_routed_retry.odb
+	$(call route_with_retry,fill_routed,$(FILL_PATCH_RUN),fill_patch,fill)
 
 # One new NAND2 made an AND2 in the patched netlist must fail the same
 # compare

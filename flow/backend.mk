@@ -46,17 +46,23 @@ $(BUILD)/swaps.tcl: $(BUILD)/hash/swap | $(BUILD)/logs $(BUILD)/reports
 # hold misses that swaps leave, with an incremental route. A failed route
 # leaves fixed_retry.odb, which flow/reroute.tcl routes again in a new
 # session, up to four times.
-$(BUILD)/fixed.odb: $(BUILD)/hash/fix | $(BUILD)/logs $(BUILD)/reports
-	rm -f $@ $(BUILD)/fixed_retry.odb
-	$(OPENROAD) flow/fix.tcl 2>&1 | tee $(BUILD)/logs/fix.log | grep -v '^\[INFO ODB-0227\]' || \
+# Stage STAGE run by COMMAND into logs/LOG.log, then its route retried by
+# flow/reroute.tcl (logs/LABEL_routeN.log) while a retry database stands
+define route_with_retry
+	rm -f $@ $(BUILD)/$(1)_retry.odb
+	$(2) 2>&1 | tee $(BUILD)/logs/$(3).log | grep -v '^\[INFO ODB-0227\]' || \
 	for attempt in 2 3 4 5; do \
-	  test -s $(BUILD)/fixed_retry.odb || exit 1; \
-	  REROUTE_STAGE=fixed REROUTE_LABEL=fix $(OPENROAD) flow/reroute.tcl 2>&1 | \
-	    tee $(BUILD)/logs/fix_route$$attempt.log | grep -v '^\[INFO ODB-0227\]' && break; \
+	  test -s $(BUILD)/$(1)_retry.odb || exit 1; \
+	  REROUTE_STAGE=$(1) REROUTE_LABEL=$(4) $(OPENROAD) flow/reroute.tcl 2>&1 | \
+	    tee $(BUILD)/logs/$(4)_route$$attempt.log | grep -v '^\[INFO ODB-0227\]' && break; \
 	  test $$attempt != 5 || exit 1; \
 	done
 	test -s $@
-	test ! -e $(BUILD)/fixed_retry.odb
+	test ! -e $(BUILD)/$(1)_retry.odb
+endef
+
+$(BUILD)/fixed.odb: $(BUILD)/hash/fix | $(BUILD)/logs $(BUILD)/reports
+	$(call route_with_retry,fixed,$(OPENROAD) flow/fix.tcl,fix,fix)
 
 # Drivers of pins near the slew limit on the routed wires take their SLVT
 # twins; the final stage applies the list
