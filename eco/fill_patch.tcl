@@ -1241,6 +1241,15 @@ if {[llength $lost]} {
 set changed [changed_cells $cells_before]
 set nets [changed_nets $pins_before $changed]
 puts "[llength $changed] cells changed, [destroy_wires [dict values $nets]] wires destroyed of [dict size $nets] changed nets"
+
+# With FILL_STOP=placed the stage ends at the repaired and legal placement,
+# with the changed nets unrouted, for a route in a session of its own
+if {[info exists ::env(FILL_STOP)] && $::env(FILL_STOP) eq "placed"} {
+  write_verilog $build/fill_placed.v
+  save_stage fill_placed
+  step_done placed
+  exit
+}
 global_route -end_incremental -congestion_report_file $build/reports/fill_congestion.rpt
 step_done global_route
 
