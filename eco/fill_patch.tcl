@@ -666,9 +666,13 @@ for {set pass 0} {$pass < 60} {incr pass} {
 }
 
 # The relaxed places crowd the SRAM pins, so each new cell then takes the
-# nearest 4 um bin that still has room, filled to 80% of the area that the
-# base's cells and the macros' halos leave. The legalizer then only has to
-# fit cells into sites near where they stand.
+# nearest 4 um bin that still has room, filled to 62% of its area with the
+# base's cells counted and the macros' halos left out. The legalizer then
+# only has to fit cells into sites near where they stand. 62% is the global
+# placer's target density for the base; at 80% the new flops stood in a
+# block of 20 by 72 um that global routing could not clear even with every
+# signal wire free (39,848 overflow).
+set bin_share 0.62
 set bin [expr {4 * $dbu}]
 set core [$block getCoreArea]
 set columns [expr {([$core xMax] - [$core xMin]) / $bin}]
@@ -676,7 +680,7 @@ set rows [expr {([$core yMax] - [$core yMin]) / $bin}]
 set room [dict create]
 for {set column 0} {$column < $columns} {incr column} {
   for {set row 0} {$row < $rows} {incr row} {
-    dict set room $column,$row [expr {0.8 * $bin * $bin}]
+    dict set room $column,$row [expr {$bin_share * $bin * $bin}]
   }
 }
 foreach inst [$block getInsts] {
