@@ -54,6 +54,7 @@ module alp_egress_rsp
   output logic [ENTRY_W-1:0]   rb_rd_line,
   output logic [1:0]           rb_rd_beat,
   input  logic                 rb_rd_ready,
+  input  logic [3:0]           rb_rd_block,
   input  logic                 rb_rd_data_valid,
   input  logic [255:0]         rb_rd_data,
 
@@ -226,19 +227,15 @@ module alp_egress_rsp
   // Read data into the read buffer
   // ---------------------------------------------------------------------------
   // The beat is written one cycle after the pin register, from its own
-  // register, so that its bank is known a cycle ahead as a one-hot and the
-  // buffer reads can keep off it without a late compare.
+  // register, so that the read buffer decodes its bank from flops.
   logic [1:0]         line_beat [N];
   logic [1:0]         rsp_beat;
-  logic [1:0]         rsp_bank;
   logic               fill_valid;
   logic [ENTRY_W-1:0] fill_line;
   logic [1:0]         fill_beat;
   logic [255:0]       fill_data;
-  logic [3:0]         fill_bank;
 
   assign rsp_beat = line_beat[rsp_entry];
-  assign rsp_bank = rsp_entry[1:0] + rsp_beat;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -253,12 +250,8 @@ module alp_egress_rsp
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       fill_valid <= 1'b0;
-      fill_bank  <= 4'b0000;
     end else begin
       fill_valid <= rsp_read;
-      for (int b = 0; b < 4; b++) begin
-        fill_bank[b] <= rsp_read && rsp_bank == 2'(b);
-      end
     end
   end
 
@@ -593,8 +586,8 @@ module alp_egress_rsp
   // Beat scheduling
   // ---------------------------------------------------------------------------
   // Data flits are listed in link order up to BEATS ahead of the sender. Any
-  // listed beat may be read, so a read can always avoid the bank that the
-  // fabric data is writing in this cycle.
+  // listed beat may be read, so a read can always avoid a bank that the
+  // read buffer blocks.
   logic [2:0]          fetch_slot;
   logic [1:0]          fetch_beat;
   logic [1:0]          fetch_index;
@@ -667,8 +660,9 @@ module alp_egress_rsp
   // ---------------------------------------------------------------------------
   // Buffer reads
   // ---------------------------------------------------------------------------
-  // A read never goes to the bank that the fabric data writes in the same
-  // cycle, so the buffer always accepts it.
+  // A read keeps off the banks that the read buffer blocks, from flops. The
+  // buffer refuses only a read of a fill that it still holds, and that beat
+  // is picked again.
   logic [BEATS-1:0]  beat_open;
   logic [BEATS-1:0]  beat_clear;
   logic [2:0]        oldest_open;
@@ -686,7 +680,7 @@ module alp_egress_rsp
   always_comb begin
     for (int k = 0; k < BEATS; k++) begin
       beat_open[k]  = beat_listed[k] && !beat_issued[k];
-      beat_clear[k] = beat_open[k] && (beat_bank[k] & fill_bank) == 4'b0000;
+      beat_clear[k] = beat_open[k] && (beat_bank[k] & rb_rd_block) == 4'b0000;
     end
   end
 
@@ -720,7 +714,7 @@ module alp_egress_rsp
   assign rb_rd_valid = read_found && (read_skips ? stage_two : stage_any);
   assign rb_rd_line  = beat_line[read_slot];
   assign rb_rd_beat  = beat_number[read_slot];
-  assign read_accept = rb_rd_valid;
+  assign read_accept = rb_rd_valid && rb_rd_ready;
 
   // ---------------------------------------------------------------------------
   // Read data and the link order
@@ -789,8 +783,8 @@ module alp_egress_rsp
   a_pick_room: assert property (@(posedge clk) disable iff (!rst_n)
     cpl_pick == (pick_valid && (!open_full || open_close)));
 
-  a_read_accepted: assert property (@(posedge clk) disable iff (!rst_n)
-    rb_rd_valid |-> rb_rd_ready);
+  a_read_unblocked: assert property (@(posedge clk) disable iff (!rst_n)
+    rb_rd_valid |-> (beat_bank[read_slot] & rb_rd_block) == 4'b0000);
 
   a_listed_count: assert property (@(posedge clk) disable iff (!rst_n)
     $countones(beat_listed) == int'(beat_count));

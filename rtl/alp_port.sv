@@ -277,6 +277,7 @@ module alp_port
   logic [ENTRY_W-1:0]    rb_rd_line;
   logic [1:0]            rb_rd_beat;
   logic                  rb_rd_ready;
+  logic [3:0]            rb_rd_block;
   logic                  rb_rd_data_valid;
   logic [255:0]          rb_rd_data;
 
@@ -571,11 +572,18 @@ module alp_port
     .rd_line       (wb_rd_line),
     .rd_beat       (wb_rd_beat),
     .rd_ready      (wb_rd_ready),
+    // verilator lint_off PINCONNECTEMPTY
+    .rd_block      (),
+    // verilator lint_on PINCONNECTEMPTY
     .rd_data_valid (wb_rd_data_valid),
     .rd_data       (wb_rd_data)
   );
 
-  alp_buffer u_rbuf (
+  // Four held fills let the link read one bank while a run of about 20
+  // fills for that bank arrives, one read in four cycles.
+  alp_buffer #(
+    .HOLD_DEPTH (4)
+  ) u_rbuf (
     .clk           (clk),
     .rst_n         (rst_rbuf_n),
     .wr_valid      (rb_wr_valid),
@@ -586,6 +594,7 @@ module alp_port
     .rd_line       (rb_rd_line),
     .rd_beat       (rb_rd_beat),
     .rd_ready      (rb_rd_ready),
+    .rd_block      (rb_rd_block),
     .rd_data_valid (rb_rd_data_valid),
     .rd_data       (rb_rd_data)
   );
@@ -681,6 +690,7 @@ module alp_port
     .rb_rd_line        (rb_rd_line),
     .rb_rd_beat        (rb_rd_beat),
     .rb_rd_ready       (rb_rd_ready),
+    .rb_rd_block       (rb_rd_block),
     .rb_rd_data_valid  (rb_rd_data_valid),
     .rb_rd_data        (rb_rd_data),
     .ent_done          (ent_done),
