@@ -354,7 +354,9 @@ proc flops_below {net} {
 # behind. A repair buffer whose flops are more than 20 ps behind the mean
 # takes its input from its driver's input net instead, one buffer delay
 # (about 30 ps at SS) earlier, and is pulled to its loads from there; a
-# driver left with no load is removed.
+# driver left with no load is removed. A buffer whose driver was lifted
+# already stays, since its flops moved with that driver and a second lift
+# would remove a buffer that is still listed for the pull below.
 set lift_behind 20.0
 set clk_flops {}
 foreach inst [$block getInsts] {
@@ -380,6 +382,7 @@ foreach inst $tree_buffers {
   set behind [expr {$below_mean - $flop_mean}]
   if {$behind <= $lift_behind} continue
   set driver_inst [$driver getInst]
+  if {$driver_inst in $lifted} continue
   $input disconnect
   $input connect [[$driver_inst findITerm A] getNet]
   puts [format "%s lifted above %s: %d flops %.1f ps behind the mean of %.1f ps" \
