@@ -10,7 +10,11 @@ Fill hold of revision 1.1 on the routed base
 
 Revision 1.1 adds the read buffer's fill hold queue (``eco/fill_hold.patch``,
 runs/fill_hold_rtl.rst) to the base's final database without a new place
-and route. ``make fill-synth`` synthesizes the patched copy of the RTL with
+and route. None of the attempts routed (section 6), and the base of
+revision 1.1 is now built from its RTL. The stage's scripts, make rules and
+sign-off configuration are those of commit c35a50c, the last at which
+``rtl/`` holds revision 1.0, and later commits remove them. At that commit
+the stage runs as described here. ``make fill-synth`` synthesizes the patched copy of the RTL with
 the frozen synthesis script into the reference netlist, and ``make
 fill-compare`` lists the endpoints whose function differs from the base's
 final netlist. ``eco/fill_patch.tcl`` then works on ``final.odb``:
@@ -222,16 +226,82 @@ routing of the dirty nets:
   #3  grt::GlobalRouter::updateDirtyRoutes(bool)
   #4  grt::GlobalRouter::endIncremental(bool)
 
-The earlier version of the script stopped at the same step at 23:42. The
-cause was not found. The likely one is congestion beside the read banks,
-where the queue's 1,024 data flops and their selects meet the banks'
-write data pins. The next attempt should look at the congestion map
-of the placed patch and spread the new cells before it routes.
+The earlier version of the script stopped at the same step at 23:42.
 
-6 Not run
+6 Route attempts
+----------------
+
+The table lists the attempts to route the patch. Attempt 1 is the run
+above. Attempts 2 to 4 ran on the same base database with four threads, in
+a session of their own for the route, from the checkpoint that
+``FILL_STOP=placed`` writes after legalization (``fill_placed.odb``,
+9 to 10 minutes). Attempts 2 and 3 used the scripts of commit 4c172d8 and
+attempt 4 those of commit c35a50c.
+
+=======  ==================================  =============================  ==========================================
+Attempt  Change                              Global route                   Result
+=======  ==================================  =============================  ==========================================
+1        incremental route in the patch's    ``-end_incremental`` on 9,706  no output after 27 minutes, stopped
+         own session                         changed nets
+2        route in a new session              every routed net kept as a     13 of 50 overflow passes in 14 minutes,
+                                             blockage                       stopped
+3        base wires freed in the box of the  17,311 base nets rerouted      15 of 50 overflow passes in 24 minutes,
+         changed nets' pins                  with the changed ones          stopped
+4        new cells filled to 62% of a bin    every routed net kept as a     14 of 50 overflow passes in 16 minutes,
+         instead of 80%                      blockage                       stopped
+=======  ==================================  =============================  ==========================================
+
+The box of attempt 3 holds the pins of the changed nets from the 2nd to the
+98th percentile, plus 5 um, which gave x = 77.4 to 179.5 um and y = 198.7 to
+335.3 um. Clock nets kept their wires.
+
+The cause was found with ``eco/fill_congestion.tcl``, which destroys every
+signal wire of the legalized patch and runs the global router with ten
+overflow passes, as the flow's own congestion estimate does on a placed
+design. With the whole routing space free the patched placement still
+overflows. The overflowing edges lie where the new flops and their selects
+stand, left of the read banks (x = 124.3 to 157.6 um) and level with the
+middle two of them. The next table compares the estimates with the base's
+own global route in the route stage of run 34.
+
+=====================  ==========  ===========  ==============  ===================================
+Placement              Overflow    Edges over   Wire length     Where (20 um squares, most first)
+=====================  ==========  ===========  ==============  ===================================
+base, run 34           0           0            1,347,259 um    none
+patch at 80%           39,848      8,191        1,702,981 um    x 100, y 280, 260, 240; x 120
+patch at 62%           17,487      6,132        1,794,277 um    x 100, y 280, 260, 240; x 120
+=====================  ==========  ===========  ==============  ===================================
+
+Lowering the fill spread the new cells (6,332 of 6,776 left their first
+bin, against 6,227) and halved the overflow, but moved none of it, since
+the queue's nets still meet there. Each of the 1,024 data flops takes a
+bit of the fill data and feeds the head select of its bit, whose output
+goes to the write data pins of all four banks, on their left edges. The
+base wires those pins from cells that the global placer set around them
+at 50% utilization, and the frozen placement leaves only the sites between
+those cells for 8,605 new and changed cells, 9% of the 90,908 cells that
+the base held at its global route in run 34. Chip ECO Scenarios and Metal Layer Changes, section 1.1,
+gives 0.5% of a block's cells as the usual bound of a functional change
+after layout, and section 4.1 asks for routing room that this placement
+did not reserve near the read banks.
+
+7 Outcome
 ---------
 
-The following were not run, and each remains open for revision 1.1:
+No attempt routed the patch. Every one of them keeps each base cell where
+the base placed it, as the ``[frozen]`` placement of the ECO requires, and
+the last two show that the demand of the new logic beside the read banks
+exceeds the free tracks there even with every signal wire removed. A
+further spread would have to move base cells, which the frozen placement
+forbids. Revision 1.1 is therefore built again with the frozen flow from
+its RTL, as the specification's revision section gives, and signed off
+in both revisions as release 1.0 was.
+
+8 Not run
+---------
+
+Since no attempt routed, the following were not run on the patch. Revision
+1.1 takes them from the rebuilt base instead (runs/36_rebuild_1_1.rst):
 
 - the detailed route, ``eco/fill_finish.tcl`` and the GDS, so no
   ``fill.odb``, ``fill.v``, ``fill.spef`` or ``fill.gds`` exists;

@@ -1,95 +1,0 @@
-{
-  "top": "alp_port",
-  "files": [
-    "build/flow/fill_rtl/alp_pkg.sv",
-    "build/flow/fill_rtl/alp_sram_256x128.sv",
-    "build/flow/fill_rtl/alp_sram_64x256.sv",
-    "build/flow/fill_rtl/alp_clock_gate.sv",
-    "build/flow/fill_rtl/alp_sync.sv",
-    "build/flow/fill_rtl/alp_ingress.sv",
-    "build/flow/fill_rtl/alp_xlate.sv",
-    "build/flow/fill_rtl/alp_tracker.sv",
-    "build/flow/fill_rtl/alp_walk.sv",
-    "build/flow/fill_rtl/alp_inval.sv",
-    "build/flow/fill_rtl/alp_buffer.sv",
-    "build/flow/fill_rtl/alp_egress_req.sv",
-    "build/flow/fill_rtl/alp_egress_rsp.sv",
-    "build/flow/fill_rtl/alp_regs.sv",
-    "build/flow/fill_rtl/alp_port.sv"
-  ],
-  "inc": [],
-  "clocks": [
-    {
-      "port": "clk",
-      "period_ns": 1.111,
-      "target_ns": 1.111
-    },
-    {
-      "port": "apb_pclk",
-      "period_ns": 10.0,
-      "target_ns": 10.0
-    }
-  ],
-  "reset": {
-    "port": "rst_n",
-    "active": "low",
-    "sync": true
-  },
-  "more_resets": [
-    {
-      "port": "apb_presetn",
-      "active": "low",
-      "sync": true
-    }
-  ],
-  "bench": {
-    "top": "alp_port_tb",
-    "files": [
-      "tb/alp_ref_pkg.sv",
-      "tb/alp_link_model.sv",
-      "tb/alp_fabric_model.sv",
-      "tb/alp_inval_model.sv",
-      "tb/alp_apb_master.sv",
-      "tb/alp_port_tb.sv"
-    ],
-    "inc": [],
-    "data": [],
-    "seconds": 40,
-    "timescale": "1ns/1ps",
-    "plusargs": [
-      "+test=workload",
-      "+test=basic",
-      "+test=same_page",
-      "+test=inval",
-      "+test=fault",
-      "+test=credits +bank_conflict",
-      "+test=backpressure",
-      "+test=tracker_full",
-      "+test=core_reset",
-      "+test=apb_reset",
-      "+test=regs",
-      "+test=random +seed=1"
-    ]
-  },
-  "spec": "doc/specification.rst",
-  "model": "tb/alp_ref_pkg.sv",
-  "macros": [
-    "fakeram_256x128",
-    "fakeram7_64x256"
-  ],
-  "platform": "asap7",
-  "flow": {
-    "config": "flow/config.tcl",
-    "sdc": [
-      "constraints/alp_port_func.sdc"
-    ]
-  },
-  "goal": {
-    "figure": "bench_commands_per_cycle",
-    "claimed": null
-  },
-  "lineage": {
-    "kind": "own",
-    "documents": []
-  }
-}
