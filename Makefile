@@ -151,7 +151,6 @@ ifneq ($(wildcard flow/backend.mk),)
 include flow/backend.mk
 include eco/eco.mk
 include eco/fill.mk
-include eco/fill_eco.mk
 include tests/cases/fill_review.mk
 endif
 

@@ -336,12 +336,22 @@ when it is accessed. The write buffer is written from data flits in C1 and
 read for ``fab_wd``. The read buffer is written from ``fab_rsp`` read data and
 read for the data flits on ``lnk_tx``.
 
-Revision 1.0 is the RTL from which the 900 MHz base database is built, and
-that database keeps it. Revision 1.1 changes the read buffer alone and is
-applied to a routed database as a functional ECO. Its RTL is the base RTL
-with the fill hold patch of ``eco/`` applied (``make fill-rtl``), which sets
-``HOLD_DEPTH`` of ``alp_buffer`` to 4 for the read buffer. The write buffer
-keeps ``HOLD_DEPTH`` at 0, and its logic is the same in both revisions.
+Revision 1.1 changes the read buffer alone. It sets ``HOLD_DEPTH`` of
+``alp_buffer`` to 4 for the read buffer, while the write buffer keeps 0 and
+the same logic as in revision 1.0. ``rtl/`` holds revision 1.1, and the fill
+hold patch of ``eco/`` is the change from revision 1.0, which ``make
+fill-rtl`` reverses into a copy for the runs that compare the two.
+
+Revision 1.1 was first made as a functional ECO on the routed base of
+release 1.0. The new logic adds 6,844 cells, among them 1,072 flip-flops,
+and they meet at the write data pins of the read banks. Four attempts to
+route the patch without moving a base cell failed, because the sites that
+the frozen placement leaves beside the banks cannot take those cells at a
+density that routes, even with every signal wire removed (fill ECO run
+record in ``runs/``). The base of revision 1.1 is therefore built again from
+its RTL with the flow of release 1.0, and the 937.5 MHz revision is made on
+that base by the timing ECO rounds of section 12. Release 1.0 stays
+buildable from its own commit.
 
 In revision 1.1 a read of the read buffer keeps its bank, and read data for
 that bank waits in a hold queue of four entries. The outcome of each case in
@@ -381,10 +391,13 @@ synthesized netlist (fill hold run record in ``runs/``).
 
 A longer run fills the queue, and the head's bank then stays closed to reads
 until the run ends, as the fill's bank was in revision 1.0. With 44 tracker
-entries the fabric can return a run of up to 43 beats for one bank. Such runs
-were not simulated, so the Port Interface's promise of one egress flit in
-every cycle with credits and work (section 3.3) is shown in revision 1.1 for
-the testbench's cases only.
+entries the fabric can return a run of up to 43 beats for one bank. In the
+testbench every run of 26 to 37 beats for one bank leaves the link without a
+flit for some cycles, while a queue of eight passed every run from 23 to 42
+beats (design review, row H2). The Port Interface's promise of one egress
+flit in every cycle with credits and work (section 3.3) is therefore met in
+revision 1.1 in the testbench's cases except those runs, which are a known
+miss.
 
 3.9 Egress
 ----------

@@ -6,45 +6,57 @@
 # FLOW_HOME it uses
 .PHONY: fill-rtl fill-seeds
 
-FILL_PATCH := eco/fill_hold.patch
-FILL_BASE  := $(sort $(wildcard rtl/*.sv))
-FILL_RTL   := $(BUILD)/fill_rtl
+FILL_PATCH    := eco/fill_hold.patch
+FILL_SOURCE   := $(sort $(wildcard rtl/*.sv))
+FILL_RTL      := $(BUILD)/fill_rtl
+FILL_BASE_RTL := $(BUILD)/base_rtl
 
 # ----------------------------------------------------------------------------
-# Patched RTL
+# Both revisions
 # ----------------------------------------------------------------------------
 
-# The copy is written beside its final folder and moved in only when every
-# hunk applied at its own line with no fuzz, and the patch names no file
-# outside rtl/
-$(eval $(call stamp,fill_rtl,,$(FILL_BASE) $(FILL_PATCH)))
+# rtl/ holds revision 1.1. Its copy in FILL_RTL serves the runs and proofs
+# that name revision 1.1's files, and FILL_BASE_RTL is revision 1.0, made by
+# reversing the patch. The copy is written beside its final folder and moved
+# in only when every hunk reversed at its own line with no fuzz, and the
+# patch names no file outside rtl/.
+$(eval $(call stamp,fill_rtl,,$(FILL_SOURCE) $(FILL_PATCH)))
 
 $(FILL_RTL)/.patched: $(BUILD)/hash/fill_rtl
-	rm -rf $(FILL_RTL) $(FILL_RTL).work
-	mkdir -p $(FILL_RTL).work/rtl
+	rm -rf $(FILL_RTL)
+	mkdir -p $(FILL_RTL)
+	cp $(FILL_SOURCE) $(FILL_RTL)/
+	touch $@
+
+$(FILL_BASE_RTL)/.reversed: $(BUILD)/hash/fill_rtl
+	rm -rf $(FILL_BASE_RTL) $(FILL_BASE_RTL).work
+	mkdir -p $(FILL_BASE_RTL).work/rtl
 	if grep -E '^(\+\+\+|---) ' $(FILL_PATCH) | grep -v -E '^(\+\+\+ b|--- a)/rtl/[^/]+\.sv$$'; then \
 	  echo "$(FILL_PATCH) names a file outside rtl/"; exit 1; \
 	fi
-	cp $(FILL_BASE) $(FILL_RTL).work/rtl/
-	patch -d $(FILL_RTL).work -p1 -N --fuzz=0 --no-backup-if-mismatch -r - \
-	  < $(FILL_PATCH) > $(FILL_RTL).work/patch.log 2>&1 || { cat $(FILL_RTL).work/patch.log; exit 1; }
-	if grep -E 'offset|fuzz|FAILED|reversed' $(FILL_RTL).work/patch.log; then \
-	  echo "$(FILL_PATCH) does not apply cleanly"; exit 1; \
+	cp $(FILL_SOURCE) $(FILL_BASE_RTL).work/rtl/
+	patch -d $(FILL_BASE_RTL).work -p1 -R --fuzz=0 --no-backup-if-mismatch -r - \
+	  < $(FILL_PATCH) > $(FILL_BASE_RTL).work/patch.log 2>&1 || { cat $(FILL_BASE_RTL).work/patch.log; exit 1; }
+	if grep -E 'offset|fuzz|FAILED|Unreversed' $(FILL_BASE_RTL).work/patch.log; then \
+	  echo "$(FILL_PATCH) does not reverse cleanly"; exit 1; \
 	fi
-	mv $(FILL_RTL).work/rtl $(FILL_RTL)
-	rm -rf $(FILL_RTL).work
+	mv $(FILL_BASE_RTL).work/rtl $(FILL_BASE_RTL)
+	rm -rf $(FILL_BASE_RTL).work
 	touch $@
 
 $(FILL_RTL)/%.sv: $(FILL_RTL)/.patched
 	test -s $@
 
-fill-rtl: $(FILL_RTL)/.patched
+$(FILL_BASE_RTL)/%.sv: $(FILL_BASE_RTL)/.reversed
+	test -s $@
+
+fill-rtl: $(FILL_RTL)/.patched $(FILL_BASE_RTL)/.reversed
 
 # ----------------------------------------------------------------------------
 # Seed runs
 # ----------------------------------------------------------------------------
 
-# FILL_SET=base builds the bench on rtl/, FILL_SET=patched on the copy.
+# FILL_SET=base builds the bench on revision 1.0, FILL_SET=patched on 1.1.
 # FILL_CASE is added to +test=credits; empty, it leaves the backlog case alone.
 FILL_SET   ?= patched
 FILL_CASE  ?= +bank_conflict
@@ -56,7 +68,7 @@ FILL_BENCH   := $(shell python3 -c 'import json; print(" ".join(json.load(open("
 FILL_MODELS  := sim/fakeram_256x128.sv sim/fakeram7_64x256.sv
 FILL_KIT     := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 FILL_RUN     := $(BUILD)/fill_seeds/$(FILL_SET)
-FILL_SOURCES := $(if $(filter base,$(FILL_SET)),$(FILL_DESIGN),$(patsubst rtl/%,$(FILL_RTL)/%,$(FILL_DESIGN))) \
+FILL_SOURCES := $(patsubst rtl/%,$(if $(filter base,$(FILL_SET)),$(FILL_BASE_RTL),$(FILL_RTL))/%,$(FILL_DESIGN)) \
                 $(FILL_MODELS) $(FILL_BENCH)
 
 ifeq ($(filter base patched,$(FILL_SET)),)

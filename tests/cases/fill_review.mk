@@ -51,9 +51,9 @@ $(REVIEW)/macro_box.sv:
 	  '                        input logic [255:0] wd_in, input logic clk, input logic ce_in);' \
 	  'endmodule' > $@
 
-fill-review-flops: $(FILL_RTL)/.patched $(REVIEW)/macro_box.sv
+fill-review-flops: $(FILL_RTL)/.patched $(FILL_BASE_RTL)/.reversed $(REVIEW)/macro_box.sv
 	@for set in base patched; do \
-	  dir=$$([ $$set = base ] && echo rtl || echo $(FILL_RTL)); \
+	  dir=$$([ $$set = base ] && echo $(FILL_BASE_RTL) || echo $(FILL_RTL)); \
 	  depth=$$([ $$set = base ] && echo 0 || echo 4); \
 	  for unit in $(REVIEW_UNITS); do \
 	    yosys -m slang -q -p "read_slang --ignore-assertions -D SYNTHESIS $$dir/alp_pkg.sv $$dir/alp_sram_64x256.sv \
@@ -73,9 +73,9 @@ fill-review-flops: $(FILL_RTL)/.patched $(REVIEW)/macro_box.sv
 # The probe reads the read buffer by name, so it is compiled only into the
 # revision 1.1 bench
 REVIEW_PATCHED := $(patsubst rtl/%,$(FILL_RTL)/%,$(FILL_DESIGN)) $(FILL_MODELS) $(FILL_BENCH) tests/cases/fill_hold_probe.sv
-REVIEW_BASE    := $(FILL_DESIGN) $(FILL_MODELS) $(FILL_BENCH)
+REVIEW_BASE    := $(patsubst rtl/%,$(FILL_BASE_RTL)/%,$(FILL_DESIGN)) $(FILL_MODELS) $(FILL_BENCH)
 
-$(REVIEW)/%/alp_port_tb: $(FILL_RTL)/.patched $(FILL_DESIGN) $(FILL_BENCH) tests/cases/fill_hold_probe.sv scripts/asap7_cell_models.pl
+$(REVIEW)/%/alp_port_tb: $(FILL_RTL)/.patched $(FILL_BASE_RTL)/.reversed $(FILL_DESIGN) $(FILL_BENCH) tests/cases/fill_hold_probe.sv scripts/asap7_cell_models.pl
 	rm -rf $(REVIEW)/$*
 	mkdir -p $(REVIEW)/$*
 	perl scripts/asap7_cell_models.pl "L" "ICGx1" \
