@@ -1557,44 +1557,26 @@ module alp_port_tb;
   // Beat k of tracker entry n is written to read bank (k + n) mod 4, so each
   // held 128-byte read has one beat for the bank of the oldest waiting flit.
   // The beats ahead of it are sent before the credits open, which leaves one
-  // beat a cycle for that bank in the window. The window is 90 cycles, or
-  // shorter where the backlog holds fewer flits.
-  //
-  // With a reset kind the window is cut by a core or an APB reset eight
-  // cycles after it starts, while fills wait in the read buffer. With reuse,
-  // writes and reads that take every line again follow, and the scoreboard
-  // compares their data.
-  task automatic credits_bank_conflict(int backlog_reads = 22, int held_reads = 22, int set_base = 108,
-                                       string reset_kind = "", bit reuse = 0);
-    int     pages[$];
-    int     backlog[$];
-    int     fills[$];
-    int     entry;
-    int     bank;
-    int     flits;
-    int     window;
-    longint start;
-    longint stall;
-    longint flits_before;
+  // beat a cycle for that bank once the credits open.
+  task automatic bank_conflict_setup(int pages[$], int backlog_count, int fill_count, ref int fills[$],
+                                     output int bank);
+    int backlog[$];
+    int entry;
 
-    window = 4 * backlog_reads + (backlog_reads + 3) / 4 - 2;
-    if (window > 90)
-      window = 90;
-    for (int i = 0; i < 8; i++)
-      pages.push_back(map_page(20'h0_C4ED, page_at(20'h0_C4ED, set_base + i, 44'h4), 2'd0, 1, 1));
+    fills.delete();
     lnk_tx_mode   = 2;
     lnk_tx_budget = 0;
     core_reset();
     wait_ready();
 
     // Backlog and held reads, each on a line of its own
-    for (int i = 0; i < backlog_reads; i++) begin
+    for (int i = 0; i < backlog_count; i++) begin
       backlog.push_back(command_at(pages[i % 8], 2'd1, 2'd2, 12'(128 * (i / 8))));
       fab_held[backlog[i]] = 1;
       send(backlog[i]);
     end
     tick(300);
-    for (int i = 0; i < held_reads; i++) begin
+    for (int i = 0; i < fill_count; i++) begin
       fills.push_back(command_at(pages[i % 8], 2'd1, 2'd2, 12'(128 * (3 + i / 8))));
       fab_held[fills[i]] = 1;
       send(fills[i]);
@@ -1632,7 +1614,31 @@ module alp_port_tb;
     // Credits and the beats for the bank from the same cycle
     foreach (fills[i])
       fab_beat_order.push_back(fills[i]);
-    lnk_tx_mode  = 0;
+    lnk_tx_mode = 0;
+  endtask
+
+  // The window is 90 cycles, or shorter where the backlog holds fewer flits.
+  // With a reset kind the window is cut by a core or an APB reset eight
+  // cycles after it starts, while fills wait in the read buffer. With reuse,
+  // writes and reads that take every line again follow, and the scoreboard
+  // compares their data.
+  task automatic credits_bank_conflict(int backlog_reads = 22, int held_reads = 22, int set_base = 108,
+                                       string reset_kind = "", bit reuse = 0);
+    int     pages[$];
+    int     fills[$];
+    int     bank;
+    int     flits;
+    int     window;
+    longint start;
+    longint stall;
+    longint flits_before;
+
+    window = 4 * backlog_reads + (backlog_reads + 3) / 4 - 2;
+    if (window > 90)
+      window = 90;
+    for (int i = 0; i < 8; i++)
+      pages.push_back(map_page(20'h0_C4ED, page_at(20'h0_C4ED, set_base + i, 44'h4), 2'd0, 1, 1));
+    bank_conflict_setup(pages, backlog_reads, held_reads, fills, bank);
     flits_before = count_tx_flits;
     for (int t = 0; t < 100 && count_tx_flits == flits_before; t++)
       tick();
@@ -1947,6 +1953,10 @@ module alp_port_tb;
     bit [31:0] value;
     bit        error;
     longint    walks_before;
+    int        conflict_pages[$];
+    int        fills[$];
+    int        bank;
+    int        reset_after[] = '{10, 14, 20, 28};
 
     for (int i = 0; i < 8; i++)
       pages.push_back(map_page(20'h0_2E5E, page_at(20'h0_2E5E, 60 + i, 44'h21), 2'd0, 1, 1));
@@ -2056,6 +2066,23 @@ module alp_port_tb;
       u_apb.expect_read(REG_CMD_COUNT, 0, 0, 1'b1);
       wait_ready();
       u_apb.expect_read(REG_STATUS, 32'h1, 32'h1);
+    end
+
+    // Core reset at several points of a run of read data for one read bank,
+    // then traffic on the same lines
+    for (int i = 0; i < 8; i++)
+      conflict_pages.push_back(map_page(20'h0_2E5E, page_at(20'h0_2E5E, 108 + i, 44'h22), 2'd0, 1, 1));
+    foreach (reset_after[i]) begin
+      bank_conflict_setup(conflict_pages, 22, 22, fills, bank);
+      tick(reset_after[i]);
+      fab_beat_order.delete();
+      fab_held.delete();
+      core_reset();
+      wait_ready();
+      fab_interleave = 1;
+      send_random(conflict_pages, 40, 20);
+      wait_idle("read data after a core reset");
+      fab_interleave = 0;
     end
   endtask
 
