@@ -1539,6 +1539,8 @@ module alp_port_tb;
     end
     note($sformatf("backlog under read data: at least %0d egress flits in every window of 90 cycles", least));
 
+    credits_held_beats();
+
     // The bank conflict case fails on the present read buffer, whose fill
     // write always takes its bank, so it runs only on request until the
     // buffer holds fill data (Known misses in the testbench notes)
@@ -1694,6 +1696,42 @@ module alp_port_tb;
              command_at(pages[i % 8], 2'd1, 2'd2, 12'(128 * (i / 8))));
       wait_idle("lines reused after the bank conflict");
       fab_interleave = 0;
+    end
+  endtask
+
+  // Reads of lines whose last beat is still held in the read buffer. The
+  // 32-byte reads on every fourth entry keep the link reading bank 0 while
+  // their own fills for that bank arrive, and the 64-byte read on entry 3,
+  // whose second beat is in bank 0, is placed at each point of that stream
+  // in turn. Rounds alternate between two addresses for each line, so that a
+  // read of a bank before its fill is written returns the other address.
+  task automatic credits_held_beats();
+    int pages[$];
+    int dtag[44];
+
+    for (int i = 0; i < 8; i++)
+      pages.push_back(map_page(20'h0_C4ED, page_at(20'h0_C4ED, 140 + i, 44'h4), 2'd0, 1, 1));
+    lnk_tx_mode = 0;
+    for (int position = 0; position < 11; position++) begin
+      for (int e = 0; e < 44; e++) begin
+        dtag[e] = command_at(pages[e % 8], 2'd1, e == 3 ? 2'd1 : 2'd0,
+                             12'(128 * (e / 8) + 2048 * (position % 2)));
+        fab_held[dtag[e]]       = 1;
+        expected_entry[dtag[e]] = e;
+        send(dtag[e]);
+      end
+      tick(300);
+
+      for (int e = 0; e < 44; e += 4) begin
+        if (e / 4 == position)
+          repeat (2)
+            fab_beat_order.push_back(dtag[3]);
+        fab_beat_order.push_back(dtag[e]);
+      end
+      tick(100);
+      fab_beat_order.delete();
+      fab_held.delete();
+      wait_idle("held beats");
     end
   endtask
 
