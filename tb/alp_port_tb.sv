@@ -1540,6 +1540,7 @@ module alp_port_tb;
     note($sformatf("backlog under read data: at least %0d egress flits in every window of 90 cycles", least));
 
     credits_held_beats();
+    credits_bank_run();
 
     // The bank conflict case fails on the present read buffer, whose fill
     // write always takes its bank, so it runs only on request until the
@@ -1733,6 +1734,52 @@ module alp_port_tb;
       fab_held.delete();
       wait_idle("held beats");
     end
+  endtask
+
+  // A run of 36 beats for one bank, one a cycle, against a backlog of 34
+  // flits. The data is checked in every run. The flit count is judged only
+  // with a bare +bank_run, because neither revision of the read buffer keeps
+  // the link busy through such a run (Known misses in the testbench notes).
+  // +bank_run=N selects the bank conflict case of N held reads instead, and
+  // leaves this count unjudged.
+  task automatic credits_bank_run();
+    int     pages[$];
+    int     fills[$];
+    int     bank;
+    int     flits;
+    int     run_reads;
+    bit     judged;
+    longint start;
+    longint stall;
+    longint flits_before;
+
+    judged = $test$plusargs("bank_run") && !$value$plusargs("bank_run=%d", run_reads);
+    for (int i = 0; i < 8; i++)
+      pages.push_back(map_page(20'h0_C4ED, page_at(20'h0_C4ED, 148 + i, 44'h4), 2'd0, 1, 1));
+    bank_conflict_setup(pages, 8, 36, fills, bank);
+    flits_before = count_tx_flits;
+    for (int t = 0; t < 100 && count_tx_flits == flits_before; t++)
+      tick();
+
+    start = cycle;
+    stall = -1;
+    flits = 0;
+    for (int t = 0; t < 30; t++) begin
+      flits_before = count_tx_flits;
+      tick();
+      if (count_tx_flits == flits_before && stall < 0)
+        stall = cycle;
+      flits += int'(count_tx_flits - flits_before);
+    end
+    if (flits < 30 && judged)
+      fail($sformatf("bank run: %0d egress flits in the 30 cycles from cycle %0d, none in cycle %0d, bank %0d",
+                     flits, start, stall, bank));
+    else
+      note($sformatf("bank run: %0d egress flits in the 30 cycles from cycle %0d, bank %0d", flits, start, bank));
+
+    fab_beat_order.delete();
+    fab_held.delete();
+    wait_idle("bank run");
   endtask
 
   // ---------------------------------------------------------------------------
