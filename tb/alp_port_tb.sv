@@ -1546,7 +1546,7 @@ module alp_port_tb;
     // write always takes its bank, so it runs only on request until the
     // buffer holds fill data (Known misses in the testbench notes)
     if ($test$plusargs("bank_conflict"))
-      credits_bank_conflict();
+      credits_bank_conflict(22, 22, 108, "", 0, 4);
 
     // Read buffer hold queue cases, each on request
     if ($value$plusargs("bank_run=%d", run_reads))
@@ -1560,9 +1560,11 @@ module alp_port_tb;
   // Beat k of tracker entry n is written to read bank (k + n) mod 4, so each
   // held 128-byte read has one beat for the bank of the oldest waiting flit.
   // The beats ahead of it are sent before the credits open, which leaves one
-  // beat a cycle for that bank once the credits open.
-  task automatic bank_conflict_setup(int pages[$], int backlog_count, int fill_count, ref int fills[$],
-                                     output int bank);
+  // beat a cycle for that bank once the credits open. The first skip entries
+  // take 32-byte reads that are held until the case ends, which moves the
+  // case to bank skip mod 4.
+  task automatic bank_conflict_setup(int pages[$], int skip, int backlog_count, int fill_count,
+                                     ref int fills[$], output int bank);
     int backlog[$];
     int entry;
 
@@ -1571,6 +1573,12 @@ module alp_port_tb;
     lnk_tx_budget = 0;
     core_reset();
     wait_ready();
+
+    for (int i = 0; i < skip; i++) begin
+      int dtag = command_at(pages[i % 8], 2'd1, 2'd0, 12'(1024 + 128 * (i / 8)));
+      fab_held[dtag] = 1;
+      send(dtag);
+    end
 
     // Backlog and held reads, each on a line of its own
     for (int i = 0; i < backlog_count; i++) begin
@@ -1624,9 +1632,10 @@ module alp_port_tb;
   // With a reset kind the window is cut by a core or an APB reset eight
   // cycles after it starts, while fills wait in the read buffer. With reuse,
   // writes and reads that take every line again follow, and the scoreboard
-  // compares their data.
+  // compares their data. With more than one bank the case runs again on the
+  // next bank, with one held read fewer for each skipped entry.
   task automatic credits_bank_conflict(int backlog_reads = 22, int held_reads = 22, int set_base = 108,
-                                       string reset_kind = "", bit reuse = 0);
+                                       string reset_kind = "", bit reuse = 0, int banks = 1);
     int     pages[$];
     int     fills[$];
     int     bank;
@@ -1641,71 +1650,74 @@ module alp_port_tb;
       window = 90;
     for (int i = 0; i < 8; i++)
       pages.push_back(map_page(20'h0_C4ED, page_at(20'h0_C4ED, set_base + i, 44'h4), 2'd0, 1, 1));
-    bank_conflict_setup(pages, backlog_reads, held_reads, fills, bank);
-    flits_before = count_tx_flits;
-    for (int t = 0; t < 100 && count_tx_flits == flits_before; t++)
-      tick();
 
-    start = cycle;
-    stall = -1;
-    flits = 0;
-    for (int t = 0; t < window; t++) begin
+    for (int skip = 0; skip < banks; skip++) begin
+      bank_conflict_setup(pages, skip, backlog_reads, held_reads - skip, fills, bank);
       flits_before = count_tx_flits;
-      if (t == 8 && reset_kind == "core")
-        break;
-      if (t == 8 && reset_kind == "apb")
-        fork
-          begin
-            @(negedge apb_pclk);
-            apb_presetn = 1'b0;
-            repeat (3) @(negedge apb_pclk);
-            apb_presetn = 1'b1;
-          end
-        join_none
-      tick();
-      if (count_tx_flits == flits_before && stall < 0)
-        stall = cycle;
-      flits += int'(count_tx_flits - flits_before);
-    end
+      for (int t = 0; t < 100 && count_tx_flits == flits_before; t++)
+        tick();
 
-    if (reset_kind == "core") begin
-      note($sformatf("bank conflict: core reset in cycle %0d, %0d beats for bank %0d still to come",
-                     cycle, fab_beat_order.size(), bank));
+      start = cycle;
+      stall = -1;
+      flits = 0;
+      for (int t = 0; t < window; t++) begin
+        flits_before = count_tx_flits;
+        if (t == 8 && reset_kind == "core")
+          break;
+        if (t == 8 && reset_kind == "apb")
+          fork
+            begin
+              @(negedge apb_pclk);
+              apb_presetn = 1'b0;
+              repeat (3) @(negedge apb_pclk);
+              apb_presetn = 1'b1;
+            end
+          join_none
+        tick();
+        if (count_tx_flits == flits_before && stall < 0)
+          stall = cycle;
+        flits += int'(count_tx_flits - flits_before);
+      end
+
+      if (reset_kind == "core") begin
+        note($sformatf("bank conflict: core reset in cycle %0d, %0d beats for bank %0d still to come",
+                       cycle, fab_beat_order.size(), bank));
+        fab_beat_order.delete();
+        fab_held.delete();
+        core_reset();
+        wait_ready();
+      end else if (flits < window)
+        fail($sformatf("bank conflict: %0d egress flits in the %0d cycles from cycle %0d, none in cycle %0d, bank %0d",
+                       flits, window, start, stall, bank));
+      else
+        note($sformatf("bank conflict: %0d egress flits in the %0d cycles from cycle %0d, bank %0d",
+                       flits, window, start, bank));
+
       fab_beat_order.delete();
       fab_held.delete();
-      core_reset();
-      wait_ready();
-    end else if (flits < window)
-      fail($sformatf("bank conflict: %0d egress flits in the %0d cycles from cycle %0d, none in cycle %0d, bank %0d",
-                     flits, window, start, stall, bank));
-    else
-      note($sformatf("bank conflict: %0d egress flits in the %0d cycles from cycle %0d, bank %0d",
-                     flits, window, start, bank));
+      wait_idle("bank conflict");
 
-    fab_beat_order.delete();
-    fab_held.delete();
-    wait_idle("bank conflict");
-
-    // Every line taken again by a write and then a read of its address,
-    // with interleaved beats
-    if (reuse) begin
-      if (reset_kind == "apb")
-        u_apb.expect_read(REG_ID, ID_VALUE, ALL);
-      fab_interleave = 1;
-      for (int i = 0; i < 44; i++)
-        send(command_at(pages[i % 8], 2'd2, 2'd2, 12'(128 * (i / 8))),
-             command_at(pages[i % 8], 2'd1, 2'd2, 12'(128 * (i / 8))));
-      wait_idle("lines reused after the bank conflict");
-      fab_interleave = 0;
+      // Every line taken again by a write and then a read of its address,
+      // with interleaved beats
+      if (reuse) begin
+        if (reset_kind == "apb")
+          u_apb.expect_read(REG_ID, ID_VALUE, ALL);
+        fab_interleave = 1;
+        for (int i = 0; i < 44; i++)
+          send(command_at(pages[i % 8], 2'd2, 2'd2, 12'(128 * (i / 8))),
+               command_at(pages[i % 8], 2'd1, 2'd2, 12'(128 * (i / 8))));
+        wait_idle("lines reused after the bank conflict");
+        fab_interleave = 0;
+      end
     end
   endtask
 
   // Reads of lines whose last beat is still held in the read buffer. The
-  // 32-byte reads on every fourth entry keep the link reading bank 0 while
-  // their own fills for that bank arrive, and the 64-byte read on entry 3,
-  // whose second beat is in bank 0, is placed at each point of that stream
-  // in turn. Rounds alternate between two addresses for each line, so that a
-  // read of a bank before its fill is written returns the other address.
+  // 32-byte reads on every fourth entry keep the link reading one bank while
+  // their own fills for that bank arrive, and a 64-byte read whose second
+  // beat is in that bank is placed at each point of the stream in turn, on
+  // each bank. Rounds alternate between two addresses for each line, so that
+  // a read of a bank before its fill is written returns the other address.
   task automatic credits_held_beats();
     int pages[$];
     int dtag[44];
@@ -1713,20 +1725,24 @@ module alp_port_tb;
     for (int i = 0; i < 8; i++)
       pages.push_back(map_page(20'h0_C4ED, page_at(20'h0_C4ED, 140 + i, 44'h4), 2'd0, 1, 1));
     lnk_tx_mode = 0;
-    for (int position = 0; position < 11; position++) begin
+    for (int round = 0; round < 44; round++) begin
+      int bank     = round / 11;
+      int position = round % 11;
+      int pair     = (bank + 3) % 4;
+
       for (int e = 0; e < 44; e++) begin
-        dtag[e] = command_at(pages[e % 8], 2'd1, e == 3 ? 2'd1 : 2'd0,
-                             12'(128 * (e / 8) + 2048 * (position % 2)));
+        dtag[e] = command_at(pages[e % 8], 2'd1, e == pair ? 2'd1 : 2'd0,
+                             12'(128 * (e / 8) + 2048 * (round % 2)));
         fab_held[dtag[e]]       = 1;
         expected_entry[dtag[e]] = e;
         send(dtag[e]);
       end
       tick(300);
 
-      for (int e = 0; e < 44; e += 4) begin
+      for (int e = bank; e < 44; e += 4) begin
         if (e / 4 == position)
           repeat (2)
-            fab_beat_order.push_back(dtag[3]);
+            fab_beat_order.push_back(dtag[pair]);
         fab_beat_order.push_back(dtag[e]);
       end
       tick(100);
@@ -1736,12 +1752,12 @@ module alp_port_tb;
     end
   endtask
 
-  // A run of 36 beats for one bank, one a cycle, against a backlog of 34
-  // flits. The data is checked in every run. The flit count is judged only
-  // with a bare +bank_run, because neither revision of the read buffer keeps
-  // the link busy through such a run (Known misses in the testbench notes).
-  // +bank_run=N selects the bank conflict case of N held reads instead, and
-  // leaves this count unjudged.
+  // A run of 33 to 36 beats for one bank, one a cycle, against a backlog of
+  // 34 flits, on each bank in turn. The data is checked in every run. The
+  // flit count is judged only with a bare +bank_run, because neither revision
+  // of the read buffer keeps the link busy through such a run (Known misses
+  // in the testbench notes). +bank_run=N selects the bank conflict case of N
+  // held reads instead, and leaves this count unjudged.
   task automatic credits_bank_run();
     int     pages[$];
     int     fills[$];
@@ -1756,30 +1772,32 @@ module alp_port_tb;
     judged = $test$plusargs("bank_run") && !$value$plusargs("bank_run=%d", run_reads);
     for (int i = 0; i < 8; i++)
       pages.push_back(map_page(20'h0_C4ED, page_at(20'h0_C4ED, 148 + i, 44'h4), 2'd0, 1, 1));
-    bank_conflict_setup(pages, 8, 36, fills, bank);
-    flits_before = count_tx_flits;
-    for (int t = 0; t < 100 && count_tx_flits == flits_before; t++)
-      tick();
-
-    start = cycle;
-    stall = -1;
-    flits = 0;
-    for (int t = 0; t < 30; t++) begin
+    for (int skip = 0; skip < 4; skip++) begin
+      bank_conflict_setup(pages, skip, 8, 36 - skip, fills, bank);
       flits_before = count_tx_flits;
-      tick();
-      if (count_tx_flits == flits_before && stall < 0)
-        stall = cycle;
-      flits += int'(count_tx_flits - flits_before);
-    end
-    if (flits < 30 && judged)
-      fail($sformatf("bank run: %0d egress flits in the 30 cycles from cycle %0d, none in cycle %0d, bank %0d",
-                     flits, start, stall, bank));
-    else
-      note($sformatf("bank run: %0d egress flits in the 30 cycles from cycle %0d, bank %0d", flits, start, bank));
+      for (int t = 0; t < 100 && count_tx_flits == flits_before; t++)
+        tick();
 
-    fab_beat_order.delete();
-    fab_held.delete();
-    wait_idle("bank run");
+      start = cycle;
+      stall = -1;
+      flits = 0;
+      for (int t = 0; t < 30; t++) begin
+        flits_before = count_tx_flits;
+        tick();
+        if (count_tx_flits == flits_before && stall < 0)
+          stall = cycle;
+        flits += int'(count_tx_flits - flits_before);
+      end
+      if (flits < 30 && judged)
+        fail($sformatf("bank run: %0d egress flits in the 30 cycles from cycle %0d, none in cycle %0d, bank %0d",
+                       flits, start, stall, bank));
+      else
+        note($sformatf("bank run: %0d egress flits in the 30 cycles from cycle %0d, bank %0d", flits, start, bank));
+
+      fab_beat_order.delete();
+      fab_held.delete();
+      wait_idle("bank run");
+    end
   endtask
 
   // ---------------------------------------------------------------------------
@@ -2158,7 +2176,7 @@ module alp_port_tb;
     for (int i = 0; i < 8; i++)
       conflict_pages.push_back(map_page(20'h0_2E5E, page_at(20'h0_2E5E, 108 + i, 44'h22), 2'd0, 1, 1));
     foreach (reset_after[i]) begin
-      bank_conflict_setup(conflict_pages, 22, 22, fills, bank);
+      bank_conflict_setup(conflict_pages, 0, 22, 22, fills, bank);
       tick(reset_after[i]);
       fab_beat_order.delete();
       fab_held.delete();
