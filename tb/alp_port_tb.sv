@@ -1540,6 +1540,7 @@ module alp_port_tb;
     note($sformatf("backlog under read data: at least %0d egress flits in every window of 90 cycles", least));
 
     credits_held_beats();
+    credits_held_passed();
     credits_bank_run();
 
     // The bank conflict case fails on the present read buffer, whose fill
@@ -1749,6 +1750,56 @@ module alp_port_tb;
       fab_beat_order.delete();
       fab_held.delete();
       wait_idle("held beats");
+    end
+  endtask
+
+  // Reads of a held beat 1 that pass an older read. The stream of 32-byte
+  // reads is the held beats case without its 64-byte read. A 64-byte read on
+  // the stream's last entry sends beat 0 first and beat 1 late, in a cycle
+  // in which the link reads a 32-byte read on the next bank, so that beat 1
+  // waits behind the stream's fills. The link then meets a refused read of
+  // the stream bank, and the read of beat 1 passes it while beat 1 is still
+  // held. Only the 32-byte read after the sixth stream beat with beat 1
+  // three beats later reaches this, and the combinations beside it are kept
+  // because the case depends on exact cycles.
+  task automatic credits_held_passed();
+    int pages[$];
+    int dtag[44];
+    int next_at[] = '{5, 6, 6, 6, 7};
+    int late_by[] = '{3, 2, 3, 4, 3};
+
+    for (int i = 0; i < 8; i++)
+      pages.push_back(map_page(20'h0_C4ED, page_at(20'h0_C4ED, 156 + i, 44'h4), 2'd0, 1, 1));
+    lnk_tx_mode = 0;
+    for (int round = 0; round < 20; round++) begin
+      int bank     = round / 5;
+      int point    = round % 5;
+      int last     = bank + 40;
+      int next     = (bank + 1) % 4;
+      int position = 0;
+
+      for (int e = 0; e < 44; e++) begin
+        dtag[e] = command_at(pages[e % 8], 2'd1, e == last ? 2'd1 : 2'd0,
+                             12'(128 * (e / 8) + 2048 * (round % 2)));
+        fab_held[dtag[e]]       = 1;
+        expected_entry[dtag[e]] = e;
+        send(dtag[e]);
+      end
+      tick(300);
+
+      fab_beat_order.push_back(dtag[last]);
+      for (int e = bank; e < last; e += 4) begin
+        if (position == next_at[point])
+          fab_beat_order.push_back(dtag[next]);
+        if (position == next_at[point] + late_by[point])
+          fab_beat_order.push_back(dtag[last]);
+        fab_beat_order.push_back(dtag[e]);
+        position++;
+      end
+      tick(100);
+      fab_beat_order.delete();
+      fab_held.delete();
+      wait_idle("held beat passed");
     end
   endtask
 
