@@ -430,13 +430,13 @@ fails while H2 is open. The findings below have a failing case each.
      - The Port Interface orders a write and a read on one buffer bank in
        one cycle with the write first and the read a cycle later
        (section 5). In revision 1.1's read buffer the read goes first and
-       the fill waits in the queue: in cycle 15901 of ``+bank_run=30`` the
+       the fill waits in the queue: in cycle 49383 of ``+bank_run=30`` the
        read of line 2 beat 2 takes bank 0, and the fill of line 22 beat 2
        for bank 0 is held.
      - minor
      - Open. The row holds for revision 1.0 and for the write buffer, and
        needs revision 1.1's rule for the read buffer beside it.
-     - ``credits`` with ``+bank_run=30 +probe_from=15897 +probe_to=15925``
+     - ``credits`` with ``+bank_run=30 +probe_from=49379 +probe_to=49407``
        on the review bench of revision 1.1
    * - H4
      - Section 3.8 says that the late read address reaches only the bank
