@@ -37,9 +37,9 @@ The first draws of seeds 3 to 19 ran while the bench was being changed,
 so their verdicts are not kept. Two new-logic survivors among them led to the cases of
 section 2. Every draw that placed a mutant in the new logic was run again
 on the bench that ran the cases on all four banks, and the verdicts of
-section 3 are from those runs. That bench is now commit 2ec1af1.
+section 3 are from those runs. That bench is now commit 8cfb847.
 
-The cases of commits 107247b to 2ec1af1 were written and run before they
+The cases of commits fcf2510 to 8cfb847 were written and run before they
 were merged with the ``+bank_run=N``, ``+fill_core_reset`` and
 ``+fill_apb_reset`` cases of the bench, and the figures of sections 2 to 5
 that name those commits come from the runs before the merge. Section 6
@@ -54,7 +54,7 @@ only the workload run read a held beat, and that the hold queue was full
 only in the bank conflict case, which ran on bank 0 alone. Hand-mutated copies of the
 patched RTL, with the assertions removed as sign-off removes them, showed
 which of the new logic's faults the bench missed. The cases below were
-added in commits 107247b, 33d63ac, c555b80 and 2ec1af1.
+added in commits fcf2510, 5dcd154, c6d2fec and 8cfb847.
 
 * core_reset run. Four core resets during the bank conflict arrangement,
   10, 14, 20 and 28 cycles after the credits open, each followed by random
@@ -77,7 +77,7 @@ to 17,203. The 12 runs of the revision 1.1 bench took 6.0 s together, the
 credits run 1.2 s of it.
 
 The instrumented copy counted the events below on revision 1.1 with the
-bench of commit 2ec1af1.
+bench of commit 8cfb847.
 
 ================================  ===========  ==============  ==============
 Run                               Full cycles  Held beat 0     Held beat 1
@@ -93,7 +93,7 @@ The hand-mutated copies gave the results below. Each was run on all 12
 sign-off runs of revision 1.1.
 
 ===================================  ===============================  ===============================
-Copy of the patched RTL              Bench of 861265c                 Bench of 2ec1af1
+Copy of the patched RTL              Bench of 861265c                 Bench of 8cfb847
 ===================================  ===============================  ===============================
 reset of ``hold_valid`` lost         passes                           fails core_reset
 reset of ``hold_head`` lost          fails core_reset, credits        fails core_reset, credits
@@ -120,15 +120,15 @@ The 24 mutants are all in ``alp_buffer.sv``, two of them in the write
 buffer. None fell in the changed lines of ``alp_egress_rsp.sv`` or
 ``alp_port.sv``. There the egress's use of ``rb_rd_block`` and
 ``rb_rd_ready`` was checked by hand-mutated copies alone. On the bench of
-commit 107247b a copy that accepts a read without ``rb_rd_ready`` failed
+commit fcf2510 a copy that accepts a read without ``rb_rd_ready`` failed
 the workload run, and one whose reads ignore ``rb_rd_block`` failed the
 workload run and the bank conflict case (24 flits).
 
-The table below gives the verdicts on commit 2ec1af1, and for the draws
+The table below gives the verdicts on commit 8cfb847, and for the draws
 that first ran on commit 861265c also the verdict there.
 
 =======  ======  =====================================  ===========  ==========  ==============
-Draw     Number  Place                                  On 861265c   On 2ec1af1  Run
+Draw     Number  Place                                  On 861265c   On 8cfb847  Run
 =======  ======  =====================================  ===========  ==========  ==============
 default  3       ``held_banks``                         caught       caught      backpressure
 default  16      ``u_wbuf.read_bank_q``                 set aside    set aside
@@ -159,7 +159,7 @@ default  18      ``bank_written``                       caught       caught     
 Of the 23 that were judged, 22 are caught. Mutant 6 of seed 9 inverts the
 close condition for bank 2 alone, and survived its first draw while the
 bank conflict case ran on bank 0 alone. Mutant 5 of seed 7 holds bit 0 of
-one held fill's beat number at 0. It survived on commit 2ec1af1, and a
+one held fill's beat number at 0. It survived on commit 8cfb847, and a
 hand-mutated copy ran every sign-off run to the same cycle count as the
 unmutated RTL. The case of section 6 catches it.
 
@@ -172,7 +172,7 @@ outside the repository) and on revision 1.0 (``signoff/alp_port.toml``).
 Every check passed in all four runs.
 
 =========================  ================  ================  ================  ================
-Figure                     1.1, 861265c      1.1, 2ec1af1      1.0, 861265c      1.0, 2ec1af1
+Figure                     1.1, 861265c      1.1, 8cfb847      1.0, 861265c      1.0, 8cfb847
 =========================  ================  ================  ================  ================
 bench runs                 12 of 12          12 of 12          12 of 12          12 of 12
 lines                      100% (1384)       100% (1384)       100% (1342)       100% (1342)
@@ -186,7 +186,7 @@ The one branch not reached is the same in every run, the ``else`` of
 (``commands_per_cycle`` 1.000, ``tx_flit_bytes_per_cycle`` 32.00, hit
 latency 6 cycles).
 
-The review draws on commit 2ec1af1 gave the figures below for the draws
+The review draws on commit 8cfb847 gave the figures below for the draws
 that placed new-logic mutants. Six of the 17 miss a bar. None of their
 survivors is in the new logic. They lie in the pseudo-LRU update, the
 register block, the tracker, the walker, the invalidation compare and the
@@ -253,7 +253,7 @@ for one bank of 37 to 42 beats come only from ``+bank_run=N`` in
 
 The branch's commits were cherry-picked onto main, which had gained the
 ``+bank_run=N``, ``+fill_core_reset`` and ``+fill_apb_reset`` cases in the
-meantime, as commits 107247b to f84c797. The bank conflict case keeps
+meantime, as commits fcf2510 to 88571e0. The bank conflict case keeps
 main's arguments (backlog and held read counts, set base, reset kind and
 line reuse) and takes a count of banks, and ``+bank_conflict`` runs it on
 all four, as on the branch. Main's three cases stay on bank 0 with their
@@ -264,11 +264,11 @@ run. The bank run's count is judged only with ``+bank_run`` given without
 a length, since a plusarg test for ``bank_run`` also matches
 ``+bank_run=N``. A bench binary on the revision 1.1 RTL ran the 12 runs of
 ``eco/alp_port_fill.json`` with the branch's files and with those of commit
-2ec1af1, and every run passed at the same cycle count in both (workload
+8cfb847, and every run passed at the same cycle count in both (workload
 12,215, credits with ``+bank_conflict`` 43,928, core_reset 16,777, inval
 50,063).
 
-Sign-off's function groups then ran on commit 973d954, one run at a time
+Sign-off's function groups then ran on commit 54707d9, one run at a time
 on three cores, with the commands below. The later runs of this section
 used four. The configuration of revision 1.1 is the copy of
 ``signoff/alp_port.toml`` outside the repository, with the design file
@@ -279,7 +279,7 @@ used four. The configuration of revision 1.1 is the copy of
   signoff run signoff/alp_port.toml --only design,bench,coverage,mutants -j 3
   signoff run CONFIG_OUTSIDE --only design,bench,coverage,mutants -j 3
 
-Commit 007aa80 then added the held beat passed case to the credits run
+Commit 9a71057 then added the held beat passed case to the credits run
 (testbench notes, section 5). A 64-byte read on the last entry of the held
 beat stream sends its beat 1 in the cycle in which the link reads a
 32-byte read on the next bank, so that beat waits in the hold queue
@@ -303,11 +303,11 @@ conflict case alone. The credits run grew from 43,928 to 53,012 cycles on
 revision 1.1 with ``+bank_conflict``, and from 39,550 to 48,635 on
 revision 1.0 without it. The default draw and the draw of seed 7 then
 ran again on revision 1.1, on a tree whose bench differs from that of
-007aa80 only in the wording of one comment. The figures of all runs are
+9a71057 only in the wording of one comment. The figures of all runs are
 given below.
 
 ================  ==============  ==============  ==============  ==============
-Figure            1.0, 973d954    1.1, 973d954    1.1, 007aa80    1.1, 007aa80,
+Figure            1.0, 54707d9    1.1, 54707d9    1.1, 9a71057    1.1, 9a71057,
                                                                   seed 7
 ================  ==============  ==============  ==============  ==============
 bench runs        12 of 12        12 of 12        12 of 12        not run
@@ -318,9 +318,9 @@ mutants, all      96.7% (29/30)   96.7% (29/30)   96.7% (29/30)   93.3% (28/30)
 mutants, control  95% (19/20)     85% (17/20)     85% (17/20)     70% (14/20)
 ================  ==============  ==============  ==============  ==============
 
-The first two columns equal those of section 4 on commit 2ec1af1, so the
+The first two columns equal those of section 4 on commit 8cfb847, so the
 merge changed no figure. The seed 7 draw gave 90.0% and 70% on commit
-2ec1af1 (section 4), and its mutant 5 is now caught:
+8cfb847 (section 4), and its mutant 5 is now caught:
 
 .. code-block:: text
 
@@ -332,7 +332,7 @@ testbench notes explain them (Known misses). The table below gives the
 survivors that revision 1.1 adds.
 
 =======  ======  ============================================  ==========  ==========
-Draw     Number  Change                                        2ec1af1     007aa80
+Draw     Number  Change                                        8cfb847     9a71057
 =======  ======  ============================================  ==========  ==========
 default  105     value after ``stage_two = 1'b1`` stuck at 0   survived    survived
 default  106     ``!stage_busy[j]`` inverted in ``stage_two``  survived    survived
@@ -352,8 +352,8 @@ shows them at a port. The testbench notes give the reasoning under Known
 misses, and both stay listed. The seed 7 draw leaves eight survivors, none
 in the new logic, which were not answered.
 
-``make ci-function`` ran once at the end, on the bench of commit 007aa80
-with the testbench notes of cd2c2f6 and this record being written. It
+``make ci-function`` ran once at the end, on the bench of commit 9a71057
+with the testbench notes of 0e04dda and this record being written. It
 runs ``lock,design,bench,mutants,coverage`` on revision 1.0, and every
 check passed:
 
@@ -369,7 +369,7 @@ runs, 100% of 1342 lines, 99.82% of branches, 96.7% and 95% of mutants),
 with the same two survivors, so the new case changed no figure of
 revision 1.0 either. Sign-off's ``rtl_simulation_s`` was 8.0 s for the 12
 runs of revision 1.0 in this run and 9.0 s for those of revision 1.1 on
-commit 007aa80, against the 40 s that the bench may take.
+commit 9a71057, against the 40 s that the bench may take.
 
 After the merge, gate-level runs, the review draws other than seed 7 and
 any draw on revision 1.0 other than the default were not run.
