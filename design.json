@@ -63,6 +63,7 @@
       "+test=inval",
       "+test=fault",
       "+test=credits",
+      "+test=credits +bank_conflict",
       "+test=backpressure",
       "+test=tracker_full",
       "+test=core_reset",
