@@ -401,13 +401,12 @@ fails while H2 is open. The findings below have a failing case each.
        Revision 1.1 has a design description but no sign-off configuration
        or flow.
      - serious
-     - Open. Revision 1.1 needs a database of its own, built from the
-       patched RTL and signed off with its own configuration, or the
-       specification must state which limits of section 12 it is exempt
-       from. The functional ECO on the routed base (``make fill``) and its
-       configuration (``signoff/alp_port_fill.toml``) are written, but the
-       stage's incremental global route did not finish (Fill ECO run
-       record), so no such database exists yet.
+     - Fixed. Four attempts at the functional ECO on the routed base
+       could not route it without moving base cells (Fill ECO run record,
+       sections 6 and 7), so revision 1.1's base is built again from its
+       RTL with the release 1.0 flow and signed off with the base
+       configuration, and the 937.5 MHz rounds run on that base under the
+       limits of section 12 (specification, section 3.8).
      - ``make fill-review-flops`` (5 and 1,077 flip-flops in
        ``alp_buffer``, 3,210 and 3,206 in ``alp_egress_rsp``)
    * - H2
@@ -434,8 +433,9 @@ fails while H2 is open. The findings below have a failing case each.
        read of line 2 beat 2 takes bank 0, and the fill of line 22 beat 2
        for bank 0 is held.
      - minor
-     - Open. The row holds for revision 1.0 and for the write buffer, and
-       needs revision 1.1's rule for the read buffer beside it.
+     - Fixed. The Port Interface's section 5 now gives the write buffer's
+       rule and, beside it, the read buffer's: the read goes first, the
+       fill waits in the queue, and a read of a held beat waits.
      - ``credits`` with ``+bank_run=30 +probe_from=49379 +probe_to=49407``
        on the review bench of revision 1.1
    * - H4
@@ -447,8 +447,8 @@ fails while H2 is open. The findings below have a failing case each.
        ``hold_valid``, ``hold_head``, ``hold_tail``, ``head_bank`` and
        ``block_bank``.
      - moderate
-     - Open. The text must name these paths, and revision 1.1 must be
-       timed, since no stage of the flow has run on it.
+     - Fixed in the text. Section 3.8 names these paths, and revision
+       1.1's base is timed with them by the flow (run 36).
      - reading of the patched RTL, no timing run
    * - H5
      - Outside the change, in both revisions: the workload's ``fab_wd``

@@ -262,7 +262,10 @@ Two invalidations                              processed and completed in accept
 Walk fault against commands to the same page   every such command whose header left the ingress queue before
                                                the fault reply was accepted completes with status 1 without
                                                another walk; a later one walks again
-Write and read beats on one buffer bank        the write goes first; the read follows a cycle later
+Write and read beats on one write buffer bank  the write goes first; the read follows a cycle later
+Fill and read beats on one read buffer bank    the read goes first; the fill waits in the read buffer's
+                                               queue of four and is written in arrival order, and a read of
+                                               a beat that is still held waits until it is written
 Two reads of one tag (not possible)            not defined; a tag is never reused before its response
 =============================================  ===============================================================
 

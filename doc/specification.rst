@@ -374,7 +374,12 @@ Each bank is therefore written in arrival order, and up to two banks are
 written in a cycle, the head and an incoming fill. Each bank takes its write
 data and row from the head or from the fill register by a registered one-hot
 of the head's bank, so the read address, which comes late from the egress
-pick, reaches only the bank enables and the address select. The banks closed
+pick, stays off the write data. It reaches the bank enables and the address
+select, the compare with the four held lines and ``rd_ready``, the egress's
+read registers (``beat_issued``, ``beat_stage``, ``stage_busy`` and
+``read_inflight``), and through ``bank_written`` the queue's state
+(``hold_valid``, ``hold_head``, ``hold_tail``, ``head_bank`` and
+``block_bank``). These paths are timed with the rest of the block. The banks closed
 to reads are registered too, and the egress keeps its reads off them. A
 refused read still enables its bank. Held fills are dropped by a core reset
 together with the session that they belong to.
