@@ -62,7 +62,6 @@
       "+test=same_page",
       "+test=inval",
       "+test=fault",
-      "+test=credits",
       "+test=credits +bank_conflict",
       "+test=backpressure",
       "+test=tracker_full",
