@@ -98,7 +98,7 @@ fill-seeds: $(FILL_RUN)/alp_port_tb
 	  status=0; \
 	  timeout 300 $(FILL_RUN)/alp_port_tb +test=credits $(FILL_CASE) +seed=$$seed +period_ns=1.111 > $$log 2>&1 || status=$$?; \
 	  backlog=$$(sed -n 's/.*backlog under read data: at least \([0-9]*\) egress flits.*/\1/p' $$log | tail -n 1); \
-	  conflict=$$(sed -n 's/.*bank conflict: \([0-9]*\) egress flits.*/\1/p' $$log | tail -n 1); \
+	  conflict=$$(sed -n 's/.*bank conflict: \([0-9]*\) egress flits.*/\1/p' $$log | sort -n | head -n 1); \
 	  verdict=$$(grep -o 'BENCH [A-Z]*' $$log | tail -n 1); \
 	  if [ $$status -eq 0 ] && [ "$$verdict" = "BENCH PASS" ]; then result=pass; else result=FAIL; failed=$$((failed + 1)); fi; \
 	  printf 'seed %-3s %-5s backlog %-3s bank conflict %-3s exit %s\n' $$seed $$result "$${backlog:--}" "$${conflict:--}" $$status; \

@@ -165,12 +165,42 @@ followed. It then passed, with the reads of a held beat and of a beat
 after a full queue both reached, and a copy that never refused a held read
 failed at step 3.
 
-4 Not run
+4 Seeds on the merged bench
+---------------------------
+
+The bench of revision 1.1's mutant work (runs/fill_mutants.rst), which runs
+the bank conflict case on each of the four read banks, was run again with
+``make fill-seeds`` on seeds 1 to 16 at commit b47e9d2, where ``rtl/``
+holds revision 1.1 and ``FILL_SET=base`` takes the reversed copy of
+revision 1.0. The bank conflict column now holds the least count over the
+four banks.
+
+=====================================  ================  ================
+Run                                    Revision 1.0      Revision 1.1
+=====================================  ================  ================
+backlog case, least of 16 seeds        86, 11 fail       90, none fail
+bank conflict case, every seed         80, 16 fail       90, none fail
+=====================================  ================  ================
+
+.. code-block:: text
+
+  fill-seeds: patched RTL, +test=credits +bank_conflict, 0 of 16 seeds failed
+  fill-seeds: patched RTL, +test=credits, 0 of 16 seeds failed
+  fill-seeds: base RTL, +test=credits +bank_conflict, 16 of 16 seeds failed
+  fill-seeds: base RTL, +test=credits, 11 of 16 seeds failed
+
+Revision 1.0's bank conflict count shown is the last bank's (80): the
+make rule then took the last line of the log, and takes the least since.
+The bench itself fails the run on bank 0's 77 flits (testbench notes,
+Known misses).
+
+5 Not run
 ---------
 
-Gate-level runs, coverage and mutants were not run on revision 1.1, and
-neither was any stage of the flow after synthesis, so its timing is
-unknown. The new paths that end late are the read bank to each bank's
+When this record was first written, gate-level runs, coverage and mutants
+had not run on revision 1.1, and neither had any stage of the flow after
+synthesis. Mutants and coverage are in runs/fill_mutants.rst, and the
+rebuilt base in runs/36_rebuild_1_1.rst. The new paths that end late are the read bank to each bank's
 write enable and row select, the read line against the four held lines
 to ``rb_rd_ready`` and on to the egress's read registers, and the queue
 state. The registered head bank, closed banks and tail enable start at
