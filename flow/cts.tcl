@@ -304,6 +304,72 @@ proc pull_buffers {buffers passes} {
 pull_buffers $tree_buffers 2
 
 # ----------------------------------------------------------------------------
+# Clock port buffers on the path to their loads
+# ----------------------------------------------------------------------------
+
+# The pull leaves the buffer on a clock port's net where the tree builder's
+# net repair put it, which can be off the path from the port to its load
+# once that load has been pulled. On revision 1.1's tree the clk port buffer
+# stood 57 um off that path, and moving it to the path took 28 ps off every
+# flop at the tree stage (run 36). Such a buffer moves to the nearest point
+# of the box around the port pin and its loads, and then toward the port
+# until it stands clear of every macro and its halo. On revision 1.1 the
+# path from the clk port runs up the channel between two write banks, so
+# that the legalizer would otherwise push the buffer out of the channel,
+# back off the path.
+set keepouts {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  set halo [$inst getHalo]
+  lappend keepouts [list [expr {[$box xMin] - [$halo xMin]}] [expr {[$box yMin] - [$halo yMin]}] \
+    [expr {[$box xMax] + [$halo xMax]}] [expr {[$box yMax] + [$halo yMax]}]]
+}
+proc in_keepout {keepouts x y width height} {
+  foreach box $keepouts {
+    lassign $box x1 y1 x2 y2
+    if {$x + $width > $x1 && $x < $x2 && $y + $height > $y1 && $y < $y2} {
+      return 1
+    }
+  }
+  return 0
+}
+
+foreach clock_port {clk apb_pclk} {
+  set bterm [$block findBTerm $clock_port]
+  set pin_box [[lindex [$bterm getBPins] 0] getBBox]
+  foreach iterm [[$bterm getNet] getITerms] {
+    set buffer [$iterm getInst]
+    if {![is_repeater $buffer]} continue
+    set xs [list [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]]
+    set ys [list [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]]
+    foreach load [[[$buffer findITerm Y] getNet] getITerms] {
+      if {[$load isOutputSignal]} continue
+      lassign [$load getAvgXY] found x y
+      lappend xs $x
+      lappend ys $y
+    }
+    lassign [$buffer getLocation] x y
+    set new_x [expr {max([tcl::mathfunc::min {*}$xs], min($x, [tcl::mathfunc::max {*}$xs]))}]
+    set new_y [expr {max([tcl::mathfunc::min {*}$ys], min($y, [tcl::mathfunc::max {*}$ys]))}]
+    set port_x [lindex $xs 0]
+    set port_y [lindex $ys 0]
+    set width  [[$buffer getMaster] getWidth]
+    set height [[$buffer getMaster] getHeight]
+    while {[in_keepout $keepouts $new_x $new_y $width $height] && ($new_x != $port_x || $new_y != $port_y)} {
+      set new_x [expr {$new_x + max(-$dbu, min($dbu, $port_x - $new_x))}]
+      set new_y [expr {$new_y + max(-$dbu, min($dbu, $port_y - $new_y))}]
+    }
+    if {$new_x != $x || $new_y != $y} {
+      $buffer setLocation $new_x $new_y
+      puts [format "%s port buffer %s moved from (%.1f, %.1f) to (%.1f, %.1f) um" $clock_port \
+        [$buffer getName] [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] \
+        [expr {$new_x / double($dbu)}] [expr {$new_y / double($dbu)}]]
+    }
+  }
+}
+
+# ----------------------------------------------------------------------------
 # Tree cells off the macros
 # ----------------------------------------------------------------------------
 
@@ -542,6 +608,8 @@ if {$leaf_delay_cells + $delay_cells} {
 # nets. Each chain keeps its flops, and so its length, and is stitched again
 # with the flops of each leaf net together, the leaf nets in the order of
 # their flops along the chain. A synchronizer's two stages stay together.
+# The first flop takes the net that fed the chain's first scan input, after
+# the scan input's port buffer.
 
 # The scan input that a flop's output reaches, directly or through the
 # repeaters that placement repair put on a long link
@@ -592,7 +660,7 @@ while {[set port [$block findBTerm scan_in\[$chain_index\]]] ne "NULL"} {
   dict for {leaf indices} $positions {
     lappend keyed [list [expr {[tcl::mathop::+ {*}$indices] / double([llength $indices])}] $leaf]
   }
-  set previous $head
+  set previous [[scan_load $head] getNet]
   foreach entry [lsort -real -index 0 $keyed] {
     foreach unit [dict get $groups [lindex $entry 1]] {
       set si [[lindex $unit 0] findITerm SI]

@@ -224,15 +224,18 @@ proc free_scan_output {name} {
 }
 
 # The last flop's output also feeds logic on most chains, so each scan output
-# leaves through a buffer of its own, placed at its pin and legalized later
+# leaves through a buffer of its own, placed at its pin and legalized later.
+# Each scan input enters through one too, since sign-off wants a buffer
+# between every port and its logic. On revision 1.0 hold repair had put a
+# delay cell on every scan input, and on revision 1.1 it left scan_in[1]
+# on a flop's scan input (run 36).
 set core [$block getCoreArea]
-proc scan_output_buffer {index from} {
-  set name scan_out_buffer_$index
+proc port_buffer {name port from} {
   set buffer [odb::dbInst_create $::block [[ord::get_db] findMaster BUFx2_ASAP7_75t_L] $name]
   set to [odb::dbNet_create $::block ${name}_net]
   [$buffer findITerm A] connect $from
   [$buffer findITerm Y] connect $to
-  set pin [lindex [[$::block findBTerm scan_out\[$index\]] getBPins] 0]
+  set pin [lindex [[$::block findBTerm $port] getBPins] 0]
   set x [[$pin getBBox] xMin]
   $buffer setLocation [expr {max([$::core xMin], min($x, [$::core xMax] - [[$buffer getMaster] getWidth]))}] [$::core yMin]
   $buffer setPlacementStatus PLACED
@@ -243,7 +246,7 @@ set index 0
 set link_count 0
 foreach entry $chains {
   lassign $entry root chain
-  set previous [port_net scan_in\[$index\]]
+  set previous [port_buffer scan_in_buffer_$index scan_in\[$index\] [port_net scan_in\[$index\]]]
   foreach inst $chain {
     [$inst findITerm SI] connect $previous
     set previous [[$inst findITerm QN] getNet]
@@ -253,7 +256,7 @@ foreach entry $chains {
     }
   }
   free_scan_output scan_out\[$index\]
-  [$block findBTerm scan_out\[$index\]] connect [scan_output_buffer $index $previous]
+  [$block findBTerm scan_out\[$index\]] connect [port_buffer scan_out_buffer_$index scan_out\[$index\] $previous]
   puts [format "chain %2d  %-9s %5d flops  from %s to %s" $index $root [llength $chain] \
     [[lindex $chain 0] getName] [[lindex $chain end] getName]]
   incr index
