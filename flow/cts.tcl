@@ -420,9 +420,13 @@ proc flops_below {net} {
 # behind. A repair buffer whose flops are more than 20 ps behind the mean
 # takes its input from its driver's input net instead, one buffer delay
 # (about 30 ps at SS) earlier, and is pulled to its loads from there; a
-# driver left with no load is removed. A buffer whose driver was lifted
-# already stays, since its flops moved with that driver and a second lift
-# would remove a buffer that is still listed for the pull below.
+# driver left with no load is removed. A buffer whose driver was lifted in
+# the same pass stays, since its flops moved with that driver and a second
+# lift would remove a buffer that is still listed for the pull below. A
+# second pass lifts what is still behind once the first pass's buffers are
+# pulled and timed again: on revision 1.1 three lifted buffers stayed 48 to
+# 55 ps behind after one pass (run 36), and their port registers set
+# sign-off's port skew (67.3 ps against 55.6 ps).
 set lift_behind 20.0
 set clk_flops {}
 foreach inst [$block getInsts] {
@@ -434,34 +438,36 @@ foreach inst [$block getInsts] {
     lappend clk_flops $inst
   }
 }
-set flop_mean [mean_arrival_ps $clk_flops SS]
-set lifted {}
 set removed {}
-foreach inst $tree_buffers {
-  if {[dict exists $removed $inst] || ![string match wire* [$inst getName]]} continue
-  set input [$inst findITerm A]
-  set upper [$input getNet]
-  set driver [driver_iterm $upper]
-  if {$driver eq "" || ![is_repeater [$driver getInst]]} continue
-  set flops [flops_below [[$inst findITerm Y] getNet]]
-  if {![llength $flops] || [catch {mean_arrival_ps $flops SS} below_mean]} continue
-  set behind [expr {$below_mean - $flop_mean}]
-  if {$behind <= $lift_behind} continue
-  set driver_inst [$driver getInst]
-  if {$driver_inst in $lifted} continue
-  $input disconnect
-  $input connect [[$driver_inst findITerm A] getNet]
-  puts [format "%s lifted above %s: %d flops %.1f ps behind the mean of %.1f ps" \
-    [$inst getName] [$driver_inst getName] [llength $flops] $behind $flop_mean]
-  lappend lifted $inst
-  if {[llength [$upper getITerms]] == 1} {
-    dict set removed $driver_inst 1
-    odb::dbInst_destroy $driver_inst
-    odb::dbNet_destroy $upper
+for {set lift_pass 0} {$lift_pass < 2} {incr lift_pass} {
+  set flop_mean [mean_arrival_ps $clk_flops SS]
+  set lifted {}
+  foreach inst $tree_buffers {
+    if {[dict exists $removed $inst] || ![string match wire* [$inst getName]]} continue
+    set input [$inst findITerm A]
+    set upper [$input getNet]
+    set driver [driver_iterm $upper]
+    if {$driver eq "" || ![is_repeater [$driver getInst]]} continue
+    set flops [flops_below [[$inst findITerm Y] getNet]]
+    if {![llength $flops] || [catch {mean_arrival_ps $flops SS} below_mean]} continue
+    set behind [expr {$below_mean - $flop_mean}]
+    if {$behind <= $lift_behind} continue
+    set driver_inst [$driver getInst]
+    if {$driver_inst in $lifted} continue
+    $input disconnect
+    $input connect [[$driver_inst findITerm A] getNet]
+    puts [format "%s lifted above %s: %d flops %.1f ps behind the mean of %.1f ps" \
+      [$inst getName] [$driver_inst getName] [llength $flops] $behind $flop_mean]
+    lappend lifted $inst
+    if {[llength [$upper getITerms]] == 1} {
+      dict set removed $driver_inst 1
+      odb::dbInst_destroy $driver_inst
+      odb::dbNet_destroy $upper
+    }
   }
-}
-puts "[llength $lifted] net-repair buffers lifted, [dict size $removed] drivers removed"
-if {[llength $lifted]} {
+  puts "lift pass $lift_pass: [llength $lifted] net-repair buffers lifted, [dict size $removed] drivers removed in all"
+  if {![llength $lifted]} break
+
   pull_buffers $lifted 1
   cells_off_macros
   detailed_placement
