@@ -25,6 +25,15 @@ base           900 MHz       ``signoff/alp_port.toml``      first stepping, 28.8
 ECO            937.5 MHz     ``signoff/alp_port_eco.toml``  30 Gb/s lanes, once qualified
 =============  ============  =============================  ===============================
 
+These notes describe release 1.0, whose views are the ones to hand off.
+Release 1.1 will take the read buffer's fill hold queue, which adds about
+1,070 flip-flops and 6,350 placed cells and keeps the outline, pins, ports,
+macros and power grid. Its base was built once (run 36) and has not passed
+sign-off, so no figure below is revision 1.1's. Its first build drew 131.9
+mW on the workload at 900 MHz, against 127.6 mW, with the same IR drop on
+VDD and 1.33% on VSS, and its clock insertion delay missed the 350 ps cap,
+which the chip's tree balance relies on.
+
 The ECO revision is made from the routed base database by sizing, Vt swaps,
 buffers and cell moves only. The outline, pins, macros, power grid and clock
 tree are the same in both, so a chip floorplan made with one revision takes

@@ -71,7 +71,9 @@ passed and three failed:
         fail port_skew/func/SS/clk: 0.067268 ns (at most 0.05555), u_inval.pin[19]$_DFF_P_/CLK at 0.3856, mean 0.3183; 65 of 1265 port registers over
   SIGNOFF FAIL alp_port (not signed off): 25 passed; failed: slack, clocks, electrical
 
-Every other check passed, among them equivalence, gate-level simulation,
+The 26 figures that ``--record`` wrote to ``runs/signoff.csv`` in the run's
+checkout were not committed, since the run failed, and the file keeps
+release 1.0's. Every other check passed, among them equivalence, gate-level simulation,
 crossings, DRC, LVS, routing, the power grid and IR drop. The next table
 gives the figures beside those of run 34.
 
