@@ -156,4 +156,20 @@ causes of section 5: a clock port's buffer moves onto the box around its
 port and loads and then toward the port until clear of the macros' halos,
 each scan input gets a port buffer at the stitch stage, and the lift step
 runs a second pass on what is still behind. Run 37 starts from run 36's
-global placement, whose stamps are unchanged by them.
+global placement, whose stamps are unchanged by them. Its tree stage gave
+the lines below: the port buffer on the path, the ungated flops 27 ps
+earlier than in run 36, and the branches still behind after the first lift
+raised again.
+
+.. code-block:: text
+
+  clk port buffer wire19940 moved from (90.0, 95.5) to (89.9, 65.5) um
+  lift pass 0: 7 net-repair buffers lifted, 3 drivers removed in all
+  lift pass 1: 5 net-repair buffers lifted, 3 drivers removed in all
+  wire19942: 284 flops 46.8 ps from the mean of 289.4 ps
+  wire19946: 206 flops 35.3 ps from the mean of 289.4 ps
+  9231 ungated flops at 290.7 ps mean (SS); gated flops against it: -7.4 ps mean, from -46.9 to 57.0 ps over 2355 gates
+
+After the first pass those two branches were 49.8 and 54.9 ps behind.
+Whether the port skew and the insertion cap are met is known only once run
+37 is routed and signed off.

@@ -92,9 +92,10 @@ off its path by the step that clears the macros' halos, branches still late
 after one lift of their net-repair buffers, and scan inputs without a port
 buffer. Commits 2ecff47 and 7d1e92b change the tree and stitch stages for
 them. With the port buffer moved, run 37's tree stage reads its ungated
-flops at 290.1 ps mean at SS, against 317.9 ps in run 36 and 285.4 ps in
-release 1.0; run 37 had not been routed or signed off when this was
-written. ECO round 1 on run 36's base met 1.0667 ns in the flow's timing
+flops at 290.7 ps mean at SS, against 317.9 ps in run 36 and 285.4 ps in
+release 1.0, and the second lift brought the four branches that were 37 to
+55 ps behind the mean to 34 to 47 ps. Run 37 had not been routed or signed
+off when this was written. ECO round 1 on run 36's base met 1.0667 ns in the flow's timing
 with 756 SLVT swaps; its sign-off is in runs/36_rebuild_1_1.rst.
 
 Release 1.1 is therefore not made. The integration notes still describe
