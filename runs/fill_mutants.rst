@@ -373,3 +373,25 @@ commit 9a71057, against the 40 s that the bench may take.
 
 After the merge, gate-level runs, the review draws other than seed 7 and
 any draw on revision 1.0 other than the default were not run.
+
+7 Revision 1.1 as the design's RTL
+----------------------------------
+
+From commit bba0690 ``rtl/`` holds revision 1.1, and ``design.json`` with
+``signoff/alp_port.toml`` describes it, so that the configuration outside
+the repository and ``eco/alp_port_fill.json`` are no longer used. At commit
+6ab579c, whose credits run gives ``+bank_conflict``, ``signoff run
+signoff/alp_port.toml --only lock,design,bench,mutants,coverage`` passed
+with the same figures as the runs above:
+
+.. code-block:: text
+
+  PASS  design       14 of 14 items passed, 7 s
+  PASS  bench        16 of 16 items passed, 42 s
+  PASS  coverage     3 of 3 items passed, 48 s
+  PASS  mutants      2 of 2 items passed, 251 s
+
+The mutants were 96.7% of all and 85% in control logic (survivors 13, 90,
+105 and 106), lines 100% and branches 99.83%. Run 36's full sign-off at
+commit 6a094bc, with the same bench and RTL, gave the same figures and also
+passed its gate-level runs on the routed netlist (24 of 24 items).
