@@ -49,11 +49,12 @@ global_route \
   -allow_congestion \
   -verbose
 
-# Every overflowing edge is one marker in the report
+# Every overflowing edge is one marker in the report, which this router
+# writes as 'violation type' entries
 set overflow 0
 if {[file exists $congestion_report]} {
   set report [open $congestion_report]
-  set overflow [regexp -all {<item>} [read $report]]
+  set overflow [regexp -all -line {^violation type} [read $report]]
   close $report
 }
 puts "global route overflow markers: $overflow"
