@@ -189,7 +189,9 @@ bank conflict case, every seed         80, 16 fail       90, none fail
   fill-seeds: base RTL, +test=credits +bank_conflict, 16 of 16 seeds failed
   fill-seeds: base RTL, +test=credits, 11 of 16 seeds failed
 
-Revision 1.0's bank conflict count shown is the last bank's (80): the
+``make fill-rtl`` on a copy of the repository whose ``rtl/`` held revision
+1.0 failed at the reverse of the patch (4 out of 4 hunks ignored), as it
+must. Revision 1.0's bank conflict count shown is the last bank's (80): the
 make rule then took the last line of the log, and takes the least since.
 The bench itself fails the run on bank 0's 77 flits (testbench notes,
 Known misses).

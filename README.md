@@ -130,11 +130,12 @@ Open:
 - The hand-off SDCs were checked with the netlist, SPEF and cell libraries,
   not with the block's Liberty model.
 
-Known weaknesses: the route stage counts overflow in the global router's
-congestion report by `<item>` entries, while this router writes them as
-`violation type` entries, so that check cannot fail (every run's own
-GRT-0096 table showed 0 overflow; the fill ECO's route script counts the
-router's form); the fix stage's new-session retry has run only on its
+Known weaknesses: until commit aff8116 the route stage counted overflow in
+the global router's congestion report by `<item>` entries, while this
+router writes `violation type` entries, so that check could not fail. On
+the fill ECO's report of 8,191 overflowing edges the old count gives 0 and
+the new one 8,191; every earlier run's own GRT-0096 table showed 0
+overflow, so no earlier result changes. The fix stage's new-session retry has run only on its
 DRT-1231 branch; `eco/round2.tcl` has no new-session retry; `alp_egress_req`
 and `alp_egress_rsp` carry two copies of the read-ahead pick logic; the
 marker rip-up's wire walk repeats the one in `scripts/headroom_report.tcl`;
