@@ -142,11 +142,23 @@ The one slew miss, 0.3254 ns on a scan input in the tracker, was not traced.
 6 ECO revision
 --------------
 
-ECO round 1 on the base of run 36 swapped 756 cells to SLVT and met 1.0667
-ns at +0.1 ps with hold at +1.4 ps at FF in the flow's timing (6.3% SLVT,
-about 0.85% of the instances). The ECO's sign-off ran after the base's in
-the same make run; its result is given in the README, or as not run where
-the session ended before it.
+ECO round 1 on the base of run 36 swapped 756 cells to SLVT (6.3% SLVT)
+and met 1.0667 ns at +0.1 ps with hold at +1.4 ps at FF in the flow's
+timing. ``signoff run signoff/alp_port_eco.toml`` in the same make run
+ended in SIGNOFF FAIL with 26 checks passed. Setup at 1.0667 ns passed at
++0.1 ps, the frozen check passed with 756 cells resized, none added, moved
+or removed (0.85% touched), and the three failures are the base's, with
+the port skew bound at 53.3 ps for the ECO period:
+
+.. code-block:: text
+
+  fail hold/func/FF: -0.014075 ns (at least 0), scan_in[15] to u_inval.queue_slot[157]$_DFFE_PP_/SI; 38 of 42991 endpoints miss, by 0.1288 ns in all
+  fail port_skew/func/SS/clk: 0.067268 ns (at most 0.053335), u_inval.pin[19]$_DFF_P_/CLK at 0.3856, mean 0.3183; 89 of 1265 port registers over
+  fail port_buffers: 1 ports meet logic with no buffer or pad between: scan_in[1]
+  SIGNOFF FAIL alp_port_eco (not signed off): 26 passed; failed: slack, clocks, electrical
+
+The ECO revision drew 135.1 mW on the workload at 937.5 MHz, with 1.38%
+of IR drop on the worse rail.
 
 7 Next run
 ----------

@@ -39,7 +39,7 @@ rests on the kit's typical view, so those figures are estimates.
 | Port skew | sign-off's bound, 55.6 ps at 900 MHz, 53.3 ps at 937.5 MHz | 42.3 ps at SS, 46.6 ps at FF | 42.3 ps at SS, 46.6 ps at FF | **67.3 ps** at SS, 69.5 ps at FF | signoff clocks |
 | SRAM lead | 30 to 70 ps ahead of the launching flops (flow's aim) | 26.6 to 73.4 ps; six of twelve outside | as the base | 25.9 to 73.8 ps; four of twelve outside | clock report |
 | SLVT share | at most 28% (base under 20%) | 5.7% | 5.9% | 5.5% | cell report |
-| Touched instances | at most 4% over all ECO rounds | | 148 of 82,138 cells (0.18%), all threshold swaps | ECO round 1: 756 SLVT swaps at +0.1 ps in the flow's timing, not signed off | signoff frozen and goals |
+| Touched instances | at most 4% over all ECO rounds | | 148 of 82,138 cells (0.18%), all threshold swaps | ECO round 1 on it: 756 SLVT swaps (0.85%), setup +0.1 ps at 1.0667 ns; its sign-off fails on the base's three items | signoff frozen and goals |
 | Outline | 2:1 rectangle at 52% utilization; die 65,450 to 66,000 um2, aspect 1.99 to 2.01 | die 181.332 x 362.880 um, 65,802 um2, aspect 2.0012; 50.6% | the same | the same die; 52.3% | floorplan check and cell report |
 | Routing | no overflow before detailed routing, no marker after | 0 overflow; 0 markers | no wire moved | 0 overflow; 0 markers, and 0 after the fix stage's first try | route and fix stages |
 | Electrical | sign-off's slew, load and port buffer rules | met | met | **one scan input at 0.3254 ns against 0.32 ns**, and `scan_in[1]` without a buffer | signoff electrical |
@@ -96,7 +96,9 @@ flops at 290.7 ps mean at SS, against 317.9 ps in run 36 and 285.4 ps in
 release 1.0, and the second lift brought the four branches that were 37 to
 55 ps behind the mean to 34 to 47 ps. Run 37 had not been routed or signed
 off when this was written. ECO round 1 on run 36's base met 1.0667 ns in the flow's timing
-with 756 SLVT swaps; its sign-off is in runs/36_rebuild_1_1.rst.
+with 756 SLVT swaps (0.85% of the instances), and its sign-off passed
+setup at +0.1 ps and the frozen check but failed on the base's three
+items.
 
 Release 1.1 is therefore not made. The integration notes still describe
 release 1.0, whose views are the ones to hand off.
