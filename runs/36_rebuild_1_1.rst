@@ -183,5 +183,15 @@ raised again.
   9231 ungated flops at 290.7 ps mean (SS); gated flops against it: -7.4 ps mean, from -46.9 to 57.0 ps over 2355 gates
 
 After the first pass those two branches were 49.8 and 54.9 ps behind.
-Whether the port skew and the insertion cap are met is known only once run
-37 is routed and signed off.
+Timed on placement parasitics, run 37's tree database gives the flops 296.7
+ps on average and 351.5 ps at the latest at SS, against 321.4 and 379.5 ps
+on run 36's and 287.8 and 327.6 ps on run 34's. Of its 18,931 flops, 135
+are later than 340 ps, and the latest are the ingress write data and flit
+queue registers at the west edge (x = 3 to 17 um), behind the gate clones
+of ``u_ingress.u_wb_cg`` and ``u_ingress.gen_fq[*].u_cg``. Whether the port
+skew and the insertion cap are met is known only once run 37 is routed and
+signed off.
+
+The ECO's own checks on run 36 passed the SRAM place check and the cell
+report, and its clock report failed as the base's did, since the tree is
+the same.
