@@ -94,8 +94,10 @@ buffer. Commits 2ecff47 and 7d1e92b change the tree and stitch stages for
 them. With the port buffer moved, run 37's tree stage reads its ungated
 flops at 290.7 ps mean at SS, against 317.9 ps in run 36 and 285.4 ps in
 release 1.0, and the second lift brought the four branches that were 37 to
-55 ps behind the mean to 34 to 47 ps. Run 37 had not been routed or signed
-off when this was written. ECO round 1 on run 36's base met 1.0667 ns in the flow's timing
+55 ps behind the mean to 34 to 47 ps. On placement parasitics its latest
+flop is at 351.5 ps, behind the ingress gate clones at the west edge, so
+the cap may still be missed. Run 37 had not been routed or signed off when
+this was written. ECO round 1 on run 36's base met 1.0667 ns in the flow's timing
 with 756 SLVT swaps (0.85% of the instances), and its sign-off passed
 setup at +0.1 ps and the frozen check but failed on the base's three
 items.
