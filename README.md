@@ -186,10 +186,10 @@ an unconstrained endpoint, a constraint that matches nothing, an illegal
 macro or an unconnected supply), `signoff run --early` on the placed
 database, and the floorplan check with its two deliberately bad cases. It
 ends with a line of passed and failed steps. `.ci/run` installs what is
-missing and calls it. On a clean clone of commit 52e88a5 with an empty
-HOME, at four threads beside run 34's ECO sign-off, `.ci/run` passed in
-14 minutes 3 seconds (18 minutes 24 seconds at commit 861265c beside a
-sign-off of run 35), against an aim of 20 minutes.
+missing and calls it. On a clean clone of commit 5dca600, where `rtl/`
+holds revision 1.1, with an empty HOME and four threads beside run 37's
+route, `.ci/run` passed in 14 minutes 29 seconds (15 minutes 6 seconds at
+commit 6a094bc), against an aim of 20 minutes.
 
 Required tools: `signoff` (the project's sign-off; only SIGNOFF PASS is
 signed off), Yosys with read_slang, OpenROAD, Verilator 5, Icarus Verilog,
