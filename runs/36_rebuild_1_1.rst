@@ -188,9 +188,25 @@ ps on average and 351.5 ps at the latest at SS, against 321.4 and 379.5 ps
 on run 36's and 287.8 and 327.6 ps on run 34's. Of its 18,931 flops, 135
 are later than 340 ps, and the latest are the ingress write data and flit
 queue registers at the west edge (x = 3 to 17 um), behind the gate clones
-of ``u_ingress.u_wb_cg`` and ``u_ingress.gen_fq[*].u_cg``. Whether the port
-skew and the insertion cap are met is known only once run 37 is routed and
-signed off.
+of ``u_ingress.u_wb_cg`` and ``u_ingress.gen_fq[*].u_cg``. Run 37 then routed with
+0 overflow and 0 markers (the fix stage's route at its second try, after
+one DRT-1231 stop) and ended at +1.7 ps of setup at SS and +2.6 ps of hold
+at FF in the flow's timing (commit aff8116 for the route stage, whose
+overflow count is the only change from 7d1e92b). The clock report on its
+final database, run by hand, gave:
+
+.. code-block:: text
+
+  group      corner  count    min_ps   mean_ps    max_ps spread_ps
+  flops      SS      18931     254.3     289.3     345.1      90.9
+  ungated    SS       9231     268.0     293.6     332.6      64.6
+  port       SS       1217     262.5     299.5     332.6      70.0
+  missed: insertion SS 345.1 ps over the target of 330.0 ps
+
+The latest flop is under the specification's 350 ps cap, and the latest
+port register is 33.1 ps behind the port registers' mean, where sign-off's
+bound is 55.6 ps, but run 37 was not signed off in this session, so
+neither figure is sign-off's.
 
 The ECO's own checks on run 36 passed the SRAM place check and the cell
 report, and its clock report failed as the base's did, since the tree is

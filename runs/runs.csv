@@ -44,3 +44,4 @@ fill_eco_3,4c172d8,fill ECO with the box's base wires freed (global route stoppe
 fill_eco_4,c35a50c,fill ECO at 62% bin fill (global route stopped in overflow passes; estimate 17487 overflow),,,,17487,,,
 36_rebuild_1_1,4e98b9d,final (routed; revision 1.1 on the release 1.0 flow; SIGNOFF FAIL: hold; port skew; slew; port buffer),1.2,0.0,-14.1,0,0,14870.2,88491
 36_eco_round1,4e98b9d,eco round 1 at 1.0667 ns (SIGNOFF FAIL: the base's hold; port skew; slew; port buffer),0.1,0.0,-14.1,0,0,,88491
+37_tree_fixes,aff8116,final (routed; revision 1.1; clock report 345.1 ps max at SS; not signed off),1.7,0.0,2.6,0,0,,

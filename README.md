@@ -94,10 +94,13 @@ buffer. Commits 2ecff47 and 7d1e92b change the tree and stitch stages for
 them. With the port buffer moved, run 37's tree stage reads its ungated
 flops at 290.7 ps mean at SS, against 317.9 ps in run 36 and 285.4 ps in
 release 1.0, and the second lift brought the four branches that were 37 to
-55 ps behind the mean to 34 to 47 ps. On placement parasitics its latest
-flop is at 351.5 ps, behind the ingress gate clones at the west edge, so
-the cap may still be missed. Run 37 had not been routed or signed off when
-this was written. ECO round 1 on run 36's base met 1.0667 ns in the flow's timing
+55 ps behind the mean to 34 to 47 ps. Run 37 routed clean with +1.7 ps of
+setup in the flow's timing, and the clock report on its final database
+reads 345.1 ps at the latest flop at SS, under the 350 ps cap, with the
+latest port register 33.1 ps behind the port registers' mean (sign-off's
+bound is 55.6 ps). Run 37 was not signed off when this was written, so
+these are the project's own figures (runs/36_rebuild_1_1.rst, section 7;
+runs/37_final.png). ECO round 1 on run 36's base met 1.0667 ns in the flow's timing
 with 756 SLVT swaps (0.85% of the instances), and its sign-off passed
 setup at +0.1 ps and the frozen check but failed on the base's three
 items.
@@ -109,8 +112,8 @@ Open:
 
 - Revision 1.1's base: sign-off fails on run 36 (hold at the scan inputs,
   port skew, one slew, one scan input without a buffer), and the clock
-  report misses the 350 ps cap. Run 37 carries the fixes and has not
-  finished.
+  report misses the 350 ps cap. Run 37 carries the fixes, meets the cap in
+  the clock report, and has not been signed off.
 - The clock report fails on the flow's own aims on release 1.0 too: 330.9
   ps at SS against the 330 ps it aims at, spreads of 72.2 and 73.0 ps
   against 60, and six SRAM leads outside 30 to 70 ps (runs 34 and 35). Its
