@@ -227,8 +227,10 @@ An invalidation completes with ``fab_invdone`` once every translation that it
 covers has left the cache and every command that used such a translation has
 received its complete fabric response. A command that reaches the
 dependency check after the invalidation was accepted and is covered by it
-waits for the completion and then walks again. Completions are sent in the
-order in which the invalidations were accepted. The port holds up to five
+waits for the completion and then walks again. An invalidation of a 4 KB
+page clears one set. Any other reads all 256 sets, for about 770 cycles,
+during which no command is looked up. Completions are sent in the order in
+which the invalidations were accepted. The port holds up to five
 invalidations and lowers ``fab_inv_ready`` when it is full.
 
 5. Ordering
@@ -277,10 +279,14 @@ Two reads of one tag (not possible)            not defined; a tag is never reuse
 
 ``rst_n`` must be held low for at least 32 ``clk`` cycles. A core reset ends
 the port's session with the link layer and the fabric stop, which reset
-their own credits and outstanding tags together with it. While ``rst_n`` is
-low and until the port is ready, the port holds every valid and credit
+their own credits and outstanding tags together with it. From the third
+rising edge of ``clk`` after the one at which ``rst_n`` is first sampled
+low, and until the port is ready, the port holds every valid and credit
 output low, holds ``fab_rsp_ready`` and ``fab_inv_ready`` low, and answers
-an APB access to a core register with ``apb_pslverr``.
+an APB access to a core register with ``apb_pslverr``. An access to a core
+register that is in progress when ``rst_n`` falls, or that begins within
+three ``apb_pclk`` cycles of ``rst_n`` falling or of ``STATUS.READY``
+rising, may complete with or without ``apb_pslverr``.
 
 After ``rst_n`` rises the port clears all 256 sets of the four ways (256
 cycles), then sets ``STATUS.READY`` and grants its ingress credits. The
@@ -304,7 +310,7 @@ after the APB reset ends is served normally.
 Registers are 32 bits wide at word addresses. An access to an unmapped
 address completes with ``apb_pslverr``. Writes to read-only fields are
 ignored. Byte strobes apply to writable fields. Accesses to core registers
-take up to about 10 ``apb_pclk`` cycles; ``ID`` and ``SCRATCH`` complete
+take at most 10 ``apb_pclk`` cycles; ``ID`` and ``SCRATCH`` complete
 without wait states.
 
 =======  ============  ======  ======  ==========================================================
@@ -314,19 +320,23 @@ Offset   Name          Access  Domain  Function
 0x004    SCRATCH       RW      APB     free for software, reset 0
 0x008    STATUS        RO      core    bit 0 READY, bit 1 TRACKER_EMPTY, bit 2 INV_BUSY
 0x00C    CONTROL       RW      core    bit 0 CACHE_ENABLE, reset 1
-0x010    CMD_COUNT     RW      core    commands issued or completed at the dependency check; a write clears it
+0x010    CMD_COUNT     RW      core    commands retired at the dependency check, each command once, whether
+                                       it issues, misses or completes with an error; a write clears it
 0x014    MISS_COUNT    RW      core    walk requests sent; a write clears it
 0x018    FAULT_CNT     RW      core    commands completed with status 1; a write clears it
 0x01C    INV_COUNT     RW      core    invalidations completed; a write clears it
 0x020    ERR_STATUS    RW1C    core    bit 0 unexpected walk reply, bit 1 unexpected read data or
-                                       acknowledge, bit 2 fabric response with status 1
+                                       acknowledge, and any beat whose opcode and tag bit 6 disagree,
+                                       bit 2 read data or acknowledge of an outstanding request with
+                                       status 1 (walk faults and dropped beats leave it)
 0x024    FAULT_PASID   RO      core    PASID of the last command completed with status 1
 0x028    FAULT_EA_LO   RO      core    EA[31:12] of that command, in bits 19:0
 0x02C    FAULT_EA_HI   RO      core    EA[63:32] of that command
 =======  ============  ======  ======  ==========================================================
 
 With ``CACHE_ENABLE`` clear every lookup misses and no walk reply is
-installed, so every command walks. Counters wrap at 2^32.
+installed, so every command walks. Counters wrap at 2^32. A write to a
+counter clears the bytes whose strobes are set.
 
 8. Latency and throughput
 =========================

@@ -131,18 +131,16 @@ taps, fill or hold buffers) to the size within 32 to 64 that comes nearest to
 ----------------
 
 A command that hits, with no contention, passes one stage a cycle. Cycle C0
-is the cycle in which its header flit is held in the ``lnk_rx`` pin register
-at the west edge, so the flit was on the pins in the cycle before. The work
-of each cycle is given below.
+is the cycle in which its header flit is on ``lnk_rx_flit``, entering the
+pin register at the west edge. The work of each cycle is given below.
 
 =====  =============================================================================
 Cycle  Work
 =====  =============================================================================
-C0     flit in the ``lnk_rx`` pin register, moved into the flit queue (straight to
-       its head register when the queue is empty)
-C1     head flit decoded, tracker entries reserved for all valid slots of a header
-       together, commands written to the command queue, a data flit written to the
-       write buffer
+C0     header flit on ``lnk_rx_flit``, entering the pin register
+C1     flit decoded from the pin register (or from the flit queue's head), tracker
+       entries reserved for all valid slots of a header together, commands written
+       to the command queue, a data flit written to the write buffer
 C2     command at the read pointer of the command queue, set index EA[19:12] XOR
        PASID[7:0] presented to the four ways and registered by the macros
 C3     SRAM read, way compare, hit mux and permission bits, registered as the
@@ -860,9 +858,10 @@ at trial placement.
 Standard cell rows have rails on M1 and M2. Straps on M5, M6 and M7 join the
 rails and the macros' M4 power pins, and M5 straps run over the macros. The
 top straps are on M8 and M9, and signals stay on M1 to M7. The M9 straps run
-north at a pitch of 25 um and alternate between VDD and VSS, so that each
-strap passes under one column of its rail's bumps. Strap widths and the
-pitches of M5 to M8 are set at trial placement against the IR budget.
+north, 1.6 um wide and 3.8 um apart, a VDD and VSS pair every 10.8 um.
+The bump feed points of section 9.2 and the IR figures rest on that grid.
+Strap widths and the pitches of M5 to M8 are set at trial placement against
+the IR budget.
 
 9.2 Bumps
 ---------
@@ -906,9 +905,11 @@ The clock enters on the south edge near the middle. The tree is built by the
 flow's tree builder on the two port nets, with SLVT buffers (BUFx12 and
 BUFx12f, a BUFx16f root), and its wire is estimated on M5
 (``set_wire_rc -clock``), where the resistance is close to the routed figure.
-The port net and the first level below it carry a double-spacing rule on M4
-to M7, with double width on M6 and M7 only, because the DRC deck forbids an
-even multiple of the minimum width on M4 and M5.
+The first level below each port net carries a double-spacing rule on M4 to
+M7, with double width on M6 and M7 only, because the DRC deck forbids an
+even multiple of the minimum width on M4 and M5. The route stage removes the
+rule from the ``clk`` and ``apb_pclk`` port nets, because a wide wire at the
+narrow port pin leaves shapes that M5 and M7 allow only as rectangles.
 
 Every clock gate is cloned before the tree is built, one ICGx4 for each
 placement cluster of at most ten flip-flops within 20 um (half perimeter),
