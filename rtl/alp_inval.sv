@@ -30,6 +30,12 @@ module alp_inval
   output logic                 iv_block,
   output logic                 inv_accept,
 
+  // walks against held invalidations
+  input  logic [PASID_W-1:0]   walk_pasid,
+  input  logic [PAGE_W-1:0]    walk_page,
+  output logic                 walk_covered,
+  input  logic                 walk_check_busy,
+
   // cache clear
   output logic                 iv_clear_valid,
   output logic [1:0]           iv_clear_scope,
@@ -203,7 +209,7 @@ module alp_inval
       if (active_valid && phase == PH_CLEAR && iv_clear_done) begin
         phase <= PH_DRAIN;
       end
-      if (active_valid && phase == PH_DRAIN && !snap_busy) begin
+      if (active_valid && phase == PH_DRAIN && !snap_busy && !walk_check_busy) begin
         phase         <= PH_DONE;
         invdone_valid <= 1'b1;
       end
@@ -261,6 +267,23 @@ module alp_inval
 
   assign block_pin = pin_valid && covers(pin.scope, pin.pasid, pin.page, pin.size, lk_pasid, lk_page);
   assign iv_block  = block_c3 || block_pin;
+
+  // ---------------------------------------------------------------------------
+  // Walk key against held invalidations
+  // ---------------------------------------------------------------------------
+  logic [QUEUE_DEPTH+1:0] covered_walk;
+
+  always_comb begin
+    covered_walk[0] = pin_valid && covers(pin.scope, pin.pasid, pin.page, pin.size, walk_pasid, walk_page);
+    covered_walk[1] = active_valid && covers(active.scope, active.pasid, active.page, active.size, walk_pasid, walk_page);
+    for (int i = 0; i < QUEUE_DEPTH; i++) begin
+      covered_walk[i+2] = queue_valid[i]
+                          && covers(queue_slot[i].scope, queue_slot[i].pasid, queue_slot[i].page, queue_slot[i].size,
+                                    walk_pasid, walk_page);
+    end
+  end
+
+  assign walk_covered = |covered_walk;
 
   // ---------------------------------------------------------------------------
   // Assertions

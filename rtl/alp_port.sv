@@ -192,6 +192,8 @@ module alp_port
   logic [1:0]            iv_clear_size;
   logic                  iv_clear_done;
   logic                  inv_accept;
+  logic                  walk_covered;
+  logic                  walk_check_busy;
   logic                  snap_take;
   logic                  snap_busy;
 
@@ -497,7 +499,13 @@ module alp_port
     .wrp_entry       (wrp_entry),
     .wrp_status      (wrp_status),
     .wrp_data        (wrp_data),
+    .fab_rsp_valid   (fab_rsp_valid),
+    .fab_rsp_ready   (fab_rsp_ready),
+    .fab_rsp_opcode  (fab_rsp_opcode),
+    .fab_rsp_tag_walk (fab_rsp_tag[6]),
     .inv_accept      (inv_accept),
+    .walk_covered    (walk_covered),
+    .walk_check_busy (walk_check_busy),
     .rf_valid        (rf_valid),
     .rf_ready        (rf_ready),
     .rf_pasid        (rf_pasid),
@@ -546,6 +554,10 @@ module alp_port
     .lk_page           (lk_ea[63:12]),
     .iv_block          (iv_block),
     .inv_accept        (inv_accept),
+    .walk_pasid        (key_rd_pasid),
+    .walk_page         (key_rd_page),
+    .walk_covered      (walk_covered),
+    .walk_check_busy   (walk_check_busy),
     .iv_clear_valid    (iv_clear_valid),
     .iv_clear_scope    (iv_clear_scope),
     .iv_clear_pasid    (iv_clear_pasid),

@@ -32,7 +32,17 @@ module alp_walk
   input  logic [ENTRY_W-1:0]    wrp_entry,
   input  logic                  wrp_status,
   input  logic [47:0]           wrp_data,
+
+  // walk reply arrivals at the fabric pins
+  input  logic                  fab_rsp_valid,
+  input  logic                  fab_rsp_ready,
+  input  logic [1:0]            fab_rsp_opcode,
+  input  logic                  fab_rsp_tag_walk,
+
+  // walks against held invalidations
   input  logic                  inv_accept,
+  input  logic                  walk_covered,
+  output logic                  walk_check_busy,
 
   // refill
   output logic                  rf_valid,
@@ -93,12 +103,14 @@ module alp_walk
   logic [N-1:0]         pending;
   logic [N-1:0]         outstanding;
   logic [N-1:0]         inv_seen;
+  logic [N-1:0]         stale;
 
   logic [N-1:0]         miss_select;
   logic [N-1:0]         grant_select;
   logic [N-1:0]         reply_select;
   logic [N-1:0]         take_select;
   logic [N-1:0]         rewalk_select;
+  logic [N-1:0]         discard_select;
 
   // reply register
   logic                 reply_valid;
@@ -108,6 +120,9 @@ module alp_walk
   logic [47:0]          reply_data;
   logic [PASID_W-1:0]   reply_pasid;
   logic [PAGE_W-1:0]    reply_page;
+  logic                 reply_seen;
+  logic                 reply_covered;
+  logic                 reply_discard;
   logic                 reply_done;
 
   logic                 take;
@@ -149,11 +164,14 @@ module alp_walk
     pick_entry <= pick_next[ENTRY_W-1:0];
   end
 
-  // The key read port serves the reply register first, and a walk request
-  // waits while it does.
-  assign walk_valid   = pick_valid && !reply_valid;
+  // The key read port serves the reply register first, then the check of
+  // outstanding walks, and a walk request waits while either holds it.
+  logic                 check_valid;
+  logic [ENTRY_W-1:0]   check_entry;
+
+  assign walk_valid   = pick_valid && !reply_valid && !check_valid;
   assign walk_entry   = pick_entry;
-  assign key_rd_entry = reply_valid ? reply_entry : pick_entry;
+  assign key_rd_entry = reply_valid ? reply_entry : (check_valid ? check_entry : pick_entry);
   assign walk_pasid   = key_rd_pasid;
   assign walk_page    = key_rd_page;
   assign ev_walk      = walk_grant;
@@ -161,23 +179,23 @@ module alp_walk
   // ---------------------------------------------------------------------------
   // Reply intake
   // ---------------------------------------------------------------------------
-  // A reply taken in the cycle of an invalidation's acceptance counts as one
-  // taken after it, so it is discarded and the walk is sent again. A reply
-  // whose tag is above the last entry selects none, so it is dropped as one
-  // with no walk outstanding.
+  // A reply of a walk already found stale is discarded as it is taken. A
+  // reply whose tag is above the last entry selects none, so it is dropped
+  // as one with no walk outstanding.
   assign wrp_ready   = !reply_valid;
   assign take        = wrp_valid && wrp_ready;
   assign take_known  = take && (outstanding & reply_select) != '0;
-  assign take_rewalk = take_known && ((inv_seen & reply_select) != '0 || inv_accept);
+  assign take_rewalk = take_known && (stale & reply_select) != '0;
   assign ev_err_walk = take && !take_known;
 
   always_comb begin
     for (int e = 0; e < N; e++) begin
-      miss_select[e]   = miss_valid && miss_entry == ENTRY_W'(e);
-      grant_select[e]  = walk_grant && pick_select[e];
-      reply_select[e]  = wrp_entry == ENTRY_W'(e);
-      take_select[e]   = take_known && reply_select[e];
-      rewalk_select[e] = take_rewalk && reply_select[e];
+      miss_select[e]    = miss_valid && miss_entry == ENTRY_W'(e);
+      grant_select[e]   = walk_grant && pick_select[e];
+      reply_select[e]   = wrp_entry == ENTRY_W'(e);
+      take_select[e]    = take_known && reply_select[e];
+      rewalk_select[e]  = take_rewalk && reply_select[e];
+      discard_select[e] = reply_discard && reply_entry == ENTRY_W'(e);
     end
   end
 
@@ -189,20 +207,66 @@ module alp_walk
       outstanding <= '0;
       inv_seen    <= '0;
     end else begin
-      pending     <= (pending & ~grant_select) | miss_select | rewalk_select;
+      pending     <= (pending & ~grant_select) | miss_select | rewalk_select | discard_select;
       outstanding <= (outstanding | grant_select) & ~take_select;
       inv_seen    <= (inv_seen | ({N{inv_accept}} & (outstanding | grant_select))) & ~take_select;
     end
   end
 
   // ---------------------------------------------------------------------------
+  // Check of outstanding walks
+  // ---------------------------------------------------------------------------
+  // An invalidation never waits for a walk reply, so it can complete while a
+  // walk that it covers is still out. At each acceptance every walk then
+  // granted or outstanding is queued for a check, read from the key table one
+  // a cycle and marked stale if a held invalidation covers it. The active
+  // invalidation completes only once no check is queued. A reply taken
+  // before its walk is checked is compared on its own key read instead.
+  logic [N-1:0]         check;
+  logic [N-1:0]         check_next;
+  logic [N-1:0]         check_select;
+  logic [ENTRY_W:0]     check_rank;
+  logic                 check_go;
+
+  assign check_go = check_valid && !reply_valid;
+
+  always_comb begin
+    for (int e = 0; e < N; e++) begin
+      check_select[e] = check_go && check_entry == ENTRY_W'(e);
+    end
+  end
+
+  assign check_next = (check | ({N{inv_accept}} & (outstanding | grant_select) & ~stale)) & ~check_select & ~take_select;
+  assign check_rank = lowest_set(check_next);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      check       <= '0;
+      check_valid <= 1'b0;
+      stale       <= '0;
+    end else begin
+      check       <= check_next;
+      check_valid <= !check_rank[ENTRY_W];
+      stale       <= (stale | (check_select & outstanding & {N{walk_covered}})) & ~take_select;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    check_entry <= check_rank[ENTRY_W-1:0];
+  end
+
+  assign walk_check_busy = check != '0;
+
+  // ---------------------------------------------------------------------------
   // Reply register
   // ---------------------------------------------------------------------------
   // The key is read in the cycle after the reply is taken and registered, so
-  // the refill and the wake start from flops. A refill therefore lands two
-  // cycles after its reply was taken, still ahead of the activation of any
-  // invalidation accepted after the take.
-  assign reply_done = reply_keyed && (reply_fault || rf_ready);
+  // the refill and the wake start from flops. A reply of a walk that saw an
+  // acceptance is discarded when a held invalidation covers its key in that
+  // cycle. A refill lands at least two cycles after the read, still ahead of
+  // the clear of any invalidation accepted after it.
+  assign reply_discard = reply_keyed && reply_covered;
+  assign reply_done    = reply_keyed && (reply_fault || reply_covered || rf_ready);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -219,6 +283,7 @@ module alp_walk
 
   always_ff @(posedge clk) begin
     if (take) begin
+      reply_seen  <= (inv_seen & reply_select) != '0 || inv_accept;
       reply_entry <= wrp_entry;
       reply_fault <= wrp_status;
       reply_data  <= wrp_data;
@@ -227,13 +292,14 @@ module alp_walk
 
   always_ff @(posedge clk) begin
     if (reply_valid && !reply_keyed) begin
-      reply_pasid <= key_rd_pasid;
-      reply_page  <= key_rd_page;
+      reply_pasid   <= key_rd_pasid;
+      reply_page    <= key_rd_page;
+      reply_covered <= reply_seen && walk_covered;
     end
   end
 
   // refill of the translation cache
-  assign rf_valid  = reply_keyed && !reply_fault;
+  assign rf_valid  = reply_keyed && !reply_fault && !reply_covered;
   assign rf_pasid  = reply_pasid;
   assign rf_page   = reply_page;
   assign rf_ra     = reply_data[43:0];
@@ -249,16 +315,86 @@ module alp_walk
   assign wk_wake_perm_r = rf_perm_r;
   assign wk_wake_perm_w = rf_perm_w;
 
-  assign wk_fault_valid = reply_keyed && reply_fault;
+  assign wk_fault_valid = reply_keyed && reply_fault && !reply_covered;
   assign wk_fault_entry = reply_entry;
 
   // ---------------------------------------------------------------------------
   // Fault filter
   // ---------------------------------------------------------------------------
+  // Each walk reply carries the command queue's write pointer from its
+  // cycle in the fabric pin register, with a flag that drops once the commit
+  // pointer has reached it. The arrivals are registered as the response pin
+  // register registers them, so this queue moves with the reply queue.
+  logic                  arrival_valid;
+  logic [1:0]            arrival_opcode;
+  logic                  arrival_tag_walk;
+  logic                  arrival;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      arrival_valid <= 1'b0;
+    end else begin
+      arrival_valid <= fab_rsp_valid && fab_rsp_ready;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    arrival_opcode   <= fab_rsp_opcode;
+    arrival_tag_walk <= fab_rsp_tag_walk;
+  end
+
+  assign arrival = arrival_valid && arrival_opcode == RSP_WALK && arrival_tag_walk;
+
+  logic                  bound_head;
+  logic [1:0]            bound_count;
+  logic                  bound_tail;
+  logic [CMDQ_PTR_W-1:0] bound_ptr  [2];
+  logic [1:0]            bound_open;
+  logic [CMDQ_PTR_W-1:0] reply_bound;
+  logic                  reply_open;
+
+  assign bound_tail = bound_head ^ bound_count[0];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      bound_head  <= 1'b0;
+      bound_count <= 2'd0;
+      bound_open  <= '0;
+    end else begin
+      bound_count <= bound_count + {1'b0, arrival} - {1'b0, take};
+      if (take) begin
+        bound_head <= !bound_head;
+      end
+      for (int i = 0; i < 2; i++) begin
+        if (arrival && bound_tail == 1'(i)) begin
+          bound_open[i] <= cmdq_commit_ptr != cmdq_wr_ptr;
+        end else begin
+          bound_open[i] <= bound_open[i] && cmdq_commit_ptr != bound_ptr[i];
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (arrival) begin
+      bound_ptr[bound_tail] <= cmdq_wr_ptr;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (take) begin
+      reply_bound <= bound_ptr[bound_head];
+      reply_open  <= bound_open[bound_head] && cmdq_commit_ptr != bound_ptr[bound_head];
+    end else begin
+      reply_open  <= reply_open && cmdq_commit_ptr != reply_bound;
+    end
+  end
+
   // The key is compared in C3 and registered. In C4 the command sits at the
-  // commit pointer, so it was in the queue at the fault exactly when that
-  // pointer has not reached the recorded write pointer. A filter loaded while
-  // the command is in C3 is not matched, which costs at most one more walk.
+  // commit pointer, so it was in the queue at the reply's arrival exactly
+  // when that pointer has not reached the carried write pointer. A filter
+  // loaded while the command is in C3 is not matched, which costs at most
+  // one more walk.
   logic                  filter_valid;
   logic [PASID_W-1:0]    filter_pasid;
   logic [PAGE_W-1:0]     filter_page;
@@ -274,7 +410,7 @@ module alp_walk
       filter_valid  <= 1'b0;
       filter_key_c3 <= 1'b0;
     end else begin
-      filter_valid  <= wk_fault_valid || filter_open;
+      filter_valid  <= (wk_fault_valid && reply_open && cmdq_commit_ptr != reply_bound) || filter_open;
       filter_key_c3 <= filter_valid && !wk_fault_valid && {filter_pasid, filter_page} == {c3_pasid, c3_page};
     end
   end
@@ -283,7 +419,7 @@ module alp_walk
     if (wk_fault_valid) begin
       filter_pasid  <= reply_pasid;
       filter_page   <= reply_page;
-      filter_wr_ptr <= cmdq_wr_ptr;
+      filter_wr_ptr <= reply_bound;
     end
   end
 
@@ -301,6 +437,15 @@ module alp_walk
 
   a_seen_outstanding: assert property (@(posedge clk) disable iff (!rst_n)
     (inv_seen & ~outstanding) == '0);
+
+  a_stale_seen: assert property (@(posedge clk) disable iff (!rst_n)
+    (stale & ~inv_seen) == '0);
+
+  a_check_outstanding: assert property (@(posedge clk) disable iff (!rst_n)
+    (check & ~outstanding) == '0);
+
+  a_bound_follows: assert property (@(posedge clk) disable iff (!rst_n)
+    (bound_count != 2'd0) == wrp_valid);
 
   a_wake_or_fault: assert property (@(posedge clk) disable iff (!rst_n)
     !(wk_wake_valid && wk_fault_valid));
