@@ -141,8 +141,9 @@ tracker's extent are in the record of run 07.
      - Thirty-two commands to an unmapped page walk one after another while
        the pipeline stalls.
      - moderate
-     - A fault loads the fault filter, and commands to that page already in
-       the command queue complete with the same fault without walking.
+     - A fault loads the fault filter, and commands to that page that were in
+       the command queue when the fault reply was accepted complete with the
+       same fault without walking.
      - ``fault``
    * - R15
      - A short ``rst_n`` pulse can go unseen by the APB side, and an APB

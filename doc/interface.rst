@@ -244,6 +244,10 @@ not yet left, waits behind it, and so does every later command (head of line
 blocking). A command also waits while a pending invalidation covers its
 page. Responses return on the link in completion order, which is free.
 
+An invalidation discards only the walk replies of pages that it covers, so
+every miss completes while invalidations that do not cover its page keep
+arriving. An invalidation never waits for a walk reply.
+
 The table below gives the outcome wherever two requests meet on one address
 or resource.
 
@@ -256,14 +260,20 @@ A command behind a miss to another page        may issue before the miss
 Responses on the link                          completion order, free
 Invalidation against a command in flight       a command issued before the invalidation was accepted completes
                                                at the fabric before ``fab_invdone``; a later one walks again
-Invalidation against an outstanding walk       the reply of every walk outstanding when the invalidation is
-                                               accepted is discarded, and that walk is sent again
-Invalidation against a refill of its page      a reply taken before the invalidation was accepted is installed
-                                               and then cleared by it
+Invalidation against a walk of another page    the reply is installed, whatever the invalidation's timing
+Invalidation against a walk of its page        a reply accepted on ``fab_rsp`` at edge R, for a walk request
+                                               accepted on ``fab_req`` before the invalidation's acceptance at
+                                               edge A, is discarded and the walk sent again when A is at most
+                                               R + 1; when A is later, the reply is discarded, or installed and
+                                               cleared by the invalidation before its ``fab_invdone`` (free)
+Invalidation against a walk request of its     the reply is discarded and the walk sent again, or installed
+page not yet accepted on ``fab_req``           (free)
 Two invalidations                              processed and completed in acceptance order
-Walk fault against commands to the same page   every such command whose header left the ingress queue before
-                                               the fault reply was accepted completes with status 1 without
-                                               another walk; a later one walks again
+Walk fault against commands to the same page   every such command whose header left the ingress queue no later
+                                               than edge F, at which the fault reply is accepted on ``fab_rsp``,
+                                               completes with status 1 without another walk; a later one walks
+                                               again (with the ingress queue empty, a header flit sampled at
+                                               edge F - 1 or earlier is covered, one sampled at F or later is not)
 Write and read beats on one write buffer bank  the write goes first; the read follows a cycle later
 Fill and read beats on one read buffer bank    the read goes first; the fill waits in the read buffer's
                                                queue of four and is written in arrival order, and a read of

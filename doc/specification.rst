@@ -285,21 +285,24 @@ entry is still woken with the reply's translation.
 
 A reply with status 1 is a translation fault. The entry becomes DONE with
 status 1 and nothing is installed. The fault filter then holds the entry's key
-and the write pointer of the command queue. Until the commit pointer reaches
-that write pointer, a command that misses in C4 on that key completes with
-status 1 without a walk. A page with no mapping therefore walks once for all
+and the write pointer that the command queue had in the cycle after the reply
+was accepted on ``fab_rsp``. The pointer is registered beside the reply queue
+in a queue of two that moves with it. Until the commit pointer reaches that
+write pointer, a command that misses in C4 on that key completes with status
+1 without a walk. A page with no mapping therefore walks once for all
 commands already decoded, not once for each. A command whose header is still
-in the flit queue when the fault arrives is not covered and walks again.
+in the flit queue when the fault reply is accepted is not covered and walks
+again.
 
 3.7 Invalidations and the snapshot
 ----------------------------------
 
 Invalidations are taken into the ``fab_inv`` pin register and a queue of four
 behind one active invalidation, and ``fab_inv_ready`` is low when that is
-full. When one is accepted, all walks then outstanding are marked, and their
-replies will be discarded and the walks sent again. From the cycle in which an
-invalidation is in the pin register until its ``fab_invdone`` is sent, commands
-to a covered page are dropped in C4.
+full. When one is accepted, every walk then loaded or outstanding is queued
+for a check against the held invalidations (section 4.1, rule 5). From the
+cycle in which an invalidation is in the pin register until its
+``fab_invdone`` is sent, commands to a covered page are dropped in C4.
 
 An invalidation that becomes active goes through three steps:
 
@@ -312,8 +315,8 @@ An invalidation that becomes active goes through three steps:
    write flushes C3 and C4 (section 3.2), and lookups wait while the clear
    holds the SRAM port.
 3. It waits until all entries of the snapshot have their fabric responses
-   complete (the last beat of a read, the acknowledge of a write), then sends
-   ``fab_invdone`` with its identifier.
+   complete (the last beat of a read, the acknowledge of a write) and no walk
+   is queued for a check, then sends ``fab_invdone`` with its identifier.
 
 Entries in WAIT_WALK are not in the snapshot, since they hold no translation,
 so an invalidation never waits for a walk reply. Invalidations complete in
@@ -457,11 +460,11 @@ the Porthmadog-ALP Port Interface.
 4. A write to the translation SRAMs flushes C3 and C4 in its cycle and rewinds
    to the oldest command not yet retired.
 5. A walk reply for an entry that is not in WAIT_WALK is dropped and counted
-   as an error. A reply to a walk that was outstanding when an invalidation
-   was accepted is discarded and the walk is sent again. A fault makes the
-   entry DONE with status 1, installs nothing and loads the fault filter.
-   Otherwise the translation is installed in one way and the entry becomes
-   WOKEN, or DONE when the permission fails.
+   as an error. A reply to a walk that was loaded or outstanding when an
+   invalidation covering its page was accepted is discarded and the walk is
+   sent again. A fault makes the entry DONE with status 1, installs nothing
+   and loads the fault filter. Otherwise the translation is installed in one
+   way and the entry becomes WOKEN, or DONE when the permission fails.
 6. The request register takes walks first, then woken entries, then the C4
    command. A woken entry stays in the C4 compare until its request is
    loaded.
@@ -473,9 +476,24 @@ the Porthmadog-ALP Port Interface.
    to other pages may pass a miss. A dependency drop blocks all commands
    behind it.
 
-Rule 5 discards the replies of all walks outstanding at acceptance, not only
-those of covered pages. That costs a walk now and then and keeps the
-invalidation unit from comparing keys against the outstanding walks. Rule 6
+Rule 5 needs the key of each walk, which only the tracker holds. Each
+acceptance queues the walks then loaded or outstanding for a check, which
+reads one key a cycle through the tracker's key port, after the reply
+register and ahead of walk requests. Every held invalidation (pin register,
+queue and active) is compared with that key, and a covered walk is marked
+stale, so its reply is discarded as it is taken. An invalidation completes
+only once no walk is queued for a check, which takes one cycle for each walk
+and never waits for a walk reply. A reply taken before its walk is checked
+is compared on its own key read and discarded if a held invalidation covers
+it. For a covered page, a reply accepted on ``fab_rsp`` in the cycle of the
+acceptance or the cycle before it is therefore discarded. One accepted two
+or more cycles before it is installed and then cleared by the invalidation,
+or discarded if it waited in the reply queue. A walk loaded into the request
+register counts as outstanding whether or not ``fab_req`` has accepted it. A
+walk loaded after a covering invalidation was accepted is discarded as well
+if a later acceptance queues it for a check while that invalidation is held.
+Either outcome is safe for a covered page, because a refill lands before the
+clear of any invalidation accepted after its key read. Rule 6
 keeps a younger hit to a page from overtaking a woken entry of that page while
 ``fab_req`` is back-pressured (Porthmadog-ALP Design Review, case S3).
 
