@@ -19,6 +19,8 @@ module alp_egress_req
   output logic [55:0]          fab_req_addr,
   output logic [1:0]           fab_req_size,
   output logic [19:0]          fab_req_pasid,
+  output logic                 req_accept_valid,
+  output logic [6:0]           req_accept_tag,
 
   // fabric write data
   output logic                 fab_wd_valid,
@@ -190,6 +192,20 @@ module alp_egress_req
     end else if (req_load) begin
       req_held_valid <= 1'b1;
     end
+  end
+
+  // Accepted requests, for the response check. The transfer is registered
+  // so that fab_req_ready has no path into the tracker.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      req_accept_valid <= 1'b0;
+    end else begin
+      req_accept_valid <= fab_req_valid && fab_req_ready;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    req_accept_tag <= fab_req_tag;
   end
 
   always_ff @(posedge clk) begin

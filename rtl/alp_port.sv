@@ -232,6 +232,8 @@ module alp_port
   logic [55:5]           c4_addr;
 
   // fabric responses
+  logic                  req_accept_valid;
+  logic [6:0]            req_accept_tag;
   logic [MAX_LINES-1:0]  ent_issued_read;
   logic [MAX_LINES-1:0]  ent_issued_write;
   logic                  rd_beat_valid;
@@ -452,6 +454,8 @@ module alp_port
     .c4_addr           (c4_addr),
     .snap_take         (snap_take),
     .snap_busy         (snap_busy),
+    .req_accept_valid  (req_accept_valid),
+    .req_accept_tag    (req_accept_tag),
     .ent_issued_read   (ent_issued_read),
     .ent_issued_write  (ent_issued_write),
     .rd_beat_valid     (rd_beat_valid),
@@ -627,6 +631,8 @@ module alp_port
     .fab_req_addr      (fab_req_addr),
     .fab_req_size      (fab_req_size),
     .fab_req_pasid     (fab_req_pasid),
+    .req_accept_valid  (req_accept_valid),
+    .req_accept_tag    (req_accept_tag),
     .fab_wd_valid      (fab_wd_valid),
     .fab_wd_ready      (fab_wd_ready),
     .fab_wd_data       (fab_wd_data),

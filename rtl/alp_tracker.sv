@@ -78,6 +78,8 @@ module alp_tracker
   output logic                  snap_busy,
 
   // fabric responses
+  input  logic                  req_accept_valid,
+  input  logic [6:0]            req_accept_tag,
   output logic [MAX_LINES-1:0]  ent_issued_read,
   output logic [MAX_LINES-1:0]  ent_issued_write,
   input  logic                  rd_beat_valid,
@@ -118,7 +120,8 @@ module alp_tracker
     ENT_WOKEN     = 3'd3,
     ENT_ISSUED    = 3'd4,
     ENT_DONE      = 3'd5,
-    ENT_SENDING   = 3'd6
+    ENT_SENDING   = 3'd6,
+    ENT_ACCEPTED  = 3'd7
   } entry_state_t;
 
   // ---------------------------------------------------------------------------
@@ -236,14 +239,18 @@ module alp_tracker
   logic [N-1:0]         is_free;
   logic [N-1:0]         is_woken;
   logic [N-1:0]         is_issued;
+  logic [N-1:0]         is_accepted;
   logic [N-1:0]         is_done;
 
+  // ISSUED and ACCEPTED both hold a request and its translation. Only
+  // ACCEPTED, set once fab_req has taken the request, may take a response.
   always_comb begin
     for (int e = 0; e < N; e++) begin
-      is_free[e]   = ent_state[e] == ENT_FREE;
-      is_woken[e]  = ent_state[e] == ENT_WOKEN;
-      is_issued[e] = ent_state[e] == ENT_ISSUED;
-      is_done[e]   = ent_state[e] == ENT_DONE;
+      is_free[e]     = ent_state[e] == ENT_FREE;
+      is_woken[e]    = ent_state[e] == ENT_WOKEN;
+      is_accepted[e] = ent_state[e] == ENT_ACCEPTED;
+      is_issued[e]   = ent_state[e] == ENT_ISSUED || is_accepted[e];
+      is_done[e]     = ent_state[e] == ENT_DONE;
     end
   end
 
@@ -273,6 +280,7 @@ module alp_tracker
   logic [N-1:0]         wake_perm_ok;
   logic [N-1:0]         fault_select;
   logic [N-1:0]         grant_select;
+  logic [N-1:0]         accept_select;
   logic [N-1:0]         beat_select;
   logic [N-1:0]         ack_select;
   logic [N-1:0]         pick_select;
@@ -292,6 +300,7 @@ module alp_tracker
       fault_select[e]   = wk_fault_valid && wk_fault_entry == ENTRY_W'(e);
       wake_pick_select[e] = wake_pick_valid && wake_pick_entry == ENTRY_W'(e);
       grant_select[e]   = wake_grant && wake_pick_select[e];
+      accept_select[e]  = req_accept_valid && req_accept_tag == {1'b0, ENTRY_W'(e)};
       beat_select[e]    = rd_beat_valid && rd_beat_entry == ENTRY_W'(e);
       ack_select[e]     = wr_ack_valid && wr_ack_entry == ENTRY_W'(e);
       pick_select[e]    = cpl_pick && cpl_pick_entry == ENTRY_W'(e);
@@ -448,6 +457,9 @@ module alp_tracker
       end
 
       // fabric responses
+      if (accept_select[e]) begin
+        state_next[e] = ENT_ACCEPTED;
+      end
       if (beat_select[e] && rd_beat_err) begin
         status_next[e] = ST_FABRIC;
       end
@@ -727,8 +739,8 @@ module alp_tracker
 
   always_comb begin
     for (int e = 0; e < N; e++) begin
-      issued_read[e]  = is_issued[e] && ent_opcode[e] == CMD_READ;
-      issued_write[e] = is_issued[e] && ent_opcode[e] == CMD_WRITE;
+      issued_read[e]  = is_accepted[e] && ent_opcode[e] == CMD_READ;
+      issued_write[e] = is_accepted[e] && ent_opcode[e] == CMD_WRITE;
     end
   end
 
@@ -812,6 +824,9 @@ module alp_tracker
   a_grant_offered: assert property (@(posedge clk) disable iff (!rst_n)
     wake_grant |-> wake_valid);
 
+  a_accept_issued: assert property (@(posedge clk) disable iff (!rst_n)
+    (req_accept_valid && !req_accept_tag[6]) |-> ent_state[req_accept_tag[ENTRY_W-1:0]] == ENT_ISSUED);
+
   a_read_beat_issued: assert property (@(posedge clk) disable iff (!rst_n)
     rd_beat_valid |-> issued_read[rd_beat_entry]);
 
@@ -835,8 +850,8 @@ module alp_tracker
 
     a_outcome_alone: assert property (@(posedge clk) disable iff (!rst_n)
       outcome_select[e] |-> !(lk_select[e] || take0_select[e] || take1_select[e] || wake_select[e]
-                              || fault_select[e] || grant_select[e] || beat_select[e] || ack_select[e]
-                              || pick_select[e] || release_select[e]));
+                              || fault_select[e] || grant_select[e] || accept_select[e] || beat_select[e]
+                              || ack_select[e] || pick_select[e] || release_select[e]));
 
     a_woken_offered: assert property (@(posedge clk) disable iff (!rst_n)
       (is_woken[e] && !grant_select[e]) |=> wake_pick_valid);
@@ -845,7 +860,7 @@ module alp_tracker
       snap[e] |-> (is_woken[e] || is_issued[e]));
 
     a_not_picked_and_free: assert property (@(posedge clk) disable iff (!rst_n)
-      is_free[e] |-> !(pick_select[e] || beat_select[e] || ack_select[e] || lk_select[e]));
+      is_free[e] |-> !(pick_select[e] || accept_select[e] || beat_select[e] || ack_select[e] || lk_select[e]));
   end
 
 endmodule
