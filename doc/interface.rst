@@ -161,7 +161,9 @@ returned.
 The port grants 8 ingress credits after each core reset, once the
 translation cache has been cleared (section 6.1), as pulses in consecutive
 cycles. It returns one credit for each flit that it removes from its ingress
-queue. A flit sent without a credit is lost.
+queue. The link layer holds a returned credit from the cycle after its pulse.
+A flit sent without a credit is lost. The port discards it at the pin and
+returns no credit for it, so 8 credits stay in the loop.
 
 The egress credit count is zero after a core reset. Pulses on
 ``lnk_tx_credit`` are counted from the first cycle in which ``rst_n`` is
@@ -193,7 +195,12 @@ write's last ``fab_wd`` beat, because the port frees the write's buffer line
 on the acknowledge. A walk is answered by one walk reply beat (opcode 2).
 Responses to different tags may come in any order, and the beats of
 different reads may interleave. A response whose tag has no outstanding
-request of that kind is dropped and recorded in ``ERR_STATUS``.
+request of that kind is dropped and recorded in ``ERR_STATUS``. A read or a
+write is outstanding from the edge after its request is transferred on
+``fab_req`` until its last response beat. A beat for its tag that is
+transferred before that, at the request's own transfer edge included, is
+dropped in this way, and the command is answered from the response that
+follows.
 
 4.3 Walk reply
 --------------

@@ -265,6 +265,17 @@ waited for a second could block the write data behind it (Porthmadog-ALP
 Design Review, case S2). An entry that holds a write waits for its last data
 flit before it can be released. A flit's ingress credit is returned only when
 the flit leaves the flit queue, and a credited flit therefore has a place.
+The port counts the credits that it holds, which are the flits in the pin
+register and the queue, the credits not yet returned and the pulse on
+``lnk_rx_credit``. A flit that arrives while that count is eight was sent
+without a credit. Its valid bit is not taken into the pin register, so it
+never reaches the queue and earns no credit.
+
+An ISSUED entry takes a response beat only once ``fab_req`` has accepted its
+request. The request register records each transfer, and the entry moves to
+a second code of ISSUED (ACCEPTED in the RTL) one cycle after the transfer
+edge. A beat transferred at or before the transfer edge finds no outstanding
+request and is dropped.
 
 3.6 Misses, faults and the fault filter
 ---------------------------------------
@@ -420,9 +431,9 @@ enables instead of the select of every data bit.
 
 Fabric responses pass a pin register and a short input queue, so that
 ``fab_rsp_ready`` is registered. A read data beat must belong to an ISSUED
-read and an acknowledge to an ISSUED write, and a walk reply (tag bit 6) goes
-to the walker interface. Any other beat is dropped and recorded in
-``ERR_STATUS``.
+read and an acknowledge to an ISSUED write whose request ``fab_req`` has
+accepted (section 3.5), and a walk reply (tag bit 6) goes to the walker
+interface. Any other beat is dropped and recorded in ``ERR_STATUS``.
 
 Completions are packed into response headers of up to four slots, taking the
 lowest DONE entry whose write data has all arrived. A header is sent when it
