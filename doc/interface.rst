@@ -278,9 +278,11 @@ page not yet accepted on ``fab_req``           (free)
 Two invalidations                              processed and completed in acceptance order
 Walk fault against commands to the same page   every such command whose header left the ingress queue no later
                                                than edge F, at which the fault reply is accepted on ``fab_rsp``,
-                                               completes with status 1 without another walk; a later one walks
-                                               again (with the ingress queue empty, a header flit sampled at
-                                               edge F - 1 or earlier is covered, one sampled at F or later is not)
+                                               completes with status 1, without another walk unless a fault
+                                               reply for another page is accepted before the command completes,
+                                               when it may walk again; a later one walks again (with the ingress
+                                               queue empty, a header flit sampled at edge F - 1 or earlier is
+                                               covered, one sampled at F or later is not)
 Write and read beats on one write buffer bank  the write goes first; the read follows a cycle later
 Fill and read beats on one read buffer bank    the read goes first; the fill waits in the read buffer's
                                                queue of four and is written in arrival order, and a read of
