@@ -22,6 +22,7 @@ module alp_buffer
   input  logic [1:0]         rd_beat,
   output logic               rd_ready,
   output logic [3:0]         rd_block,
+  output logic [MAX_LINES-1:0] line_held,
   output logic               rd_data_valid,
   output logic [255:0]       rd_data
 );
@@ -67,6 +68,7 @@ module alp_buffer
     assign bank_written = bank_write;
     assign rd_ready     = (bank_write & bank_read) == '0;
     assign rd_block     = '0;
+    assign line_held    = '0;
 
     for (genvar i = 0; i < BANKS; i++) begin : gen_data
       assign bank_row[i]   = bank_write[i] ? wr_line : rd_line;
@@ -139,6 +141,16 @@ module alp_buffer
       for (int i = 0; i < HOLD_DEPTH; i++) begin
         if (rd_valid && hold_valid[i] && hold_line[i] == rd_line && hold_beat[i] == rd_beat) begin
           read_held = 1'b1;
+        end
+      end
+    end
+
+    // lines with a fill in the queue
+    always_comb begin
+      line_held = '0;
+      for (int i = 0; i < HOLD_DEPTH; i++) begin
+        if (hold_valid[i]) begin
+          line_held[hold_line[i]] = 1'b1;
         end
       end
     end

@@ -55,6 +55,9 @@ module alp_egress_rsp
   output logic [1:0]           rb_rd_beat,
   input  logic                 rb_rd_ready,
   input  logic [3:0]           rb_rd_block,
+  // verilator lint_off UNUSEDSIGNAL
+  input  logic [MAX_LINES-1:0] rb_line_held,
+  // verilator lint_on UNUSEDSIGNAL
   input  logic                 rb_rd_data_valid,
   input  logic [255:0]         rb_rd_data,
 
@@ -382,7 +385,13 @@ module alp_egress_rsp
   // The lowest done entry is registered before the tracker's completion
   // table is read with it. The entry being picked in this cycle is still
   // in ent_done, so it is masked out of the next choice.
+  //
+  // A read is picked only once all its data is in the read buffer's banks,
+  // so that no read of its beats is refused. Its last beat is still in the
+  // fill register in the cycle in which it becomes done, and may then wait
+  // in the hold queue.
   logic [N-1:0]       pick_taken;
+  logic [N-1:0]       fill_pending;
   logic [N-1:0]       done_left;
   logic [ENTRY_W-1:0] pick_entry;
   logic [1:0]         pick_index;
@@ -395,7 +404,13 @@ module alp_egress_rsp
     end
   end
 
-  assign done_left = ent_done[N-1:0] & ~pick_taken;
+  always_comb begin
+    for (int e = 0; e < N; e++) begin
+      fill_pending[e] = (fill_valid && fill_line == ENTRY_W'(e)) || rb_line_held[e];
+    end
+  end
+
+  assign done_left = ent_done[N-1:0] & ~pick_taken & ~fill_pending;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -494,7 +509,10 @@ module alp_egress_rsp
   assign send_after  = send_mask & from_mask({1'b0, send_slot} + 3'd1);
   assign send_final  = send_beat == final_beat(hdr_size[send_index][send_slot]);
 
-  assign load_header = credit_ok && !send_in_data && (send_closed || open_sendable);
+  // A header with data waits for its first data flit, so that the data
+  // follows it in the next cycle.
+  assign load_header = credit_ok && !send_in_data && (send_closed || open_sendable)
+                       && (send_mask == 4'b0000 || head_ready);
   assign load_data   = credit_ok && send_in_data && head_ready;
   assign open_take   = load_header && !send_closed;
   assign flit_load   = load_header || load_data;

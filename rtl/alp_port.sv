@@ -282,6 +282,7 @@ module alp_port
   logic [1:0]            rb_rd_beat;
   logic                  rb_rd_ready;
   logic [3:0]            rb_rd_block;
+  logic [MAX_LINES-1:0]  rb_line_held;
   logic                  rb_rd_data_valid;
   logic [255:0]          rb_rd_data;
 
@@ -590,15 +591,16 @@ module alp_port
     .rd_ready      (wb_rd_ready),
     // verilator lint_off PINCONNECTEMPTY
     .rd_block      (),
+    .line_held     (),
     // verilator lint_on PINCONNECTEMPTY
     .rd_data_valid (wb_rd_data_valid),
     .rd_data       (wb_rd_data)
   );
 
-  // Four held fills let the link read one bank while a run of about 20
-  // fills for that bank arrives, one read in four cycles.
+  // One held fill for every read of a bank that a run of fills for it
+  // meets, one in four flits, and two for the reads listed before the run.
   alp_buffer #(
-    .HOLD_DEPTH (4)
+    .HOLD_DEPTH (TRACKER_ENTRIES / 4 + 2)
   ) u_rbuf (
     .clk           (clk),
     .rst_n         (rst_rbuf_n),
@@ -611,6 +613,7 @@ module alp_port
     .rd_beat       (rb_rd_beat),
     .rd_ready      (rb_rd_ready),
     .rd_block      (rb_rd_block),
+    .line_held     (rb_line_held),
     .rd_data_valid (rb_rd_data_valid),
     .rd_data       (rb_rd_data)
   );
@@ -709,6 +712,7 @@ module alp_port
     .rb_rd_beat        (rb_rd_beat),
     .rb_rd_ready       (rb_rd_ready),
     .rb_rd_block       (rb_rd_block),
+    .rb_line_held      (rb_line_held),
     .rb_rd_data_valid  (rb_rd_data_valid),
     .rb_rd_data        (rb_rd_data),
     .ent_done          (ent_done),

@@ -121,7 +121,7 @@ $(REVIEW)/depth%/alp_port_tb: $(FILL_RTL)/.patched $(FILL_BENCH) $(REVIEW)/patch
 	rm -rf $(REVIEW)/depth$*
 	mkdir -p $(REVIEW)/depth$*/rtl
 	cp $(FILL_RTL)/*.sv $(REVIEW)/depth$*/rtl/
-	sed -i 's/\.HOLD_DEPTH (4)/.HOLD_DEPTH ($*)/' $(REVIEW)/depth$*/rtl/alp_port.sv
+	sed -i 's/\.HOLD_DEPTH ([^)]*)/.HOLD_DEPTH ($*)/' $(REVIEW)/depth$*/rtl/alp_port.sv
 	grep -q 'HOLD_DEPTH ($*)' $(REVIEW)/depth$*/rtl/alp_port.sv
 	verilator --binary --timing --assert -Wno-fatal --timescale 1ns/1ps -j $(REVIEW_JOBS) \
 	  --top-module alp_port_tb --Mdir $(REVIEW)/depth$*/obj -o ../alp_port_tb \
