@@ -416,16 +416,18 @@ fails while H2 is open. The findings below have a failing case each.
        consecutive cycles) the fourth read of bank 0 in the run fills the
        queue, bank 0 then stays closed for 16 cycles while a fill for it
        arrives in every cycle, and the link goes five cycles without a
-       flit: 53 flits in 58 cycles (37 on revision 1.0). Every run from 26
-       to 37 beats fails. The Port Interface promises a flit in every
-       cycle with credits and work (section 3.3), and the fabric may return
-       up to 43 such beats.
+       flit: 53 flits in 58 cycles (37 on revision 1.0). With 44 entries
+       every run of 30 to 44 beats gives gaps of 6 to 19 cycles inside a
+       response, and with 64 entries runs of 32 to 64 beats give gaps of up
+       to 36 cycles.
      - moderate
-     - Open. Either the Port Interface bounds the promise by the run for
-       one bank, or the queue grows. A queue of 8 passed every run from 23
-       to 42 beats of this case.
-     - ``credits`` with ``+bank_run=26``, ``30`` and ``36`` (known misses),
-       ``make fill-review-sweep``
+     - Fixed. The queue holds ``TRACKER_ENTRIES`` / 4 + 2 fills, one for
+       each read of the bank that a run against a backlog of 128-byte reads
+       meets, and a read is picked for the link only once its data is in
+       the banks, so no read of a held beat is refused (specification,
+       section 3.8). Runs of short reads concentrated on one bank remain a
+       stated limit (Port Interface, section 3.3).
+     - directed case in the bench
    * - H3
      - The Port Interface orders a write and a read on one buffer bank in
        one cycle with the write first and the read a cycle later

@@ -169,10 +169,47 @@ The egress credit count is zero after a core reset. Pulses on
 ``lnk_tx_credit`` are counted from the first cycle in which ``rst_n`` is
 sampled high. The link layer holds at most 63 unused credits at the port.
 
-The port takes one ingress flit and sends one egress flit in every cycle in
-which it holds credits and has work. A 128-byte write uses half a header and
-four data flits, so the link format carries at most 28.4 bytes of write data
-a cycle, although the port takes 32 bytes of flit every cycle.
+The port takes one ingress flit in every cycle in which it holds an ingress
+credit and a flit is waiting. A 128-byte write uses half a header and four
+data flits, so the link format carries at most 28.4 bytes of write data a
+cycle, although the port takes 32 bytes of flit every cycle.
+
+The port sends one egress flit in every cycle in which it holds an egress
+credit and a flit is owed. A flit is owed in the cases below.
+
+=====================================================  =====================================
+Case                                                   Flit owed
+=====================================================  =====================================
+header sent, data flits of its read slots still to go  the next data flit
+no header in progress, a completion has waited 20      a header
+cycles or more
+=====================================================  =====================================
+
+The 20 cycles are a measured figure, not a proven bound. In mixed random
+traffic (32-byte to 128-byte reads and writes, fabric round trips of 16 to
+24 cycles) the longest wait seen in a cycle without a flit was 18 cycles.
+
+A completion waits from the cycle after its acknowledge, or the last beat of
+its read data, was accepted on ``fab_rsp``. A read whose last beat is held by
+the read buffer (Specification, section 3.8) waits from the cycle after that
+beat is written to its bank. A header with read data is sent only once its
+first data flit can follow in the next cycle, so a 32-byte read that hits on
+an idle port gives its header at edge T+8 and its data flit at edge T+9,
+where T is the edge at which its beat was accepted on ``fab_rsp``.
+
+Two rules leave cycles without a flit while completions wait.
+
+1. Completions are packed into headers at one a cycle, four to a header. While
+   only completions without data flits wait, a header therefore leaves once
+   in every four cycles, and the completion rate stays at one a cycle.
+2. The read buffer holds ``TRACKER_ENTRIES`` / 4 + 2 fills (13 with 44
+   entries, 18 with 64). A run of read data for one bank adds one held fill
+   for every flit that the link reads from that bank during the run, which
+   for 128-byte reads is one flit in four. A run that meets more reads of
+   its bank than the queue holds closes that bank to the link until the run
+   ends, and the data flits that wait on it are not owed meanwhile. This
+   needs short reads whose data falls in the run's bank (Specification,
+   section 3.8).
 
 4. Fabric channels
 ==================

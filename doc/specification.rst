@@ -348,9 +348,9 @@ when it is accessed. The write buffer is written from data flits in C1 and
 read for ``fab_wd``. The read buffer is written from ``fab_rsp`` read data and
 read for the data flits on ``lnk_tx``.
 
-Revision 1.1 changes the read buffer alone. It sets ``HOLD_DEPTH`` of
-``alp_buffer`` to 4 for the read buffer, while the write buffer keeps 0 and
-the same logic as in revision 1.0. ``rtl/`` holds revision 1.1, and the fill
+Revision 1.1 changes the read buffer and the egress. It sets ``HOLD_DEPTH``
+of ``alp_buffer`` to ``TRACKER_ENTRIES`` / 4 + 2 for the read buffer, while
+the write buffer keeps 0 and the same logic as in revision 1.0. ``rtl/`` holds revision 1.1, and the fill
 hold patch of ``eco/`` is the change from revision 1.0, which ``make
 fill-rtl`` reverses into a copy for the runs that compare the two.
 
@@ -366,8 +366,9 @@ that base by the timing ECO rounds of section 12. Release 1.0 stays
 buildable from its own commit.
 
 In revision 1.1 a read of the read buffer keeps its bank, and read data for
-that bank waits in a hold queue of four entries. The outcome of each case in
-a cycle is given below, where the head is the oldest held fill.
+that bank waits in a hold queue of ``TRACKER_ENTRIES`` / 4 + 2 entries (13
+with 44 entries, 18 with 64). The outcome of each case in a cycle is given
+below, where the head is the oldest held fill.
 
 ==================================================  =====================================
 Case                                                Outcome in revision 1.1
@@ -377,7 +378,8 @@ incoming fill on a bank that holds a fill           fill joins the queue
 incoming fill on any other bank                     fill written
 head on a bank that is not read                     head written
 head on the bank that is read                       head waits
-read of a line and beat that is held                read refused and picked again
+read of a line and beat that is held                read refused (the egress never
+                                                    reads a held line)
 queue full, or a read refused in the cycle before   head's bank closed to reads
 core reset                                          queue emptied
 ==================================================  =====================================
@@ -387,7 +389,7 @@ written in a cycle, the head and an incoming fill. Each bank takes its write
 data and row from the head or from the fill register by a registered one-hot
 of the head's bank, so the read address, which comes late from the egress
 pick, stays off the write data. It reaches the bank enables and the address
-select, the compare with the four held lines and ``rd_ready``, the egress's
+select, the compare with the held lines and ``rd_ready``, the egress's
 read registers (``beat_issued``, ``beat_stage``, ``stage_busy`` and
 ``read_inflight``), and through ``bank_written`` the queue's state
 (``hold_valid``, ``hold_head``, ``hold_tail``, ``head_bank`` and
@@ -397,24 +399,27 @@ refused read still enables its bank. Held fills are dropped by a core reset
 together with the session that they belong to.
 
 The depth follows from a run of read data for one bank. While a fill for one
-bank arrives in every cycle, each read of that bank adds a fill to the queue.
-A 128-byte line has one beat in each bank, so the link reads a given bank for
-one flit in four, and a run of L cycles meets about L/4 reads of its bank,
-less those that the prefetch queue made before the run. The testbench's bank
-conflict case returns 22 beats for one bank in consecutive cycles while 94
-flits wait. With one to four entries its window held 79, 82, 86 and 90 of 90
-flits, and four entries add 1,068 flip-flops and 7,507 cells to the
-synthesized netlist (fill hold run record in ``runs/``).
+bank arrives in every cycle, the head of the queue is written in every cycle
+in which the link does not read that bank, and the incoming fill joins the
+queue, so each read of that bank during the run adds one held fill. A
+128-byte line has one beat in each bank, so a backlog of 128-byte reads
+reads a given bank for one flit in four. Each line also gives at most one
+beat to the run and one to the reads, so a run of N beats against a backlog
+of ``TRACKER_ENTRIES`` - N reads meets at most (N + 8) / 4.25 reads of its
+bank, where 8 beats may be listed ahead of the link. This is largest where
+it equals the backlog, at about 9.5 reads with 44 entries and 13.3 with 64.
+The depth adds two entries to ``TRACKER_ENTRIES`` / 4 for the reads listed
+before the run. In the testbench's bank conflict arrangement on bank 0,
+every run of 1 to 44 beats (44 entries) and of 28 to 64 beats (64 entries)
+after a backlog of the remaining entries gives no gap inside a response.
 
-A longer run fills the queue, and the head's bank then stays closed to reads
-until the run ends, as the fill's bank was in revision 1.0. With 44 tracker
-entries the fabric can return a run of up to 43 beats for one bank. In the
-testbench every run of 26 to 37 beats for one bank leaves the link without a
-flit for some cycles, while a queue of eight passed every run from 23 to 42
-beats (design review, row H2). The Port Interface's promise of one egress
-flit in every cycle with credits and work (section 3.3) is therefore met in
-revision 1.1 in the testbench's cases except those runs, which are a known
-miss.
+Short reads whose data falls in one bank can meet more reads of that bank.
+A backlog of 32-byte reads on every fourth line reads that bank for four
+flits in five, and together with 64-byte reads it can give about 18 reads
+in a run with 44 entries and 27 with 64 (an estimate from the same count,
+not simulated). Such a run fills the queue, and the
+head's bank then stays closed to reads until the run ends. The Port
+Interface states this limit (section 3.3).
 
 3.9 Egress
 ----------
@@ -436,14 +441,19 @@ accepted (section 3.5), and a walk reply (tag bit 6) goes to the walker
 interface. Any other beat is dropped and recorded in ``ERR_STATUS``.
 
 Completions are packed into response headers of up to four slots, taking the
-lowest DONE entry whose write data has all arrived. A header is sent when it
-holds four slots or when no further entry is waiting. The data flits of its
+lowest DONE entry whose write data has all arrived and whose read data is
+all in the banks of the read buffer. A read is therefore not picked while
+its last beat sits in the fill register or in the read buffer's hold queue
+(``line_held``). A header is sent when it holds four
+slots or when no further entry is waiting, and a header with read data only
+once its first data flit has arrived from the read buffer, so that the data
+flits follow it without a gap. The data flits of its
 read slots with status 0 or 2 follow from the read buffer through a prefetch
 queue of a few flits, so that a flit leaves each cycle while credits last. In
 revision 1.0 a read keeps off the bank that read data writes in that cycle,
 and the buffer always accepts it. In revision 1.1 a read keeps off only the
-banks that the read buffer closes (section 3.8), and a read that the buffer
-refuses is picked again. An entry is released once its last flit, or the header when it has no data, has
+banks that the read buffer closes (section 3.8). Since no held beat is ever
+listed, the buffer refuses no read of the egress. An entry is released once its last flit, or the header when it has no data, has
 been sent. One flit is sent for each egress credit, and the credit counter
 (6 bits) is zero after reset.
 
