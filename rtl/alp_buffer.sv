@@ -22,6 +22,7 @@ module alp_buffer
   input  logic [1:0]         rd_beat,
   output logic               rd_ready,
   output logic [3:0]         rd_block,
+  output logic               wr_hold,
   output logic [MAX_LINES-1:0] line_held,
   output logic               rd_data_valid,
   output logic [255:0]       rd_data
@@ -68,6 +69,7 @@ module alp_buffer
     assign bank_written = bank_write;
     assign rd_ready     = (bank_write & bank_read) == '0;
     assign rd_block     = '0;
+    assign wr_hold      = 1'b0;
     assign line_held    = '0;
 
     for (genvar i = 0; i < BANKS; i++) begin : gen_data
@@ -162,6 +164,7 @@ module alp_buffer
     assign head_drain  = (head_bank & bank_written) != '0;
     assign fill_direct = (fill_target & bank_written) != '0;
     assign fill_hold   = wr_valid && !fill_direct;
+    assign wr_hold     = fill_hold;
 
     // queue after this cycle
     always_comb begin

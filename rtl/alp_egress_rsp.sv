@@ -55,6 +55,7 @@ module alp_egress_rsp
   output logic [1:0]           rb_rd_beat,
   input  logic                 rb_rd_ready,
   input  logic [3:0]           rb_rd_block,
+  input  logic                 rb_wr_hold,
   // verilator lint_off UNUSEDSIGNAL
   input  logic [MAX_LINES-1:0] rb_line_held,
   // verilator lint_on UNUSEDSIGNAL
@@ -386,12 +387,12 @@ module alp_egress_rsp
   // table is read with it. The entry being picked in this cycle is still
   // in ent_done, so it is masked out of the next choice.
   //
-  // A read is picked only once all its data is in the read buffer's banks,
-  // so that no read of its beats is refused. Its last beat is still in the
-  // fill register in the cycle in which it becomes done, and may then wait
-  // in the hold queue.
+  // A read is picked only while no beat of it waits in the read buffer's
+  // hold queue, so that the buffer never refuses a read of the egress. Its
+  // last beat is still in the fill register when the entry is first done,
+  // so the entry is also left out while that fill is joining the queue.
   logic [N-1:0]       pick_taken;
-  logic [N-1:0]       fill_pending;
+  logic [N-1:0]       fill_held;
   logic [N-1:0]       done_left;
   logic [ENTRY_W-1:0] pick_entry;
   logic [1:0]         pick_index;
@@ -406,11 +407,11 @@ module alp_egress_rsp
 
   always_comb begin
     for (int e = 0; e < N; e++) begin
-      fill_pending[e] = (fill_valid && fill_line == ENTRY_W'(e)) || rb_line_held[e];
+      fill_held[e] = rb_wr_hold && fill_line == ENTRY_W'(e);
     end
   end
 
-  assign done_left = ent_done[N-1:0] & ~pick_taken & ~fill_pending;
+  assign done_left = ent_done[N-1:0] & ~pick_taken & ~fill_held & ~rb_line_held[N-1:0];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -500,6 +501,7 @@ module alp_egress_rsp
   logic       load_header;
   logic       load_data;
   logic       head_ready;
+  logic       head_issued;
   logic [255:0] header_flit;
   logic [255:0] head_flit;
 
@@ -509,10 +511,10 @@ module alp_egress_rsp
   assign send_after  = send_mask & from_mask({1'b0, send_slot} + 3'd1);
   assign send_final  = send_beat == final_beat(hdr_size[send_index][send_slot]);
 
-  // A header with data waits for its first data flit, so that the data
-  // follows it in the next cycle.
+  // A header with data goes out once its first data beat is read from the
+  // read buffer, so that the data flit follows it in the next cycle.
   assign load_header = credit_ok && !send_in_data && (send_closed || open_sendable)
-                       && (send_mask == 4'b0000 || head_ready);
+                       && (send_mask == 4'b0000 || head_issued);
   assign load_data   = credit_ok && send_in_data && head_ready;
   assign open_take   = load_header && !send_closed;
   assign flit_load   = load_header || load_data;
@@ -679,8 +681,8 @@ module alp_egress_rsp
   // Buffer reads
   // ---------------------------------------------------------------------------
   // A read keeps off the banks that the read buffer blocks, from flops. The
-  // buffer refuses only a read of a fill that it still holds, and that beat
-  // is picked again.
+  // buffer refuses only a read of a fill that it still holds, which the pick
+  // rules out, so every read is taken.
   logic [BEATS-1:0]  beat_open;
   logic [BEATS-1:0]  beat_clear;
   logic [2:0]        oldest_open;
@@ -745,6 +747,10 @@ module alp_egress_rsp
   assign head_ready    = beat_count != '0 && (beat_arrived[head_slot] || head_arriving);
   assign head_flit     = beat_arrived[head_slot] ? stage_data[beat_stage[head_slot]] : rb_rd_data;
 
+  // The oldest listed beat is read whenever it is clear and a data register
+  // is free, so this needs no rb_rd_ready.
+  assign head_issued   = beat_count != '0 && (beat_issued[head_slot] || (beat_clear[head_slot] && stage_any));
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       beat_head_ptr <= '0;
@@ -800,6 +806,12 @@ module alp_egress_rsp
 
   a_pick_room: assert property (@(posedge clk) disable iff (!rst_n)
     cpl_pick == (pick_valid && (!open_full || open_close)));
+
+  a_read_taken: assert property (@(posedge clk) disable iff (!rst_n)
+    rb_rd_valid |-> rb_rd_ready);
+
+  a_header_data_next: assert property (@(posedge clk) disable iff (!rst_n)
+    load_header && send_mask != 4'b0000 |=> head_ready);
 
   a_read_unblocked: assert property (@(posedge clk) disable iff (!rst_n)
     rb_rd_valid |-> (beat_bank[read_slot] & rb_rd_block) == 4'b0000);

@@ -282,6 +282,7 @@ module alp_port
   logic [1:0]            rb_rd_beat;
   logic                  rb_rd_ready;
   logic [3:0]            rb_rd_block;
+  logic                  rb_wr_hold;
   logic [MAX_LINES-1:0]  rb_line_held;
   logic                  rb_rd_data_valid;
   logic [255:0]          rb_rd_data;
@@ -591,6 +592,7 @@ module alp_port
     .rd_ready      (wb_rd_ready),
     // verilator lint_off PINCONNECTEMPTY
     .rd_block      (),
+    .wr_hold       (),
     .line_held     (),
     // verilator lint_on PINCONNECTEMPTY
     .rd_data_valid (wb_rd_data_valid),
@@ -613,6 +615,7 @@ module alp_port
     .rd_beat       (rb_rd_beat),
     .rd_ready      (rb_rd_ready),
     .rd_block      (rb_rd_block),
+    .wr_hold       (rb_wr_hold),
     .line_held     (rb_line_held),
     .rd_data_valid (rb_rd_data_valid),
     .rd_data       (rb_rd_data)
@@ -712,6 +715,7 @@ module alp_port
     .rb_rd_beat        (rb_rd_beat),
     .rb_rd_ready       (rb_rd_ready),
     .rb_rd_block       (rb_rd_block),
+    .rb_wr_hold        (rb_wr_hold),
     .rb_line_held      (rb_line_held),
     .rb_rd_data_valid  (rb_rd_data_valid),
     .rb_rd_data        (rb_rd_data),
