@@ -175,33 +175,35 @@ data flits, so the link format carries at most 28.4 bytes of write data a
 cycle, although the port takes 32 bytes of flit every cycle.
 
 The port sends one egress flit in every cycle in which it holds an egress
-credit and a flit is owed. A flit is owed in the cases below.
+credit and a flit is owed. A completion waits from the edge T at which its
+acknowledge, or the last beat of its read data, was accepted on
+``fab_rsp``. A flit is owed in the cases below.
 
 =====================================================  =====================================
 Case                                                   Flit owed
 =====================================================  =====================================
 header sent, data flits of its read slots still to go  the next data flit
-no header in progress, a completion has waited 20      a header
+no header in progress, a completion has waited 10      a header, unless rule 1 below holds
 cycles or more
 =====================================================  =====================================
 
-The 20 cycles are a measured figure, not a proven bound. In mixed random
-traffic (32-byte to 128-byte reads and writes, fabric round trips of 16 to
-24 cycles) the longest wait seen in a cycle without a flit was 18 cycles.
-
-A completion waits from the cycle after its acknowledge, or the last beat of
-its read data, was accepted on ``fab_rsp``. A read whose last beat is held by
-the read buffer (Specification, section 3.8) waits from the cycle after that
-beat is written to its bank. A header with read data is sent only once its
-first data flit can follow in the next cycle, so a 32-byte read that hits on
-an idle port gives its header at edge T+8 and its data flit at edge T+9,
-where T is the edge at which its beat was accepted on ``fab_rsp``.
+On an idle port a write's header is on ``lnk_tx`` at edge T+5. A read's
+header is at edge T+6 and its first data flit at edge T+7, since a header
+with read data is sent in the cycle in which its first data beat is read
+from the read buffer. The figure of 10 cycles adds to the read's 6 cycles
+three cycles in which three more completions can be packed behind it, and
+one cycle for reading the first beat of a read packed last. A read with a
+beat in the read buffer's hold queue (Specification, section 3.8) is packed
+only once that beat has been written to its bank, and it waits from then.
 
 Two rules leave cycles without a flit while completions wait.
 
-1. Completions are packed into headers at one a cycle, four to a header. While
-   only completions without data flits wait, a header therefore leaves once
-   in every four cycles, and the completion rate stays at one a cycle.
+1. Completions are packed into headers at one a cycle, four to a header, and
+   a header is held while it has fewer than four and another completion is
+   ready. While only completions without data flits wait, a header leaves
+   once in every four cycles, and the completion rate stays at one a cycle.
+   The link is then idle for three cycles between headers, or four when the
+   last completion packed into the next header is a read.
 2. The read buffer holds ``TRACKER_ENTRIES`` / 4 + 2 fills (13 with 44
    entries, 18 with 64). A run of read data for one bank adds one held fill
    for every flit that the link reads from that bank during the run, which

@@ -442,18 +442,18 @@ interface. Any other beat is dropped and recorded in ``ERR_STATUS``.
 
 Completions are packed into response headers of up to four slots, taking the
 lowest DONE entry whose write data has all arrived and whose read data is
-all in the banks of the read buffer. A read is therefore not picked while
-its last beat sits in the fill register or in the read buffer's hold queue
-(``line_held``). A header is sent when it holds four
-slots or when no further entry is waiting, and a header with read data only
-once its first data flit has arrived from the read buffer, so that the data
-flits follow it without a gap. The data flits of its
-read slots with status 0 or 2 follow from the read buffer through a prefetch
-queue of a few flits, so that a flit leaves each cycle while credits last. In
-revision 1.0 a read keeps off the bank that read data writes in that cycle,
-and the buffer always accepts it. In revision 1.1 a read keeps off only the
-banks that the read buffer closes (section 3.8). Since no held beat is ever
-listed, the buffer refuses no read of the egress. An entry is released once its last flit, or the header when it has no data, has
+all in the banks of the read buffer. A read is not picked while a beat of it
+waits in the hold queue (``line_held``) or joins the queue in that cycle
+(``wr_hold``), so the read buffer never refuses a read of the egress. A
+header is sent when it holds four slots or when no further entry is waiting,
+and a header with read data only in the cycle in which its first data beat
+is read, so that its data flits follow it without a gap. The data flits of
+its read slots with status 0 or 2 follow from the read buffer through a
+prefetch queue of eight flits, so that a flit leaves each cycle while
+credits last. In revision 1.0 a read keeps off the bank that read data
+writes in that cycle, and the buffer always accepts it. In revision 1.1 a
+read keeps off only the banks that the read buffer closes (section 3.8). An
+entry is released once its last flit, or the header when it has no data, has
 been sent. One flit is sent for each egress credit, and the credit counter
 (6 bits) is zero after reset.
 
