@@ -33,7 +33,7 @@ OPENROAD := openroad -exit -no_init -threads $(THREADS)
 KIT_LIBS := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 
 .PHONY: all synth floorplan pdn scan gplace stitch place congestion early paths \
-        check-floorplan check-floorplan-bad clean FORCE
+        check-floorplan check-floorplan-bad bench-64 clean FORCE
 
 all: place
 
@@ -139,6 +139,52 @@ check-floorplan-bad: $(FLOORPLAN_ODB)
 	  fi; \
 	  echo "check_floorplan failed on the case $$case, as expected"; \
 	done
+
+# ----------------------------------------------------------------------------
+# Bench with 64 tracker entries
+# ----------------------------------------------------------------------------
+
+# The bench overrides no parameter, so the runs that hold the directed cases
+# are built against a copy of rtl/ whose top defaults to 64 entries. The
+# Verilator flags are those of sign-off's bench build.
+BENCH64_DIR    := $(BUILD)/bench_64
+BENCH64_KIT    := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+BENCH64_DESIGN := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+BENCH64_BENCH  := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
+BENCH64_RUNS   := inval,unrelated_inval fault,fault_boundary credits,bank_conflict,egress_gaps \
+                  regs,stray_response tracker_full,lost_flit
+BENCH64_FLAGS  := --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
+                  -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL -DUNIT_DELAY= \
+                  --x-initial unique --x-assign unique -j 3
+
+bench-64:
+	rm -rf $(BENCH64_DIR)
+	mkdir -p $(BENCH64_DIR)/rtl
+	cp rtl/*.sv $(BENCH64_DIR)/rtl/
+	sed -i 's/^\(  parameter int TRACKER_ENTRIES = \)[0-9]*$$/\164/' $(BENCH64_DIR)/rtl/alp_port.sv
+	grep -q '^  parameter int TRACKER_ENTRIES = 64$$' $(BENCH64_DIR)/rtl/alp_port.sv
+	perl scripts/asap7_cell_models.pl "L" "ICGx1" \
+	  $(BENCH64_KIT)/asap7sc7p5t_{AO,INVBUF,OA,SEQ,SIMPLE}_RVT_TT_*.v $(BENCH64_KIT)/empty.v > $(BENCH64_DIR)/cells.v
+	verilator $(BENCH64_FLAGS) --top-module alp_port_tb --Mdir $(BENCH64_DIR)/obj -o ../bench \
+	  sim/fakeram_256x128.sv sim/fakeram7_64x256.sv $(BENCH64_DIR)/cells.v \
+	  $(patsubst rtl/%,$(BENCH64_DIR)/rtl/%,$(BENCH64_DESIGN)) $(BENCH64_BENCH) \
+	  > $(BENCH64_DIR)/build.log 2>&1 || { tail -n 20 $(BENCH64_DIR)/build.log; exit 1; }
+	@failed=0; \
+	for run in $(BENCH64_RUNS); do \
+	  log=$(BENCH64_DIR)/$$run.log; \
+	  status=0; \
+	  timeout 600 $(BENCH64_DIR)/bench +verilator+seed+1 $$(echo "+test=$$run" | sed 's/,/ +/g') +period_ns=1.111 \
+	    > $$log 2>&1 || status=$$?; \
+	  verdict=$$(grep -o 'BENCH [A-Z]*' $$log | tail -n 1); \
+	  if [ $$status -eq 0 ] && [ "$$verdict" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $$log; then \
+	    result=pass; \
+	  else \
+	    result=FAIL; failed=$$((failed + 1)); \
+	  fi; \
+	  printf '%-44s %-5s %s\n' "$$run" $$result "$$(grep -c '^ERROR' $$log) errors, exit $$status"; \
+	done; \
+	echo "bench-64: $$failed of $(words $(BENCH64_RUNS)) runs failed with 64 tracker entries"; \
+	test $$failed -eq 0
 
 clean:
 	rm -rf $(BUILD)

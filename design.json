@@ -60,14 +60,14 @@
       "+test=workload",
       "+test=basic",
       "+test=same_page",
-      "+test=inval",
-      "+test=fault",
-      "+test=credits +bank_conflict",
+      "+test=inval +unrelated_inval",
+      "+test=fault +fault_boundary",
+      "+test=credits +bank_conflict +egress_gaps",
       "+test=backpressure",
-      "+test=tracker_full",
+      "+test=tracker_full +lost_flit",
       "+test=core_reset",
       "+test=apb_reset",
-      "+test=regs",
+      "+test=regs +stray_response",
       "+test=random +seed=1"
     ]
   },

@@ -75,6 +75,7 @@ module alp_fabric_model
   bit         wd_pending         = '0;
   bit [256:0] wd_fields          = '0;
   int         walk_replies_taken = '0;
+  longint     walk_reply_cycle   = -1;
 
   function automatic int find_response(int id);
     foreach (responses[i])
@@ -381,6 +382,7 @@ module alp_fabric_model
     if (responses[index].opcode == 2'd2 && !responses[index].bogus) begin
       walk_taken(responses[index].map_index, responses[index].walk_time);
       walk_replies_taken++;
+      walk_reply_cycle = cycle;
       block_count = fab_req_block_after_walk;
     end
     if (responses[index].sent == responses[index].beats) begin

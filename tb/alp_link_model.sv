@@ -26,6 +26,8 @@ module alp_link_model
   int         rx_slot1[$];
   int         rx_credits    = '0;
   int         rx_credit_max = '0;
+  int         rx_force      = '0;
+  int         rx_lost       = '0;
 
   int header_queue[$];
 
@@ -133,12 +135,36 @@ module alp_link_model
         end
         void'(rx_slot0.pop_front());
         void'(rx_slot1.pop_front());
+      end else if (rx_force > 0 && rx_credits == 0 && rx_queue.size() > 0) begin
+        send_lost();
       end else begin
         lnk_rx_valid <= 1'b0;
         lnk_rx_flit  <= {8{$urandom}};
       end
     end
   end
+
+  // A header sent without a credit. The port must drop it, so its commands
+  // are forgotten. Only headers of reads are sent this way, because the data
+  // flits of a lost write would reach the port as headers.
+  function automatic void send_lost();
+    int dtags[2];
+    dtags[0] = rx_slot0.pop_front();
+    dtags[1] = rx_slot1.pop_front();
+    lnk_rx_valid <= 1'b1;
+    lnk_rx_flit  <= rx_queue.pop_front();
+    rx_force--;
+    rx_lost++;
+    foreach (dtags[i]) begin
+      if (dtags[i] == -2 || (dtags[i] >= 0 && data_flits(commands[dtags[i]].opcode, commands[dtags[i]].size) > 0))
+        fail("bench: a flit without a credit must be a header of reads");
+      if (dtags[i] >= 0) begin
+        if (trace)
+          note($sformatf("dtag %0d sent without a credit", dtags[i]));
+        command_lost(dtags[i]);
+      end
+    end
+  endfunction
 
   // ---------------------------------------------------------------------------
   // Egress credits
@@ -171,6 +197,9 @@ module alp_link_model
   int slot_flits[$];
   int data_beat     = '0;
 
+  longint header_cycle[int];
+  longint last_data_cycle[int];
+
   always @(posedge clk) begin
     if (!rst_n) begin
       tx_granted = 0;
@@ -178,7 +207,9 @@ module alp_link_model
       slot_dtag.delete();
       slot_flits.delete();
       data_beat  = 0;
+      gap_reset();
     end else begin
+      gap_check();
       if (lnk_tx_valid) begin
         tx_used++;
         count_tx_flits++;
@@ -200,6 +231,7 @@ module alp_link_model
     for (int i = 0; i < 4; i++) begin
       if (flit[64*i]) begin
         any   = 1;
+        header_cycle[int'(flit[64*i+5 +: 16])] = cycle;
         if (trace)
           note($sformatf("response dtag %0d status %0d", flit[64*i+5 +: 16], flit[64*i+21 +: 2]));
         flits = response_slot(flit[64*i +: 64]);
@@ -222,12 +254,95 @@ module alp_link_model
     count_tx_data++;
     response_data(slot_dtag[0], data_beat, flit);
     data_beat++;
+    last_data_cycle[slot_dtag[0]] = cycle;
     if (data_beat == slot_flits[0]) begin
       response_done(slot_dtag[0]);
       void'(slot_dtag.pop_front());
       void'(slot_flits.pop_front());
       data_beat = 0;
     end
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Egress flits owed
+  // ---------------------------------------------------------------------------
+  // Once a header has been sent, its data flits must follow in consecutive
+  // cycles while the port holds a credit. A credit is counted as held only
+  // CREDIT_LAG cycles after its pulse, which covers the port's credit input
+  // pipeline with room to spare. With HEADER_OWED_CYCLES set, a header is
+  // also owed in every cycle once a completion's fabric response ended that
+  // many cycles earlier; a negative value leaves the header rule unchecked.
+  localparam int CREDIT_LAG         = 8;
+  localparam int HEADER_OWED_CYCLES = -1;
+
+  int     granted_history[$];
+  longint gap_cycles   = '0;
+  int     gap_longest  = '0;
+  int     gap_length   = '0;
+  int     gap_dtag     = -1;
+  longint gap_start    = -1;
+  int     gap_reports  = '0;
+
+  function automatic void gap_reset();
+    granted_history.delete();
+    gap_length = 0;
+    gap_dtag   = -1;
+  endfunction
+
+  function automatic int credits_held();
+    int settled;
+    granted_history.push_back(tx_granted);
+    if (granted_history.size() <= CREDIT_LAG)
+      return 0;
+    settled = granted_history.pop_front();
+    return settled - tx_used;
+  endfunction
+
+  function automatic bit header_owed();
+    if (HEADER_OWED_CYCLES < 0)
+      return 0;
+    foreach (commands[d])
+      if (commands[d].fab_done && commands[d].fab_done_cycle <= cycle - HEADER_OWED_CYCLES
+          && !(header_cycle.exists(d) && header_cycle[d] > commands[d].fab_done_cycle))
+        return 1;
+    return 0;
+  endfunction
+
+  // A gap is reported once it ends, with its length, and the first few are
+  // printed. Every gap counts as an error.
+  function automatic void gap_check();
+    bit owed;
+    bit data_owed = slot_dtag.size() > 0;
+    owed = credits_held() > 0 && (data_owed || header_owed());
+    if (owed && !lnk_tx_valid) begin
+      if (gap_length == 0) begin
+        gap_start = cycle;
+        gap_dtag  = data_owed ? slot_dtag[0] : -1;
+      end
+      gap_length++;
+      gap_cycles++;
+      return;
+    end
+    if (gap_length > 0) begin
+      if (gap_length > gap_longest)
+        gap_longest = gap_length;
+      if (gap_reports < 8) begin
+        if (gap_dtag >= 0)
+          fail($sformatf("egress: no flit for %0d cycles from cycle %0d with data flit %0d of dtag %0d owed",
+                         gap_length, gap_start, data_beat, gap_dtag));
+        else
+          fail($sformatf("egress: no flit for %0d cycles from cycle %0d with a header owed", gap_length, gap_start));
+        gap_reports++;
+      end else
+        errors++;
+      gap_length = 0;
+    end
+  endfunction
+
+  function automatic void gap_summary();
+    if (gap_cycles > 0)
+      $display("egress: %0d cycles without a flit while one was owed, longest gap %0d cycles", gap_cycles,
+               gap_longest);
   endfunction
 
 endmodule

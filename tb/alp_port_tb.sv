@@ -321,6 +321,7 @@ module alp_port_tb;
   end
 
   function automatic void finish_run();
+    u_link.gap_summary();
     $display("FIGURE cycles %0d", cycle);
     if (errors == 0)
       $display("BENCH PASS");
@@ -1324,6 +1325,118 @@ module alp_port_tb;
     send_random(pages, 30, 40);
     wait_idle("completion order");
     fab_invdone_ready_pct = 100;
+
+    if ($test$plusargs("unrelated_inval"))
+      inval_unrelated();
+  endtask
+
+  // A walk reply and an invalidation of another PASID's page, accepted from
+  // one cycle apart to six. The walk's page is not covered, so its reply must
+  // be installed and the walk sent once.
+  task automatic inval_reply_offsets(bit [19:0] pasid, bit [19:0] other_pasid, bit [51:0] other_page);
+    bit seen_next = 0;
+    for (int offset = -1; offset <= 6; offset++) begin
+      int     fresh;
+      int     replies;
+      longint walks_sent;
+      longint apart;
+      fresh          = map_page(pasid, page_at(pasid, 200 + offset, 44'h5D), 2'd0, 1, 1);
+      fab_walk_min   = 5;
+      fab_walk_max   = 5;
+      fab_hold_walks = 1;
+      walks_sent     = count_fab_walk;
+      send(command_in(fresh, 2'd1, 2'd0));
+      for (int t = 0; t < 200 && count_fab_walk == walks_sent; t++)
+        tick();
+      tick(10);
+
+      // Both are presented one cycle after they are released
+      replies = u_fabric.walk_replies_taken;
+      @(negedge clk);
+      if (offset < 0) begin
+        u_inval.send(2'd0, other_pasid, other_page, 2'd0);
+        repeat (-offset)
+          @(negedge clk);
+        fab_hold_walks = 0;
+      end else begin
+        fab_hold_walks = 0;
+        repeat (offset)
+          @(negedge clk);
+        u_inval.send(2'd0, other_pasid, other_page, 2'd0);
+      end
+      for (int t = 0; t < 200 && (u_fabric.walk_replies_taken == replies || u_inval.backlog() > 0); t++)
+        tick();
+      tick(2);
+      apart = invals[invals.size() - 1].accept - u_fabric.walk_reply_cycle;
+      if (apart == 1)
+        seen_next = 1;
+      wait_idle("reply beside an unrelated invalidation");
+      note($sformatf("unrelated invalidation accepted %0d cycles after the walk reply, %0d walks",
+                     apart, walk_count(pasid, maps[fresh].ea_base)));
+      expect_walks("reply beside an unrelated invalidation", pasid, maps[fresh].ea_base, 1, 1);
+    end
+    if (!seen_next)
+      fail("unrelated invalidation: no case accepted the invalidation one cycle after the walk reply");
+  endtask
+
+  // Page invalidations of another PASID back to back, one accepted about
+  // every nine cycles, while misses arrive every 20 cycles beside hits. Every
+  // command must be answered within STREAM_LIMIT cycles of its header, which
+  // is a few walk round trips of 40 cycles.
+  localparam int STREAM_LIMIT = 300;
+
+  task automatic inval_unrelated();
+    int        warm_pages[$];
+    int        dtags[$];
+    int        first_page;
+    int        late     = 0;
+    longint    longest  = 0;
+    longint    answered[int];
+    bit [19:0] pasid       = 20'h0_4A11;
+    bit [19:0] other_pasid = 20'h0_4A12;
+    bit [51:0] other_page  = page_at(20'h0_4A12, 7, 44'h5C);
+
+    inval_reply_offsets(pasid, other_pasid, other_page);
+
+    for (int i = 0; i < 4; i++)
+      warm_pages.push_back(map_page(pasid, page_at(pasid, 60 + i, 44'h5E), 2'd0, 1, 1));
+    warm(warm_pages);
+    fab_walk_min = 40;
+    fab_walk_max = 40;
+    for (int i = 0; i < 400; i++)
+      u_inval.send(2'd0, other_pasid, other_page, 2'd0);
+    tick(30);
+
+    first_page = map_page(pasid, page_at(pasid, 70, 44'h5E), 2'd0, 1, 1);
+    dtags.push_back(command_in(first_page, 2'd1, 2'd0));
+    send(dtags[0]);
+    for (int t = 0; u_inval.backlog() > 0 || dtags.size() > answered.size(); t++) begin
+      if (t % 20 == 19 && u_inval.backlog() > 0 && dtags.size() < 360) begin
+        int fresh = map_page(pasid, page_at(pasid, 71 + dtags.size() / 2, 44'h5E), 2'd0, 1, 1);
+        dtags.push_back(command_in(pick(warm_pages), 2'd1, 2'd0));
+        dtags.push_back(command_in(fresh, 2'd1, 2'd0));
+        send(dtags[dtags.size() - 2], dtags[dtags.size() - 1]);
+      end
+      tick();
+      foreach (dtags[i])
+        if (!answered.exists(dtags[i]) && header_sent.exists(dtags[i]) && !commands.exists(dtags[i])) begin
+          answered[dtags[i]] = cycle;
+          if (cycle - header_sent[dtags[i]] > longest)
+            longest = cycle - header_sent[dtags[i]];
+          if (cycle - header_sent[dtags[i]] > STREAM_LIMIT)
+            late++;
+        end
+      if (t > 20000) begin
+        fail("unrelated invalidations: commands still unanswered 20000 cycles into the stream");
+        break;
+      end
+    end
+    note($sformatf("unrelated invalidations: %0d commands, first miss walked %0d times, longest %0d cycles",
+                   dtags.size(), walk_count(pasid, maps[first_page].ea_base), longest));
+    if (late > 0)
+      fail($sformatf("unrelated invalidations: %0d of %0d commands answered more than %0d cycles after the header, longest %0d",
+                     late, dtags.size(), STREAM_LIMIT, longest));
+    wait_idle("unrelated invalidations");
   endtask
 
   // ---------------------------------------------------------------------------
@@ -1435,6 +1548,60 @@ module alp_port_tb;
     for (int i = 0; i < 6; i++)
       send_random(pages, 16, 50, 20);
     wait_idle("malformed mix");
+
+    if ($test$plusargs("fault_boundary"))
+      fault_boundary();
+  endtask
+
+  // A fault reply accepted at edge F while the page gets its mapping, and
+  // reads of the page whose headers are sampled at F, F + 1 and F + 2. Each
+  // left the ingress queue after the fault reply was accepted, so each must
+  // walk again and complete with status 0. The rounds put the reads in slot
+  // 0, in slot 1, and make them 64 bytes.
+  task automatic fault_boundary();
+    bit [19:0] pasid = 20'h0_0F1F;
+    for (int round = 0; round < 3; round++) begin
+      bit [51:0] hole = page_at(pasid, 60 + round, 44'h9B);
+      int        dtags[3];
+      int        mapped;
+      int        replies;
+      longint    walks_sent;
+      longint    reply;
+
+      fab_walk_min   = 10;
+      fab_walk_max   = 10;
+      fab_walk_early = 1;
+      fab_hold_walks = 1;
+      walks_sent     = count_fab_walk;
+      send(command_new(2'd1, 2'd0, pasid, {hole, 12'h040}));
+      for (int t = 0; t < 200 && count_fab_walk == walks_sent; t++)
+        tick();
+      fab_walk_early = 0;
+      tick(20);
+      mapped = map_page(pasid, hole, 2'd0, 1, 1);
+
+      // The reply and the first header are both presented at the next edge
+      replies = u_fabric.walk_replies_taken;
+      @(negedge clk);
+      fab_hold_walks = 0;
+      for (int k = 0; k < 3; k++) begin
+        dtags[k] = command_at(mapped, 2'd1, round == 2 ? 2'd1 : 2'd0, 12'(256 * k));
+        if (round == 1)
+          send(-1, dtags[k]);
+        else
+          send(dtags[k]);
+        @(negedge clk);
+      end
+      for (int t = 0; t < 200 && u_fabric.walk_replies_taken == replies; t++)
+        tick();
+      reply = u_fabric.walk_reply_cycle;
+      for (int k = 0; k < 3; k++)
+        if (!header_sent.exists(dtags[k]) || header_sent[dtags[k]] != reply + k)
+          fail($sformatf("fault boundary: header of dtag %0d not sampled at F + %0d (F is cycle %0d)",
+                         dtags[k], k, reply));
+      wait_idle("fault boundary");
+      expect_walks("fault boundary", pasid, hole, 2, 2);
+    end
   endtask
 
   // ---------------------------------------------------------------------------
@@ -1548,6 +1715,9 @@ module alp_port_tb;
     // buffer holds fill data (Known misses in the testbench notes)
     if ($test$plusargs("bank_conflict"))
       credits_bank_conflict(22, 22, 108, "", 0, 4);
+
+    if ($test$plusargs("egress_gaps"))
+      egress_gaps();
 
     // Read buffer hold queue cases, each on request
     if ($value$plusargs("bank_run=%d", run_reads))
@@ -1851,6 +2021,80 @@ module alp_port_tb;
     end
   endtask
 
+  // Data flits right after their header. An isolated read of each size on
+  // an idle port with 63 credits, then runs of read data for one bank. In a
+  // run, each of N held 128-byte reads first sends its beats ahead of the one
+  // in bank b, then N beats for bank b follow one a cycle, one from each
+  // read, and then the rest. N goes from 30 to the tracker size measured at
+  // the start. The link monitor reports every gap inside a response.
+  task automatic egress_gaps();
+    int pages[$];
+    int entries;
+
+    for (int i = 0; i < 8; i++)
+      pages.push_back(map_page(20'h0_C4EE, page_at(20'h0_C4EE, 170 + i, 44'h4), 2'd0, 1, 1));
+    lnk_tx_mode = 0;
+    warm(pages);
+    measure_tracker(pages, entries);
+
+    for (int round = 0; round < 4; round++) begin
+      int       dtag;
+      bit [1:0] size = round < 3 ? 2'(round) : 2'd2;
+      tick(100);
+      dtag = command_in(pages[round], 2'd1, size);
+      if (round < 3)
+        send(dtag);
+      else
+        send(-1, dtag);
+      wait_idle("header and data");
+      if (!u_link.header_cycle.exists(dtag) || !u_link.last_data_cycle.exists(dtag))
+        fail($sformatf("header and data: no response seen for dtag %0d", dtag));
+      else if (u_link.last_data_cycle[dtag] - u_link.header_cycle[dtag] != longint'(1 << size))
+        fail($sformatf("header and data: %0d-byte read, header in cycle %0d, last of %0d data flits in cycle %0d",
+                       32 << size, u_link.header_cycle[dtag], 1 << size, u_link.last_data_cycle[dtag]));
+    end
+
+    for (int reads = 30; reads <= entries; reads++) begin
+      int     bank = reads % 4;
+      int     dtags[$];
+      longint gaps_before = u_link.gap_cycles;
+
+      u_link.gap_longest = 0;
+      for (int i = 0; i < reads; i++) begin
+        dtags.push_back(command_at(pages[i % 8], 2'd1, 2'd2, 12'(128 * (i / 8))));
+        fab_held[dtags[i]] = 1;
+        send(dtags[i]);
+      end
+      tick(2);
+      for (int t = 0; t < 2000; t++) begin
+        bit all = 1;
+        foreach (dtags[i])
+          all &= commands.exists(dtags[i]) && commands[dtags[i]].issued;
+        if (all)
+          break;
+        tick();
+      end
+      tick(30);
+
+      foreach (dtags[i])
+        if (!commands.exists(dtags[i]) || !commands[dtags[i]].issued)
+          fail($sformatf("bank run: dtag %0d did not reach the fabric", dtags[i]));
+        else
+          repeat ((bank - int'(commands[dtags[i]].fab_tag[1:0]) + 4) % 4)
+            fab_beat_order.push_back(dtags[i]);
+      foreach (dtags[i])
+        fab_beat_order.push_back(dtags[i]);
+      for (int t = 0; t < 2000 && fab_beat_order.size() > 0; t++)
+        tick();
+      fab_beat_order.delete();
+      fab_held.delete();
+      wait_idle("bank run");
+      if (u_link.gap_cycles != gaps_before)
+        fail($sformatf("bank run of %0d beats on bank %0d: %0d cycles without an owed flit, longest gap %0d",
+                       reads, bank, u_link.gap_cycles - gaps_before, u_link.gap_longest));
+    end
+  endtask
+
   // ---------------------------------------------------------------------------
   // backpressure
   // ---------------------------------------------------------------------------
@@ -2096,6 +2340,51 @@ module alp_port_tb;
     measure_tracker(pages, again);
     if (again != entries)
       fail($sformatf("tracker held %0d commands at the end of the run, %0d at its start", again, entries));
+
+    if ($test$plusargs("lost_flit"))
+      lost_flit(pages, entries);
+  endtask
+
+  // Every tracker entry holds a read whose response is held, eight headers
+  // fill the ingress queue, and the link then sends a header of two reads
+  // without a credit. The port must drop it and return no credit for it, so
+  // the link holds exactly eight credits again once the port has drained.
+  task automatic lost_flit(int pages[$], int entries);
+    int     lost_page;
+    int     lost[2];
+    int     count = entries + 16;
+    longint credits_before;
+    int     lost_before;
+
+    lost_page    = map_page(20'h0_7E7F, page_at(20'h0_7E7F, 3, 44'h8A), 2'd0, 1, 1);
+    fab_hold_rsp = 1;
+    for (int i = 0; i < count; i += 2)
+      if (i + 1 < count)
+        send(command_in(pick(pages), 2'd1, 2'd0), command_in(pick(pages), 2'd1, 2'd0));
+      else
+        send(command_in(pick(pages), 2'd1, 2'd0));
+    tick(400);
+    if (u_link.rx_credits != 0 || u_link.rx_queue.size() != 0)
+      fail($sformatf("lost flit: link holds %0d credits and %0d flits with the port full, expected none",
+                     u_link.rx_credits, u_link.rx_queue.size()));
+
+    credits_before  = count_rx_credits;
+    lost_before     = u_link.rx_lost;
+    lost[0]         = command_at(lost_page, 2'd1, 2'd0, 12'h000);
+    lost[1]         = command_at(lost_page, 2'd1, 2'd1, 12'h040);
+    u_link.rx_force = 1;
+    send(lost[0], lost[1]);
+    tick(100);
+    if (u_link.rx_lost != lost_before + 1)
+      fail("lost flit: the link did not send the header without a credit");
+    fab_hold_rsp = 0;
+    wait_idle("lost flit");
+    tick(20);
+    if (count_rx_credits - credits_before != 8 || u_link.rx_credits != 8)
+      fail($sformatf("lost flit: %0d credits returned after the lost header, link holds %0d, expected 8 and 8",
+                     count_rx_credits - credits_before, u_link.rx_credits));
+    else
+      note("lost flit: 8 credits returned for the 8 queued flits, none for the lost one");
   endtask
 
   // ---------------------------------------------------------------------------
@@ -2494,6 +2783,39 @@ module alp_port_tb;
     send(command_in(fresh, 2'd1, 2'd0));
     wait_idle("cache enabled");
     expect_walks("reply taken while enabled", pasid, maps[fresh].ea_base, 3, 3);
+
+    if ($test$plusargs("stray_response"))
+      stray_response(pages);
+  endtask
+
+  // An acknowledge, then a read data beat with fab_rsp_last, for the tag of
+  // a hit whose request fab_req has not accepted. The beat must be dropped
+  // and set ERR_STATUS bit 1, and the command must be answered only after
+  // its real response, which the scoreboard checks.
+  task automatic stray_response(int pages[$]);
+    for (int round = 0; round < 4; round++) begin
+      bit [1:0] opcode = round % 2 == 0 ? 2'd2 : 2'd1;
+      int       dtag;
+      bit [6:0] tag;
+
+      u_apb.expect_write(REG_ERR_STATUS, 32'h7, 4'hF);
+      u_apb.expect_read(REG_ERR_STATUS, 32'h0, 32'h7);
+      fab_req_block = 1;
+      dtag = command_in(pages[round], opcode, 2'(round / 2 * 2));
+      send(dtag);
+      for (int t = 0; t < 200 && !fab_req_valid; t++)
+        tick();
+      tag = fab_req_tag;
+      tick(10);
+      u_fabric.inject(opcode == 2'd2 ? 2'd1 : 2'd0, tag, 2'd0);
+      tick(40);
+      if (!commands.exists(dtag))
+        fail($sformatf("stray response: dtag %0d answered before fab_req accepted its request", dtag));
+      u_apb.expect_read(REG_ERR_STATUS, 32'h2, 32'h7);
+      fab_req_block = 0;
+      wait_idle("stray response");
+    end
+    u_apb.expect_write(REG_ERR_STATUS, 32'h7, 4'hF);
   endtask
 
   // ---------------------------------------------------------------------------

@@ -223,6 +223,7 @@ package alp_ref_pkg;
     bit          fab_error;
     bit          issued;
     bit          fab_done;
+    longint      fab_done_cycle;
     bit [6:0]    fab_tag;
     int          map_index;
     longint      trans_time;
@@ -294,6 +295,7 @@ package alp_ref_pkg;
     c.fab_error     = 0;
     c.issued        = 0;
     c.fab_done      = 0;
+    c.fab_done_cycle = -1;
     c.fab_tag       = '0;
     c.map_index     = -1;
     c.trans_time    = -1;
@@ -306,6 +308,20 @@ package alp_ref_pkg;
   function automatic void command_arrives(int dtag);
     if (commands.exists(dtag) && commands[dtag].expect_status == 2'd0)
       order_queue.push_back(dtag);
+  endfunction
+
+  // A command in a flit that the link sent without a credit is lost, and
+  // must reach neither the fabric nor the link.
+  function automatic void command_lost(int dtag);
+    if (!commands.exists(dtag))
+      return;
+    commands.delete(dtag);
+    expected_entry.delete(dtag);
+    foreach (order_queue[i])
+      if (order_queue[i] == dtag) begin
+        order_queue.delete(i);
+        break;
+      end
   endfunction
 
   function automatic void command_build_all();
@@ -572,8 +588,9 @@ package alp_ref_pkg;
   function automatic void fabric_done(int dtag, bit error);
     if (!commands.exists(dtag))
       return;
-    commands[dtag].fab_done  = 1;
-    commands[dtag].fab_error = error;
+    commands[dtag].fab_done       = 1;
+    commands[dtag].fab_done_cycle = cycle;
+    commands[dtag].fab_error      = error;
   endfunction
 
   // ---------------------------------------------------------------------------
