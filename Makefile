@@ -181,7 +181,7 @@ bench-64:
 	  else \
 	    result=FAIL; failed=$$((failed + 1)); \
 	  fi; \
-	  printf '%-44s %-5s %s\n' "$$run" $$result "$$(grep -c '^ERROR' $$log) errors, exit $$status"; \
+	  printf '%-44s %-5s %s\n' "$$run" $$result "$$(grep -c '^ERROR' $$log) error lines, exit $$status"; \
 	done; \
 	echo "bench-64: $$failed of $(words $(BENCH64_RUNS)) runs failed with 64 tracker entries"; \
 	test $$failed -eq 0

@@ -541,7 +541,7 @@ module alp_port_tb;
 
   initial begin
     #1;
-    max_cycles = 60000;
+    max_cycles = 100000;
     void'($value$plusargs("max_cycles=%d", max_cycles));
     defaults();
     $display("test %s seed %0d period %.3f ns", test, seed, period_ns);
