@@ -266,22 +266,32 @@ module alp_link_model
   // ---------------------------------------------------------------------------
   // Egress flits owed
   // ---------------------------------------------------------------------------
-  // Once a header has been sent, its data flits must follow in consecutive
-  // cycles while the port holds a credit. A credit is counted as held only
-  // CREDIT_LAG cycles after its pulse, which covers the port's credit input
-  // pipeline with room to spare. With HEADER_OWED_CYCLES set, a header is
-  // also owed in every cycle once a completion's fabric response ended that
-  // many cycles earlier; a negative value leaves the header rule unchecked.
+  // A flit is owed in every cycle in which the port holds a credit and either
+  // data flits of a sent header remain, or no header is in progress and a
+  // write was acknowledged more than HEADER_OWED_CYCLES cycles earlier
+  // without a header since. Reads are left out of the header rule, because
+  // a read whose last beat is held in the read buffer waits only from the
+  // cycle in which that beat is written, which is not seen at the pins.
+  // While no read waits for its header, completions are packed at one a
+  // cycle, so gaps of up to PACKING_GAP cycles pass. A credit is counted as
+  // held only CREDIT_LAG cycles after its pulse, which covers the port's
+  // credit input registers with room to spare.
   localparam int CREDIT_LAG         = 8;
-  localparam int HEADER_OWED_CYCLES = -1;
+  localparam int HEADER_OWED_CYCLES = 20;
+  localparam int PACKING_GAP        = 3;
 
   int     granted_history[$];
-  longint gap_cycles   = '0;
-  int     gap_longest  = '0;
-  int     gap_length   = '0;
-  int     gap_dtag     = -1;
-  longint gap_start    = -1;
-  int     gap_reports  = '0;
+  longint gap_cycles       = '0;
+  int     gap_longest      = '0;
+  int     gap_longest_case = '0;
+  int     gap_owed_dtag    = -1;
+  longint gap_owed_age     = '0;
+  int     gap_length       = '0;
+  int     gap_tolerance    = '0;
+  int     gap_dtag         = -1;
+  longint gap_start        = -1;
+  int     gap_reports      = '0;
+  int     owed_dtag        = -1;
 
   function automatic void gap_reset();
     granted_history.delete();
@@ -298,45 +308,85 @@ module alp_link_model
     return settled - tx_used;
   endfunction
 
-  function automatic bit header_owed();
-    if (HEADER_OWED_CYCLES < 0)
+  // 0 when no header is owed, 1 when one is owed and no read waits for its
+  // header, 2 when one is owed and a read waits. Every array read is
+  // guarded by its own if, because the simulator may evaluate both sides of
+  // a condition, and reading a missing entry of an associative array
+  // creates it.
+  function automatic int header_owed();
+    bit     owed       = 0;
+    bit     read_waits = 0;
+    longint oldest     = -1;
+    owed_dtag = -1;
+    foreach (commands[d]) begin
+      command_t c = commands[d];
+      if (!c.fab_done)
+        continue;
+      if (header_cycle.exists(d))
+        if (header_cycle[d] > c.fab_done_cycle)
+          continue;
+      if (c.opcode == 2'd1) begin
+        read_waits = 1;
+        continue;
+      end
+      if (cycle - c.fab_done_cycle <= HEADER_OWED_CYCLES)
+        continue;
+      owed = 1;
+      if (oldest < 0 || c.fab_done_cycle < oldest) begin
+        oldest    = c.fab_done_cycle;
+        owed_dtag = d;
+      end
+    end
+    if (!owed)
       return 0;
-    foreach (commands[d])
-      if (commands[d].fab_done && commands[d].fab_done_cycle <= cycle - HEADER_OWED_CYCLES
-          && !(header_cycle.exists(d) && header_cycle[d] > commands[d].fab_done_cycle))
-        return 1;
-    return 0;
+    return read_waits ? 2 : 1;
   endfunction
 
-  // A gap is reported once it ends, with its length, and the first few are
-  // printed. Every gap counts as an error.
+  // A gap is judged once it ends. The first eight that fail are printed
+  // with their length, and every one counts as an error.
   function automatic void gap_check();
-    bit owed;
-    bit data_owed = slot_dtag.size() > 0;
-    owed = credits_held() > 0 && (data_owed || header_owed());
+    int  header;
+    int  tolerance;
+    bit  owed;
+    bit  data_owed = slot_dtag.size() > 0;
+    header    = data_owed ? 0 : header_owed();
+    owed      = credits_held() > 0 && (data_owed || header > 0);
+    tolerance = header == 1 ? PACKING_GAP : 0;
     if (owed && !lnk_tx_valid) begin
       if (gap_length == 0) begin
-        gap_start = cycle;
-        gap_dtag  = data_owed ? slot_dtag[0] : -1;
+        gap_start     = cycle;
+        gap_dtag      = data_owed ? slot_dtag[0] : -1;
+        gap_owed_dtag = -1;
+        gap_owed_age  = 0;
+        if (!data_owed && owed_dtag >= 0) begin
+          gap_owed_dtag = owed_dtag;
+          gap_owed_age  = cycle - commands[owed_dtag].fab_done_cycle;
+        end
+        gap_tolerance = tolerance;
+      end else if (tolerance < gap_tolerance) begin
+        gap_tolerance = tolerance;
       end
       gap_length++;
-      gap_cycles++;
       return;
     end
-    if (gap_length > 0) begin
+    if (gap_length > gap_tolerance) begin
+      gap_cycles += gap_length;
       if (gap_length > gap_longest)
         gap_longest = gap_length;
+      if (gap_length > gap_longest_case)
+        gap_longest_case = gap_length;
       if (gap_reports < 8) begin
         if (gap_dtag >= 0)
           fail($sformatf("egress: no flit for %0d cycles from cycle %0d with data flit %0d of dtag %0d owed",
                          gap_length, gap_start, data_beat, gap_dtag));
         else
-          fail($sformatf("egress: no flit for %0d cycles from cycle %0d with a header owed", gap_length, gap_start));
+          fail($sformatf("egress: no flit for %0d cycles from cycle %0d with a header owed to write dtag %0d, acknowledged %0d cycles before",
+                         gap_length, gap_start, gap_owed_dtag, gap_owed_age));
         gap_reports++;
       end else
         errors++;
-      gap_length = 0;
     end
+    gap_length = 0;
   endfunction
 
   function automatic void gap_summary();

@@ -2022,7 +2022,8 @@ module alp_port_tb;
   endtask
 
   // Data flits right after their header. An isolated read of each size on
-  // an idle port with 63 credits, then runs of read data for one bank. In a
+  // an idle port with 63 credits, a backlog of write completions, and runs
+  // of read data for one bank. In a
   // run, each of N held 128-byte reads first sends its beats ahead of the one
   // in bank b, then N beats for bank b follow one a cycle, one from each
   // read, and then the rest. N goes from 30 to the tracker size measured at
@@ -2054,12 +2055,33 @@ module alp_port_tb;
                        32 << size, u_link.header_cycle[dtag], 1 << size, u_link.last_data_cycle[dtag]));
     end
 
+    // Write completions held back by the link, then 63 credits. Headers of
+    // completions without data may leave once in four cycles.
+    begin
+      longint gaps_before;
+      longint headers_before;
+      lnk_tx_mode   = 2;
+      lnk_tx_budget = 0;
+      core_reset();
+      wait_ready();
+      for (int i = 0; i < 40; i += 2)
+        send(command_in(pages[i % 8], 2'd2, 2'd0), command_in(pages[(i + 1) % 8], 2'd2, 2'd0));
+      tick(600);
+      gaps_before    = u_link.gap_cycles;
+      headers_before = count_tx_flits;
+      lnk_tx_mode    = 0;
+      wait_idle("write backlog");
+      if (u_link.gap_cycles != gaps_before)
+        fail($sformatf("write backlog: %0d cycles without an owed header", u_link.gap_cycles - gaps_before));
+      note($sformatf("write backlog: 40 completions in %0d headers", count_tx_flits - headers_before));
+    end
+
     for (int reads = 30; reads <= entries; reads++) begin
       int     bank = reads % 4;
       int     dtags[$];
       longint gaps_before = u_link.gap_cycles;
 
-      u_link.gap_longest = 0;
+      u_link.gap_longest_case = 0;
       for (int i = 0; i < reads; i++) begin
         dtags.push_back(command_at(pages[i % 8], 2'd1, 2'd2, 12'(128 * (i / 8))));
         fab_held[dtags[i]] = 1;
@@ -2069,7 +2091,10 @@ module alp_port_tb;
       for (int t = 0; t < 2000; t++) begin
         bit all = 1;
         foreach (dtags[i])
-          all &= commands.exists(dtags[i]) && commands[dtags[i]].issued;
+          if (!commands.exists(dtags[i]))
+            all = 0;
+          else if (!commands[dtags[i]].issued)
+            all = 0;
         if (all)
           break;
         tick();
@@ -2077,7 +2102,7 @@ module alp_port_tb;
       tick(30);
 
       foreach (dtags[i])
-        if (!commands.exists(dtags[i]) || !commands[dtags[i]].issued)
+        if (!command_issued(dtags[i]) || !commands.exists(dtags[i]))
           fail($sformatf("bank run: dtag %0d did not reach the fabric", dtags[i]));
         else
           repeat ((bank - int'(commands[dtags[i]].fab_tag[1:0]) + 4) % 4)
@@ -2091,7 +2116,7 @@ module alp_port_tb;
       wait_idle("bank run");
       if (u_link.gap_cycles != gaps_before)
         fail($sformatf("bank run of %0d beats on bank %0d: %0d cycles without an owed flit, longest gap %0d",
-                       reads, bank, u_link.gap_cycles - gaps_before, u_link.gap_longest));
+                       reads, bank, u_link.gap_cycles - gaps_before, u_link.gap_longest_case));
     end
   endtask
 
