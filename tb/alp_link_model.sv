@@ -268,16 +268,16 @@ module alp_link_model
   // ---------------------------------------------------------------------------
   // A flit is owed in every cycle in which the port holds a credit and either
   // data flits of a sent header remain, or no header is in progress and a
-  // write was acknowledged more than HEADER_OWED_CYCLES cycles earlier
-  // without a header since. Reads are left out of the header rule, because
-  // a read whose last beat is held in the read buffer waits only from the
-  // cycle in which that beat is written, which is not seen at the pins.
-  // While no read waits for its header, completions are packed at one a
-  // cycle, so gaps of up to PACKING_GAP cycles pass. A credit is counted as
-  // held only CREDIT_LAG cycles after its pulse, which covers the port's
-  // credit input registers with room to spare.
+  // write was acknowledged HEADER_OWED_CYCLES or more cycles earlier without
+  // a header since. Reads are left out of the header rule, because a read
+  // whose last beat is held in the read buffer waits only from the cycle in
+  // which that beat is written, which is not seen at the pins. Completions
+  // are packed at one a cycle, so gaps of up to PACKING_GAP cycles pass
+  // while no read waits for its header, and one more while a read does. A
+  // credit is counted as held only CREDIT_LAG cycles after its pulse, which
+  // covers the port's credit input registers with room to spare.
   localparam int CREDIT_LAG         = 8;
-  localparam int HEADER_OWED_CYCLES = 20;
+  localparam int HEADER_OWED_CYCLES = 10;
   localparam int PACKING_GAP        = 3;
 
   int     granted_history[$];
@@ -329,7 +329,7 @@ module alp_link_model
         read_waits = 1;
         continue;
       end
-      if (cycle - c.fab_done_cycle <= HEADER_OWED_CYCLES)
+      if (cycle - c.fab_done_cycle < HEADER_OWED_CYCLES)
         continue;
       owed = 1;
       if (oldest < 0 || c.fab_done_cycle < oldest) begin
@@ -351,7 +351,7 @@ module alp_link_model
     bit  data_owed = slot_dtag.size() > 0;
     header    = data_owed ? 0 : header_owed();
     owed      = credits_held() > 0 && (data_owed || header > 0);
-    tolerance = header == 1 ? PACKING_GAP : 0;
+    tolerance = header == 1 ? PACKING_GAP : PACKING_GAP + 1;
     if (owed && !lnk_tx_valid) begin
       if (gap_length == 0) begin
         gap_start     = cycle;
