@@ -351,7 +351,11 @@ module alp_link_model
     bit  data_owed = slot_dtag.size() > 0;
     header    = data_owed ? 0 : header_owed();
     owed      = credits_held() > 0 && (data_owed || header > 0);
-    tolerance = header == 1 ? PACKING_GAP : PACKING_GAP + 1;
+    tolerance = 0;
+    if (header == 1)
+      tolerance = PACKING_GAP;
+    else if (header == 2)
+      tolerance = PACKING_GAP + 1;
     if (owed && !lnk_tx_valid) begin
       if (gap_length == 0) begin
         gap_start     = cycle;
