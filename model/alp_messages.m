@@ -18,6 +18,9 @@ type
   WayId      : 0 .. WAYS - 1;
   QueueCount : 0 .. ENTRIES;
 
+  -- one bit for each of the two entries, for choices that the RTL leaves free
+  EntryBits  : 0 .. 3;
+
   -- Real address of a page: the mapping before and after the one remap
   Version    : enum { UNMAPPED, RA_OLD, RA_NEW };
 
@@ -42,8 +45,10 @@ type
   end;
 
   Reply : record
-    valid   : boolean;
-    version : Version;
+    valid    : boolean;
+    accepted : boolean;
+    version  : Version;
+    boundary : EntrySet;
   end;
 
   Invalidation : record
@@ -100,6 +105,31 @@ begin
        | (inv_active.valid & inv_active.scope_pages[p]);
 end;
 
+function held_covers(p : PageId) : boolean;
+begin
+  return (inv_message.valid & inv_message.scope_pages[p]) | covers_pending(p);
+end;
+
+function chosen(bits : EntryBits; e : EntryId) : boolean;
+var
+  rest : EntryBits;
+begin
+  rest := bits;
+  for i : EntryId do
+    if i < e then
+      rest := rest / 2;
+    end;
+  end;
+  return rest % 2 = 1;
+end;
+
+-- walk in the pending vector, whose request may or may not be loaded
+function walk_unsent(e : EntryId) : boolean;
+begin
+  return entry[e].state = WAIT_WALK & entry[e].walk_queued
+       & held_covers(entry[e].page);
+end;
+
 function depends(e : EntryId) : boolean;
 begin
   if covers_pending(entry[e].page) then
@@ -154,6 +184,13 @@ end;
 
 procedure pop_queue();
 begin
+  for r : EntryId do
+    if walk_reply[r].accepted then
+      if walk_reply[r].version = UNMAPPED then
+        walk_reply[r].boundary[queue[0]] := false;
+      end;
+    end;
+  end;
   for i : EntryId do
     if i + 1 < queue_count then
       queue[i] := queue[i + 1];
@@ -173,7 +210,9 @@ startstate "reset"
     release(e);
     walk_request[e] := false;
     walk_reply[e].valid := false;
+    walk_reply[e].accepted := false;
     undefine walk_reply[e].version;
+    undefine walk_reply[e].boundary;
     fab_request[e] := false;
     fab_response[e] := false;
   end;
@@ -298,32 +337,52 @@ begin
   walk_reply[e].version := page_map[entry[e].page];
 end;
 
-ruleset victim : WayId do
-rule "port receives walk reply"
-  walk_reply[e].valid
+-- The fault filter's boundary is the command queue at the reply's
+-- acceptance, so a fault reply records the queued commands of its page.
+rule "port accepts walk reply"
+  walk_reply[e].valid & !walk_reply[e].accepted
   & !(replies_behind_inv & (inv_outstanding | invdone_message))
 ==>
-var
-  version : Version;
 begin
-  version := walk_reply[e].version;
-  walk_reply[e].valid := false;
-  undefine walk_reply[e].version;
-
   if entry[e].state != WAIT_WALK then
     error "walk reply for an entry that does not wait";
   end;
+  walk_reply[e].accepted := true;
+  if walk_reply[e].version = UNMAPPED then
+    for x : EntryId do
+      walk_reply[e].boundary[x] := false;
+    end;
+    for i : EntryId do
+      if i < queue_count then
+        walk_reply[e].boundary[queue[i]] := entry[queue[i]].page = entry[e].page;
+      end;
+    end;
+  end;
+end;
+
+ruleset victim : WayId do
+rule "port takes walk reply"
+  walk_reply[e].accepted
+==>
+var
+  version : Version;
+  boundary   : EntrySet;
+begin
+  version := walk_reply[e].version;
+  boundary := walk_reply[e].boundary;
+  walk_reply[e].valid := false;
+  walk_reply[e].accepted := false;
+  undefine walk_reply[e].version;
+  undefine walk_reply[e].boundary;
 
   if entry[e].inv_seen then
     entry[e].inv_seen := false;
     entry[e].walk_queued := true;
   elsif version = UNMAPPED then
     entry[e].state := DONE;
-    for i : EntryId do
-      if i < queue_count then
-        if entry[queue[i]].page = entry[e].page then
-          entry[queue[i]].fault_filter := true;
-        end;
+    for x : EntryId do
+      if boundary[x] then
+        entry[x].fault_filter := true;
       end;
     end;
   else
@@ -426,19 +485,26 @@ end;
 -- Port: invalidation queue, snapshot, clear and drain
 -- ----------------------------------------------------------------------------
 
+-- A walk sent before the acceptance is discarded when a held invalidation
+-- covers it. One still in the pending vector may have been loaded into
+-- fab_req already, and is discarded or not as the choice gives.
+ruleset unsent : EntryBits do
 rule "port receives invalidation"
   inv_message.valid & !inv_queued.valid
+  & forall e : EntryId do chosen(unsent, e) -> walk_unsent(e) endforall
 ==>
 begin
-  inv_queued := inv_message;
-  inv_message.valid := false;
-  undefine inv_message.scope_pages;
   for e : EntryId do
-    if entry[e].state = WAIT_WALK & inv_queued.scope_pages[entry[e].page] then
+    if entry[e].state = WAIT_WALK & held_covers(entry[e].page)
+     & (walk_request[e] | walk_reply[e].valid | chosen(unsent, e)) then
       entry[e].inv_seen := true;
     end;
   end;
+  inv_queued := inv_message;
+  inv_message.valid := false;
+  undefine inv_message.scope_pages;
 end;
+endruleset;
 
 rule "port activates invalidation"
   inv_queued.valid & !inv_active.valid
