@@ -18,6 +18,17 @@ type
   WayId      : 0 .. WAYS - 1;
   QueueCount : 0 .. ENTRIES;
 
+  -- one bit for each of the two entries, for choices that the RTL leaves free
+  EntryBits  : 0 .. 3;
+
+  -- fab_rsp in a cycle: none, a fabric response for an entry, or a walk
+  -- reply for an entry with its refill victim
+  Beat       : 0 .. ENTRIES * (1 + WAYS);
+
+  -- fab_inv in a cycle: none, or an acceptance with the free discards in
+  -- the bits of the value less one
+  InvInput   : 0 .. 4;
+
   Version    : enum { UNMAPPED, RA_OLD, RA_NEW };
   EntryState : enum { FREE, RESERVED, WAIT_WALK, WOKEN, ISSUED, DONE };
   RequestKind: enum { EMPTY, WALK, DEVICE };
@@ -153,6 +164,54 @@ begin
   end;
 end;
 
+function chosen(bits : EntryBits; e : EntryId) : boolean;
+var
+  rest : EntryBits;
+begin
+  rest := bits;
+  for i : EntryId do
+    if i < e then
+      rest := rest / 2;
+    end;
+  end;
+  return rest % 2 = 1;
+end;
+
+-- arriving or active invalidation covers the page
+function held_covers(p : PageId) : boolean;
+begin
+  if inv_message.valid then
+    if inv_message.scope_pages[p] then
+      return true;
+    end;
+  end;
+  if inv_active.valid then
+    if inv_active.scope_pages[p] then
+      return true;
+    end;
+  end;
+  return false;
+end;
+
+-- Walk whose discard at an acceptance in this cycle is free: loaded into
+-- fab_req before or in this cycle, or replying in this cycle.
+function free_discard(e : EntryId; ready : boolean; response : Beat) : boolean;
+begin
+  if entry[e].state != WAIT_WALK | entry[e].inv_seen
+   | !held_covers(entry[e].page) then
+    return false;
+  end;
+  if c5.kind = WALK then
+    if c5.entry = e then
+      return true;
+    end;
+  end;
+  if entry[e].walk_queued & (c5.kind = EMPTY | ready) then
+    return forall x : EntryId do x < e -> !entry[x].walk_queued endforall;
+  end;
+  return response > ENTRIES & (response - ENTRIES - 1) / WAYS = e;
+end;
+
 -- key compare of C4 against waiting entries and open invalidations
 function depends(e : EntryId; arriving : boolean) : boolean;
 var
@@ -248,24 +307,32 @@ endruleset;
 -- ----------------------------------------------------------------------------
 
 -- Inputs of one cycle: a command at C1 (page + 1, or 0), fab_req_ready, one
--- beat on fab_rsp (a fabric response or a walk reply), an invalidation on
--- fab_inv and the refill victim. Every decision reads the state at the start
--- of the cycle, as the RTL does, and the updates follow.
-ruleset arrive : 0 .. PAGES; ready : boolean; response : 0 .. 2 * ENTRIES;
-        take_inv : boolean; victim : WayId do
+-- beat on fab_rsp and an invalidation on fab_inv. Every decision reads the
+-- state at the start of the cycle, as the RTL does, and the updates follow.
+-- The inputs are packed into few parameters, because the verifier's time
+-- grows with the number of rules more than with the number of states.
+ruleset arrive : 0 .. PAGES; ready : boolean; response : Beat;
+        inv_input : InvInput do
 rule "clock"
-  (arrive = 0 | exists e : EntryId do entry[e].state = FREE endexists)
+  (inv_input = 0 | (inv_message.valid & !inv_queued.valid))
+  & (arrive = 0 | exists e : EntryId do entry[e].state = FREE endexists)
   & (response = 0
      | (response <= ENTRIES & fabric_busy[response - 1])
-     | (response > ENTRIES & walk_reply[response - ENTRIES - 1].valid
+     | (response > ENTRIES & walk_reply[(response - ENTRIES - 1) / WAYS].valid
         & !(replies_behind_inv & (inv_outstanding | invdone_message))))
-  & (!take_inv | (inv_message.valid & !inv_queued.valid))
-  & (victim = 0 | response > ENTRIES)
+  & (inv_input <= 1
+     | forall e : EntryId do
+         chosen(inv_input - 1, e) -> free_discard(e, ready, response)
+       endforall)
 ==>
 var
+  take_inv      : boolean;
+  discard       : EntryBits;
+  victim        : WayId;
   reply_entry   : EntryId;
   done_entry    : EntryId;
   reply_version : Version;
+  reply_discard : boolean;
   refill        : boolean;
   clearing      : boolean;
   write_cycle   : boolean;
@@ -282,14 +349,25 @@ var
   was_woken     : EntrySet;
   walk_waiting  : EntrySet;
   holds         : EntrySet;
+  walk_loaded   : EntrySet;
   drained       : boolean;
 begin
+  take_inv := inv_input > 0;
+  discard := 0;
+  if take_inv then
+    discard := inv_input - 1;
+  end;
+
   -- state at the start of the cycle
   for x : EntryId do
     was_done[x] := entry[x].state = DONE;
     was_woken[x] := entry[x].state = WOKEN;
     walk_waiting[x] := entry[x].walk_queued;
     holds[x] := entry[x].state = WOKEN | entry[x].state = ISSUED;
+    walk_loaded[x] := false;
+  end;
+  if c5.kind = WALK then
+    walk_loaded[c5.entry] := true;
   end;
   drained := inv_active.valid;
   if inv_active.valid then
@@ -299,12 +377,15 @@ begin
   -- SRAM port: refill first, then the invalidation clear
   refill := false;
   if response > ENTRIES then
-    reply_entry := response - ENTRIES - 1;
+    reply_entry := (response - ENTRIES - 1) / WAYS;
+    victim := (response - ENTRIES - 1) % WAYS;
     reply_version := walk_reply[reply_entry].version;
     if entry[reply_entry].state != WAIT_WALK then
       error "walk reply for an entry that does not wait";
     end;
-    refill := !entry[reply_entry].inv_seen & reply_version != UNMAPPED;
+    reply_discard := entry[reply_entry].inv_seen
+                   | (take_inv & chosen(discard, reply_entry));
+    refill := !reply_discard & reply_version != UNMAPPED;
   end;
   clearing := false;
   if inv_active.valid then
@@ -397,7 +478,7 @@ begin
   if response > ENTRIES then
     walk_reply[reply_entry].valid := false;
     undefine walk_reply[reply_entry].version;
-    if entry[reply_entry].inv_seen then
+    if reply_discard then
       entry[reply_entry].inv_seen := false;
       entry[reply_entry].walk_queued := true;
     elsif reply_version = UNMAPPED then
@@ -447,6 +528,7 @@ begin
         c5.kind := WALK;
         c5.entry := x;
         entry[x].walk_queued := false;
+        walk_loaded[x] := true;
         loaded := true;
       end;
     end;
@@ -500,15 +582,22 @@ begin
   c4 := next_c4;
 
   -- fab_inv accepted into the queue
+  -- Every walk accepted on fab_req before this cycle is checked against the
+  -- held invalidations. The check is taken as done in this cycle, because the
+  -- drain waits for it and a reply taken before it is compared on its own key.
   if take_inv then
+    for x : EntryId do
+      if entry[x].state = WAIT_WALK & held_covers(entry[x].page) then
+        if walk_loaded[x] then
+          entry[x].inv_seen := entry[x].inv_seen | chosen(discard, x);
+        elsif walker_busy[x] | walk_reply[x].valid then
+          entry[x].inv_seen := true;
+        end;
+      end;
+    end;
     inv_queued := inv_message;
     inv_message.valid := false;
     undefine inv_message.scope_pages;
-    for x : EntryId do
-      if entry[x].state = WAIT_WALK & inv_queued.scope_pages[entry[x].page] then
-        entry[x].inv_seen := true;
-      end;
-    end;
   end;
 
   -- responses to the link free their entries
