@@ -67,5 +67,6 @@ model-bad:
 	  if [ $$status -eq 124 ] || grep -q 'No error found' $$dir/$$model.log; then \
 	    echo "model: $$name was not caught (exit $$status)"; exit 1; \
 	  fi; \
-	  echo "model: $$name caught: $$(grep -m1 -E 'failed|deadlock|liveness|Error' $$dir/$$model.log)"; \
+	  echo "model: $$name caught:$$(sed -n '/error trace for the error/{n;n;p;q}' $$dir/$$model.log)," \
+	    "$$(grep -c '^Rule ' $$dir/$$model.log) steps"; \
 	done
