@@ -522,19 +522,23 @@ keeps a younger hit to a page from overtaking a woken entry of that page while
 ------------------
 
 The protocol is checked with two Murphi models, which ``make model`` runs
-outside CI. The message model ``model/alp_messages.m`` treats lookup and
-issue of the oldest command as one step and checks the exchange of walks,
-replies, invalidations and completions. The pipeline model
-``model/alp_pipeline.m`` steps C2 to C5 cycle by cycle with the tracker, the
-command queue, one set of the cache, the invalidation queue and the request
-register, and has only the drops, flushes and priorities of section 3.
+outside CI with rumur. The message model ``model/alp_messages.m`` treats
+lookup and issue of the oldest command as one step and checks the exchange
+of walks, walk replies, invalidations and completions. A walk reply is
+accepted and taken in two steps, as the reply queue takes it. The pipeline
+model ``model/alp_pipeline.m`` steps C2 to C5 cycle by cycle with the
+tracker, the command queue, one set of the cache, the invalidation queue and
+the request register, and has only the drops, flushes and priorities of
+section 3. In both models a message that its receiver does not expect in its
+present state is an error.
 
 Both models are at the smallest size at which requests collide: two tracker
-entries, two pages, two ways of one set, one queued and one active
-invalidation, and one remap of a page by software. A page can also be left
-without a mapping, which makes its walks fault, and walk replies can be held
-behind an outstanding invalidation, as a fabric that orders them that way
-would. The models check the following:
+entries, two pages in one set of two ways, one invalidation at a time
+covering one page or both, sent again and again, and one remap of a page by
+software.
+A page can also be left without a mapping, which makes its walks fault, and
+walk replies can be held behind an outstanding invalidation, as a fabric that
+orders them that way would. The models check the following:
 
 * No way, and no entry in WOKEN or ISSUED, holds a translation that a
   completed invalidation retired, and no fabric request carries one.
@@ -543,14 +547,55 @@ would. The models check the following:
   page.
 * No walk reply, fabric response or ``fab_invdone`` arrives that the state
   does not expect.
-* The port drains, with all entries back in FREE and all invalidations
-  complete.
+* No state is stuck, and from every state the port can drain, with all
+  entries back in FREE and all invalidations complete.
+
+Every outcome that rule 5 leaves free is taken both ways. In the pipeline
+model a covered walk in the request register, a covered walk loaded in the
+acceptance cycle and a covered reply taken in that cycle are each discarded
+or kept, by a choice made for each entry. In the message model a covered
+walk that has not been sent is discarded or kept, because its one send step
+stands for both the load and the transfer on ``fab_req``. A walk that was
+sent, or whose reply has been accepted, is always discarded when the
+invalidation covers it.
+
+The following was decided in writing the models:
+
+* The check of the walks queued by an acceptance is taken as done in the
+  acceptance cycle, so the models hold no check queue. The active
+  invalidation cannot complete while a check is queued, and a reply taken
+  before its check is compared on its own key, so the outcome is the same.
+* The pipeline model takes a walk reply in the cycle in which it arrives.
+  Its free cases therefore stand for replies accepted on ``fab_rsp`` up to a
+  few cycles before the invalidation, and the fault filter's boundary is the
+  command queue of that cycle.
+* The fault filter is one flag for each command of the page that was queued
+  when the fault reply was accepted. The flag is set when the reply is taken
+  and dropped when the command passes C4. The RTL's one filter is replaced
+  by a fault of another page, which only adds walks.
+* An invalidation accepted in cycle t becomes active in cycle t+1 or later,
+  through its queue (Porthmadog-ALP Protocol Models, section 5.1).
 
 The models leave out write data and the buffers, permissions, page sizes
-other than 4 KB, more than one set and the invalidation scan, credits, and
-resets. The pipeline model has one request register in place of the queue of
-two, and its fault filter marks the queued commands of the page directly
-instead of keeping a pointer.
+other than 4 KB, more than one set and the invalidation scan, credits and
+resets. Software sends an invalidation only after the last one completed, so
+two invalidations never meet in the port, and a walk is never checked against
+an invalidation other than the one just accepted. The message model takes accepted
+walk replies in any order. The pipeline model has one request register in
+place of the queue of two, and no reply register, reply queue, pin registers
+or C1 bypass. Its walk queue cannot fill. Neither model was cut down for
+time.
+
+The results of ``make model`` at commit 2322e81 (rumur v2025.02.02, three
+threads, verifier compiled with ``cc -O2 -mcx16``) are given below. Each
+broken variant in ``tests/cases`` fails its model (``make model-bad``).
+
+==================  ===========  ============  ========  ==========
+Model               States       Rules fired   Time      Result
+==================  ===========  ============  ========  ==========
+message model       851,346      2,952,802     23 s      no error
+pipeline model      1,210,180    6,244,705     216 s     no error
+==================  ===========  ============  ========  ==========
 
 5. Memories
 ===========
