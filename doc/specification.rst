@@ -555,9 +555,9 @@ model a covered walk in the request register, a covered walk loaded in the
 acceptance cycle and a covered reply taken in that cycle are each discarded
 or kept, by a choice made for each entry. In the message model a covered
 walk that has not been sent is discarded or kept, because its one send step
-stands for both the load and the transfer on ``fab_req``. A walk that was
-sent, or whose reply has been accepted, is always discarded when the
-invalidation covers it.
+stands for both the load and the transfer on ``fab_req``. A covered walk
+whose request ``fab_req`` accepted before the acceptance cycle is always
+discarded, whether its reply is still at the walker or has been accepted.
 
 The following was decided in writing the models:
 
