@@ -586,7 +586,7 @@ place of the queue of two, and no reply register, reply queue, pin registers
 or C1 bypass. Its walk queue cannot fill. Neither model was cut down for
 time.
 
-The results of ``make model`` at commit 2322e81 (rumur v2025.02.02, three
+The results of ``make model`` at commit e11235b (rumur v2025.02.02, three
 threads, verifier compiled with ``cc -O2 -mcx16``) are given below. Each
 broken variant in ``tests/cases`` fails its model (``make model-bad``).
 
