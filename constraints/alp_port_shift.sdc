@@ -19,8 +19,9 @@ set_clock_uncertainty -hold  8  [all_clocks]
 # Mode
 # ----------------------------------------------------------------------------
 
-# Chains shift through the scan inputs of every flop
-set_case_analysis 1 [get_ports scan_en]
+# scan_en is left free, so that its tree to the scan flops and the clock
+# gates' test enables is timed for setup and hold. The functional paths are
+# then timed at the shift period as well.
 
 # ----------------------------------------------------------------------------
 # Drivers and loads
@@ -91,6 +92,11 @@ set_input_delay  {*}$outside -max [expr {0.40 * $apb_period}] $apb_inputs
 set_input_delay  {*}$outside -min 0.0                         $apb_inputs
 set_output_delay {*}$outside -max [expr {0.40 * $apb_period}] $apb_outputs
 set_output_delay {*}$outside -min 0.0                         $apb_outputs
+
+# scan_en also reaches the APB flops, so it is timed from apb_pclk as well as
+# from clk. The crossing bounds below cover the paths to the other domain.
+set_input_delay  {*}$outside -max [expr {0.40 * $apb_period}] -add_delay [get_ports scan_en]
+set_input_delay  {*}$outside -min 0.0                         -add_delay [get_ports scan_en]
 
 # ----------------------------------------------------------------------------
 # Crossings between clk and apb_pclk

@@ -19,7 +19,8 @@ set_clock_uncertainty -hold  8  [all_clocks]
 # Mode
 # ----------------------------------------------------------------------------
 
-# Shift paths are timed in the shift mode
+# Functional mode runs with scan_en low. The enable and the shift paths are
+# timed in the shift mode.
 set_case_analysis 0 [get_ports scan_en]
 
 # ----------------------------------------------------------------------------

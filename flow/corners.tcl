@@ -82,12 +82,15 @@ proc fingerprint {label} {
 # ----------------------------------------------------------------------------
 
 # The flow reads the functional SDC with scan_en left free, which would time
-# the enable's tree to all scan flops in one core cycle. It only switches in
-# shift, at 100 MHz, so the flow gives it nine core cycles for setup and keeps
-# its hold check at the launching edge.
+# the enable's tree to all scan flops in one core cycle. Sign-off times the
+# enable in mode shift only, with 6,000 ps left after its 4,000 ps input
+# delay in the 10 ns period. Five core cycles less the functional input
+# delay give 5,111 ps at 900 MHz and 4,907 ps at 937.5 MHz, within that,
+# where six cycles would give 6,222 ps at 900 MHz. Hold is checked at the
+# launching edge, as at sign-off.
 proc relax_scan_enable {} {
-  set_multicycle_path -setup 9 -from [get_ports scan_en]
-  set_multicycle_path -hold  8 -from [get_ports scan_en]
+  set_multicycle_path -setup 5 -from [get_ports scan_en]
+  set_multicycle_path -hold  4 -from [get_ports scan_en]
 }
 
 # ----------------------------------------------------------------------------
@@ -96,8 +99,8 @@ proc relax_scan_enable {} {
 
 # The functional SDC holds scan_en at 0, which would leave the chains' hold
 # to the shift mode. The enable is freed here so that the same repair covers
-# them, on the same tree and corners. Its own hold is left out, since it
-# changes only while the clocks are stopped between load and capture. The
+# them, on the same tree and corners, and its own hold too, which sign-off
+# checks in mode shift against the launching edge (relax_scan_enable). The
 # kit's delay cells (HB*xp67), barred elsewhere, are allowed, since a port
 # register can need over 60 ps; a later stage can name fewer of them. One
 # call of the repair adds one cell to a path, so it is repeated while it
@@ -113,7 +116,6 @@ proc repair_hold {margin {delay_names {HB1xp67 HB2xp67 HB3xp67 HB4xp67}}} {
   }
   unset_dont_use $delay_cells
   unset_case_analysis [get_ports scan_en]
-  set_false_path -hold -from [get_ports scan_en]
 
   for {set round 0} {$round < 8} {incr round} {
     set before [worst_slack -min]
@@ -124,7 +126,6 @@ proc repair_hold {margin {delay_names {HB1xp67 HB2xp67 HB3xp67 HB4xp67}}} {
     if {$after < $before + 1.0} break
   }
 
-  unset_path_exceptions -hold -from [get_ports scan_en]
   set_case_analysis 0 [get_ports scan_en]
   set_dont_use $delay_cells
 }

@@ -79,10 +79,13 @@ puts "[dict size $swapped] drivers swapped to SLVT, [llength [slew_violators]] p
 # Hold kept
 # ----------------------------------------------------------------------------
 
-set_case_analysis 0 [get_ports scan_en]
+# scan_en stays free here, so that a swap that costs hold on a scan link or
+# on the enable's own tree, both checked at sign-off in mode shift, is taken
+# back as well
 foreach corner {FF SS} {
   set swapped [restore_for_hold $swapped $corner]
 }
+set_case_analysis 0 [get_ports scan_en]
 report_slack limits
 
 # ----------------------------------------------------------------------------
