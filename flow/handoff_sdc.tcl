@@ -41,15 +41,22 @@ foreach corner {SS FF} {
 # ----------------------------------------------------------------------------
 
 # For each group of ports, corner and check: the number of timed paths (one
-# per endpoint), the worst slack and the sum of slacks, in ps
+# per endpoint), the worst slack and the sum of slacks, in ps. scan_en has a
+# group of its own where the mode leaves it free (shift), so that its
+# figures stand apart from those of the chains. A written SDC that holds it
+# constant then loses the group's lines and fails the check.
 proc port_groups {} {
   set groups {}
   foreach prefix {lnk fab apb} {
     dict set groups ${prefix}_in  [list -from [get_ports -quiet -filter "direction == input"  ${prefix}_*]]
     dict set groups ${prefix}_out [list -to   [get_ports -quiet -filter "direction == output" ${prefix}_*]]
   }
-  dict set groups scan_in  [list -from [get_ports -quiet {scan_in[*] scan_en rst_n}]]
+  dict set groups scan_in  [list -from [get_ports -quiet {scan_in[*] rst_n}]]
   dict set groups scan_out [list -to   [get_ports -quiet {scan_out[*]}]]
+  set scan_enable [get_ports -quiet scan_en]
+  if {[sta::pin_case_logic_value [sta::get_port_pin $scan_enable]] eq "X"} {
+    dict set groups scan_en [list -from $scan_enable]
+  }
   return $groups
 }
 
