@@ -197,6 +197,36 @@ are on chains of their own. The order and length of each chain are set when
 the chains are stitched after placement, and are delivered with the netlist.
 The macros are not on the chains.
 
+``scan_en`` is timed in mode ``shift`` against both clocks. It has 40% of the
+10 ns shift period outside the block, a maximum input delay of 4.0 ns and a
+minimum of 0 ns, counted from the mean arrival of each clock at its registers.
+A change of ``scan_en`` must therefore reach the pin no earlier than the mean
+arrival of a rising clock edge and no later than 4.0 ns after it, and it must
+then stay stable until the mean arrival of the next rising edge, at least
+6.0 ns later. The clocks need not be stopped around a change, but the two
+rising edges on either side of it must be at least the 10 ns shift period
+apart, because no faster pulse is timed against the enable.
+
+At the block's clock pin, with a mean insertion delay L, the tester must hold
+``scan_en`` stable for 6.0 ns less L before a rising edge (setup) and for L
+after it (hold). The window at the ``clk`` pin is given below for the mean
+arrivals of section 2.
+
+=========  ==========  ==============  ==============
+Corner     L           Setup at pin    Hold at pin
+=========  ==========  ==============  ==============
+SS         286.6 ps    5.71 ns         0.29 ns
+FF         194.5 ps    5.81 ns         0.19 ns
+both                   5.81 ns         0.29 ns
+=========  ==========  ==============  ==============
+
+The same rule applies at the ``apb_pclk`` pin with that clock's mean
+insertion delay, which the header of the hand-off SDC of mode ``shift`` gives
+for each revision. If the two clocks run in phase, one window with the larger
+setup and the larger hold figure of the two clocks serves both. Release 1.0 was
+signed off with ``scan_en`` held at 1 in mode ``shift``, so this window is
+not yet checked on a routed database of either revision.
+
 7. Traffic
 ==========
 

@@ -731,6 +731,18 @@ The APB budgets are shares of the 10 ns ``apb_pclk`` period, and those in mode
 ``shift`` of the 10 ns shift period. Ports are driven by
 ``BUFx4_ASAP7_75t_L`` and load 5 fF.
 
+``scan_en`` is held at 0 in mode ``func``. In mode ``shift`` it is left free
+and is an input of both clocks, with the shift budget of the table. Its buffer
+tree to the SE pin of every scan flip-flop and to the test enable of every
+clock gate is therefore checked for setup and hold at SS and FF, and the
+functional paths are timed at the shift period as well. A path from
+``scan_en`` on one clock to a flip-flop of the other is bounded only by the
+crossing limit of 10 ns, since the same pin is checked against its own clock.
+The implementation flow reads only the functional constraints, so it times the
+enable over five core cycles (5,079 ps inside at 900 MHz, 4,875 ps at 937.5
+MHz), which is tighter than the 5,968 ps of mode ``shift``, and checks its
+hold at the launching edge.
+
 The minimum input and output delays are 0 ps, so hold at a port is checked
 against a neighbour that launches at the mean clock arrival. Each input
 flip-flop needs one or two hold buffers at the fast corner. Skew at the port
