@@ -208,20 +208,27 @@ proc repair_setup_lvt_first {} {
   }
 }
 
-# A cell that repair or the tree left over a macro goes just past the nearest
-# side of the macro's halo, since the legalizer's window (27 um) does not
-# reach out from the middle of a bank (one repeater stopped legalization in
-# the second full pass, and one wire buffer in run 21)
-proc cells_off_macros {} {
-  set block [ord::get_db_block]
+# Box of each macro with its halo, {x1 y1 x2 y2} in database units
+proc macro_keepouts {} {
   set keepouts {}
-  foreach inst [$block getInsts] {
+  foreach inst [[ord::get_db_block] getInsts] {
     if {![[$inst getMaster] isBlock]} continue
     set box [$inst getBBox]
     set halo [$inst getHalo]
     lappend keepouts [list [expr {[$box xMin] - [$halo xMin]}] [expr {[$box yMin] - [$halo yMin]}] \
       [expr {[$box xMax] + [$halo xMax]}] [expr {[$box yMax] + [$halo yMax]}]]
   }
+  return $keepouts
+}
+
+# A cell that repair or the tree left over a macro goes just past the nearest
+# side of the macro's halo, since the legalizer's window (27 um) does not
+# reach out from the middle of a bank (one repeater stopped legalization in
+# the second full pass, and one wire buffer in run 21). Only the cell's
+# origin is tested.
+proc cells_off_macros {} {
+  set block [ord::get_db_block]
+  set keepouts [macro_keepouts]
   set step [expr {[$block getDbUnitsPerMicron]}]
   set moved 0
   foreach inst [$block getInsts] {

@@ -317,14 +317,8 @@ pull_buffers $tree_buffers 2
 # path from the clk port runs up the channel between two write banks, so
 # that the legalizer would otherwise push the buffer out of the channel,
 # back off the path.
-set keepouts {}
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} continue
-  set box [$inst getBBox]
-  set halo [$inst getHalo]
-  lappend keepouts [list [expr {[$box xMin] - [$halo xMin]}] [expr {[$box yMin] - [$halo yMin]}] \
-    [expr {[$box xMax] + [$halo xMax]}] [expr {[$box yMax] + [$halo yMax]}]]
-}
+# Unlike cells_off_macros, the whole box of the buffer is tested
+set keepouts [macro_keepouts]
 proc in_keepout {keepouts x y width height} {
   foreach box $keepouts {
     lassign $box x1 y1 x2 y2
