@@ -33,11 +33,15 @@ module alp_walk
   input  logic                  wrp_status,
   input  logic [47:0]           wrp_data,
 
+  // walk requests accepted on fab_req
+  input  logic                  req_accept_valid,
+  input  logic [6:0]            req_accept_tag,
+
   // walk reply arrivals at the fabric pins
   input  logic                  fab_rsp_valid,
   input  logic                  fab_rsp_ready,
   input  logic [1:0]            fab_rsp_opcode,
-  input  logic                  fab_rsp_tag_walk,
+  input  logic [6:0]            fab_rsp_tag,
 
   // walks against held invalidations
   input  logic                  inv_accept,
@@ -102,11 +106,13 @@ module alp_walk
   // ---------------------------------------------------------------------------
   logic [N-1:0]         pending;
   logic [N-1:0]         outstanding;
+  logic [N-1:0]         accepted;
   logic [N-1:0]         inv_seen;
   logic [N-1:0]         stale;
 
   logic [N-1:0]         miss_select;
   logic [N-1:0]         grant_select;
+  logic [N-1:0]         accept_select;
   logic [N-1:0]         reply_select;
   logic [N-1:0]         take_select;
   logic [N-1:0]         rewalk_select;
@@ -126,6 +132,7 @@ module alp_walk
   logic                 reply_done;
 
   logic                 take;
+  logic                 take_expected;
   logic                 take_known;
   logic                 take_rewalk;
 
@@ -179,12 +186,14 @@ module alp_walk
   // ---------------------------------------------------------------------------
   // Reply intake
   // ---------------------------------------------------------------------------
-  // A reply of a walk already found stale is discarded as it is taken. A
-  // reply whose tag is above the last entry selects none, so it is dropped
-  // as one with no walk outstanding.
+  // A reply is known only if its walk request had been accepted on fab_req
+  // before the reply arrived, and is still accepted now. A reply of a walk
+  // already found stale is discarded as it is taken. A reply whose tag is
+  // above the last entry selects none, so it is dropped as one with no walk
+  // outstanding.
   assign wrp_ready   = !reply_valid;
   assign take        = wrp_valid && wrp_ready;
-  assign take_known  = take && (outstanding & reply_select) != '0;
+  assign take_known  = take && take_expected && (accepted & reply_select) != '0;
   assign take_rewalk = take_known && (stale & reply_select) != '0;
   assign ev_err_walk = take && !take_known;
 
@@ -192,6 +201,7 @@ module alp_walk
     for (int e = 0; e < N; e++) begin
       miss_select[e]    = miss_valid && miss_entry == ENTRY_W'(e);
       grant_select[e]   = walk_grant && pick_select[e];
+      accept_select[e]  = req_accept_valid && req_accept_tag == {1'b1, ENTRY_W'(e)};
       reply_select[e]   = wrp_entry == ENTRY_W'(e);
       take_select[e]    = take_known && reply_select[e];
       rewalk_select[e]  = take_rewalk && reply_select[e];
@@ -199,16 +209,19 @@ module alp_walk
     end
   end
 
-  // A walk granted in the cycle of an acceptance is marked as well, since its
-  // request has not yet left the port.
+  // A walk is outstanding from its grant and accepted from the cycle after
+  // its fab_req transfer. A walk granted in the cycle of an invalidation
+  // acceptance is marked as well, since its request has not yet left the port.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       pending     <= '0;
       outstanding <= '0;
+      accepted    <= '0;
       inv_seen    <= '0;
     end else begin
       pending     <= (pending & ~grant_select) | miss_select | rewalk_select | discard_select;
       outstanding <= (outstanding | grant_select) & ~take_select;
+      accepted    <= (accepted | accept_select) & ~take_select;
       inv_seen    <= (inv_seen | ({N{inv_accept}} & (outstanding | grant_select))) & ~take_select;
     end
   end
@@ -323,12 +336,14 @@ module alp_walk
   // ---------------------------------------------------------------------------
   // Each walk reply carries the command queue's write pointer from its
   // cycle in the fabric pin register, with a flag that drops once the commit
-  // pointer has reached it. The arrivals are registered as the response pin
-  // register registers them, so this queue moves with the reply queue.
+  // pointer has reached it, and whether its walk had been accepted by then.
+  // The arrivals are registered as the response pin register registers
+  // them, so this queue moves with the reply queue.
   logic                  arrival_valid;
   logic [1:0]            arrival_opcode;
-  logic                  arrival_tag_walk;
+  logic [6:0]            arrival_tag;
   logic                  arrival;
+  logic                  arrival_expected;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -339,17 +354,25 @@ module alp_walk
   end
 
   always_ff @(posedge clk) begin
-    arrival_opcode   <= fab_rsp_opcode;
-    arrival_tag_walk <= fab_rsp_tag_walk;
+    arrival_opcode <= fab_rsp_opcode;
+    arrival_tag    <= fab_rsp_tag;
   end
 
-  assign arrival = arrival_valid && arrival_opcode == RSP_WALK && arrival_tag_walk;
+  assign arrival = arrival_valid && arrival_opcode == RSP_WALK && arrival_tag[6];
+
+  always_comb begin
+    arrival_expected = 1'b0;
+    for (int e = 0; e < N; e++) begin
+      arrival_expected |= accepted[e] && arrival_tag[ENTRY_W-1:0] == ENTRY_W'(e);
+    end
+  end
 
   logic                  bound_head;
   logic [1:0]            bound_count;
   logic                  bound_tail;
   logic [CMDQ_PTR_W-1:0] bound_ptr  [2];
   logic [1:0]            bound_open;
+  logic [1:0]            bound_expected;
   logic [CMDQ_PTR_W-1:0] reply_bound;
   logic                  reply_open;
 
@@ -377,9 +400,12 @@ module alp_walk
 
   always_ff @(posedge clk) begin
     if (arrival) begin
-      bound_ptr[bound_tail] <= cmdq_wr_ptr;
+      bound_ptr[bound_tail]      <= cmdq_wr_ptr;
+      bound_expected[bound_tail] <= arrival_expected;
     end
   end
+
+  assign take_expected = bound_expected[bound_head];
 
   always_ff @(posedge clk) begin
     if (take) begin
@@ -434,6 +460,12 @@ module alp_walk
 
   a_pending_or_outstanding: assert property (@(posedge clk) disable iff (!rst_n)
     (pending & outstanding) == '0);
+
+  a_accepted_outstanding: assert property (@(posedge clk) disable iff (!rst_n)
+    (accepted & ~outstanding) == '0);
+
+  a_accept_once: assert property (@(posedge clk) disable iff (!rst_n)
+    (accept_select & (accepted | ~outstanding)) == '0);
 
   a_seen_outstanding: assert property (@(posedge clk) disable iff (!rst_n)
     (inv_seen & ~outstanding) == '0);
