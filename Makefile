@@ -196,9 +196,11 @@ endif
 ifneq ($(wildcard flow/backend.mk),)
 include flow/backend.mk
 include eco/eco.mk
-include eco/fill.mk
-include tests/cases/fill_review.mk
 endif
+
+# eco/fill.mk and tests/cases/fill_review.mk hold the fill hold queue's
+# functional ECO and its review, which run at commit 5f875c8 and are not
+# part of this build
 
 # ----------------------------------------------------------------------------
 # Continuous integration
