@@ -234,12 +234,12 @@ write's last ``fab_wd`` beat, because the port frees the write's buffer line
 on the acknowledge. A walk is answered by one walk reply beat (opcode 2).
 Responses to different tags may come in any order, and the beats of
 different reads may interleave. A response whose tag has no outstanding
-request of that kind is dropped and recorded in ``ERR_STATUS``. A read or a
-write is outstanding from the edge after its request is transferred on
-``fab_req`` until its last response beat. A beat for its tag that is
+request of that kind is dropped and recorded in ``ERR_STATUS``. A read, a
+write or a walk is outstanding from the edge after its request is transferred
+on ``fab_req`` until its last response beat. A beat for its tag that is
 transferred before that, at the request's own transfer edge included, is
-dropped in this way, and the command is answered from the response that
-follows.
+dropped in this way, and the command or the walk is answered from the
+response that follows.
 
 4.3 Walk reply
 --------------

@@ -104,7 +104,7 @@ Ingress                    ``alp_ingress``         5,000         flit register a
                                                                  decode, reservation, command queue
 Translation cache          ``alp_xlate``           5,000         four ways, way compare, hit mux, pseudo-LRU,
                                                                  refill, invalidation clear, clear after reset
-Walker interface           ``alp_walk``            2,000         pending and outstanding walks, reply check,
+Walker interface           ``alp_walk``            3,900         pending and outstanding walks, reply check,
                                                                  fault filter
 Command tracker            ``alp_tracker``         20,000        entries, dependency check, issue, completion
 Invalidation               ``alp_inval``           1,500         invalidation queue, snapshot, completion
@@ -285,25 +285,33 @@ vector. The lowest pending entry sends its walk with the entry's key, read
 from the tracker. Later commands to the same page stall in C4 (section 3.3)
 and send no second walk.
 
-A walk reply is checked against the outstanding walks of its tag, and an
-unexpected reply is dropped and recorded. A good reply refills the victim way
-of the set (pseudo-LRU, one SRAM write cycle) and wakes the entry. The
-entry's RA is stored with its bits inside the page taken from the EA, and its
-permission is checked (a read needs the read bit, a write the write bit). It
-becomes WOKEN, or DONE with status 1 when the permission fails. With
-``CACHE_ENABLE`` clear every lookup misses and no refill is written, but the
-entry is still woken with the reply's translation.
+A walk reply is taken only for a walk whose request ``fab_req`` has
+accepted. The walker marks a walk accepted one cycle after the transfer that
+the request register records (section 3.5). Each walk reply is registered on
+arrival in a queue of two that moves with the reply queue, together with
+whether its walk was accepted in that cycle. The reply is taken when it was
+and the walk is still accepted. Any other reply is dropped and recorded as an
+unexpected walk reply, so a reply transferred at or before its request's
+transfer edge is dropped and the walk is answered by the reply that follows.
+For invalidations a walk counts from its loading into the request register
+(section 3.7).
+
+A good reply refills the victim way of the set (pseudo-LRU, one SRAM write
+cycle) and wakes the entry. The entry's RA is stored with its bits inside the
+page taken from the EA, and its permission is checked (a read needs the read
+bit, a write the write bit). It becomes WOKEN, or DONE with status 1 when the
+permission fails. With ``CACHE_ENABLE`` clear every lookup misses and no
+refill is written, but the entry is still woken with the reply's translation.
 
 A reply with status 1 is a translation fault. The entry becomes DONE with
 status 1 and nothing is installed. The fault filter then holds the entry's key
 and the write pointer that the command queue had in the cycle after the reply
-was accepted on ``fab_rsp``. The pointer is registered beside the reply queue
-in a queue of two that moves with it. Until the commit pointer reaches that
-write pointer, a command that misses in C4 on that key completes with status
-1 without a walk. A page with no mapping therefore walks once for all
-commands already decoded, not once for each. A command whose header is still
-in the flit queue when the fault reply is accepted is not covered and walks
-again.
+was accepted on ``fab_rsp``. The pointer is kept in the same queue of two.
+Until the commit pointer reaches that write pointer, a command that misses in
+C4 on that key completes with status 1 without a walk. A page with no mapping
+therefore walks once for all commands already decoded, not once for each. A
+command whose header is still in the flit queue when the fault reply is
+accepted is not covered and walks again.
 
 3.7 Invalidations and the snapshot
 ----------------------------------
