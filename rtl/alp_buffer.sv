@@ -82,9 +82,10 @@ module alp_buffer
 
   end else begin : gen_hold
     // The read takes its bank, and a fill for that bank waits in a queue.
-    // Held fills are written in arrival order, and an incoming fill passes
-    // them only on a bank that holds none, so each bank is written in
-    // arrival order.
+    // A fill for the head's bank also waits, and any other fill is written
+    // at once, so that the queue drains while fills keep arriving. A fill may
+    // then pass an older held fill of its bank, which is harmless because a
+    // line and beat is written once before its entry is released.
     localparam int PTR_W = HOLD_DEPTH > 1 ? $clog2(HOLD_DEPTH) : 1;
 
     logic [ENTRY_W-1:0]    hold_line [HOLD_DEPTH];
@@ -97,7 +98,6 @@ module alp_buffer
     logic [PTR_W-1:0]      head_next;
     logic [BANKS-1:0]      head_bank;
     logic [BANKS-1:0]      block_bank;
-    logic [BANKS-1:0]      held_banks;
     logic [BANKS-1:0]      fill_target;
     logic                  head_only;
     logic                  head_drain;
@@ -112,14 +112,10 @@ module alp_buffer
       next_slot = slot == PTR_W'(HOLD_DEPTH - 1) ? '0 : slot + 1'b1;
     endfunction
 
-    // banks of the held fills
+    // bank of each slot
     always_comb begin
-      held_banks = '0;
       for (int i = 0; i < HOLD_DEPTH; i++) begin
         slot_bank[i] = 4'b0001 << (hold_beat[i] + hold_line[i][1:0]);
-        if (hold_valid[i]) begin
-          held_banks = held_banks | slot_bank[i];
-        end
       end
     end
 
@@ -128,7 +124,7 @@ module alp_buffer
     // banks can be written in a cycle and the late read bank reaches only
     // the enables and the address select. A read request always keeps its
     // bank, and the egress keeps off block_bank.
-    assign fill_target  = bank_write & ~held_banks;
+    assign fill_target  = bank_write & ~head_bank;
     assign bank_enable  = head_bank | fill_target | bank_read;
     assign bank_written = (head_bank | fill_target) & ~bank_read;
     assign rd_block     = block_bank;
