@@ -203,6 +203,8 @@ module alp_port
   logic [ENTRY_W-1:0]    key_rd_entry;
   logic [PASID_W-1:0]    key_rd_pasid;
   logic [PAGE_W-1:0]     key_rd_page;
+  logic [PASID_W-1:0]    read_pasid;
+  logic [PAGE_W-1:0]     read_page;
   logic                  wk_wake_valid;
   logic [ENTRY_W-1:0]    wk_wake_entry;
   logic [RA_PAGE_W-1:0]  wk_wake_ra;
@@ -495,6 +497,8 @@ module alp_port
     .key_rd_entry    (key_rd_entry),
     .key_rd_pasid    (key_rd_pasid),
     .key_rd_page     (key_rd_page),
+    .read_pasid      (read_pasid),
+    .read_page       (read_page),
     .walk_valid      (walk_valid),
     .walk_entry      (walk_entry),
     .walk_pasid      (walk_pasid),
@@ -562,8 +566,8 @@ module alp_port
     .lk_page           (lk_ea[63:12]),
     .iv_block          (iv_block),
     .inv_accept        (inv_accept),
-    .walk_pasid        (key_rd_pasid),
-    .walk_page         (key_rd_page),
+    .walk_pasid        (read_pasid),
+    .walk_page         (read_page),
     .walk_covered      (walk_covered),
     .walk_check_busy   (walk_check_busy),
     .iv_clear_valid    (iv_clear_valid),

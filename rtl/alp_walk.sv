@@ -19,6 +19,10 @@ module alp_walk
   input  logic [PASID_W-1:0]    key_rd_pasid,
   input  logic [PAGE_W-1:0]     key_rd_page,
 
+  // key read in the previous cycle, to the invalidation compare
+  output logic [PASID_W-1:0]    read_pasid,
+  output logic [PAGE_W-1:0]     read_page,
+
   // walk requests
   output logic                  walk_valid,
   output logic [ENTRY_W-1:0]    walk_entry,
@@ -171,17 +175,33 @@ module alp_walk
     pick_entry <= pick_next[ENTRY_W-1:0];
   end
 
-  // The key read port serves the reply register first, then the check of
-  // outstanding walks, and a walk request waits while either holds it.
+  // The key read port serves a reply from the cycle it is taken until its
+  // wake, then the check of outstanding walks, and a walk request waits while
+  // either holds it. The tracker takes the low page bits of a large page's
+  // wake from this port.
+  logic                 reply_read;
+  logic                 reply_port;
+  logic [ENTRY_W-1:0]   reply_port_entry;
   logic                 check_valid;
   logic [ENTRY_W-1:0]   check_entry;
 
-  assign walk_valid   = pick_valid && !reply_valid && !check_valid;
-  assign walk_entry   = pick_entry;
-  assign key_rd_entry = reply_valid ? reply_entry : (check_valid ? check_entry : pick_entry);
-  assign walk_pasid   = key_rd_pasid;
-  assign walk_page    = key_rd_page;
-  assign ev_walk      = walk_grant;
+  assign reply_read       = wrp_valid && !reply_valid;
+  assign reply_port       = wrp_valid || reply_valid;
+  assign reply_port_entry = reply_valid ? reply_entry : wrp_entry;
+  assign walk_valid       = pick_valid && !reply_port && !check_valid;
+  assign walk_entry       = pick_entry;
+  assign key_rd_entry     = reply_port ? reply_port_entry : (check_valid ? check_entry : pick_entry);
+  assign walk_pasid       = key_rd_pasid;
+  assign walk_page        = key_rd_page;
+  assign ev_walk          = walk_grant;
+
+  // Every read is registered, and the held invalidations are compared with
+  // it in the next cycle. The tracker's key mux and the six compares do not
+  // fit in one cycle together.
+  always_ff @(posedge clk) begin
+    read_pasid <= key_rd_pasid;
+    read_page  <= key_rd_page;
+  end
 
   // ---------------------------------------------------------------------------
   // Reply intake
@@ -231,21 +251,26 @@ module alp_walk
   // ---------------------------------------------------------------------------
   // An invalidation never waits for a walk reply, so it can complete while a
   // walk that it covers is still out. At each acceptance every walk then
-  // granted or outstanding is queued for a check, read from the key table one
-  // a cycle and marked stale if a held invalidation covers it. The active
-  // invalidation completes only once no check is queued. A reply taken
-  // before its walk is checked is compared on its own key read instead.
+  // granted or outstanding is queued for a check. The check reads one key a
+  // cycle from the key table and compares it in the next, and marks the walk
+  // stale if a held invalidation covers it. The active invalidation completes
+  // only once no check is queued or in its compare. A reply taken before its
+  // walk is marked is compared on its own key read instead.
   logic [N-1:0]         check;
   logic [N-1:0]         check_next;
   logic [N-1:0]         check_select;
   logic [ENTRY_W:0]     check_rank;
   logic                 check_go;
+  logic                 compare_valid;
+  logic [ENTRY_W-1:0]   compare_entry;
+  logic [N-1:0]         compare_select;
 
-  assign check_go = check_valid && !reply_valid;
+  assign check_go = check_valid && !reply_port;
 
   always_comb begin
     for (int e = 0; e < N; e++) begin
-      check_select[e] = check_go && check_entry == ENTRY_W'(e);
+      check_select[e]   = check_go && check_entry == ENTRY_W'(e);
+      compare_select[e] = compare_valid && compare_entry == ENTRY_W'(e);
     end
   end
 
@@ -254,30 +279,33 @@ module alp_walk
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      check       <= '0;
-      check_valid <= 1'b0;
-      stale       <= '0;
+      check         <= '0;
+      check_valid   <= 1'b0;
+      compare_valid <= 1'b0;
+      stale         <= '0;
     end else begin
-      check       <= check_next;
-      check_valid <= !check_rank[ENTRY_W];
-      stale       <= (stale | (check_select & outstanding & {N{walk_covered}})) & ~take_select;
+      check         <= check_next;
+      check_valid   <= !check_rank[ENTRY_W];
+      compare_valid <= check_go;
+      stale         <= (stale | (compare_select & outstanding & {N{walk_covered}})) & ~take_select;
     end
   end
 
   always_ff @(posedge clk) begin
-    check_entry <= check_rank[ENTRY_W-1:0];
+    check_entry   <= check_rank[ENTRY_W-1:0];
+    compare_entry <= check_entry;
   end
 
-  assign walk_check_busy = check != '0;
+  assign walk_check_busy = check != '0 || compare_valid;
 
   // ---------------------------------------------------------------------------
   // Reply register
   // ---------------------------------------------------------------------------
-  // The key is read in the cycle after the reply is taken and registered, so
+  // The key is read as the reply is taken and compared in the next cycle, so
   // the refill and the wake start from flops. A reply of a walk that saw an
   // acceptance is discarded when a held invalidation covers its key in that
-  // cycle. A refill lands at least two cycles after the read, still ahead of
-  // the clear of any invalidation accepted after it.
+  // cycle. A refill lands at least two cycles after the compare, still ahead
+  // of the clear of any invalidation accepted after it.
   assign reply_discard = reply_keyed && reply_covered;
   assign reply_done    = reply_keyed && (reply_fault || reply_covered || rf_ready);
 
@@ -300,13 +328,13 @@ module alp_walk
       reply_entry <= wrp_entry;
       reply_fault <= wrp_status;
       reply_data  <= wrp_data;
+      reply_pasid <= key_rd_pasid;
+      reply_page  <= key_rd_page;
     end
   end
 
   always_ff @(posedge clk) begin
     if (reply_valid && !reply_keyed) begin
-      reply_pasid   <= key_rd_pasid;
-      reply_page    <= key_rd_page;
       reply_covered <= reply_seen && walk_covered;
     end
   end
@@ -483,7 +511,13 @@ module alp_walk
     !(wk_wake_valid && wk_fault_valid));
 
   a_reply_key_port: assert property (@(posedge clk) disable iff (!rst_n)
-    reply_valid |-> (key_rd_entry == reply_entry && !walk_valid));
+    reply_valid |-> (key_rd_entry == reply_entry && !walk_valid && !check_go));
+
+  a_take_key_port: assert property (@(posedge clk) disable iff (!rst_n)
+    reply_read |-> (key_rd_entry == wrp_entry && !walk_valid && !check_go));
+
+  a_one_compare: assert property (@(posedge clk) disable iff (!rst_n)
+    !(compare_valid && reply_valid && !reply_keyed));
 
   a_keyed_valid: assert property (@(posedge clk) disable iff (!rst_n)
     reply_keyed |-> reply_valid);
@@ -494,7 +528,7 @@ module alp_walk
   a_pick_follows: assert property (@(posedge clk) disable iff (!rst_n)
     (pending & ~grant_select) != '0 |=> pick_valid);
 
-  a_key_stable: assert property (@(posedge clk) disable iff (!rst_n)
-    reply_keyed |-> ({reply_pasid, reply_page} == {key_rd_pasid, key_rd_page}));
+  a_key_read: assert property (@(posedge clk) disable iff (!rst_n)
+    (reply_valid && !reply_keyed) |-> ({reply_pasid, reply_page} == {read_pasid, read_page}));
 
 endmodule
