@@ -382,7 +382,7 @@ below, where the head is the oldest held fill.
 Case                                                Outcome in revision 1.1
 ==================================================  =====================================
 incoming fill on the bank that is read              fill joins the queue
-incoming fill on a bank that holds a fill           fill joins the queue
+incoming fill on the head's bank                    fill joins the queue
 incoming fill on any other bank                     fill written
 head on a bank that is not read                     head written
 head on the bank that is read                       head waits
@@ -392,19 +392,23 @@ queue full, or a read refused in the cycle before   head's bank closed to reads
 core reset                                          queue emptied
 ==================================================  =====================================
 
-Each bank is therefore written in arrival order, and up to two banks are
-written in a cycle, the head and an incoming fill. Each bank takes its write
-data and row from the head or from the fill register by a registered one-hot
-of the head's bank, so the read address, which comes late from the egress
-pick, stays off the write data. It reaches the bank enables and the address
-select, the compare with the held lines and ``rd_ready``, the egress's
-read registers (``beat_issued``, ``beat_stage``, ``stage_busy`` and
-``read_inflight``), and through ``bank_written`` the queue's state
-(``hold_valid``, ``hold_head``, ``hold_tail``, ``head_bank`` and
-``block_bank``). These paths are timed with the rest of the block. The banks closed
-to reads are registered too, and the egress keeps its reads off them. A
-refused read still enables its bank. Held fills are dropped by a core reset
-together with the session that they belong to.
+Up to two banks are written in a cycle, the head and an incoming fill. The
+queue grows only in a cycle in which the incoming fill is on the bank that
+is read and the queue is empty or its head is on that bank too, so it drains
+while fills keep arriving on other banks. A fill can pass an older held fill
+of its bank, which is harmless because a line and beat is written once
+before its entry is released. Each bank takes its write data and row from
+the head or from the fill register by a registered one-hot of the head's
+bank, so the read address, which comes late from the egress pick, stays off
+the write data. It reaches the bank enables and the address select, the
+compare with the held lines and ``rd_ready``, the egress's read registers
+(``beat_issued``, ``beat_stage``, ``stage_busy`` and ``read_inflight``), and
+through ``bank_written`` the queue's state (``hold_valid``, ``hold_head``,
+``hold_tail``, ``head_bank`` and ``block_bank``). These paths are timed with
+the rest of the block. The banks closed to reads are registered too, and the
+egress keeps its reads off them. A refused read still enables its bank. Held
+fills are dropped by a core reset together with the session that they belong
+to.
 
 The depth follows from a run of read data for one bank. While a fill for one
 bank arrives in every cycle, the head of the queue is written in every cycle
