@@ -324,9 +324,8 @@ Walk fault against commands to the same page   every such command whose header l
                                                covered, one sampled at F or later is not)
 Write and read beats on one write buffer bank  the write goes first; the read follows a cycle later
 Fill and read beats on one read buffer bank    the read goes first; the fill waits in the read buffer's
-                                               hold queue (Specification, section 3.8) and is written in
-                                               arrival order, and a read of a beat that is still held waits
-                                               until it is written
+                                               hold queue (Specification, section 3.8), and a read of a beat
+                                               that is still held waits until it is written
 Two reads of one tag (not possible)            not defined; a tag is never reused before its response
 =============================================  ===============================================================
 
