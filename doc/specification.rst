@@ -319,7 +319,11 @@ accepted is not covered and walks again.
 Invalidations are taken into the ``fab_inv`` pin register and a queue of four
 behind one active invalidation, and ``fab_inv_ready`` is low when that is
 full. When one is accepted, every walk then loaded or outstanding is queued
-for a check against the held invalidations (section 4.1, rule 5). From the
+for a check against the held invalidations (section 4.1, rule 5). The check
+reads the key of one queued walk a cycle, when no walk reply holds the key
+port, and compares it with the held invalidations in the next cycle. A walk
+reply holds the port from the cycle in which it is taken until its refill or
+discard, and its key is compared in the cycle after it is taken. From the
 cycle in which an invalidation is in the pin register until its
 ``fab_invdone`` is sent, commands to a covered page are dropped in C4.
 
@@ -335,7 +339,9 @@ An invalidation that becomes active goes through three steps:
    holds the SRAM port.
 3. It waits until all entries of the snapshot have their fabric responses
    complete (the last beat of a read, the acknowledge of a write) and no walk
-   is queued for a check, then sends ``fab_invdone`` with its identifier.
+   is queued for a check or in its compare, then sends ``fab_invdone`` with
+   its identifier. ``fab_invdone_valid`` is asserted no earlier than the
+   third cycle after the key read of the last queued walk.
 
 Entries in WAIT_WALK are not in the snapshot, since they hold no translation,
 so an invalidation never waits for a walk reply. Invalidations complete in
