@@ -517,14 +517,15 @@ the Porthmadog-ALP Port Interface.
 
 Rule 5 needs the key of each walk, which only the tracker holds. Each
 acceptance queues the walks then loaded or outstanding for a check, which
-reads one key a cycle through the tracker's key port, after the reply
-register and ahead of walk requests. Every held invalidation (pin register,
-queue and active) is compared with that key, and a covered walk is marked
-stale, so its reply is discarded as it is taken. An invalidation completes
-only once no walk is queued for a check, which takes one cycle for each walk
-and never waits for a walk reply. A reply taken before its walk is checked
-is compared on its own key read and discarded if a held invalidation covers
-it. For a covered page, a reply accepted on ``fab_rsp`` in the cycle of the
+reads one key a cycle through the tracker's key port, after the reply being
+taken and ahead of walk requests. The key is registered, every held
+invalidation (pin register, queue and active) is compared with it in the
+next cycle, and a covered walk is marked stale, so its reply is discarded as
+it is taken. An invalidation completes only once no walk is queued for a
+check or in its compare cycle, which takes one cycle for each walk and one
+more, and never waits for a walk reply. A reply taken before its walk's
+compare is compared on its own key read and discarded if a held
+invalidation covers it. For a covered page, a reply accepted on ``fab_rsp`` in the cycle of the
 acceptance or the cycle before it is therefore discarded. One accepted two
 or more cycles before it is installed and then cleared by the invalidation,
 or discarded if it waited in the reply queue. A walk loaded into the request
