@@ -67,7 +67,7 @@
       "+test=tracker_full +lost_flit",
       "+test=core_reset",
       "+test=apb_reset",
-      "+test=regs +stray_response",
+      "+test=regs +stray_response +stray_walk",
       "+test=random +seed=1"
     ]
   },

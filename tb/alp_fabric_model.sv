@@ -117,6 +117,16 @@ module alp_fabric_model
     responses.push_back(r);
   endfunction
 
+  // Walk reply with given data for a walk tag, sent in the next cycle. When
+  // the port may take it as the walk's answer, map_index names the mapping
+  // that the data came from.
+  function automatic void inject_walk(bit [6:0] tag, bit [255:0] data, int map_index, longint walk_time);
+    inject(2'd2, tag, 2'd0);
+    responses[responses.size() - 1].data[255:0] = data;
+    responses[responses.size() - 1].map_index   = map_index;
+    responses[responses.size() - 1].walk_time   = walk_time;
+  endfunction
+
   function automatic int pending_work();
     return responses.size() + writes.size() + early_beats.size();
   endfunction
@@ -379,6 +389,8 @@ module alp_fabric_model
     if (fab_beat_order.size() > 0 && responses[index].dtag == fab_beat_order[0])
       void'(fab_beat_order.pop_front());
     responses[index].sent++;
+    if (responses[index].opcode == 2'd2 && responses[index].bogus)
+      walk_taken(responses[index].map_index, responses[index].walk_time);
     if (responses[index].opcode == 2'd2 && !responses[index].bogus) begin
       walk_taken(responses[index].map_index, responses[index].walk_time);
       walk_replies_taken++;

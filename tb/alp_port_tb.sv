@@ -490,6 +490,13 @@ module alp_port_tb;
     lnk_tx_limit             = 63;
   endtask
 
+  // Edge named from a reference edge, as R, R+1 or R-2
+  function automatic string edge_name(string base, int offset);
+    if (offset == 0)
+      return base;
+    return $sformatf("%s%s%0d", base, offset > 0 ? "+" : "-", offset > 0 ? offset : -offset);
+  endfunction
+
   task automatic expect_walks(string what, bit [19:0] pasid, bit [51:0] page, int low, int high);
     int walks = walk_count(pasid, page);
     if (walks < low || walks > high)
@@ -2811,6 +2818,8 @@ module alp_port_tb;
 
     if ($test$plusargs("stray_response"))
       stray_response(pages);
+    if ($test$plusargs("stray_walk"))
+      stray_walk();
   endtask
 
   // An acknowledge, then a read data beat with fab_rsp_last, for the tag of
@@ -2839,6 +2848,112 @@ module alp_port_tb;
       u_apb.expect_read(REG_ERR_STATUS, 32'h2, 32'h7);
       fab_req_block = 0;
       wait_idle("stray response");
+    end
+    u_apb.expect_write(REG_ERR_STATUS, 32'h7, 4'hF);
+  endtask
+
+  // Walk request acceptance and the first walk reply on its tag
+  bit [6:0] watch_tag    = '0;
+  bit       watch_on     = '0;
+  longint   watch_accept = -1;
+  longint   watch_reply  = -1;
+
+  always @(posedge clk)
+    if (watch_on && rst_n) begin
+      if (fab_req_valid && fab_req_ready && fab_req_opcode == 2'd2 && fab_req_tag == watch_tag)
+        watch_accept = cycle;
+      if (fab_rsp_valid && fab_rsp_ready && fab_rsp_opcode == 2'd2 && fab_rsp_tag == watch_tag
+          && watch_reply < 0)
+        watch_reply = cycle;
+    end
+
+  // A walk reply for the tag of a walk request that waits on fab_req, sent
+  // at an offset from the edge A at which fab_req accepts the request. One
+  // sent at A or before must be dropped, so it carries an RA that no mapping
+  // gives. One sent later is the walk's answer and carries the page's own
+  // translation. The real reply is held until the command is answered or
+  // shown to wait.
+  task automatic stray_walk();
+    bit [19:0] pasid     = 20'h0_57A1;
+    int        offsets[] = '{-30, -3, -2, -1, 0, 1, 2, 3};
+    int        only;
+
+    if ($value$plusargs("stray_walk=%d", only))
+      offsets = '{only};
+    foreach (offsets[round]) begin
+      int         offset = offsets[round];
+      bit         taken  = offset > 0;
+      int         page;
+      int         dtag;
+      bit [1:0]   status;
+      bit [255:0] data;
+      int         index;
+
+      u_apb.expect_write(REG_ERR_STATUS, 32'h7, 4'hF);
+      page = map_page(pasid, page_at(pasid, 200 + round, 44'h7), 2'd0, 1, 1);
+      fab_req_block  = 1;
+      fab_hold_walks = 1;
+      dtag = command_in(page, 2'd1, 2'd0);
+      send(dtag);
+      for (int t = 0; t < 200 && !(fab_req_valid && fab_req_opcode == 2'd2); t++)
+        @(negedge clk);
+      if (!(fab_req_valid && fab_req_opcode == 2'd2))
+        fail("stray walk reply: no walk request for the miss");
+      watch_tag    = fab_req_tag;
+      watch_accept = -1;
+      watch_reply  = -1;
+      watch_on     = 1;
+
+      walk_reply(pasid, maps[page].ea_base, status, data, index);
+      if (!taken) begin
+        data[43:0] = ra_alloc(2'd0);
+        index      = -1;
+      end
+
+      // A reply injected after a falling edge is transferred at the second
+      // rising edge after it, and so is a request released there, so the
+      // offset counts the falling edges between the two steps.
+      repeat (10) @(negedge clk);
+      if (offset <= 0) begin
+        u_fabric.inject_walk(watch_tag, data, index, cycle);
+        repeat (-offset) @(negedge clk);
+        fab_req_block = 0;
+      end else begin
+        fab_req_block = 0;
+        repeat (offset) @(negedge clk);
+        u_fabric.inject_walk(watch_tag, data, index, cycle);
+      end
+
+      for (int t = 0; t < 300 && (t < 40 || (taken && commands.exists(dtag))); t++)
+        tick();
+      watch_on = 0;
+      if (watch_accept < 0)
+        fail($sformatf("stray walk reply at %s: the walk request never left", edge_name("A", offset)));
+      else if (watch_reply - watch_accept != longint'(offset))
+        fail($sformatf("bench: stray walk reply at %s planned, sent at %s", edge_name("A", offset),
+                       edge_name("A", int'(watch_reply - watch_accept))));
+
+      if (taken) begin
+        if (commands.exists(dtag))
+          fail($sformatf("walk reply at %s not taken as the walk's answer", edge_name("A", offset)));
+        u_apb.expect_read(REG_ERR_STATUS, 32'h0, 32'h7);
+        fab_hold_walks = 0;
+        wait_idle("stray walk reply");
+        u_apb.expect_read(REG_ERR_STATUS, 32'h1, 32'h7);
+      end else begin
+        if (command_issued(dtag))
+          fail($sformatf("stray walk reply at %s taken as the walk's answer", edge_name("A", offset)));
+        u_apb.expect_read(REG_ERR_STATUS, 32'h1, 32'h7);
+        u_apb.expect_write(REG_ERR_STATUS, 32'h7, 4'hF);
+        fab_hold_walks = 0;
+        wait_idle("stray walk reply");
+        u_apb.expect_read(REG_ERR_STATUS, 32'h0, 32'h7);
+      end
+      expect_walks("stray walk reply", pasid, maps[page].ea_base, 1, 1);
+      if (taken)
+        note($sformatf("walk reply at %s taken", edge_name("A", int'(watch_reply - watch_accept))));
+      else
+        note($sformatf("walk reply at %s dropped", edge_name("A", int'(watch_reply - watch_accept))));
     end
     u_apb.expect_write(REG_ERR_STATUS, 32'h7, 4'hF);
   endtask
