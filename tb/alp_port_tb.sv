@@ -1169,38 +1169,77 @@ module alp_port_tb;
       wait_idle("held hit meets an invalidation");
     end
 
-    // A walk reply and an invalidation of its page in the same cycle or
-    // close to it, fab_req held, the invalidation queue empty (T7)
-    for (int offset = -3; offset <= 3; offset++) begin
+    // A walk reply read before a remap or an unmap, and an invalidation of
+    // its page, accepted at edges R and A from A = R - 3 to R + 3 with
+    // fab_req held and the invalidation queue empty. Up to A = R + 1 the
+    // reply must be discarded and the walk sent again (T7 at A = R, T9 at
+    // A = R + 1), and later either outcome is allowed. The rounds at R and
+    // R + 1 are made once with a remap and once with an unmap.
+    for (int round = 0; round < 9; round++) begin
+      int     offset   = round < 7 ? round - 3 : round - 7;
+      bit     unmapped = round >= 7;
+      string  change   = unmapped ? "an unmap" : "a remap";
+      int     dtag;
+      int     replies;
       longint walks_sent;
-      fresh          = map_page(pasid_b, page_at(pasid_b, 173 + offset, 44'h5B), 2'd0, 1, 1);
+      longint apart;
+      fresh          = map_page(pasid_b, page_at(pasid_b, 170 + round, 44'h5B), 2'd0, 1, 1);
       fab_walk_min   = 1;
       fab_walk_max   = 1;
       fab_walk_early = 1;
       fab_hold_walks = 1;
       walks_sent     = count_fab_walk;
-      send(command_in(fresh, 2'd1, 2'd0));
+      dtag           = command_in(fresh, 2'd1, 2'd0);
+      send(dtag);
       for (int t = 0; t < 200 && count_fab_walk == walks_sent; t++)
         tick();
       fab_walk_early = 0;
       fab_req_block  = 1;
       tick(4);
       target = fresh;
-      fresh  = remap(target);
+      if (unmapped)
+        unmap(target);
+      else
+        fresh = remap(target);
+
+      // Both are transferred at the second rising edge after their release
+      replies = u_fabric.walk_replies_taken;
+      @(negedge clk);
       if (offset < 0) begin
         invalidate_mapping(target, 2'd0);
-        tick(-offset);
+        repeat (-offset)
+          @(negedge clk);
         fab_hold_walks = 0;
       end else begin
         fab_hold_walks = 0;
-        tick(offset);
+        repeat (offset)
+          @(negedge clk);
         invalidate_mapping(target, 2'd0);
       end
+      for (int t = 0; t < 200 && (u_fabric.walk_replies_taken == replies || u_inval.backlog() > 0); t++)
+        tick();
+      tick(2);
+      apart = invals[invals.size() - 1].accept - u_fabric.walk_reply_cycle;
+      if (apart != longint'(offset))
+        fail($sformatf("bench: invalidation planned at %s, accepted at %s", edge_name("R", offset),
+                       edge_name("R", int'(apart))));
       tick(60);
       fab_req_block = 0;
+      for (int t = 0; t < 400 && !command_issued(dtag); t++)
+        tick();
+      if (apart <= 1 && commands.exists(dtag)) begin
+        if (commands[dtag].map_index != fresh)
+          fail($sformatf("walk reply at R, invalidation at %s: request did not carry the new address",
+                         edge_name("R", int'(apart))));
+      end
       wait_idle("walk reply meets an invalidation");
-      send(command_in(fresh, 2'd1, 2'd0));
-      wait_idle("after the reply and the invalidation");
+      note($sformatf("walk reply at R, invalidation at %s after %s, %0d walks", edge_name("R", int'(apart)),
+                     change, walk_count(pasid_b, maps[target].ea_base)));
+      expect_walks("walk reply meets an invalidation", pasid_b, maps[target].ea_base, apart <= 1 ? 2 : 1, 2);
+      if (!unmapped) begin
+        send(command_in(fresh, 2'd1, 2'd0));
+        wait_idle("after the reply and the invalidation");
+      end
     end
 
     // Commands to pages next to the invalidated one, and to its page under
@@ -1489,10 +1528,18 @@ module alp_port_tb;
     send(command_new(2'd1, 2'd0, pasid, {hole, 12'h000}));
     wait_idle("fault again");
 
-    // A command queued behind a faulting one on its page (T8)
-    hole = page_at(pasid, 52, 44'h99);
-    send(command_new(2'd1, 2'd0, pasid, {hole, 12'h040}));
-    send(command_new(2'd2, 2'd1, pasid, {hole, 12'h080}));
+    // A command queued behind a faulting one on its page, its header sampled
+    // before the fault reply is accepted (T8)
+    hole    = page_at(pasid, 52, 44'h99);
+    replies = u_fabric.walk_replies_taken;
+    first   = command_new(2'd1, 2'd0, pasid, {hole, 12'h040});
+    second  = command_new(2'd2, 2'd1, pasid, {hole, 12'h080});
+    send(first);
+    send(second);
+    for (int t = 0; t < 200 && u_fabric.walk_replies_taken == replies; t++)
+      tick();
+    if (!header_sent.exists(second) || header_sent[second] >= u_fabric.walk_reply_cycle)
+      fail("command behind a fault: header not sampled before the fault reply was accepted");
     wait_idle("command behind a fault");
     expect_walks("command behind a fault", pasid, hole, 1, 1);
 
