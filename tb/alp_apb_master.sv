@@ -55,9 +55,9 @@ module alp_apb_master
           apb_penable <= 1'b0;
           apb_pwrite  <= request_write;
           apb_paddr   <= request_addr;
-          apb_pwdata  <= request_write ? request_wdata : $urandom;
+          apb_pwdata  <= request_write ? request_wdata : draw(STREAM_APB);
           apb_pstrb   <= request_write ? request_strb : 4'b0000;
-          apb_pprot   <= 3'($urandom);
+          apb_pprot   <= 3'(draw(STREAM_APB));
           phase       = 1;
         end
       end

@@ -104,7 +104,8 @@ module alp_fabric_model
     r.opcode    = opcode;
     r.beats     = 1;
     r.sent      = 0;
-    r.data      = {32{$urandom}};
+    for (int i = 0; i < 32; i++)
+      r.data[32*i +: 32] = draw();
     r.error     = {4{status[0]}};
     r.due       = cycle;
     r.dtag      = -1;
@@ -166,10 +167,10 @@ module alp_fabric_model
           fail($sformatf("walk request tag %h size %0d addr %h malformed", fab_req_tag, fab_req_size, fab_req_addr));
         walk_seen(fab_req_pasid, fab_req_addr[51:0]);
         r.beats = 1;
-        r.due   = cycle + rand_range(fab_walk_min, fab_walk_max);
+        r.due   = cycle + rand_range(fab_walk_min, fab_walk_max, STREAM_FABRIC);
         // the reply is read from the tables now instead of when it is presented
         if (fab_walk_early) begin
-          walk_reply(r.pasid, r.page, status, data, map_index);
+          walk_reply(r.pasid, r.page, status, data, map_index, STREAM_FABRIC);
           r.built       = 1;
           r.error[0]    = status[0];
           r.data[255:0] = data;
@@ -185,9 +186,9 @@ module alp_fabric_model
         dtag   = request_match(fab_req_opcode, fab_req_tag, fab_req_addr, fab_req_size);
         request_time(dtag, req_first_valid);
         r.dtag = dtag;
-        r.due  = cycle + rand_range(fab_rt_min, fab_rt_max);
-        if (chance(fab_error_pct))
-          r.error[$urandom_range(3)] = 1'b1;
+        r.due  = cycle + rand_range(fab_rt_min, fab_rt_max, STREAM_FABRIC);
+        if (chance(fab_error_pct, STREAM_FABRIC))
+          r.error[draw_range(3, 0, STREAM_FABRIC)] = 1'b1;
         if (fab_req_opcode == 2'd0) begin
           r.beats = 1 << fab_req_size;
           r.data  = read_snapshot(dtag, fab_req_addr, fab_req_size);
@@ -238,7 +239,7 @@ module alp_fabric_model
       r.beats     = 1;
       r.sent      = 0;
       r.data      = '0;
-      r.error     = chance(fab_error_pct) ? 4'b0001 : 4'b0000;
+      r.error     = chance(fab_error_pct, STREAM_FABRIC) ? 4'b0001 : 4'b0000;
       r.due       = writes[index].req_time > cycle ? writes[index].req_time : cycle + 1;
       r.dtag      = writes[index].dtag;
       r.pasid     = '0;
@@ -288,8 +289,8 @@ module alp_fabric_model
 
       if (block_count > 0)
         block_count--;
-      fab_req_ready <= !fab_req_block && block_count == 0 && chance(fab_req_ready_pct);
-      fab_wd_ready  <= !fab_wd_block && chance(fab_wd_ready_pct);
+      fab_req_ready <= !fab_req_block && block_count == 0 && chance(fab_req_ready_pct, STREAM_FABRIC);
+      fab_wd_ready  <= !fab_wd_block && chance(fab_wd_ready_pct, STREAM_FABRIC);
     end
   end
 
@@ -339,7 +340,7 @@ module alp_fabric_model
           end
           if (candidates.size() > 0) begin
             if (fab_interleave)
-              pick = candidates[$urandom_range(candidates.size() - 1)];
+              pick = candidates[draw_range(candidates.size() - 1, 0, STREAM_FABRIC)];
             else begin
               pick = candidates[0];
               foreach (candidates[k])
@@ -354,7 +355,7 @@ module alp_fabric_model
             locked_id = responses[pick].id;
         end else begin
           fab_rsp_valid  <= 1'b0;
-          fab_rsp_data   <= {8{$urandom}};
+          fab_rsp_data   <= {8{draw(STREAM_FABRIC)}};
         end
       end
     end
@@ -369,7 +370,7 @@ module alp_fabric_model
     status        = {1'b0, r.error[r.sent]};
     data          = r.data[256*r.sent +: 256];
     if (r.opcode == 2'd2 && !r.bogus && !r.built) begin
-      walk_reply(r.pasid, r.page, status, data, map_index);
+      walk_reply(r.pasid, r.page, status, data, map_index, STREAM_FABRIC);
       responses[index].map_index = map_index;
     end
     fab_rsp_valid  <= 1'b1;

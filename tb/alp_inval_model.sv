@@ -90,7 +90,7 @@ module alp_inval_model
       end else begin
         done_pending = fab_invdone_valid;
       end
-      fab_invdone_ready <= chance(fab_invdone_ready_pct);
+      fab_invdone_ready <= chance(fab_invdone_ready_pct, STREAM_INVAL);
     end
   end
 

@@ -68,7 +68,7 @@ module alp_link_model
   endfunction
 
   function automatic void build_empty_header();
-    bit [255:0] flit = {8{$urandom}};
+    bit [255:0] flit = {8{draw(STREAM_LINK)}};
     flit[0]   = 1'b0;
     flit[128] = 1'b0;
     rx_queue.push_back(flit);
@@ -111,8 +111,8 @@ module alp_link_model
         fail($sformatf("link holds %0d ingress credits, more than the 8 granted", rx_credits));
       if (rx_credits > rx_credit_max)
         rx_credit_max = rx_credits;
-      if (rx_credits > 0 && rx_queue.size() > 0 && !lnk_rx_hold && !chance(lnk_rx_gap_pct)
-          && !(rx_slot0[0] == -2 && chance(lnk_rx_data_gap_pct))) begin
+      if (rx_credits > 0 && rx_queue.size() > 0 && !lnk_rx_hold && !chance(lnk_rx_gap_pct, STREAM_LINK)
+          && !(rx_slot0[0] == -2 && chance(lnk_rx_data_gap_pct, STREAM_LINK))) begin
         lnk_rx_valid <= 1'b1;
         lnk_rx_flit  <= rx_queue.pop_front();
         rx_credits--;
@@ -139,7 +139,7 @@ module alp_link_model
         send_lost();
       end else begin
         lnk_rx_valid <= 1'b0;
-        lnk_rx_flit  <= {8{$urandom}};
+        lnk_rx_flit  <= {8{draw(STREAM_LINK)}};
       end
     end
   end

@@ -27,7 +27,7 @@ module alp_port_tb;
     void'($value$plusargs("test=%s", test));
     void'($value$plusargs("seed=%d", seed));
     trace = $test$plusargs("trace");
-    void'($urandom(seed));
+    seed_streams(seed);
   end
 
   initial begin
@@ -340,7 +340,7 @@ module alp_port_tb;
   endtask
 
   function automatic int pick(int list[$]);
-    return list[$urandom_range(list.size() - 1)];
+    return list[draw_range(list.size() - 1)];
   endfunction
 
   // EA page whose set index (EA[19:12] xor PASID[7:0]) is set.
@@ -352,8 +352,8 @@ module alp_port_tb;
     longint    pages = pages_of(maps[map_index].size);
     bit [51:0] page;
     bit [63:0] ea;
-    page = maps[map_index].ea_base + 52'(span > 0 && pages > 1 ? $urandom % (pages < span ? pages : span) : 0);
-    ea   = {page, 12'($urandom)};
+    page = maps[map_index].ea_base + 52'(span > 0 && pages > 1 ? draw() % (pages < span ? pages : span) : 0);
+    ea   = {page, 12'(draw())};
     return command_new(opcode, size, maps[map_index].pasid, ea);
   endfunction
 
@@ -363,9 +363,9 @@ module alp_port_tb;
 
   function automatic int random_command(int list[$], int write_pct, int malformed_pct);
     bit [1:0] opcode = chance(write_pct) ? 2'd2 : 2'd1;
-    bit [1:0] size   = 2'($urandom_range(2));
+    bit [1:0] size   = 2'(draw_range(2));
     if (chance(malformed_pct)) begin
-      case ($urandom_range(2))
+      case (draw_range(2))
         0: opcode = 2'd0;
         1: opcode = 2'd3;
         default: size = 2'd3;
@@ -631,7 +631,7 @@ module alp_port_tb;
     latency_record = 1;
     for (int i = 0; i < 16; i++) begin
       if (i % 2 == 0)
-        send(command_in(pick(pages), 2'($urandom_range(1, 2)), 2'($urandom_range(2))));
+        send(command_in(pick(pages), 2'(draw_range(1, 2)), 2'(draw_range(2))));
       else
         send(command_in(pick(pages), 2'd1, 2'd0), command_in(pick(pages), 2'd2, 2'd1));
       wait_idle("latency");
@@ -766,7 +766,7 @@ module alp_port_tb;
     // Write then read back the same line
     for (int i = 0; i < 8; i++) begin
       int target = pick(pages);
-      bit [11:0] offset = 12'($urandom) & 12'hF80;
+      bit [11:0] offset = 12'(draw()) & 12'hF80;
       dtag = command_at(target, 2'd2, 2'd2, offset);
       send(dtag);
       wait_idle("write");
@@ -779,7 +779,7 @@ module alp_port_tb;
     for (int k = 6; k < 9; k++) begin
       big = pages[k];
       for (int i = 0; i < 6; i++)
-        send(command_in(big, 2'($urandom_range(1, 2)), 2'd1, 512));
+        send(command_in(big, 2'(draw_range(1, 2)), 2'd1, 512));
       wait_idle("large page");
     end
 
@@ -961,7 +961,7 @@ module alp_port_tb;
   // ---------------------------------------------------------------------------
   function automatic void invalidate_mapping(int map_index, bit [1:0] scope);
     u_inval.send(scope, maps[map_index].pasid,
-                 maps[map_index].ea_base + 52'($urandom % pages_of(maps[map_index].size)), maps[map_index].size);
+                 maps[map_index].ea_base + 52'(draw() % pages_of(maps[map_index].size)), maps[map_index].size);
   endfunction
 
   bit [51:0] bystander_base[4];
@@ -991,16 +991,16 @@ module alp_port_tb;
       fab_walk_min = 5;
       fab_walk_max = 40;
       send_random(pages, 24, 40);
-      tick($urandom_range(2, 30));
-      slot   = $urandom_range(pages.size() - 1);
+      tick(draw_range(2, 30));
+      slot   = draw_range(pages.size() - 1);
       target = pages[slot];
       if (chance(75)) begin
         pages[slot] = remap(target);
       end
       case (scope)
         2'd0:    invalidate_mapping(target, 2'd0);
-        2'd1:    u_inval.send(2'd1, maps[target].pasid, 52'($urandom), 2'($urandom));
-        default: u_inval.send(scope, 20'($urandom), 52'($urandom), 2'($urandom));
+        2'd1:    u_inval.send(2'd1, maps[target].pasid, 52'(draw()), 2'(draw()));
+        default: u_inval.send(scope, 20'(draw()), 52'(draw()), 2'(draw()));
       endcase
       send_random(pages, 16, 40);
       wait_idle("scope race");
@@ -1262,7 +1262,7 @@ module alp_port_tb;
         default: low = 18;
       endcase
       if (round < 4)
-        bystander_base[size] = {$urandom, $urandom};
+        bystander_base[size] = {draw(), draw()};
       base    = (round < 4 ? bystander_base[size] : ~bystander_base[size]) & ~52'(pages_of(size) - 1);
       covered = map_page(pasid, base, size, 1, 1);
       for (int k = low; k < 52; k++)
@@ -1327,10 +1327,10 @@ module alp_port_tb;
         2'd2:    low = 9;
         default: low = 18;
       endcase
-      base    = {$urandom, $urandom} & ~52'(pages_of(size) - 1);
+      base    = {draw(), draw()} & ~52'(pages_of(size) - 1);
       covered = map_page(pasid, base, size, 1, 1);
       while (bits.size() < 3) begin
-        int k = $urandom_range(51, low);
+        int k = draw_range(51, low);
         if (!(k inside {bits}))
           bits.push_back(k);
       end
@@ -1518,9 +1518,9 @@ module alp_port_tb;
     // A larger burst, mixed with hits to other pages
     hole = page_at(pasid, 51, 44'h99);
     for (int i = 0; i < 12; i++)
-      send(command_new(2'($urandom_range(1, 2)), 2'($urandom_range(2)), pasid, {hole, 12'($urandom)}),
+      send(command_new(2'(draw_range(1, 2)), 2'(draw_range(2)), pasid, {hole, 12'(draw())}),
            chance(50) ? command_in(pick(pages), 2'd1, 2'd0)
-                      : command_new(2'd1, 2'd0, pasid, {hole, 12'($urandom)}));
+                      : command_new(2'd1, 2'd0, pasid, {hole, 12'(draw())}));
     wait_idle("fault burst");
     expect_walks("fault burst", pasid, hole, 1, 6);
 
@@ -1574,8 +1574,8 @@ module alp_port_tb;
     send(command_in(write_only, 2'd1, 2'd1), command_in(write_only, 2'd2, 2'd1));
     wait_idle("permission miss");
     for (int i = 0; i < 8; i++)
-      send(command_in(chance(50) ? read_only : write_only, 2'($urandom_range(1, 2)), 2'($urandom_range(2))),
-           command_in(pick(pages), 2'($urandom_range(1, 2)), 2'($urandom_range(2))));
+      send(command_in(chance(50) ? read_only : write_only, 2'(draw_range(1, 2)), 2'(draw_range(2))),
+           command_in(pick(pages), 2'(draw_range(1, 2)), 2'(draw_range(2))));
     wait_idle("permission hit");
 
     // Malformed and permission-faulting commands pass the dependency check
@@ -2280,7 +2280,7 @@ module alp_port_tb;
     fab_walk_max = 30;
     fab_wd_block = 1;
     for (int i = 0; i < 40; i++)
-      send(command_in(pick(pages), 2'd2, 2'($urandom_range(2))), command_in(pick(pages), 2'd2, 2'($urandom_range(2))));
+      send(command_in(pick(pages), 2'd2, 2'(draw_range(2))), command_in(pick(pages), 2'd2, 2'(draw_range(2))));
     tick(500);
     fab_wd_block = 0;
     wait_idle("write data held");
@@ -2306,7 +2306,7 @@ module alp_port_tb;
     lnk_tx_mode   = 2;
     lnk_tx_budget = 0;
     for (int i = 0; i < 30; i++)
-      send(command_in(read_only, 2'd2, 2'd2), command_new(2'd2, 2'(i % 3), pasid, {hole, 12'($urandom)}));
+      send(command_in(read_only, 2'd2, 2'd2), command_new(2'd2, 2'(i % 3), pasid, {hole, 12'(draw())}));
     tick(800);
     lnk_tx_budget = 1_000_000;
     wait_idle("faulting writes on every line");
@@ -2354,11 +2354,11 @@ module alp_port_tb;
     fab_rt_max          = 300;
     lnk_rx_data_gap_pct = 60;
     for (int i = 0; i < 60; i++) begin
-      first = command_in(pick(pages), 2'($urandom_range(1, 2)), 2'($urandom_range(2)));
+      first = command_in(pick(pages), 2'(draw_range(1, 2)), 2'(draw_range(2)));
       if (i % 2 == 0)
-        send(first, command_in(read_only, 2'd2, 2'($urandom_range(2))));
+        send(first, command_in(read_only, 2'd2, 2'(draw_range(2))));
       else
-        send(command_new(2'd2, 2'($urandom_range(2)), pasid, {hole, 12'($urandom)}), first);
+        send(command_new(2'd2, 2'(draw_range(2)), pasid, {hole, 12'(draw())}), first);
     end
     wait_idle("late data beside faulting writes");
     lnk_rx_data_gap_pct = 0;
@@ -2760,8 +2760,8 @@ module alp_port_tb;
     faults_before = count_faults;
     sent = 0;
     for (int i = 0; i < 10; i++) begin
-      send(command_in(pick(pages), 2'($urandom_range(1, 2)), 2'($urandom_range(2))),
-           command_in(pick(pages), 2'($urandom_range(1, 2)), 2'($urandom_range(2))));
+      send(command_in(pick(pages), 2'(draw_range(1, 2)), 2'(draw_range(2))),
+           command_in(pick(pages), 2'(draw_range(1, 2)), 2'(draw_range(2))));
       sent += 2;
     end
     send(command_in(pages[0], 2'd3, 2'd0), command_in(pages[1], 2'd1, 2'd3));
@@ -2951,7 +2951,7 @@ module alp_port_tb;
       watch_reply  = -1;
       watch_on     = 1;
 
-      walk_reply(pasid, maps[page].ea_base, status, data, index);
+      walk_reply(pasid, maps[page].ea_base, status, data, index, STREAM_TEST);
       if (!taken) begin
         data[43:0] = ra_alloc(2'd0);
         index      = -1;
@@ -3017,11 +3017,11 @@ module alp_port_tb;
     int        entries;
     int        again;
 
-    pasids = '{20'($urandom), 20'($urandom), 20'($urandom)};
+    pasids = '{20'(draw()), 20'(draw()), 20'(draw())};
     for (int i = 0; i < 12; i++)
-      pages.push_back(map_page(pasids[i % 3], page_at(pasids[i % 3], $urandom_range(255), 44'($urandom)),
+      pages.push_back(map_page(pasids[i % 3], page_at(pasids[i % 3], draw_range(255), 44'(draw())),
                                2'd0, i % 6 != 4, i % 6 != 5));
-    pages.push_back(map_page(pasids[0], 52'h0_0000_3330_0000 + 52'($urandom_range(15)) * 52'h10, 2'd1, 1, 1));
+    pages.push_back(map_page(pasids[0], 52'h0_0000_3330_0000 + 52'(draw_range(15)) * 52'h10, 2'd1, 1, 1));
     pages.push_back(map_page(pasids[1], 52'h0_0000_5400_0000, 2'd2, 1, 1));
     pages.push_back(map_page(pasids[2], 52'h0_0000_8000_0000, 2'd3, 1, 1));
     full = pages[0:3];
@@ -3029,38 +3029,38 @@ module alp_port_tb;
     measure_tracker(full, entries);
 
     for (int round = 0; round < 24; round++) begin
-      fab_req_ready_pct     = chance(50) ? 100 : $urandom_range(30, 100);
-      fab_wd_ready_pct      = chance(50) ? 100 : $urandom_range(30, 100);
-      fab_invdone_ready_pct = chance(50) ? 100 : $urandom_range(20, 100);
+      fab_req_ready_pct     = chance(50) ? 100 : draw_range(30, 100);
+      fab_wd_ready_pct      = chance(50) ? 100 : draw_range(30, 100);
+      fab_invdone_ready_pct = chance(50) ? 100 : draw_range(20, 100);
       fab_interleave        = chance(50);
-      fab_rt_min            = $urandom_range(1, 30);
-      fab_rt_max            = fab_rt_min + $urandom_range(100);
-      fab_walk_min          = $urandom_range(3, 30);
-      fab_walk_max          = fab_walk_min + $urandom_range(60);
+      fab_rt_min            = draw_range(1, 30);
+      fab_rt_max            = fab_rt_min + draw_range(100);
+      fab_walk_min          = draw_range(3, 30);
+      fab_walk_max          = fab_walk_min + draw_range(60);
       fab_error_pct         = chance(20) ? 10 : 0;
-      lnk_rx_gap_pct        = chance(30) ? $urandom_range(50) : 0;
-      lnk_rx_data_gap_pct   = chance(25) ? $urandom_range(20, 90) : 0;
+      lnk_rx_gap_pct        = chance(30) ? draw_range(50) : 0;
+      lnk_rx_data_gap_pct   = chance(25) ? draw_range(20, 90) : 0;
       lnk_tx_mode           = chance(20) ? 1 : 0;
 
       for (int burst = 0; burst < 4; burst++) begin
-        send_random(pages, $urandom_range(4, 30), $urandom_range(10, 70), chance(20) ? 10 : 0);
+        send_random(pages, draw_range(4, 30), draw_range(10, 70), chance(20) ? 10 : 0);
         if (chance(20)) begin
-          bit [19:0] pasid = pasids[$urandom_range(2)];
-          send(command_new(2'($urandom_range(1, 2)), 2'($urandom_range(2)), pasid,
-                           {page_at(pasid, $urandom_range(3), 44'hDEAD), 12'($urandom)}));
+          bit [19:0] pasid = pasids[draw_range(2)];
+          send(command_new(2'(draw_range(1, 2)), 2'(draw_range(2)), pasid,
+                           {page_at(pasid, draw_range(3), 44'hDEAD), 12'(draw())}));
         end
         if (chance(30)) begin
-          slot   = $urandom_range(pages.size() - 1);
+          slot   = draw_range(pages.size() - 1);
           target = pages[slot];
           if (chance(60))
             pages[slot] = remap(target);
-          case ($urandom_range(3))
+          case (draw_range(3))
             0, 1: invalidate_mapping(target, 2'd0);
-            2:    u_inval.send(2'd1, maps[target].pasid, 52'($urandom), 2'($urandom));
-            default: u_inval.send(2'd2 + 2'($urandom_range(1)), 20'($urandom), 52'($urandom), 2'($urandom));
+            2:    u_inval.send(2'd1, maps[target].pasid, 52'(draw()), 2'(draw()));
+            default: u_inval.send(2'd2 + 2'(draw_range(1)), 20'(draw()), 52'(draw()), 2'(draw()));
           endcase
         end
-        tick($urandom_range(0, 60));
+        tick(draw_range(0, 60));
       end
       if (round % 6 == 5)
         wait_idle("random round");

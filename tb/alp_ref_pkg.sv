@@ -24,14 +24,53 @@ package alp_ref_pkg;
     $display("[cycle %0d] %s", cycle, message);
   endfunction
 
-  function automatic int rand_range(int low, int high);
-    if (high <= low)
-      return low;
-    return low + int'($urandom_range(high - low));
+  // ---------------------------------------------------------------------------
+  // Random streams
+  // ---------------------------------------------------------------------------
+  // Each process that draws numbers has its own splitmix64 stream instead of
+  // $urandom. The simulator's generator is also drawn by X assignments in the
+  // design and in the order in which processes run within a time step, so a
+  // seed would otherwise give other stimulus on the RTL, on the RTL as Yosys
+  // reads it and on netlists.
+  localparam int STREAM_TEST   = 0;
+  localparam int STREAM_FABRIC = 1;
+  localparam int STREAM_LINK   = 2;
+  localparam int STREAM_INVAL  = 3;
+  localparam int STREAM_APB    = 4;
+
+  bit [63:0] stream_state[5];
+
+  function automatic void seed_streams(int seed);
+    foreach (stream_state[i])
+      stream_state[i] = 64'(seed) * 64'h0000_0001_0000_0001 + 64'(i) * 64'hD1B5_4A32_D192_ED03;
   endfunction
 
-  function automatic bit chance(int percent);
-    return int'($urandom_range(99)) < percent;
+  function automatic bit [31:0] draw(int stream = STREAM_TEST);
+    bit [63:0] z;
+    stream_state[stream] += 64'h9E37_79B9_7F4A_7C15;
+    z = stream_state[stream];
+    z = (z ^ (z >> 30)) * 64'hBF58_476D_1CE4_E5B9;
+    z = (z ^ (z >> 27)) * 64'h94D0_49BB_1331_11EB;
+    z = z ^ (z >> 31);
+    return z[63:32];
+  endfunction
+
+  // bounds as in $urandom_range, either order, both included
+  function automatic int unsigned draw_range(int unsigned first, int unsigned second = 0,
+                                             int stream = STREAM_TEST);
+    longint unsigned low  = first < second ? first : second;
+    longint unsigned high = first < second ? second : first;
+    return int'(low + longint'(draw(stream)) % (high - low + 1));
+  endfunction
+
+  function automatic int rand_range(int low, int high, int stream = STREAM_TEST);
+    if (high <= low)
+      return low;
+    return low + int'(draw_range(high - low, 0, stream));
+  endfunction
+
+  function automatic bit chance(int percent, int stream = STREAM_TEST);
+    return int'(draw_range(99, 0, stream)) < percent;
   endfunction
 
   // ---------------------------------------------------------------------------
@@ -131,7 +170,7 @@ package alp_ref_pkg;
     bit        clash;
     longint    pages = pages_of(size);
     do begin
-      base  = {$urandom, $urandom} & ~44'(pages - 1);
+      base  = {draw(), draw()} & ~44'(pages - 1);
       clash = 0;
       foreach (maps[i])
         if (base < maps[i].ra_base + 44'(pages_of(maps[i].size)) && maps[i].ra_base < base + 44'(pages))
@@ -289,7 +328,7 @@ package alp_ref_pkg;
     c.pasid         = request[83:64];
     c.ea            = request[63:0];
     for (int i = 0; i < 32; i++)
-      c.wdata[32*i +: 32] = $urandom;
+      c.wdata[32*i +: 32] = draw(STREAM_LINK);
     c.rdata         = '0;
     c.expect_status = predict_status(c.opcode, c.size, c.pasid, c.ea);
     c.fab_error     = 0;
@@ -338,7 +377,7 @@ package alp_ref_pkg;
     slot[4:3]     = c.size;
     slot[20:5]    = c.dtag;
     slot[40:21]   = c.pasid;
-    slot[63:41]   = 23'($urandom);
+    slot[63:41]   = 23'(draw(STREAM_LINK));
     slot[127:64]  = c.ea;
     return slot;
   endfunction
@@ -475,15 +514,16 @@ package alp_ref_pkg;
 
   // Walk reply contents, read from the tables when the beat is presented.
   function automatic void walk_reply(bit [19:0] pasid, bit [51:0] page, output bit [1:0] status,
-                                     output bit [255:0] data, output int index);
-    data  = {$urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom};
+                                     output bit [255:0] data, output int index, input int stream);
+    for (int i = 0; i < 8; i++)
+      data[32*i +: 32] = draw(stream);
     index = map_find(pasid, page);
     if (index < 0) begin
       status = 2'd1;
       return;
     end
     status       = 2'd0;
-    data[43:0]   = maps[index].ra_base | (44'($urandom) & 44'(pages_of(maps[index].size) - 1));
+    data[43:0]   = maps[index].ra_base | (44'({draw(stream), draw(stream)}) & 44'(pages_of(maps[index].size) - 1));
     data[45:44]  = maps[index].size;
     data[46]     = maps[index].perm_r;
     data[47]     = maps[index].perm_w;
