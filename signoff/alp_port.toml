@@ -323,3 +323,12 @@ reason = "APB request and core acknowledge of the register handshake, and the en
 scheme = "qualified"
 from   = ["u_regs.hold_*", "u_regs.core_rdata*"]
 reason = "address, data and strobes are held from before the request until the acknowledge, and read data from the request edge until the next one"
+
+# ----------------------------------------------------------------------------
+# Coverage
+# ----------------------------------------------------------------------------
+
+[[coverage.exclude]]
+module = "alp_buffer"
+text   = ["if (rd_valid && hold_valid[i] && hold_line[i] == rd_line && hold_beat[i] == rd_beat) begin"]
+reason = "the egress never picks a line that has a fill in the read buffer's hold queue (line_held), and a line gets no new fill until its entry is released after its read, so no read request names a held beat"

@@ -33,6 +33,15 @@ module alp_apb_master
   int        phase         = '0;
   int        waits         = '0;
 
+  // second access of a back-to-back pair
+  bit        follow        = '0;
+  bit        follow_write  = '0;
+  bit [11:0] follow_addr   = '0;
+  bit [31:0] follow_wdata  = '0;
+  bit [3:0]  follow_strb   = '0;
+  bit [31:0] first_rdata   = '0;
+  bit        first_error   = '0;
+
   initial begin
     apb_psel    = 1'b0;
     apb_penable = 1'b0;
@@ -50,16 +59,8 @@ module alp_apb_master
   always @(posedge apb_pclk) begin
     case (phase)
       0: begin
-        if (request) begin
-          apb_psel    <= 1'b1;
-          apb_penable <= 1'b0;
-          apb_pwrite  <= request_write;
-          apb_paddr   <= request_addr;
-          apb_pwdata  <= request_write ? request_wdata : draw(STREAM_APB);
-          apb_pstrb   <= request_write ? request_strb : 4'b0000;
-          apb_pprot   <= 3'(draw(STREAM_APB));
-          phase       = 1;
-        end
+        if (request)
+          setup(request_write, request_addr, request_wdata, request_strb);
       end
       1: begin
         waits = 0;
@@ -86,9 +87,30 @@ module alp_apb_master
     endcase
   end
 
+  function automatic void setup(bit write, bit [11:0] addr, bit [31:0] wdata, bit [3:0] strb);
+    apb_psel    <= 1'b1;
+    apb_penable <= 1'b0;
+    apb_pwrite  <= write;
+    apb_paddr   <= addr;
+    apb_pwdata  <= write ? wdata : draw(STREAM_APB);
+    apb_pstrb   <= write ? strb : 4'b0000;
+    apb_pprot   <= 3'(draw(STREAM_APB));
+    phase       = 1;
+  endfunction
+
+  // The second access of a pair starts its setup phase in the cycle after
+  // the first one's pready, with psel held high.
   function automatic void complete(bit [31:0] rdata, bit error);
     if (waits > wait_max)
       wait_max = waits;
+    if (follow) begin
+      follow      = 0;
+      first_rdata = rdata;
+      first_error = error;
+      accesses++;
+      setup(follow_write, follow_addr, follow_wdata, follow_strb);
+      return;
+    end
     result_rdata = rdata;
     result_error = error;
     apb_psel    <= 1'b0;
@@ -118,6 +140,18 @@ module alp_apb_master
   task automatic write(input bit [11:0] addr, input bit [31:0] wdata, input bit [3:0] strb, output bit error);
     bit [31:0] unused;
     access(1'b1, addr, wdata, strb, unused, error);
+  endtask
+
+  task automatic read_pair(input bit [11:0] first_addr, input bit [11:0] second_addr,
+                           output bit [31:0] first_value, output bit [31:0] second_value, output bit error);
+    follow_write = 1'b0;
+    follow_addr  = second_addr;
+    follow_wdata = '0;
+    follow_strb  = 4'b0000;
+    follow       = 1;
+    access(1'b0, first_addr, '0, 4'b0000, second_value, error);
+    first_value = first_rdata;
+    error       = error || first_error;
   endtask
 
   // Read and compare, with the error expected or not.

@@ -2718,6 +2718,21 @@ module alp_port_tb;
     u_apb.expect_read(REG_FAULT_EA_LO, 32'h0, ALL);
     u_apb.expect_read(REG_FAULT_EA_HI, 32'h0, ALL);
 
+    // Back-to-back pairs, so that a core access starts while the previous
+    // acknowledge is still high
+    for (int i = 0; i < 4; i++) begin
+      bit [11:0] first_addr  = i % 2 == 0 ? REG_CONTROL : REG_STATUS;
+      bit [11:0] second_addr = i < 2 ? REG_STATUS : REG_ID;
+      bit [31:0] first_value;
+      bit [31:0] second_value;
+      bit        error;
+      u_apb.read_pair(first_addr, second_addr, first_value, second_value, error);
+      if (error || first_value != (first_addr == REG_CONTROL ? 32'h1 : 32'h3)
+          || second_value != (second_addr == REG_STATUS ? 32'h3 : ID_VALUE))
+        fail($sformatf("APB reads of %h and %h back to back gave %h and %h, error %0d", first_addr, second_addr,
+                       first_value, second_value, error));
+    end
+
     // Read and write, byte strobes, read-only fields, unmapped addresses
     u_apb.expect_write(REG_SCRATCH, 32'hFFFF_FFFF, 4'hF);
     u_apb.expect_read(REG_SCRATCH, 32'hFFFF_FFFF, ALL);
