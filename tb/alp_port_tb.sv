@@ -1764,9 +1764,7 @@ module alp_port_tb;
     credits_held_passed();
     credits_bank_run();
 
-    // The bank conflict case fails on the present read buffer, whose fill
-    // write always takes its bank, so it runs only on request until the
-    // buffer holds fill data (Known misses in the testbench notes)
+    // Bank conflict case
     if ($test$plusargs("bank_conflict"))
       credits_bank_conflict(22, 22, 108, "", 0, 4);
 
@@ -2028,11 +2026,11 @@ module alp_port_tb;
   endtask
 
   // A run of 33 to 36 beats for one bank, one a cycle, against a backlog of
-  // 34 flits, on each bank in turn. The data is checked in every run. The
-  // flit count is judged only with a bare +bank_run, because neither revision
-  // of the read buffer keeps the link busy through such a run (Known misses
-  // in the testbench notes). +bank_run=N selects the bank conflict case of N
-  // held reads instead, and leaves this count unjudged.
+  // 34 flits, on each bank in turn. The link reads fewer flits of that bank
+  // during the run than the hold queue takes, so the bank stays open and each
+  // of the 30 cycles after the first flit must carry one. +bank_run=N
+  // selects the bank conflict case of N held reads instead and leaves this
+  // count unjudged.
   task automatic credits_bank_run();
     int     pages[$];
     int     fills[$];
@@ -2044,7 +2042,7 @@ module alp_port_tb;
     longint stall;
     longint flits_before;
 
-    judged = $test$plusargs("bank_run") && !$value$plusargs("bank_run=%d", run_reads);
+    judged = !$value$plusargs("bank_run=%d", run_reads);
     for (int i = 0; i < 8; i++)
       pages.push_back(map_page(20'h0_C4ED, page_at(20'h0_C4ED, 148 + i, 44'h4), 2'd0, 1, 1));
     for (int skip = 0; skip < 4; skip++) begin
