@@ -379,8 +379,9 @@ no more read data arrives for its bank, to a depth of 24 cycles. A core
 reset with four fills held, an APB reset at the same point, lines reused
 after the queue was full, reads of held beats in the workload run, two
 banks written in one cycle and a full queue beside a read of another bank
-showed no fault. ``make fill-review`` runs the proofs and bench cases, and
-fails while H2 is open. The findings below have a failing case each.
+showed no fault. ``make fill-review`` runs the proofs and bench cases at
+commit 5f875c8, the last at which ``rtl/`` reverses to revision 1.0 with the
+patch. The findings below have a failing case each.
 
 .. list-table::
    :header-rows: 1
@@ -427,7 +428,8 @@ fails while H2 is open. The findings below have a failing case each.
        the banks, so no read of a held beat is refused (specification,
        section 3.8). Runs of short reads concentrated on one bank remain a
        stated limit (Port Interface, section 3.3).
-     - directed case in the bench
+     - ``credits`` with ``+bank_conflict +egress_gaps`` (runs of 30 to 44
+       beats), and ``make bench-64`` (runs of 30 to 64 beats)
    * - H3
      - The Port Interface orders a write and a read on one buffer bank in
        one cycle with the write first and the read a cycle later

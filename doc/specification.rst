@@ -364,9 +364,10 @@ read for the data flits on ``lnk_tx``.
 
 Revision 1.1 changes the read buffer and the egress. It sets ``HOLD_DEPTH``
 of ``alp_buffer`` to ``TRACKER_ENTRIES`` / 4 + 2 for the read buffer, while
-the write buffer keeps 0 and the same logic as in revision 1.0. ``rtl/`` holds revision 1.1, and the fill
-hold patch of ``eco/`` is the change from revision 1.0, which ``make
-fill-rtl`` reverses into a copy for the runs that compare the two.
+the write buffer keeps 0 and the same logic as in revision 1.0. The fill
+hold patch of ``eco/`` is the change from revision 1.0 to the first form of
+revision 1.1, and the make rules that compare the two run at commit
+5f875c8.
 
 Revision 1.1 was first made as a functional ECO on the routed base of
 release 1.0. The new logic adds 6,844 cells, among them 1,072 flip-flops,
