@@ -16,43 +16,44 @@ and a timing ECO to 937.5 MHz.
 
 ## Targets and results
 
-Release 1.0 is commit d307b38 and is signed off in both revisions. Revision
-1.1, which fixes the credits backlog miss, is in progress: `rtl/` holds its
-RTL, and its first build (run 36) fails sign-off. The table gives each
-target of the specification against the latest measurement. Runs 34 and 35
-each built every stage of release 1.0 from an empty build folder with one
-`make signoff THREADS=7` on a clean clone of commit d307b38 and gave the
-same stage results, so one column serves both (runs/34_35_release.rst).
-Run 36 built revision 1.1 with the release 1.0 flow and one fix to the
-tree stage (commit 4e98b9d), and `make signoff` ran its sign-off at commit
-6a094bc, whose flow inputs are the same (runs/36_rebuild_1_1.rst). Timing
-is on extracted parasitics at the slow corner (SS, 0.63 V, 100 C, 5% OCV,
-32 ps uncertainty) for setup and at the fast corner for hold. SRAM timing
-rests on the kit's typical view, so those figures are estimates.
+Release 1.0 is commit d307b38 and is signed off in both revisions. `rtl/`
+now holds revision 1.1: the read buffer's fill hold queue, and the mends of
+six port defects (starved misses under a stream of invalidations, egress
+gaps, the fault filter's window, stray responses, uncredited flits, and
+`scan_en` untimed in mode shift; runs/38_39_port_defects.rst). Revision 1.1
+is not signed off. The table gives each target of the specification
+against the latest measurement. Runs 34 and 35 each built every stage of
+release 1.0 from an empty build folder with one `make signoff THREADS=7` on
+a clean clone of commit d307b38 and gave the same stage results, so one
+column serves both (runs/34_35_release.rst). Run 39 builds revision 1.1 at
+commit bea4775 from an empty build folder with `make signoff THREADS=10`.
+Timing is on extracted parasitics at the slow corner (SS, 0.63 V, 100 C, 5%
+OCV, 32 ps uncertainty) for setup and at the fast corner for hold. SRAM
+timing rests on the kit's typical view, so those figures are estimates.
 
-| Target | Specification | 1.0 base, 900 MHz (runs 34, 35) | 1.0 ECO, 937.5 MHz (runs 34, 35) | 1.1 base, 900 MHz (run 36) | Source |
+| Target | Specification | 1.0 base, 900 MHz (runs 34, 35) | 1.0 ECO, 937.5 MHz (runs 34, 35) | 1.1 base, 900 MHz (run 39) | Source |
 |---|---|---|---|---|---|
-| Setup at SS | 1.111 ns; 1.0667 ns after the ECO | +14.5 ps after 892 SLVT swaps | +2.3 ps after 148 more SLVT swaps | +1.2 ps after 579 SLVT swaps | signoff slack |
-| Hold at FF (and SS) | 8 ps uncertainty | +5.2 ps (+13.8 ps at SS) | +3.8 ps (+13.8 ps at SS) | **-14.1 ps** at FF on 38 endpoints behind the scan inputs (+6.7 ps at SS) | signoff slack |
-| Clock insertion delay | at most 350 ps | 330.9 ps max, 286.6 ps mean at SS | the base's tree | **386.2 ps** max, 318.3 ps mean at SS | clock report |
-| Clock spread | clk flops within 60 ps (flow's aim) | 72.2 ps at SS, 73.0 ps at FF | as the base | 100.8 ps at SS, 97.1 ps at FF | clock report |
-| Port skew | sign-off's bound, 55.6 ps at 900 MHz, 53.3 ps at 937.5 MHz | 42.3 ps at SS, 46.6 ps at FF | 42.3 ps at SS, 46.6 ps at FF | **67.3 ps** at SS, 69.5 ps at FF | signoff clocks |
-| SRAM lead | 30 to 70 ps ahead of the launching flops (flow's aim) | 26.6 to 73.4 ps; six of twelve outside | as the base | 25.9 to 73.8 ps; four of twelve outside | clock report |
-| SLVT share | at most 28% (base under 20%) | 5.7% | 5.9% | 5.5% | cell report |
-| Touched instances | at most 4% over all ECO rounds | | 148 of 82,138 cells (0.18%), all threshold swaps | ECO round 1 on it: 756 SLVT swaps (0.85%), setup +0.1 ps at 1.0667 ns; its sign-off fails on the base's three items | signoff frozen and goals |
-| Outline | 2:1 rectangle at 52% utilization; die 65,450 to 66,000 um2, aspect 1.99 to 2.01 | die 181.332 x 362.880 um, 65,802 um2, aspect 2.0012; 50.6% | the same | the same die; 52.3% | floorplan check and cell report |
-| Routing | no overflow before detailed routing, no marker after | 0 overflow; 0 markers | no wire moved | 0 overflow; 0 markers, and 0 after the fix stage's first try | route and fix stages |
-| Electrical | sign-off's slew, load and port buffer rules | met | met | **one scan input at 0.3254 ns against 0.32 ns**, and `scan_in[1]` without a buffer | signoff electrical |
+| Setup at SS | 1.111 ns; 1.0667 ns after the ECO | +14.5 ps after 892 SLVT swaps | +2.3 ps after 148 more SLVT swaps | run 39 not yet routed | signoff slack |
+| Hold at FF (and SS) | 8 ps uncertainty | +5.2 ps (+13.8 ps at SS) | +3.8 ps (+13.8 ps at SS) | run 39 not yet routed | signoff slack |
+| Clock insertion delay | at most 350 ps | 330.9 ps max, 286.6 ps mean at SS | the base's tree | run 39 not yet routed | clock report |
+| Clock spread | clk flops within 60 ps (flow's aim) | 72.2 ps at SS, 73.0 ps at FF | as the base | run 39 not yet routed | clock report |
+| Port skew | sign-off's bound, 55.6 ps at 900 MHz, 53.3 ps at 937.5 MHz | 42.3 ps at SS, 46.6 ps at FF | 42.3 ps at SS, 46.6 ps at FF | run 39 not yet routed | signoff clocks |
+| SRAM lead | 30 to 70 ps ahead of the launching flops (flow's aim) | 26.6 to 73.4 ps; six of twelve outside | as the base | run 39 not yet routed | clock report |
+| SLVT share | at most 28% (base under 20%) | 5.7% | 5.9% | run 39 not yet routed | cell report |
+| Touched instances | at most 4% over all ECO rounds |  | 148 of 82,138 cells (0.18%), all threshold swaps | ECO rounds not yet run on run 39 | signoff frozen and goals |
+| Outline | 2:1 rectangle at 52% utilization; die 65,450 to 66,000 um2, aspect 1.99 to 2.01 | die 181.332 x 362.880 um, 65,802 um2, aspect 2.0012; 50.6% | the same | the same die; 53.1% placed | floorplan check and cell report |
+| Routing | no overflow before detailed routing, no marker after | 0 overflow; 0 markers | no wire moved | run 39 not yet routed | route and fix stages |
+| Electrical | sign-off's slew, load and port buffer rules | met | met | run 39 not yet routed | signoff electrical |
 | Commands a cycle | at least 1.0 | 1.000 | the same function | 1.000 | signoff goals |
-| Flit bytes a cycle, rx and tx | at least 32.0 | 32.00 and 32.00 | | 32.00 and 32.00 | signoff goals |
-| Write bytes a cycle on fab_wd | at least 32.0 | 32.00 | | 32.00 | signoff goals |
-| Hit latency | at most 7 cycles | 6 | | 6 | signoff goals |
-| Egress flit in every cycle with credits and work | Port Interface, section 3.3 | misses the backlog case on 11 of seeds 1 to 16 and the bank conflict case on all | | passes both on seeds 1 to 16; runs of 26 to 37 beats for one bank still miss (review row H2) | `make fill-seeds`, runs/fill_hold_rtl.rst |
-| Mutants | 85% of 30, 70% of 20 in control | 96.7% and 95% | | 96.7% and 85% | signoff mutants |
-| Coverage | 90% of lines and branches | 100% of lines, 99.8% of branches | | 100% of lines, 99.8% of branches | signoff coverage |
-| Static IR drop | 3% per rail | 1.21% on VDD, 1.29% on VSS | 1.23% on VDD, 1.34% on VSS | 1.21% on VDD, 1.33% on VSS | signoff ir |
-| Power | | 127.6 mW on the workload at 900 MHz | 130.6 mW at 937.5 MHz | 131.9 mW at 900 MHz | signoff power |
-| Sign-off | SIGNOFF PASS | PASS: 28 passed, 6 not applicable | PASS: 29 passed, 5 not applicable | **FAIL**: 25 passed; slack, clocks and electrical failed | `make signoff` |
+| Flit bytes a cycle, rx and tx | at least 32.0 | 32.00 and 32.00 |  | 32.00 and 32.00 | signoff goals |
+| Write bytes a cycle on fab_wd | at least 32.0 | 32.00 |  | 32.00 | signoff goals |
+| Hit latency | at most 7 cycles | 6 |  | 6 | signoff goals |
+| Egress flit in every cycle with credits and work | Port Interface, section 3.3 | misses the backlog case on 11 of seeds 1 to 16 and the bank conflict case on all |  | passes the backlog, bank conflict and egress gap cases and runs of 30 to 44 beats for one bank (30 to 64 with 64 entries), with a monitor in every run; runs of short reads on one bank are a stated rule | signoff bench, `make bench-64` |
+| Mutants | 85% of 30, 70% of 20 in control | 96.7% and 95% |  | 86.7% (26 of 30) and 80% | signoff mutants |
+| Coverage | 90% of lines and branches | 100% of lines, 99.8% of branches |  | 100% of lines, 99.8% of branches | signoff coverage |
+| Static IR drop | 3% per rail | 1.21% on VDD, 1.29% on VSS | 1.23% on VDD, 1.34% on VSS | not yet run | signoff ir |
+| Power |  | 127.6 mW on the workload at 900 MHz | 130.6 mW at 937.5 MHz | not yet run | signoff power |
+| Sign-off | SIGNOFF PASS | PASS: 28 passed, 6 not applicable | PASS: 29 passed, 5 not applicable | not yet run | `make signoff` |
 
 The SRAMs' power rests on the specification's figures and is an estimate.
 A stream of 128-byte writes carries at most 28.4 bytes of write data a
@@ -67,65 +68,51 @@ rebuilt from that commit with a clean clone and `make signoff`. Two clean
 clones of it, built side by side, gave the same hash for every stage's
 result (runs/34_35_release.rst), and `signoff run` gave SIGNOFF PASS for the
 base (28 checks passed) and the ECO revision (29 passed) in both. That
-release carries the credits backlog miss (runs/credits_conflict.rst).
+release carries the credits backlog miss (runs/credits_conflict.rst) and
+the six port defects above. The integration notes describe release 1.0,
+whose views are the ones to hand off.
 
-Revision 1.1 adds a queue of four held fills to the read buffer
-(`eco/fill_hold.patch`, the change from 1.0 to 1.1). On the RTL it passes
-the backlog case and the directed bank conflict case on seeds 1 to 16 and
-keeps the workload figures (runs/fill_hold_rtl.rst), and sign-off's bench,
-mutants and coverage pass on it (runs/fill_mutants.rst). The credits
-backlog row has left `signoff/pending`. The change was first made as a
-functional ECO on release 1.0's routed database. Four attempts could not
-route it without moving base cells, since the sites that the frozen
-placement leaves beside the read banks cannot take its 8,605 new and
-changed cells at a density that routes, even with every signal wire
-removed (runs/fill_eco.rst). Its stage runs at commit c35a50c, the last at
-which `rtl/` holds 1.0, and later commits remove it. The base of revision
-1.1 is therefore built again from its RTL (specification, section 3.8).
+Revision 1.1 first added a queue of four held fills to the read buffer
+(`eco/fill_hold.patch`). Four attempts at that change as a functional ECO
+on release 1.0's routed database could not route it without moving base
+cells (runs/fill_eco.rst), so revision 1.1's base is built again from its
+RTL (specification, section 3.8). Its first builds (runs 36 and 37) fixed
+the tree and stitch stages; run 36's sign-off failed on hold behind the
+scan inputs, port skew and two electrical items, and run 37 was not signed
+off (runs/36_rebuild_1_1.rst). The fill ECO's stage, the patch's reversal
+to revision 1.0 (`make fill-rtl`, `make fill-seeds`) and the review's
+proofs and cases (`make fill-review`) run at commit 5f875c8; `eco/fill.mk`
+and `tests/cases/fill_review.mk` stay in the tree outside the build.
 
-Run 36 did that with the release 1.0 flow. It routes clean and meets setup,
-equivalence, DRC, LVS, IR drop and the bench's goals, but sign-off fails on
-hold behind the scan inputs, on port skew and on two electrical items, and
-the clock report finds the latest flop 36 ps over the specification's
-350 ps cap. The causes read on its databases are a clock port buffer pushed
-off its path by the step that clears the macros' halos, branches still late
-after one lift of their net-repair buffers, and scan inputs without a port
-buffer. Commits 2ecff47 and 7d1e92b change the tree and stitch stages for
-them. With the port buffer moved, run 37's tree stage reads its ungated
-flops at 290.7 ps mean at SS, against 317.9 ps in run 36 and 285.4 ps in
-release 1.0, and the second lift brought the four branches that were 37 to
-55 ps behind the mean to 34 to 47 ps. Run 37 routed clean with +1.7 ps of
-setup in the flow's timing, and the clock report on its final database
-reads 345.1 ps at the latest flop at SS, under the 350 ps cap, with the
-latest port register 33.1 ps behind the port registers' mean (sign-off's
-bound is 55.6 ps). Run 37 was not signed off when this was written, so
-these are the project's own figures (runs/36_rebuild_1_1.rst, section 7;
-runs/37_final.png). ECO round 1 on run 36's base met 1.0667 ns in the flow's timing
-with 756 SLVT swaps (0.85% of the instances), and its sign-off passed
-setup at +0.1 ps and the frozen check but failed on the base's three
-items.
+The six defects were then mended together, each with a directed bench case
+that fails on the RTL before the mend and passes after it, with 44 entries
+in sign-off's bench and with 64 in `make bench-64`. The read buffer's hold
+queue now holds `TRACKER_ENTRIES` / 4 + 2 fills, which closes design review
+row H2. The protocol models were brought to the new invalidation rule and
+fault filter boundary (`make model`, `make model-bad`). Run 38 was stopped
+in its tree stage after two faults of the first mends were found and
+mended (section 2 of the run record). Run 39 placed at +28.8 ps of setup and -7.6 ps of hold in the flow's
+timing, at 53.1% utilization with 90,406 cells, and its tree stage ended
+at -0.9 ps; it was routing when this was written.
 
-Release 1.1 is therefore not made. The integration notes still describe
-release 1.0, whose views are the ones to hand off.
+Release 1.1 is therefore not made.
 
 Open:
 
-- Revision 1.1's base: sign-off fails on run 36 (hold at the scan inputs,
-  port skew, one slew, one scan input without a buffer), and the clock
-  report misses the 350 ps cap. Run 37 carries the fixes, meets the cap in
-  the clock report, and has not been signed off.
-- The clock report fails on the flow's own aims on release 1.0 too: 330.9
-  ps at SS against the 330 ps it aims at, spreads of 72.2 and 73.0 ps
-  against 60, and six SRAM leads outside 30 to 70 ps (runs 34 and 35). Its
-  row stands in `signoff/pending`.
-- Runs of 26 to 37 beats of read data for one bank still leave the link
-  without a flit for some cycles on revision 1.1, where a queue of eight
-  passed every run from 23 to 42 (design review, row H2; `make
-  fill-review` fails while it is open). A lost `fab_wd` cycle on three of
-  40 workload seeds in both revisions is not traced (row H5).
-- Two control mutants of `alp_egress_rsp` (`stage_two`) survive on revision
-  1.1, which the credits run catches on 1.0; the testbench notes give why
-  no port shows them. Two more survive on both revisions.
+- Revision 1.1's sign-off, base and ECO, on run 39 (above).
+- The clock report fails on the flow's own aims on release 1.0: 330.9 ps
+  at SS against the 330 ps it aims at, spreads of 72.2 and 73.0 ps against
+  60, and six SRAM leads outside 30 to 70 ps (runs 34 and 35). Its row
+  stands in `signoff/pending`.
+- A lost `fab_wd` cycle on three of 40 workload seeds in both revisions is
+  not traced (design review, row H5).
+- Runs of short reads whose data falls in one bank can still fill the hold
+  queue and close that bank to the link; the Port Interface, section 3.3
+  states it as a rule, and no run builds such a case.
+- The egress header rule (Port Interface, section 3.3: a header is owed 10
+  cycles after a completion's response, unless completions are being
+  packed) is derived from the pick and packing pipeline, not proven; the
+  bench checks it for writes, and for reads only from their last beat.
 - The tracker is not fenced: three fenced placements diverged, missed
   timing or failed legalization (run 21).
 - The place stage mirrors its cells in the session that repaired them; its
@@ -137,23 +124,22 @@ Open:
 - The hand-off SDCs were checked with the netlist, SPEF and cell libraries,
   not with the block's Liberty model.
 
-Known weaknesses: until commit aff8116 the route stage counted overflow in
-the global router's congestion report by `<item>` entries, while this
-router writes `violation type` entries, so that check could not fail. On
-the fill ECO's report of 8,191 overflowing edges the old count gives 0 and
-the new one 8,191; every earlier run's own GRT-0096 table showed 0
-overflow, so no earlier result changes. The fix stage's new-session retry has run only on its
-DRT-1231 branch; `eco/round2.tcl` has no new-session retry; `alp_egress_req`
-and `alp_egress_rsp` carry two copies of the read-ahead pick logic; the
-marker rip-up's wire walk repeats the one in `scripts/headroom_report.tcl`;
-the congestion heat map cannot be drawn in an off-screen GUI session
-(GUI-0078); the swap stage checks hold at FF only; the flow's timing
-sessions read the constraints before the parasitics with both corners
-loaded, so its port reference register differs from sign-off's (19 ps of
-hold on run 36's scan inputs); one TIELO cell drives the ways' unused data
-inputs over a net that spans them; every stage that reads the RVT views
-logs ORD-2056 and STA-1111 warnings; two sign-offs beside other work exceed
-the machine's 47 GB.
+Known weaknesses: no test makes the walk check's extra compare cycle
+matter (removing it from the drain wait passes the bench); the mutant
+survivors listed in the testbench notes; the fault filter's boundary is
+built into the protocol models, not checked by them, and the models keep one
+invalidation at a time; the fix stage's new-session retry has run only on
+its DRT-1231 branch; `eco/round2.tcl` has no new-session retry;
+`alp_egress_req` and `alp_egress_rsp` carry two copies of the read-ahead
+pick logic; the marker rip-up's wire walk repeats the one in
+`scripts/headroom_report.tcl`; the congestion heat map cannot be drawn in
+an off-screen GUI session (GUI-0078); the swap stage checks hold at FF
+only; the flow's timing sessions read the constraints before the
+parasitics with both corners loaded, so its port reference register
+differs from sign-off's (19 ps of hold on run 36's scan inputs); one TIELO
+cell drives the ways' unused data inputs over a net that spans them; every
+stage that reads the RVT views logs ORD-2056 and STA-1111 warnings; two
+sign-offs beside other work exceed the machine's 47 GB.
 
 ## Using the repository
 
@@ -176,9 +162,8 @@ content of its inputs changes.
 | `make stage-hashes` | the hash of each stage's result in the build folder (databases as the DEF that they write, SPEFs without their date), to compare two builds |
 | `make est0104-case` | repeats, on the placed database, the estimate order that made the route stage's hold repair refuse (EST-0104), and the present order |
 | `make handoff-sdc-bad` | the hand-off SDC check on a copy with one link input budget 20 ps late, which must fail |
-| `make fill-rtl`, `make fill-seeds` | copies of revision 1.1 (`rtl/`) and of revision 1.0 (`eco/fill_hold.patch` reversed) under `build/flow/`; the credits run on seeds 1 to 16 on either (`FILL_SET=patched` or `base`, `FILL_CASE=+bank_conflict` or empty) |
-| `make fill-review` | the review's proofs and cases of the fill hold (fails while review row H2 is open) |
-| `make model` | the two Murphi models of the protocol (rumur; outside CI) |
+| `make bench-64` | the bench runs that hold the directed cases, on a copy of `rtl/` with 64 tracker entries |
+| `make model`, `make model-bad` | the two Murphi models of the protocol (rumur; outside CI), and each broken variant of `tests/cases/model_*.patch`, which its model must fail |
 | `make ci` | the test command: what continuous integration runs |
 | `scripts/check_reset_x.sh rtl` | four-state reset simulation in Icarus |
 | `scripts/check_scan_shift.sh NETLIST.v` | scan shift through all sixteen chains |
@@ -189,10 +174,10 @@ an unconstrained endpoint, a constraint that matches nothing, an illegal
 macro or an unconnected supply), `signoff run --early` on the placed
 database, and the floorplan check with its two deliberately bad cases. It
 ends with a line of passed and failed steps. `.ci/run` installs what is
-missing and calls it. On a clean clone of commit 5dca600, where `rtl/`
-holds revision 1.1, with an empty HOME and four threads beside run 37's
-route, `.ci/run` passed in 14 minutes 29 seconds (15 minutes 6 seconds at
-commit 6a094bc), against an aim of 20 minutes.
+missing and calls it. On a clean clone of commit 60ecd58, with an empty HOME
+and four threads, beside run 39's tree and route stages and a mutant run,
+`.ci/run` passed in 39 minutes 32 seconds, over the aim of 20 minutes (14
+minutes 29 seconds at commit 5dca600 beside one flow run).
 
 Required tools: `signoff` (the project's sign-off; only SIGNOFF PASS is
 signed off), Yosys with read_slang, OpenROAD, Verilator 5, Icarus Verilog,
@@ -229,7 +214,7 @@ timing of that level and no script of the project's stands in for it.
 | `model/` | protocol models in Murphi |
 | `constraints/` | one SDC a mode, `func` and `shift` |
 | `flow/` | one Tcl script a stage |
-| `eco/` | the 937.5 MHz ECO (its SDCs, rounds and make rules), and the change from revision 1.0 to 1.1 as a patch with its seed runs |
+| `eco/` | the 937.5 MHz ECO (its SDCs, rounds and make rules), and the fill hold change from revision 1.0 as a patch with its functional ECO stage, which run at commit 5f875c8 |
 | `signoff/` | sign-off configurations of both revisions and the specification's limits |
 | `scripts/` | the project's own checks |
 | `tests/cases/` | the deliberately bad inputs that each own check must fail on |
