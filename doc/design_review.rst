@@ -469,3 +469,56 @@ patch. The findings below have a failing case each.
      - Open. The cause is not traced.
      - ``workload`` with ``+seed=15`` on either RTL set (the figure is
        printed)
+
+4. Review of the port defect mends
+==================================
+
+Revision 1.1's mends of six port defects were reviewed in the same way, by
+working cases through the RTL. The cases were a core reset with walks
+queued for their check, with fills held and with a request loaded but not
+accepted, an APB reset, back-to-back invalidations during checks, a walk
+reply taken in its check's compare cycle or one cycle either side, a fault
+reply beside a covering invalidation, two replies for one tag, a fill that
+passes an older held fill of its bank with a read of either line, the
+credit count around a dropped flit with a credit pulse in the same cycle, a
+dropped data flit of a write, and the egress pick against the tracker's
+release. Only the dropped data flit showed a fault. The other cases were
+read through and not simulated. The twelve runs of the testbench pass on
+the present RTL in 21.2 s together, on the copy that holds the case below.
+
+The finding below was shown by a case added to the ``tracker_full`` run of
+a copy of the testbench, which is not kept.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 9 33 15
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R1
+     - Every tracker entry holds a read whose response is held and four
+       read headers are queued. The link sends a 128-byte write's header
+       and first three data flits on its last credits and the fourth data
+       flit without a credit, which the port drops (Port Interface,
+       section 3.3) and records nowhere. The write's request leaves on
+       ``fab_req`` and three beats leave on ``fab_wd``, then the write
+       waits: it is not complete 3,000 cycles after the responses are
+       released, and an invalidation sent then has no ``fab_invdone``
+       2,000 cycles later, because the write is in its snapshot and is
+       never acknowledged. The header of the next read is then taken
+       as the missing data flit, so beat 3 leaves on ``fab_wd`` with the
+       header's bits, the write completes, and the read is never answered.
+       A lost header of a write likewise turns its data flits into
+       headers (from the ingress RTL, not simulated).
+     - serious
+     - Open. Record a dropped flit in ``ERR_STATUS`` and state in the Port
+       Interface, section 3.3 that only a lost header of reads leaves the
+       flit stream aligned, and that any other lost flit needs a core
+       reset.
+     - ``tracker_full`` with a lost fourth data flit of a 128-byte write
+       after the tracker and queue are filled, on a copy of the testbench
+       (write dtag 3630 incomplete, beat 3 differs on ``fab_wd``, read dtag
+       3631 unanswered)
