@@ -498,7 +498,7 @@ a copy of the testbench, which is not kept.
      - Severity
      - Fix, or reason for none
      - Covered by
-   * - R1
+   * - R19
      - Every tracker entry holds a read whose response is held and four
        read headers are queued. The link sends a 128-byte write's header
        and first three data flits on its last credits and the fourth data
@@ -514,10 +514,11 @@ a copy of the testbench, which is not kept.
        A lost header of a write likewise turns its data flits into
        headers (from the ingress RTL, not simulated).
      - serious
-     - Open. Record a dropped flit in ``ERR_STATUS`` and state in the Port
-       Interface, section 3.3 that only a lost header of reads leaves the
-       flit stream aligned, and that any other lost flit needs a core
-       reset.
+     - Open. The Port Interface, section 3.3 now states that only a lost
+       header of reads leaves the flit stream aligned and that any other
+       lost flit needs a core reset. A record of the dropped flit in
+       ``ERR_STATUS`` needs an RTL change and a new layout, and is not
+       made.
      - ``tracker_full`` with a lost fourth data flit of a 128-byte write
        after the tracker and queue are filled, on a copy of the testbench
        (write dtag 3630 incomplete, beat 3 differs on ``fab_wd``, read dtag

@@ -163,7 +163,11 @@ translation cache has been cleared (section 6.1), as pulses in consecutive
 cycles. It returns one credit for each flit that it removes from its ingress
 queue. The link layer holds a returned credit from the cycle after its pulse.
 A flit sent without a credit is lost. The port discards it at the pin and
-returns no credit for it, so 8 credits stay in the loop.
+returns no credit for it, so 8 credits stay in the loop. The loss is not
+recorded. Only a lost header whose slots are all reads leaves the flit
+stream aligned. After any other lost flit the port takes later flits in the
+wrong role (a header as a write's data, or data as a header), and only a
+core reset restores the stream.
 
 The egress credit count is zero after a core reset. Pulses on
 ``lnk_tx_credit`` are counted from the first cycle in which ``rst_n`` is
