@@ -106,6 +106,9 @@ Open:
   stands in `signoff/pending`.
 - A lost `fab_wd` cycle on three of 40 workload seeds in both revisions is
   not traced (design review, row H5).
+- A flit sent without a credit is dropped unrecorded, and a lost write data
+  flit or write header shifts the flit stream until a core reset (design
+  review, row R19; the Port Interface, section 3.3 states it).
 - Runs of short reads whose data falls in one bank can still fill the hold
   queue and close that bank to the link; the Port Interface, section 3.3
   states it as a rule, and no run builds such a case.
