@@ -67,7 +67,7 @@
       "+test=tracker_full +lost_flit",
       "+test=core_reset",
       "+test=apb_reset",
-      "+test=regs +stray_response +stray_walk",
+      "+test=regs +stray_response +stray_walk +queued_walk_stray +walk_reply_repeat",
       "+test=random +seed=1"
     ]
   },

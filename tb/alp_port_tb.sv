@@ -2880,6 +2880,10 @@ module alp_port_tb;
       stray_response(pages);
     if ($test$plusargs("stray_walk"))
       stray_walk();
+    if ($test$plusargs("queued_walk_stray"))
+      queued_walk_stray();
+    if ($test$plusargs("walk_reply_repeat"))
+      walk_reply_repeat();
   endtask
 
   // An acknowledge, then a read data beat with fab_rsp_last, for the tag of
@@ -2917,14 +2921,17 @@ module alp_port_tb;
   bit       watch_on     = '0;
   longint   watch_accept = -1;
   longint   watch_reply  = -1;
+  longint   watch_replies[$];
 
   always @(posedge clk)
     if (watch_on && rst_n) begin
       if (fab_req_valid && fab_req_ready && fab_req_opcode == 2'd2 && fab_req_tag == watch_tag)
         watch_accept = cycle;
-      if (fab_rsp_valid && fab_rsp_ready && fab_rsp_opcode == 2'd2 && fab_rsp_tag == watch_tag
-          && watch_reply < 0)
-        watch_reply = cycle;
+      if (fab_rsp_valid && fab_rsp_ready && fab_rsp_opcode == 2'd2 && fab_rsp_tag == watch_tag) begin
+        if (watch_reply < 0)
+          watch_reply = cycle;
+        watch_replies.push_back(cycle);
+      end
     end
 
   // A walk reply for the tag of a walk request that waits on fab_req, sent
@@ -3016,6 +3023,123 @@ module alp_port_tb;
         note($sformatf("walk reply at %s dropped", edge_name("A", int'(watch_reply - watch_accept))));
     end
     u_apb.expect_write(REG_ERR_STATUS, 32'h7, 4'hF);
+  endtask
+
+  // Two misses, the first walk request accepted alone and the second held at
+  // fab_req, then a reply on the second walk's tag. That walk is not yet
+  // outstanding, so the reply must be dropped although another walk has been
+  // accepted since it was granted.
+  task automatic queued_walk_stray();
+    bit [19:0]  pasid = 20'h0_57A2;
+    int         first;
+    int         second;
+    int         dtag;
+    bit [6:0]   tag;
+    bit [1:0]   status;
+    bit [255:0] data;
+    int         index;
+    longint     walks_sent;
+
+    u_apb.expect_write(REG_ERR_STATUS, 32'h7, 4'hF);
+    first          = map_page(pasid, page_at(pasid, 210, 44'h7), 2'd0, 1, 1);
+    second         = map_page(pasid, page_at(pasid, 211, 44'h7), 2'd0, 1, 1);
+    fab_hold_walks = 1;
+
+    walks_sent = count_fab_walk;
+    send(command_in(first, 2'd1, 2'd0));
+    for (int t = 0; t < 200 && count_fab_walk == walks_sent; t++)
+      tick();
+    if (count_fab_walk == walks_sent)
+      fail("stray reply for a queued walk: the first walk request never left");
+    fab_req_block = 1;
+    tick(4);
+
+    dtag = command_in(second, 2'd1, 2'd0);
+    send(dtag);
+    for (int t = 0; t < 200 && !(fab_req_valid && fab_req_opcode == 2'd2); t++)
+      @(negedge clk);
+    if (!(fab_req_valid && fab_req_opcode == 2'd2))
+      fail("stray reply for a queued walk: no walk request for the second miss");
+    tag = fab_req_tag;
+    tick(10);
+
+    // an RA that no mapping gives, so a reply taken by mistake shows on fab_req
+    walk_reply(pasid, maps[second].ea_base, status, data, index, STREAM_TEST);
+    data[43:0] = ra_alloc(2'd0);
+    @(negedge clk);
+    u_fabric.inject_walk(tag, data, -1, cycle);
+    tick(40);
+    u_apb.expect_read(REG_ERR_STATUS, 32'h1, 32'h7);
+    u_apb.expect_write(REG_ERR_STATUS, 32'h7, 4'hF);
+
+    fab_req_block  = 0;
+    fab_hold_walks = 0;
+    wait_idle("stray reply for a queued walk");
+    u_apb.expect_read(REG_ERR_STATUS, 32'h0, 32'h7);
+    expect_walks("stray reply for a queued walk", pasid, maps[first].ea_base, 1, 1);
+    expect_walks("stray reply for a queued walk", pasid, maps[second].ea_base, 1, 1);
+    note("stray reply for a walk request held behind an accepted walk dropped");
+  endtask
+
+  // Two replies on one walk tag in consecutive cycles, the first with the
+  // page's translation. The second finds no walk outstanding and must be
+  // dropped, so the next command to the page hits on the first one's RA.
+  task automatic walk_reply_repeat();
+    bit [19:0]  pasid = 20'h0_57A3;
+    int         page;
+    int         dtag;
+    bit [6:0]   tag;
+    bit [1:0]   status;
+    bit [255:0] data;
+    bit [255:0] stray;
+    int         index;
+    longint     walks_sent;
+
+    u_apb.expect_write(REG_ERR_STATUS, 32'h7, 4'hF);
+    page           = map_page(pasid, page_at(pasid, 212, 44'h7), 2'd0, 1, 1);
+    fab_hold_walks = 1;
+    walks_sent     = count_fab_walk;
+    dtag           = command_in(page, 2'd1, 2'd0);
+    send(dtag);
+    for (int t = 0; t < 200 && !(fab_req_valid && fab_req_opcode == 2'd2); t++)
+      @(negedge clk);
+    tag = fab_req_tag;
+    for (int t = 0; t < 200 && count_fab_walk == walks_sent; t++)
+      tick();
+    if (count_fab_walk == walks_sent)
+      fail("repeated walk reply: the walk request never left");
+    tick(10);
+
+    walk_reply(pasid, maps[page].ea_base, status, data, index, STREAM_TEST);
+    stray       = data;
+    stray[43:0] = ra_alloc(2'd0);
+    watch_tag   = tag;
+    watch_replies.delete();
+    watch_on    = 1;
+    @(negedge clk);
+    u_fabric.inject_walk(tag, data, index, cycle);
+    u_fabric.inject_walk(tag, stray, -1, cycle);
+    for (int t = 0; t < 300 && commands.exists(dtag); t++)
+      tick();
+    watch_on = 0;
+    if (commands.exists(dtag))
+      fail("repeated walk reply: the command was not answered from the first reply");
+    if (watch_replies.size() != 2 || watch_replies[1] - watch_replies[0] != 1)
+      fail($sformatf("bench: repeated walk reply planned in consecutive cycles, %0d replies sent",
+                     watch_replies.size()));
+    u_apb.expect_read(REG_ERR_STATUS, 32'h1, 32'h7);
+
+    dtag = command_in(page, 2'd1, 2'd0);
+    send(dtag);
+    for (int t = 0; t < 300 && commands.exists(dtag); t++)
+      tick();
+    if (commands.exists(dtag))
+      fail("repeated walk reply: a hit on the page was not answered");
+    fab_hold_walks = 0;
+    wait_idle("repeated walk reply");
+    expect_walks("repeated walk reply", pasid, maps[page].ea_base, 1, 1);
+    u_apb.expect_write(REG_ERR_STATUS, 32'h7, 4'hF);
+    note("second walk reply one cycle after the first dropped");
   endtask
 
   // ---------------------------------------------------------------------------
