@@ -60,7 +60,7 @@
       "+test=workload",
       "+test=basic",
       "+test=same_page",
-      "+test=inval +unrelated_inval",
+      "+test=inval +unrelated_inval +high_entry_walks",
       "+test=fault +fault_boundary",
       "+test=credits +bank_conflict +egress_gaps",
       "+test=backpressure",

@@ -1374,6 +1374,58 @@ module alp_port_tb;
 
     if ($test$plusargs("unrelated_inval"))
       inval_unrelated();
+    if ($test$plusargs("high_entry_walks"))
+      inval_high_walks();
+  endtask
+
+  // A miss on every tracker entry with its walk reply held, and an
+  // invalidation of another PASID. No entry holds a translation, so the
+  // invalidation waits only for the check of the outstanding walks, which
+  // must reach every entry up to the highest (Port Interface, section 5).
+  localparam int HIGH_WALK_LIMIT = 400;
+
+  task automatic inval_high_walks();
+    bit [19:0] pasid       = 20'h0_6C3B;
+    bit [19:0] other_pasid = 20'h0_6C3C;
+    int        hit;
+    int        fresh[$];
+    int        entries;
+    longint    walks_sent;
+    longint    done;
+
+    hit = map_page(pasid, page_at(pasid, 0, 44'h31), 2'd0, 1, 1);
+    warm('{hit});
+    measure_tracker('{hit}, entries);
+
+    // one miss on each entry, on its own page
+    fab_hold_walks = 1;
+    walks_sent     = count_fab_walk;
+    for (int i = 0; i < entries; i++)
+      fresh.push_back(map_page(pasid, page_at(pasid, 1 + i, 44'h31), 2'd0, 1, 1));
+    for (int i = 0; i + 1 < entries; i += 2)
+      send(command_in(fresh[i], 2'd1, 2'd0), command_in(fresh[i + 1], 2'd1, 2'd0));
+    if (entries % 2 == 1)
+      send(command_in(fresh[entries - 1], 2'd1, 2'd0));
+    for (int t = 0; t < 1000 && count_fab_walk - walks_sent < entries; t++)
+      tick();
+    if (count_fab_walk - walks_sent != entries)
+      fail($sformatf("walks on every entry: %0d of %0d walks sent", count_fab_walk - walks_sent, entries));
+    tick(10);
+
+    done = count_invdone;
+    u_inval.send(2'd0, other_pasid, page_at(other_pasid, 1, 44'h31), 2'd0);
+    for (int t = 0; t < HIGH_WALK_LIMIT && count_invdone == done; t++)
+      tick();
+    if (count_invdone == done)
+      fail($sformatf("invalidation not complete %0d cycles after it was sent, with a walk reply held on each of %0d entries",
+                     HIGH_WALK_LIMIT, entries));
+    else
+      note($sformatf("invalidation complete with a walk reply held on each of %0d entries", entries));
+
+    fab_hold_walks = 0;
+    wait_idle("walks on every entry");
+    foreach (fresh[i])
+      expect_walks("walks on every entry", pasid, maps[fresh[i]].ea_base, 1, 1);
   endtask
 
   // A walk reply and an invalidation of another PASID's page, accepted from
