@@ -104,3 +104,26 @@ both builds.
 
 Run 39 builds commit bea4775 from an empty build folder with
 ``make signoff THREADS=10`` on a clean clone.
+The table gives the flow's own figures of each stage (setup at SS, hold at
+FF, on the flow's parasitic estimates), against run 36 of revision 1.1
+before the mends (commit 4e98b9d).
+
+=================================  ===================  ===================
+Figure                             Run 36               Run 39
+=================================  ===================  ===================
+synthesized cells                  83,072               96,852
+placed cells, utilization          76,509, 49.6%        90,406, 53.1%
+placed setup, hold                 +40.8 ps             +28.8 ps, -7.6 ps
+ungated flops at the tree stage    317.9 ps mean        302.6 ps mean
+tree stage setup, hold             --                   -0.9 ps, +3.4 ps
+hold cells after the tree stage    --                   3,758
+global route overflow, usage       0, 30.8%             0, 32.4%
+setup at global route, repaired    --                   +0.7 ps
+=================================  ===================  ===================
+
+The tree stage's hold repair found 2,521 endpoints, the worst at -124.1 ps,
+and inserted 1,949 hold buffers. The flow's own hold repair now covers
+``scan_en`` as well (its false path was removed with the shift mode's
+change), which is one source of the larger count; the split by endpoint
+was not read. The cells grew from 90,406 placed to 113,211 at the route
+stage's last reroute.
