@@ -127,3 +127,19 @@ and inserted 1,949 hold buffers. The flow's own hold repair now covers
 change), which is one source of the larger count; the split by endpoint
 was not read. The cells grew from 90,406 placed to 113,211 at the route
 stage's last reroute.
+
+Detailed routing left 43,071 violations after its first iteration, 23,817
+to 14,230 during the second and 6,994 at the start of the third, 47 minutes
+after it began, with ten threads beside CI and mutant runs. The run was
+still routing when this record was written, so it has no routed figures,
+clock report or sign-off yet.
+
+4 Not run
+---------
+
+The ECO rounds at 937.5 MHz, both sign-offs, the clock report on a routed
+database, the hand-off views and the integration figures of revision 1.1
+wait for run 39. ``scan_en`` in mode ``shift`` was timed only on a placed
+database of commit 5f875c8 with the new constraints (+3,146.1 ps of setup
+at SS and +5.7 ps of hold at FF to the flops' scan enables, ideal clocks),
+not yet on a routed one.

@@ -33,17 +33,17 @@ timing rests on the kit's typical view, so those figures are estimates.
 
 | Target | Specification | 1.0 base, 900 MHz (runs 34, 35) | 1.0 ECO, 937.5 MHz (runs 34, 35) | 1.1 base, 900 MHz (run 39) | Source |
 |---|---|---|---|---|---|
-| Setup at SS | 1.111 ns; 1.0667 ns after the ECO | +14.5 ps after 892 SLVT swaps | +2.3 ps after 148 more SLVT swaps | run 39 not yet routed | signoff slack |
-| Hold at FF (and SS) | 8 ps uncertainty | +5.2 ps (+13.8 ps at SS) | +3.8 ps (+13.8 ps at SS) | run 39 not yet routed | signoff slack |
-| Clock insertion delay | at most 350 ps | 330.9 ps max, 286.6 ps mean at SS | the base's tree | run 39 not yet routed | clock report |
-| Clock spread | clk flops within 60 ps (flow's aim) | 72.2 ps at SS, 73.0 ps at FF | as the base | run 39 not yet routed | clock report |
-| Port skew | sign-off's bound, 55.6 ps at 900 MHz, 53.3 ps at 937.5 MHz | 42.3 ps at SS, 46.6 ps at FF | 42.3 ps at SS, 46.6 ps at FF | run 39 not yet routed | signoff clocks |
-| SRAM lead | 30 to 70 ps ahead of the launching flops (flow's aim) | 26.6 to 73.4 ps; six of twelve outside | as the base | run 39 not yet routed | clock report |
-| SLVT share | at most 28% (base under 20%) | 5.7% | 5.9% | run 39 not yet routed | cell report |
+| Setup at SS | 1.111 ns; 1.0667 ns after the ECO | +14.5 ps after 892 SLVT swaps | +2.3 ps after 148 more SLVT swaps | not yet routed | signoff slack |
+| Hold at FF (and SS) | 8 ps uncertainty | +5.2 ps (+13.8 ps at SS) | +3.8 ps (+13.8 ps at SS) | not yet routed | signoff slack |
+| Clock insertion delay | at most 350 ps | 330.9 ps max, 286.6 ps mean at SS | the base's tree | not yet routed | clock report |
+| Clock spread | clk flops within 60 ps (flow's aim) | 72.2 ps at SS, 73.0 ps at FF | as the base | not yet routed | clock report |
+| Port skew | sign-off's bound, 55.6 ps at 900 MHz, 53.3 ps at 937.5 MHz | 42.3 ps at SS, 46.6 ps at FF | 42.3 ps at SS, 46.6 ps at FF | not yet routed | signoff clocks |
+| SRAM lead | 30 to 70 ps ahead of the launching flops (flow's aim) | 26.6 to 73.4 ps; six of twelve outside | as the base | not yet routed | clock report |
+| SLVT share | at most 28% (base under 20%) | 5.7% | 5.9% | not yet routed | cell report |
 | Touched instances | at most 4% over all ECO rounds |  | 148 of 82,138 cells (0.18%), all threshold swaps | ECO rounds not yet run on run 39 | signoff frozen and goals |
 | Outline | 2:1 rectangle at 52% utilization; die 65,450 to 66,000 um2, aspect 1.99 to 2.01 | die 181.332 x 362.880 um, 65,802 um2, aspect 2.0012; 50.6% | the same | the same die; 53.1% placed | floorplan check and cell report |
-| Routing | no overflow before detailed routing, no marker after | 0 overflow; 0 markers | no wire moved | run 39 not yet routed | route and fix stages |
-| Electrical | sign-off's slew, load and port buffer rules | met | met | run 39 not yet routed | signoff electrical |
+| Routing | no overflow before detailed routing, no marker after | 0 overflow; 0 markers | no wire moved | not yet routed | route and fix stages |
+| Electrical | sign-off's slew, load and port buffer rules | met | met | not yet routed | signoff electrical |
 | Commands a cycle | at least 1.0 | 1.000 | the same function | 1.000 | signoff goals |
 | Flit bytes a cycle, rx and tx | at least 32.0 | 32.00 and 32.00 |  | 32.00 and 32.00 | signoff goals |
 | Write bytes a cycle on fab_wd | at least 32.0 | 32.00 |  | 32.00 | signoff goals |
@@ -92,8 +92,13 @@ row H2. The protocol models were brought to the new invalidation rule and
 fault filter boundary (`make model`, `make model-bad`). Run 38 was stopped
 in its tree stage after two faults of the first mends were found and
 mended (section 2 of the run record). Run 39 placed at +28.8 ps of setup and -7.6 ps of hold in the flow's
-timing, at 53.1% utilization with 90,406 cells, and its tree stage ended
-at -0.9 ps; it was routing when this was written.
+timing, at 53.1% utilization with 90,406 cells; its tree stage ended at
+-0.9 ps of setup and +3.4 ps of hold, and its global route at 0 overflow
+and +0.7 ps after repair. Its detailed route was in its third iteration
+(6,994 violations, from 43,071 after the first) when this was written, so
+run 39 has no routed database, no clock report and no sign-off yet; the
+table's run 39 column gives only what it had reached. Its build folder
+resumes with `make signoff`.
 
 Release 1.1 is therefore not made.
 
