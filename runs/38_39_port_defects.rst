@@ -129,7 +129,7 @@ was not read. The cells grew from 90,406 placed to 113,211 at the route
 stage's last reroute.
 
 Detailed routing left 43,071 violations after its first iteration, 23,817
-to 14,230 during the second and 6,994 at the start of the third, 47 minutes
+to 14,230 during the second, 6,994 in the third and 5,060 in the fourth, 57 minutes
 after it began, with ten threads beside CI and mutant runs. The run was
 still routing when this record was written, so it has no routed figures,
 clock report or sign-off yet.

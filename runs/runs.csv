@@ -46,3 +46,4 @@ fill_eco_4,c35a50c,fill ECO at 62% bin fill (global route stopped in overflow pa
 36_eco_round1,4e98b9d,eco round 1 at 1.0667 ns (SIGNOFF FAIL: the base's hold; port skew; slew; port buffer),0.1,0.0,-14.1,0,0,,88491
 37_tree_fixes,aff8116,final (routed; revision 1.1; clock report 345.1 ps max at SS; not signed off),1.7,0.0,2.6,0,0,,
 38_port_defects_first,6d26454,placed (stopped in the tree stage; walk check path -155.3 ps before repair),-3.6,-3.6,-7.8,,,15398.2,91395
+39_port_defects,bea4775,detailed route (fourth iteration at 5060 violations when recorded; not signed off),0.7,,3.4,0,,,113211

@@ -95,7 +95,7 @@ mended (section 2 of the run record). Run 39 placed at +28.8 ps of setup and -7.
 timing, at 53.1% utilization with 90,406 cells; its tree stage ended at
 -0.9 ps of setup and +3.4 ps of hold, and its global route at 0 overflow
 and +0.7 ps after repair. Its detailed route was in its third iteration
-(6,994 violations, from 43,071 after the first) when this was written, so
+(5,060 violations in its fourth, from 43,071 after the first) when this was written, so
 run 39 has no routed database, no clock report and no sign-off yet; the
 table's run 39 column gives only what it had reached. Its build folder
 resumes with `make signoff`.
@@ -182,10 +182,12 @@ an unconstrained endpoint, a constraint that matches nothing, an illegal
 macro or an unconnected supply), `signoff run --early` on the placed
 database, and the floorplan check with its two deliberately bad cases. It
 ends with a line of passed and failed steps. `.ci/run` installs what is
-missing and calls it. On a clean clone of commit 60ecd58, with an empty HOME
-and four threads, beside run 39's tree and route stages and a mutant run,
-`.ci/run` passed in 39 minutes 32 seconds, over the aim of 20 minutes (14
-minutes 29 seconds at commit 5dca600 beside one flow run).
+missing and calls it. On a clean clone of commit ae36580, with an empty HOME
+and four threads, beside run 39's detailed route, `.ci/run` passed in 38
+minutes 53 seconds, over the aim of 20 minutes (39 minutes 32 seconds at
+commit 60ecd58 beside run 39's tree stage and a mutant run, 14 minutes 29
+seconds at commit 5dca600 beside one flow run). Later commits change only
+documents, records and `signoff/pending`.
 
 Required tools: `signoff` (the project's sign-off; only SIGNOFF PASS is
 signed off), Yosys with read_slang, OpenROAD, Verilator 5, Icarus Verilog,
