@@ -94,8 +94,8 @@ in its tree stage after two faults of the first mends were found and
 mended (section 2 of the run record). Run 39 placed at +28.8 ps of setup and -7.6 ps of hold in the flow's
 timing, at 53.1% utilization with 90,406 cells; its tree stage ended at
 -0.9 ps of setup and +3.4 ps of hold, and its global route at 0 overflow
-and +0.7 ps after repair. Its detailed route was in its third iteration
-(5,060 violations in its fourth, from 43,071 after the first) when this was written, so
+and +0.7 ps after repair. Its detailed route was in its fourth iteration
+(5,060 violations, from 43,071 after the first) when this was written, so
 run 39 has no routed database, no clock report and no sign-off yet; the
 table's run 39 column gives only what it had reached. Its build folder
 resumes with `make signoff`.
