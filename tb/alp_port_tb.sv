@@ -441,6 +441,15 @@ module alp_port_tb;
     end
   endtask
 
+  // walk request on fab_req, waited for at the falling edge
+  task automatic await_walk_request(string what, output bit [6:0] tag);
+    for (int t = 0; t < 200 && !(fab_req_valid && fab_req_opcode == 2'd2); t++)
+      @(negedge clk);
+    if (!(fab_req_valid && fab_req_opcode == 2'd2))
+      fail($sformatf("%s: no walk request for the miss", what));
+    tag = fab_req_tag;
+  endtask
+
   task automatic core_reset(int length = 40);
     @(negedge clk);
     rst_n_next = 1'b0;
@@ -3014,11 +3023,7 @@ module alp_port_tb;
       fab_hold_walks = 1;
       dtag = command_in(page, 2'd1, 2'd0);
       send(dtag);
-      for (int t = 0; t < 200 && !(fab_req_valid && fab_req_opcode == 2'd2); t++)
-        @(negedge clk);
-      if (!(fab_req_valid && fab_req_opcode == 2'd2))
-        fail("stray walk reply: no walk request for the miss");
-      watch_tag    = fab_req_tag;
+      await_walk_request("stray walk reply", watch_tag);
       watch_accept = -1;
       watch_reply  = -1;
       watch_on     = 1;
@@ -3108,11 +3113,7 @@ module alp_port_tb;
 
     dtag = command_in(second, 2'd1, 2'd0);
     send(dtag);
-    for (int t = 0; t < 200 && !(fab_req_valid && fab_req_opcode == 2'd2); t++)
-      @(negedge clk);
-    if (!(fab_req_valid && fab_req_opcode == 2'd2))
-      fail("stray reply for a queued walk: no walk request for the second miss");
-    tag = fab_req_tag;
+    await_walk_request("stray reply for a queued walk, second miss", tag);
     tick(10);
 
     // an RA that no mapping gives, so a reply taken by mistake shows on fab_req
@@ -3153,9 +3154,7 @@ module alp_port_tb;
     walks_sent     = count_fab_walk;
     dtag           = command_in(page, 2'd1, 2'd0);
     send(dtag);
-    for (int t = 0; t < 200 && !(fab_req_valid && fab_req_opcode == 2'd2); t++)
-      @(negedge clk);
-    tag = fab_req_tag;
+    await_walk_request("repeated walk reply", tag);
     for (int t = 0; t < 200 && count_fab_walk == walks_sent; t++)
       tick();
     if (count_fab_walk == walks_sent)
