@@ -76,6 +76,7 @@ module alp_fabric_model
   bit [256:0] wd_fields          = '0;
   int         walk_replies_taken = '0;
   longint     walk_reply_cycle   = -1;
+  longint     beat_order_end     = -1;
 
   function automatic int find_response(int id);
     foreach (responses[i])
@@ -387,8 +388,11 @@ module alp_fabric_model
     if (trace)
       note($sformatf("fab_rsp op %0d tag %h beat %0d", responses[index].opcode, responses[index].tag,
                      responses[index].sent));
-    if (fab_beat_order.size() > 0 && responses[index].dtag == fab_beat_order[0])
+    if (fab_beat_order.size() > 0 && responses[index].dtag == fab_beat_order[0]) begin
       void'(fab_beat_order.pop_front());
+      if (fab_beat_order.size() == 0)
+        beat_order_end = cycle;
+    end
     responses[index].sent++;
     if (responses[index].opcode == 2'd2 && responses[index].bogus)
       walk_taken(responses[index].map_index, responses[index].walk_time);

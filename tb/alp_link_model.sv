@@ -292,6 +292,7 @@ module alp_link_model
   longint gap_start        = -1;
   int     gap_reports      = '0;
   int     owed_dtag        = -1;
+  longint closed_cycles    = '0;
 
   function automatic void gap_reset();
     granted_history.delete();
@@ -342,15 +343,33 @@ module alp_link_model
     return read_waits ? 2 : 1;
   endfunction
 
+  // Next data flit in the bank that a run of short reads may close. Beat k
+  // of tracker entry n is in read bank (k + n) mod 4.
+  function automatic bit flit_closed();
+    int dtag;
+    if (lnk_closed_bank < 0 || slot_dtag.size() == 0)
+      return 0;
+    if (lnk_closed_until >= 0 && cycle > lnk_closed_until)
+      return 0;
+    dtag = slot_dtag[0];
+    if (!commands.exists(dtag))
+      return 0;
+    return (int'(commands[dtag].fab_tag[1:0]) + data_beat) % 4 == lnk_closed_bank;
+  endfunction
+
   // A gap is judged once it ends. The first eight that fail are printed
   // with their length, and every one counts as an error.
   function automatic void gap_check();
     int  header;
     int  tolerance;
     bit  owed;
+    bit  closed;
     bit  data_owed = slot_dtag.size() > 0;
     header    = data_owed ? 0 : header_owed();
-    owed      = credits_held() > 0 && (data_owed || header > 0);
+    closed    = flit_closed();
+    owed      = credits_held() > 0 && (data_owed || header > 0) && !closed;
+    if (closed && !lnk_tx_valid)
+      closed_cycles++;
     tolerance = 0;
     if (header == 1)
       tolerance = PACKING_GAP;

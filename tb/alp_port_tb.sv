@@ -1385,6 +1385,114 @@ module alp_port_tb;
       inval_unrelated();
     if ($test$plusargs("high_entry_walks"))
       inval_high_walks();
+    if ($test$plusargs("walk_inval_offsets"))
+      inval_walk_offsets();
+  endtask
+
+  // A walk reply accepted on fab_rsp at edge R and a page invalidation of its
+  // page accepted at edge A, for A = R - 6 to R + 6, each from an idle port,
+  // with the walk request accepted before A and fab_req held from then on.
+  // The reply was read from the page tables before a remap. Up to A = R + 1
+  // it must be discarded and the walk sent again, and fab_invdone must come
+  // while fab_req is held. Later, the reply may instead be installed, and its
+  // read must then reach the fabric before fab_invdone. Either way the next
+  // read of the page must walk to the new RA.
+  localparam int OFFSET_SPAN = 6;
+
+  task automatic inval_walk_offsets();
+    bit [19:0] pasid = 20'h0_7D1E;
+    string     installed;
+
+    for (int offset = -OFFSET_SPAN; offset <= OFFSET_SPAN; offset++) begin
+      string  at   = edge_name("R", offset);
+      int     fresh;
+      int     target;
+      int     dtag;
+      int     replies;
+      longint walks_sent;
+      longint done_before;
+      longint apart;
+      bit     kept;
+
+      fab_req_block = 0;
+      wait_idle("walk reply offsets");
+      fresh          = map_page(pasid, page_at(pasid, 200 + offset, 44'h5D), 2'd0, 1, 1);
+      fab_walk_min   = 1;
+      fab_walk_max   = 1;
+      fab_walk_early = 1;
+      fab_hold_walks = 1;
+      walks_sent     = count_fab_walk;
+      dtag           = command_in(fresh, 2'd1, 2'd0);
+      send(dtag);
+      for (int t = 0; t < 200 && count_fab_walk == walks_sent; t++)
+        tick();
+      fab_walk_early = 0;
+      fab_req_block  = 1;
+      tick(4);
+      target      = fresh;
+      fresh       = remap(target);
+      done_before = count_invdone;
+
+      // Both are transferred at the second rising at after their release
+      replies = u_fabric.walk_replies_taken;
+      @(negedge clk);
+      if (offset < 0) begin
+        invalidate_mapping(target, 2'd0);
+        repeat (-offset)
+          @(negedge clk);
+        fab_hold_walks = 0;
+      end else begin
+        fab_hold_walks = 0;
+        repeat (offset)
+          @(negedge clk);
+        invalidate_mapping(target, 2'd0);
+      end
+      for (int t = 0; t < 200 && (u_fabric.walk_replies_taken == replies || u_inval.backlog() > 0); t++)
+        tick();
+      tick(2);
+      apart = invals[invals.size() - 1].accept - u_fabric.walk_reply_cycle;
+      if (apart != longint'(offset)) begin
+        fail($sformatf("walk reply offsets: invalidation planned at %s, accepted at %s", at,
+                       edge_name("R", int'(apart))));
+        continue;
+      end
+
+      tick(60);
+      if (offset <= 1 && count_invdone == done_before)
+        fail($sformatf("walk reply at R, invalidation at %s: no fab_invdone in 60 cycles with fab_req held", at));
+      fab_req_block = 0;
+      for (int t = 0; t < 400 && !command_issued(dtag); t++)
+        tick();
+      if (!commands.exists(dtag)) begin
+        fail($sformatf("walk reply at R, invalidation at %s: read answered before its request was seen", at));
+        continue;
+      end
+      if (!commands[dtag].issued) begin
+        fail($sformatf("walk reply at R, invalidation at %s: read did not reach the fabric", at));
+        continue;
+      end
+      kept = commands[dtag].map_index == target;
+      if (kept && offset <= 1)
+        fail($sformatf("walk reply at R, invalidation at %s: reply installed, read sent to the removed RA", at));
+      if (kept && count_invdone != done_before)
+        fail($sformatf("walk reply at R, invalidation at %s: read on the installed reply sent after fab_invdone", at));
+      if (!kept)
+        expect_walks("walk reply offsets, reply discarded", pasid, maps[target].ea_base, 2, 2);
+      else
+        expect_walks("walk reply offsets, reply installed", pasid, maps[target].ea_base, 1, 1);
+      wait_idle("walk reply offsets");
+      if (count_invdone != done_before + 1)
+        fail($sformatf("walk reply at R, invalidation at %s: %0d fab_invdone, expected 1", at,
+                       count_invdone - done_before));
+
+      // The next read walks again unless the second walk already brought the new RA
+      send(command_in(fresh, 2'd1, 2'd0));
+      wait_idle("walk reply offsets, next read");
+      expect_walks("walk reply offsets, next read", pasid, maps[target].ea_base, 2, 2);
+      if (kept)
+        installed = {installed, " ", at};
+    end
+    note($sformatf("walk reply offsets: reply installed at%s", installed.len() > 0 ? installed : " none"));
   endtask
 
   // A miss on every tracker entry with its walk reply held, and an
@@ -1832,6 +1940,9 @@ module alp_port_tb;
     if ($test$plusargs("egress_gaps"))
       egress_gaps();
 
+    if ($test$plusargs("short_read_run"))
+      credits_short_run();
+
     // Read buffer hold queue cases, each on request
     if ($value$plusargs("bank_run=%d", run_reads))
       credits_bank_conflict(44 - run_reads, run_reads, 116, "", 1);
@@ -2131,6 +2242,124 @@ module alp_port_tb;
       fab_beat_order.delete();
       fab_held.delete();
       wait_idle("bank run");
+    end
+  endtask
+
+  // Short reads whose data falls in one read bank, with credits open. Every
+  // tracker entry of the bank holds a 32-byte read, and the four lowest
+  // entries before it a 64-byte read, whose second beat is in the bank, two
+  // reads more than the hold queue takes. The other entries below 4 hold
+  // 64-byte reads outside the bank, which the egress reads ahead before the
+  // credits open. The remaining entries hold 64-byte and 128-byte reads,
+  // which send their beats ahead of the one in the bank first, and then
+  // that beat one a cycle from four cycles after the credits open, when the
+  // link starts to read the bank. The bank then closes until the run ends
+  // (Port Interface, section 3.3, rule 2). The link monitor exempts the data
+  // flits of that bank alone, up to SHORT_RUN_LAG cycles after the last beat
+  // of the run, and every cycle of the SHORT_RUN_AFTER cycles from then must
+  // carry a flit.
+  localparam int SHORT_RUN_LAG   = 6;
+  localparam int SHORT_RUN_AFTER = 20;
+
+  task automatic credits_short_run();
+    int pages[$];
+    int entries;
+
+    for (int i = 0; i < 8; i++)
+      pages.push_back(map_page(20'h0_C4EF, page_at(20'h0_C4EF, 180 + i, 44'h4), 2'd0, 1, 1));
+    lnk_tx_mode = 0;
+    warm(pages);
+    measure_tracker(pages, entries);
+
+    for (int bank = 0; bank < 4; bank++) begin
+      int     dtags[$];
+      int     run[$];
+      int     flits;
+      int     stall;
+      longint closed_before;
+      longint flits_before;
+
+      lnk_tx_mode   = 2;
+      lnk_tx_budget = 0;
+      core_reset();
+      wait_ready();
+
+      // One read on each entry, in entry order
+      for (int e = 0; e < entries; e++) begin
+        bit [1:0] size;
+        if (e % 4 == bank)
+          size = 2'd0;
+        else if (e % 4 == (bank + 3) % 4 || e < 4)
+          size = 2'd1;
+        else
+          size = 2'd2;
+        dtags.push_back(command_at(pages[e % 8], 2'd1, size, 12'(128 * (e / 8))));
+        fab_held[dtags[e]]       = 1;
+        expected_entry[dtags[e]] = e;
+        send(dtags[e]);
+        if (size == 2'd2 || (e % 4 == (bank + 3) % 4 && e >= 16))
+          run.push_back(dtags[e]);
+      end
+      for (int t = 0; t < 2000; t++) begin
+        bit all = 1;
+        foreach (dtags[i])
+          if (!commands.exists(dtags[i]))
+            all = 0;
+          else if (!commands[dtags[i]].issued)
+            all = 0;
+        if (all)
+          break;
+        tick();
+      end
+
+      // Backlog data, and the beats of the run's reads ahead of the bank
+      foreach (dtags[i])
+        if (!commands.exists(dtags[i]) || !commands[dtags[i]].issued)
+          fail($sformatf("short read run: dtag %0d did not reach the fabric", dtags[i]));
+        else if (dtags[i] inside {run})
+          repeat ((bank - int'(commands[dtags[i]].fab_tag[1:0]) + 4) % 4)
+            fab_beat_order.push_back(dtags[i]);
+        else
+          repeat (1 << commands[dtags[i]].size)
+            fab_beat_order.push_back(dtags[i]);
+      for (int t = 0; t < 400 && fab_beat_order.size() > 0; t++)
+        tick();
+      if (fab_beat_order.size() > 0)
+        fail($sformatf("short read run: %0d read beats not taken before the credits opened", fab_beat_order.size()));
+      fab_beat_order.delete();
+      tick(20);
+
+      // Run for the bank from the cycle in which the credits open
+      closed_before    = u_link.closed_cycles;
+      lnk_closed_bank  = bank;
+      lnk_closed_until = -1;
+      lnk_tx_mode      = 0;
+      tick(4);
+      foreach (run[i])
+        fab_beat_order.push_back(run[i]);
+      for (int t = 0; t < 400 && fab_beat_order.size() > 0; t++)
+        tick();
+      lnk_closed_until = u_fabric.beat_order_end + SHORT_RUN_LAG;
+      fab_held.delete();
+      while (cycle < lnk_closed_until)
+        tick();
+
+      flits = 0;
+      stall = -1;
+      for (int t = 0; t < SHORT_RUN_AFTER; t++) begin
+        flits_before = count_tx_flits;
+        tick();
+        if (count_tx_flits == flits_before && stall < 0)
+          stall = int'(cycle);
+        flits += int'(count_tx_flits - flits_before);
+      end
+      if (flits < SHORT_RUN_AFTER)
+        fail($sformatf("short read run: %0d egress flits in the %0d cycles after the run on bank %0d, none in cycle %0d",
+                       flits, SHORT_RUN_AFTER, bank, stall));
+      note($sformatf("short read run: %0d beats on bank %0d, %0d cycles with its data flit exempt, %0d flits in the %0d cycles after",
+                     run.size(), bank, u_link.closed_cycles - closed_before, flits, SHORT_RUN_AFTER));
+      wait_idle("short read run");
+      lnk_closed_bank = -1;
     end
   endtask
 

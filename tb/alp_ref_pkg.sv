@@ -102,6 +102,11 @@ package alp_ref_pkg;
   int lnk_tx_budget       = '0;
   int lnk_tx_limit        = 63;
 
+  // Read bank that a run of short reads may close, and the last cycle of
+  // its exemption (-1 while the run lasts)
+  int     lnk_closed_bank  = -1;
+  longint lnk_closed_until = -1;
+
   // ---------------------------------------------------------------------------
   // Activity counters
   // ---------------------------------------------------------------------------
