@@ -1390,20 +1390,23 @@ module alp_port_tb;
   endtask
 
   // A walk reply accepted on fab_rsp at edge R and a page invalidation of its
-  // page accepted at edge A, for A = R - 6 to R + 6, each from an idle port,
+  // page accepted at edge A, for A = R - 24 to R + 6, each from an idle port,
   // with the walk request accepted before A and fab_req held from then on.
   // The reply was read from the page tables before a remap. Up to A = R + 1
   // it must be discarded and the walk sent again, and fab_invdone must come
   // while fab_req is held. Later, the reply may instead be installed, and its
   // read must then reach the fabric before fab_invdone. Either way the next
-  // read of the page must walk to the new RA.
-  localparam int OFFSET_SPAN = 6;
+  // read of the page must walk to the new RA. From A = R - 11 down, the
+  // port sends fab_invdone before the reply arrives, so only the walk check
+  // can find the reply stale.
+  localparam int OFFSET_BEFORE = 24;
+  localparam int OFFSET_AFTER  = 6;
 
   task automatic inval_walk_offsets();
     bit [19:0] pasid = 20'h0_7D1E;
     string     installed;
 
-    for (int offset = -OFFSET_SPAN; offset <= OFFSET_SPAN; offset++) begin
+    for (int offset = -OFFSET_BEFORE; offset <= OFFSET_AFTER; offset++) begin
       string  at   = edge_name("R", offset);
       int     fresh;
       int     target;
@@ -1412,6 +1415,7 @@ module alp_port_tb;
       longint walks_sent;
       longint done_before;
       longint apart;
+      longint reply_edge;
       bit     kept;
 
       fab_req_block = 0;
@@ -1450,7 +1454,8 @@ module alp_port_tb;
       for (int t = 0; t < 200 && (u_fabric.walk_replies_taken == replies || u_inval.backlog() > 0); t++)
         tick();
       tick(2);
-      apart = invals[invals.size() - 1].accept - u_fabric.walk_reply_cycle;
+      reply_edge = u_fabric.walk_reply_cycle;
+      apart      = invals[invals.size() - 1].accept - reply_edge;
       if (apart != longint'(offset)) begin
         fail($sformatf("walk reply offsets: invalidation planned at %s, accepted at %s", at,
                        edge_name("R", int'(apart))));
@@ -1484,6 +1489,10 @@ module alp_port_tb;
       if (count_invdone != done_before + 1)
         fail($sformatf("walk reply at R, invalidation at %s: %0d fab_invdone, expected 1", at,
                        count_invdone - done_before));
+
+      note($sformatf("walk reply at R, invalidation at %s: reply %s, fab_invdone at %s", at,
+                     kept ? "installed" : "discarded",
+                     edge_name("R", int'(invals[invals.size() - 1].done - reply_edge))));
 
       // The next read walks again unless the second walk already brought the new RA
       send(command_in(fresh, 2'd1, 2'd0));
