@@ -393,6 +393,9 @@ module alp_fabric_model
       if (fab_beat_order.size() == 0)
         beat_order_end = cycle;
     end
+    if (lnk_closed_bank >= 0 && responses[index].opcode == 2'd0
+        && (int'(responses[index].tag[1:0]) + responses[index].sent) % 4 == lnk_closed_bank)
+      run_bank_fills++;
     responses[index].sent++;
     if (responses[index].opcode == 2'd2 && responses[index].bogus)
       walk_taken(responses[index].map_index, responses[index].walk_time);

@@ -252,6 +252,8 @@ module alp_link_model
 
   function automatic void take_data(bit [255:0] flit);
     count_tx_data++;
+    if (lnk_closed_bank >= 0 && run_bank_fills > 0 && flit_bank() == lnk_closed_bank)
+      run_bank_flits++;
     response_data(slot_dtag[0], data_beat, flit);
     data_beat++;
     last_data_cycle[slot_dtag[0]] = cycle;
@@ -293,6 +295,7 @@ module alp_link_model
   int     gap_reports      = '0;
   int     owed_dtag        = -1;
   longint closed_cycles    = '0;
+  longint judged_cycles    = '0;
 
   function automatic void gap_reset();
     granted_history.delete();
@@ -343,18 +346,32 @@ module alp_link_model
     return read_waits ? 2 : 1;
   endfunction
 
-  // Next data flit in the bank that a run of short reads may close. Beat k
-  // of tracker entry n is in read bank (k + n) mod 4.
-  function automatic bit flit_closed();
+  // Read bank of the next data flit, -1 when unknown. Beat k of tracker
+  // entry n is in read bank (k + n) mod 4.
+  function automatic int flit_bank();
     int dtag;
-    if (lnk_closed_bank < 0 || slot_dtag.size() == 0)
+    if (slot_dtag.size() == 0)
+      return -1;
+    dtag = slot_dtag[0];
+    if (!commands.exists(dtag))
+      return -1;
+    return (int'(commands[dtag].fab_tag[1:0]) + data_beat) % 4;
+  endfunction
+
+  // The next data flit waits on a bank that a run of short reads may have
+  // closed. The bank closes only once the hold queue is full, and each held
+  // fill is a beat of the run that met a read of its bank, so the run's
+  // beats for the bank and the bank's data flits sent since the first of
+  // them must both have reached the depth. The egress reads one bank's
+  // beats in link order, so while the owed flit waits every earlier read of
+  // its bank has been sent. A read taken out of that order would leave the
+  // count short and fail the run, never pass it.
+  function automatic bit flit_closed();
+    if (lnk_closed_bank < 0 || flit_bank() != lnk_closed_bank)
       return 0;
     if (lnk_closed_until >= 0 && cycle > lnk_closed_until)
       return 0;
-    dtag = slot_dtag[0];
-    if (!commands.exists(dtag))
-      return 0;
-    return (int'(commands[dtag].fab_tag[1:0]) + data_beat) % 4 == lnk_closed_bank;
+    return run_bank_fills >= lnk_closed_depth && run_bank_flits >= lnk_closed_depth;
   endfunction
 
   // A gap is judged once it ends. The first eight that fail are printed
@@ -362,14 +379,18 @@ module alp_link_model
   function automatic void gap_check();
     int  header;
     int  tolerance;
+    bit  held;
     bit  owed;
     bit  closed;
     bit  data_owed = slot_dtag.size() > 0;
     header    = data_owed ? 0 : header_owed();
     closed    = flit_closed();
-    owed      = credits_held() > 0 && (data_owed || header > 0) && !closed;
+    held      = credits_held() > 0;
+    owed      = held && (data_owed || header > 0) && !closed;
     if (closed && !lnk_tx_valid)
       closed_cycles++;
+    if (held && !closed && lnk_closed_bank >= 0 && flit_bank() == lnk_closed_bank)
+      judged_cycles++;
     tolerance = 0;
     if (header == 1)
       tolerance = PACKING_GAP;

@@ -2254,21 +2254,16 @@ module alp_port_tb;
     end
   endtask
 
-  // Short reads whose data falls in one read bank, with credits open. Every
-  // tracker entry of the bank holds a 32-byte read, and the four lowest
-  // entries before it a 64-byte read, whose second beat is in the bank, two
-  // reads more than the hold queue takes. The other entries below 4 hold
-  // 64-byte reads outside the bank, which the egress reads ahead before the
-  // credits open. The remaining entries hold 64-byte and 128-byte reads,
-  // which send their beats ahead of the one in the bank first, and then
-  // that beat one a cycle from four cycles after the credits open, when the
-  // link starts to read the bank. The bank then closes until the run ends
-  // (Port Interface, section 3.3, rule 2). The link monitor exempts the data
-  // flits of that bank alone, up to SHORT_RUN_LAG cycles after the last beat
-  // of the run, and every cycle of the SHORT_RUN_AFTER cycles from then must
-  // carry a flit.
-  localparam int SHORT_RUN_LAG   = 6;
-  localparam int SHORT_RUN_AFTER = 20;
+  // Short reads whose data falls in one read bank b, against a stock of 63
+  // egress credits. Every read has one beat in bank b, which is held back
+  // with the beats after it, so no read completes while the credits build
+  // up. The bank's beats then follow one a cycle, first the completing ones
+  // in entry order and then those of the 128-byte reads whose bank-b beat
+  // is beat 2, which keep the run going once the queue is full. The bank
+  // may close only while the run's reads of it exceed the hold queue (Port
+  // Interface, section 3.3, rule 2), and the monitor judges every other
+  // cycle.
+  localparam int SHORT_RUN_LAG = 6;
 
   task automatic credits_short_run();
     int pages[$];
@@ -2283,10 +2278,9 @@ module alp_port_tb;
     for (int bank = 0; bank < 4; bank++) begin
       int     dtags[$];
       int     run[$];
-      int     flits;
-      int     stall;
-      longint closed_before;
-      longint flits_before;
+      int     tail[$];
+      longint exempt_before;
+      longint judged_before;
 
       lnk_tx_mode   = 2;
       lnk_tx_budget = 0;
@@ -2296,18 +2290,19 @@ module alp_port_tb;
       // One read on each entry, in entry order
       for (int e = 0; e < entries; e++) begin
         bit [1:0] size;
-        if (e % 4 == bank)
-          size = 2'd0;
-        else if (e % 4 == (bank + 3) % 4 || e < 4)
-          size = 2'd1;
-        else
-          size = 2'd2;
+        case ((e + 4 - bank) % 4)
+          0:       size = 2'd0;
+          3:       size = 2'd1;
+          default: size = 2'd2;
+        endcase
         dtags.push_back(command_at(pages[e % 8], 2'd1, size, 12'(128 * (e / 8))));
         fab_held[dtags[e]]       = 1;
         expected_entry[dtags[e]] = e;
         send(dtags[e]);
-        if (size == 2'd2 || (e % 4 == (bank + 3) % 4 && e >= 16))
+        if ((e + 4 - bank) % 4 != 2)
           run.push_back(dtags[e]);
+        else
+          tail.push_back(dtags[e]);
       end
       for (int t = 0; t < 2000; t++) begin
         bit all = 1;
@@ -2321,52 +2316,51 @@ module alp_port_tb;
         tick();
       end
 
-      // Backlog data, and the beats of the run's reads ahead of the bank
+      // Every beat ahead of the one in bank b
       foreach (dtags[i])
         if (!commands.exists(dtags[i]) || !commands[dtags[i]].issued)
           fail($sformatf("short read run: dtag %0d did not reach the fabric", dtags[i]));
-        else if (dtags[i] inside {run})
-          repeat ((bank - int'(commands[dtags[i]].fab_tag[1:0]) + 4) % 4)
-            fab_beat_order.push_back(dtags[i]);
         else
-          repeat (1 << commands[dtags[i]].size)
+          repeat ((bank - int'(commands[dtags[i]].fab_tag[1:0]) + 4) % 4)
             fab_beat_order.push_back(dtags[i]);
       for (int t = 0; t < 400 && fab_beat_order.size() > 0; t++)
         tick();
       if (fab_beat_order.size() > 0)
         fail($sformatf("short read run: %0d read beats not taken before the credits opened", fab_beat_order.size()));
       fab_beat_order.delete();
+
+      // Credit stock
+      lnk_tx_mode = 0;
+      for (int t = 0; t < 400 && u_link.tx_granted - u_link.tx_used < lnk_tx_limit; t++)
+        tick();
       tick(20);
 
-      // Run for the bank from the cycle in which the credits open
-      closed_before    = u_link.closed_cycles;
-      lnk_closed_bank  = bank;
+      // Run for the bank
+      exempt_before    = u_link.closed_cycles;
+      judged_before    = u_link.judged_cycles;
+      run_bank_fills   = 0;
+      run_bank_flits   = 0;
+      lnk_closed_depth = entries / 4 + 2;
       lnk_closed_until = -1;
-      lnk_tx_mode      = 0;
-      tick(4);
+      lnk_closed_bank  = bank;
       foreach (run[i])
         fab_beat_order.push_back(run[i]);
+      foreach (tail[i])
+        fab_beat_order.push_back(tail[i]);
       for (int t = 0; t < 400 && fab_beat_order.size() > 0; t++)
         tick();
       lnk_closed_until = u_fabric.beat_order_end + SHORT_RUN_LAG;
       fab_held.delete();
-      while (cycle < lnk_closed_until)
+      while (cycle <= lnk_closed_until)
         tick();
-
-      flits = 0;
-      stall = -1;
-      for (int t = 0; t < SHORT_RUN_AFTER; t++) begin
-        flits_before = count_tx_flits;
-        tick();
-        if (count_tx_flits == flits_before && stall < 0)
-          stall = int'(cycle);
-        flits += int'(count_tx_flits - flits_before);
-      end
-      if (flits < SHORT_RUN_AFTER)
-        fail($sformatf("short read run: %0d egress flits in the %0d cycles after the run on bank %0d, none in cycle %0d",
-                       flits, SHORT_RUN_AFTER, bank, stall));
-      note($sformatf("short read run: %0d beats on bank %0d, %0d cycles with its data flit exempt, %0d flits in the %0d cycles after",
-                     run.size(), bank, u_link.closed_cycles - closed_before, flits, SHORT_RUN_AFTER));
+      if (run_bank_flits < lnk_closed_depth)
+        fail($sformatf("short read run: %0d data flits of bank %0d during the run, fewer than the hold queue depth of %0d",
+                       run_bank_flits, bank, lnk_closed_depth));
+      if (u_link.judged_cycles == judged_before)
+        fail($sformatf("short read run: no data flit of bank %0d judged while credits were held", bank));
+      note($sformatf("short read run: %0d beats on bank %0d, %0d data flits of the bank, %0d cycles judged, %0d exempt",
+                     run_bank_fills, bank, run_bank_flits, u_link.judged_cycles - judged_before,
+                     u_link.closed_cycles - exempt_before));
       wait_idle("short read run");
       lnk_closed_bank = -1;
     end

@@ -102,10 +102,15 @@ package alp_ref_pkg;
   int lnk_tx_budget       = '0;
   int lnk_tx_limit        = 63;
 
-  // Read bank that a run of short reads may close, and the last cycle of
-  // its exemption (-1 while the run lasts)
+  // Read bank that a run of short reads may close, the hold queue depth,
+  // and the last cycle of the exemption (-1 while the run lasts). The run's
+  // read beats for the bank taken on fab_rsp, and its data flits of the bank
+  // sent on lnk_tx from the first of those beats, bound the fills held.
   int     lnk_closed_bank  = -1;
+  int     lnk_closed_depth = '0;
   longint lnk_closed_until = -1;
+  int     run_bank_fills   = '0;
+  int     run_bank_flits   = '0;
 
   // ---------------------------------------------------------------------------
   // Activity counters
