@@ -1018,12 +1018,12 @@ carried on a port's straps.
 ==============
 
 The clock enters on the south edge near the middle. The tree is built by the
-flow's tree builder on the two port nets, with SLVT buffers (BUFx12 and
-BUFx12f, a BUFx16f root), and its wire is estimated on M5
-(``set_wire_rc -clock``), where the resistance is close to the routed figure.
-The first level below each port net carries a double-spacing rule on M4 to
-M7, with double width on M6 and M7 only, because the DRC deck forbids an
-even multiple of the minimum width on M4 and M5. The route stage removes the
+flow's tree builder on the two port nets and the strip branch below, with
+SLVT buffers (BUFx12 and BUFx12f, a BUFx16f root), and its wire is estimated
+on M5 (``set_wire_rc -clock``), where the resistance is close to the routed
+figure. The first level below each port net carries a double-spacing rule on
+M4 to M7, with double width on M6 and M7 only, because the DRC deck forbids
+an even multiple of the minimum width on M4 and M5. The route stage removes the
 rule from the ``clk`` and ``apb_pclk`` port nets, because a wide wire at the
 narrow port pin leaves shapes that M5 and M7 allow only as rectangles.
 
@@ -1038,6 +1038,18 @@ and balances that branch against the register branch only coarsely. The
 tree builder's level balancing, which would put the gates and flip-flops in
 one tree, is obsolete in the installed version, and letting it build a tree
 below each gate raised the register tree to match (run 22).
+
+The south strip (section 8.3), next to the clock pin, holds about 40% of
+the ``clk`` flip-flops. Every ``clk`` sink below the lowest macro
+keep-out, flip-flop or gate clone, is moved to a branch of its own
+(``clk_strip``), whose BUFx16f root is fed from the port net, so that these
+sinks are not clocked through the root of the main tree in the middle of the
+block. The tree builder builds the branch as a separate tree. Its root is
+connected to the port net only after the build, because the tree builder
+would otherwise take the root's input for a sink of the main tree. The branch
+comes out about 70 ps ahead of the main tree, so its root takes one LVT BUFx2
+(about 20 ps) for each 20 ps by which its latest flip-flop leads the mean of
+the other ``clk`` flip-flops at the slow corner.
 
 The tree builder leaves some buffers at the branch points of its H-tree,
 far from the loads they drive, and its net repair adds buffers that stay

@@ -213,6 +213,35 @@ global_connect
 # Clock tree
 # ----------------------------------------------------------------------------
 
+# The strip below the ways, next to the port, holds 40% of the clk flops. On
+# one tree they hung from the H-tree's branch points over the ways, up to
+# 145 um from a leaf-level buffer to its loads, after the clock had climbed
+# to the root in the middle of the die (414.8 ps at the latest flop, run 39).
+# Every clk sink below the lowest macro keep-out is therefore moved to a
+# branch of its own, which the tree builder builds as a separate tree and
+# which is fed from the port.
+set strip_top 1e9
+foreach box [macro_keepouts] {
+  set strip_top [expr {min($strip_top, [lindex $box 1])}]
+}
+set strip_buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx16f_ASAP7_75t_SL] clkbuf_strip]
+set strip_net [odb::dbNet_create $block clk_strip]
+$strip_net setSigType CLOCK
+set strip_sinks 0
+foreach iterm [[[$block findBTerm clk] getNet] getITerms] {
+  if {[$iterm isOutputSignal]} continue
+  lassign [$iterm getAvgXY] found x y
+  if {$y >= $strip_top} continue
+  $iterm disconnect
+  $iterm connect $strip_net
+  incr strip_sinks
+}
+set pin_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
+$strip_buffer setLocation [$pin_box xMin] [[$block getCoreArea] yMin]
+$strip_buffer setPlacementStatus PLACED
+[$strip_buffer findITerm Y] connect $strip_net
+puts [format "%d clk sinks below %.1f um on the strip branch" $strip_sinks [expr {$strip_top / double($dbu)}]]
+
 # Clock wire is estimated on M5 (19 ohm/um), near the routed figure; the
 # platform's default of 51 ohm/um overstates the insertion
 set_wire_rc -clock -layer M5
@@ -228,7 +257,7 @@ set_wire_rc -clock -layer M5
 # SLVT buffers take about 50 ps off the insertion delay for some 1,200 cells.
 set clock_buffers {BUFx12_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
 clock_tree_synthesis \
-  -clk_nets {clk apb_pclk} \
+  -clk_nets {clk clk_strip apb_pclk} \
   -buf_list $clock_buffers \
   -root_buf BUFx16f_ASAP7_75t_SL \
   -sink_clustering_enable \
@@ -238,6 +267,15 @@ clock_tree_synthesis \
   -repair_clock_nets \
   -apply_ndr none
 set_propagated_clock [all_clocks]
+
+# The strip buffer joins the port net only now. On the net during the build,
+# its input was taken for a sink of the main tree, so that the strip hung
+# from a leaf of that tree (399 ps at the latest flop). The buffer and its
+# net are looked up again by name, because a handle to the net kept from
+# before the build was no longer valid after it.
+set strip_buffer [$block findInst clkbuf_strip]
+set strip_net [[$strip_buffer findITerm Y] getNet]
+[$strip_buffer findITerm A] connect [[$block findBTerm clk] getNet]
 estimate_parasitics -placement
 
 # ----------------------------------------------------------------------------
@@ -373,7 +411,7 @@ estimate_parasitics -placement
 worst_slack -max
 
 # ----------------------------------------------------------------------------
-# Net-repair buffers lifted one level
+# Strip branch delay
 # ----------------------------------------------------------------------------
 
 # Flops at the end of a clock net, through the tree's buffers
@@ -404,6 +442,70 @@ proc flops_below {net} {
   return $flops
 }
 
+set clk_flops {}
+foreach inst [$block getInsts] {
+  if {![is_flop $inst]} continue
+  set clock_pin [$inst findITerm CLK]
+  if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} continue
+  set vertex [lindex [[sta::find_pin [$inst getName]/CLK] vertices] 0]
+  if {[dict exists [::clock_arrival::at_vertex $vertex rise 1] clk]} {
+    lappend clk_flops $inst
+  }
+}
+
+set delay_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+set delay_step 20.0
+
+# One delay buffer, named and placed as given, ahead of a clock input
+proc delay_clock_pin {pin name location} {
+  global block delay_master
+  set buffer [odb::dbInst_create $block $delay_master $name]
+  set net [odb::dbNet_create $block ${name}_net]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect [$pin getNet]
+  $pin disconnect
+  $pin connect $net
+  [$buffer findITerm Y] connect $net
+  $buffer setLocation {*}$location
+  $buffer setPlacementStatus PLACED
+}
+
+# The strip branch comes out about 70 ps ahead of the main tree. Its root
+# takes one LVT BUFx2 (about 20 ps at SS) for each 20 ps by which its latest
+# flop leads the mean of the other clk flops, so that this flop lands near
+# that mean. The gate delay below evens out the rest of the branch.
+set strip_flops [flops_below $strip_net]
+set strip_names {}
+foreach flop $strip_flops {
+  dict set strip_names [$flop getName] 1
+}
+set upper_flops {}
+foreach flop $clk_flops {
+  if {![dict exists $strip_names [$flop getName]]} {
+    lappend upper_flops $flop
+  }
+}
+set strip_latest 0.0
+foreach flop $strip_flops {
+  set strip_latest [expr {max($strip_latest, [arrival_ps [$flop getName]/CLK SS])}]
+}
+set upper_mean [mean_arrival_ps $upper_flops SS]
+set strip_delays [expr {max(0, int(($upper_mean - $strip_latest + 5.0) / $delay_step))}]
+for {set index 0} {$index < $strip_delays} {incr index} {
+  delay_clock_pin [$strip_buffer findITerm A] [$strip_buffer getName]_delay$index [$strip_buffer getLocation]
+}
+puts [format "strip branch: %d flops, latest %.1f ps against a mean of %.1f ps above it, %d delay buffers" \
+  [llength $strip_flops] $strip_latest $upper_mean $strip_delays]
+if {$strip_delays} {
+  detailed_placement
+  estimate_parasitics -placement
+  worst_slack -max
+}
+
+# ----------------------------------------------------------------------------
+# Net-repair buffers lifted one level
+# ----------------------------------------------------------------------------
+
 # The tree builder balances its tree before its net repair puts a buffer on
 # each long net (wire*), so every such buffer adds a stage that the balance
 # never saw to the flops below it. On run 27's tree, the flops below four of
@@ -422,16 +524,6 @@ proc flops_below {net} {
 # 55 ps behind after one pass (run 36), and their port registers set
 # sign-off's port skew (67.3 ps against 55.6 ps).
 set lift_behind 20.0
-set clk_flops {}
-foreach inst [$block getInsts] {
-  if {![is_flop $inst]} continue
-  set clock_pin [$inst findITerm CLK]
-  if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} continue
-  set vertex [lindex [[sta::find_pin [$inst getName]/CLK] vertices] 0]
-  if {[dict exists [::clock_arrival::at_vertex $vertex rise 1] clk]} {
-    lappend clk_flops $inst
-  }
-}
 set removed {}
 for {set lift_pass 0} {$lift_pass < 2} {incr lift_pass} {
   set flop_mean [mean_arrival_ps $clk_flops SS]
@@ -502,23 +594,6 @@ foreach flop $ungated_flops {
   }
 }
 set register_mean [mean_arrival_ps $core_flops SS]
-
-set delay_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
-set delay_step 20.0
-
-# One delay buffer, named and placed as given, ahead of a clock input
-proc delay_clock_pin {pin name location} {
-  global block delay_master
-  set buffer [odb::dbInst_create $block $delay_master $name]
-  set net [odb::dbNet_create $block ${name}_net]
-  $net setSigType CLOCK
-  [$buffer findITerm A] connect [$pin getNet]
-  $pin disconnect
-  $pin connect $net
-  [$buffer findITerm Y] connect $net
-  $buffer setLocation {*}$location
-  $buffer setPlacementStatus PLACED
-}
 
 # Lead of each gate's flops over the ungated mean, at SS
 proc gate_leads {gates register_mean} {
