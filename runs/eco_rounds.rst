@@ -300,3 +300,42 @@ the same make target: the SRAMs stand where the base has them
 report, held to the 350 ps cap, passed the cap (331.2 ps at SS) and failed
 only on the base's spread and SRAM leads, as the base's row in
 ``signoff/pending`` gives them.
+
+8 Round 1 on run 39
+-------------------
+
+Run 39 is revision 1.1's base after the port defect mends (commit bea4775,
+runs/38_39_port_defects.rst). It met 900 MHz at +4.1 ps and missed 1.0667
+ns by 40.2 ps on 144 endpoints (TNS 2.20 ns), spread over more groups than
+on run 29:
+
+.. code-block:: text
+
+  group                   count     worst  worst path
+  u_egress_req               14     -40.2  u_egress_req.order_rd_ptr[0] to u_egress_req.beat_present[0]
+  u_egress_rsp               39     -37.1  rb_rd_block[1] to u_egress_rsp.stage_busy[5]
+  u_wbuf                     13     -35.3  u_egress_req.wb_wr_line[0] to write bank 2 ce_in
+  u_regs                      6     -32.4  u_regs.cmd_event to u_regs.cmd_count[31]
+  cpl_pick_entry              5     -30.2  rb_rd_block[1] to cpl_pick_entry[0]
+  u_tracker                  13     -22.4  c3_page[50] to u_tracker.depends_c3
+  ev_fault_page              16     -12.2  u_xlate.scan_state[1] to ev_fault_page[1]
+
+The round took two passes of SLVT swaps on the worst paths, and no swap
+went back for hold:
+
+.. code-block:: text
+
+  final      setup -40.2 ps (TNS -2195.8 ps) at SS, hold 4.9 ps at FF
+  setup 0    setup -3.5 ps (TNS -6.8 ps) at SS, hold 3.2 ps at FF
+    144 failing endpoints, 823 cells swapped to SLVT
+  setup 1    setup 0.8 ps (TNS 0.0 ps) at SS, hold 3.2 ps at FF
+    2 failing endpoints, 34 cells swapped to SLVT
+  total           857  0.82% of 103914 cells before the round
+
+The SLVT share went from 4.9% to 5.8%. ``signoff run
+signoff/alp_port_eco.toml --only lock,equiv,frozen`` passed: the round's
+netlist is equal to the synthesized netlist in every output, register and
+macro input, and the frozen table found no change. The rest of the ECO's
+sign-off was not run, because the base fails sign-off on its clock tree
+(port skew 90.6 ps against 55.6 ps), which the round keeps as it is, so
+the round's timing at 1.0667 ns is the round's own figure, not sign-off's.
