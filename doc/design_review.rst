@@ -429,7 +429,8 @@ patch. The findings below have a failing case each.
        section 3.8). Runs of short reads concentrated on one bank remain a
        stated limit (Port Interface, section 3.3).
      - ``credits`` with ``+bank_conflict +egress_gaps`` (runs of 30 to 44
-       beats), and ``make bench-64`` (runs of 30 to 64 beats)
+       beats) and ``+short_read_run`` (a run of short reads on each bank),
+       and ``make bench-64`` (runs of 30 to 64 beats)
    * - H3
      - The Port Interface orders a write and a read on one buffer bank in
        one cycle with the write first and the read a cycle later
@@ -483,7 +484,9 @@ passes an older held fill of its bank with a read of either line, the
 credit count around a dropped flit with a credit pulse in the same cycle, a
 dropped data flit of a write, and the egress pick against the tracker's
 release. Only the dropped data flit showed a fault. The other cases were
-read through and not simulated. The twelve runs of the testbench pass on
+read through and not simulated, except the walk reply around its check,
+in which ``+walk_inval_offsets`` later moves the invalidation from 24 cycles before to 6
+cycles after the reply. The twelve runs of the testbench pass on
 the present RTL in 21.2 s together, on the copy that holds the case below.
 
 The finding below was shown by a case added to the ``tracker_full`` run of

@@ -26,13 +26,16 @@ ECO            937.5 MHz     ``signoff/alp_port_eco.toml``  30 Gb/s lanes, once 
 =============  ============  =============================  ===============================
 
 These notes describe release 1.0, whose views are the ones to hand off.
-Release 1.1 will take the read buffer's fill hold queue, which adds about
-1,070 flip-flops and 6,350 placed cells and keeps the outline, pins, ports,
-macros and power grid. Its base was built once (run 36) and has not passed
-sign-off, so no figure below is revision 1.1's. Its first build drew 131.9
-mW on the workload at 900 MHz, against 127.6 mW, with the same IR drop on
-VDD and 1.33% on VSS, and its clock insertion delay missed the 350 ps cap,
-which the chip's tree balance relies on.
+Revision 1.1 adds the read buffer's fill hold queue and the mends of six
+port defects, and keeps the outline, pins, ports, macros and power grid.
+Its latest base (run 39) has not passed sign-off, because its clock tree
+misses the port skew bound and the 350 ps insertion cap, which the chip's
+tree balance relies on, so no figure below is revision 1.1's. On that
+base the mean clock arrival at the registers is 318.4 ps at SS and 226.4
+ps at FF, the latest 409.0 ps at SS, the power on the workload 138.5 mW
+at 900 MHz against 127.6 mW, and the static drop 1.31% on VDD and 1.54%
+on VSS. A chip floorplan made for release 1.0 takes revision 1.1
+unchanged, but its clock balance and power budget must be set again.
 
 The ECO revision is made from the routed base database by sizing, Vt swaps,
 buffers and cell moves only. The outline, pins, macros, power grid and clock
