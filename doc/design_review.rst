@@ -485,8 +485,8 @@ credit count around a dropped flit with a credit pulse in the same cycle, a
 dropped data flit of a write, and the egress pick against the tracker's
 release. Only the dropped data flit showed a fault. The other cases were
 read through and not simulated, except the walk reply around its check,
-in which ``+walk_inval_offsets`` later moves the invalidation from 24 cycles before to 6
-cycles after the reply. The twelve runs of the testbench pass on
+in which ``+walk_inval_offsets`` later moves the invalidation from 24
+cycles before to 6 cycles after the reply. The twelve runs of the testbench pass on
 the present RTL in 21.2 s together, on the copy that holds the case below.
 
 The finding below was shown by a case added to the ``tracker_full`` run of
