@@ -12,7 +12,7 @@ and a timing ECO to 937.5 MHz.
 
 ![Routed layout of the release 1.0 base, run 34 (signed off)](runs/34_final.png)
 
-![Routed layout of revision 1.1's base, run 36 (not signed off)](runs/36_final.png)
+![Routed layout of revision 1.1's base, run 39 (not signed off)](runs/39_final.png)
 
 ## Targets and results
 
@@ -25,35 +25,38 @@ is not signed off. The table gives each target of the specification
 against the latest measurement. Runs 34 and 35 each built every stage of
 release 1.0 from an empty build folder with one `make signoff THREADS=7` on
 a clean clone of commit d307b38 and gave the same stage results, so one
-column serves both (runs/34_35_release.rst). Run 39 builds revision 1.1 at
-commit bea4775 from an empty build folder with `make signoff THREADS=10`.
+column serves both (runs/34_35_release.rst). Run 39 builds revision 1.1's
+layout at commit bea4775 from an empty build folder with
+`make signoff THREADS=10`, and its sign-off read the bench of commit
+6ae3100; its column gives `signoff run` on the base (the ECO's own
+sign-off was not run) and the project's own reports.
 Timing is on extracted parasitics at the slow corner (SS, 0.63 V, 100 C, 5%
 OCV, 32 ps uncertainty) for setup and at the fast corner for hold. SRAM
 timing rests on the kit's typical view, so those figures are estimates.
 
 | Target | Specification | 1.0 base, 900 MHz (runs 34, 35) | 1.0 ECO, 937.5 MHz (runs 34, 35) | 1.1 base, 900 MHz (run 39) | Source |
 |---|---|---|---|---|---|
-| Setup at SS | 1.111 ns; 1.0667 ns after the ECO | +14.5 ps after 892 SLVT swaps | +2.3 ps after 148 more SLVT swaps | not yet routed | signoff slack |
-| Hold at FF (and SS) | 8 ps uncertainty | +5.2 ps (+13.8 ps at SS) | +3.8 ps (+13.8 ps at SS) | not yet routed | signoff slack |
-| Clock insertion delay | at most 350 ps | 330.9 ps max, 286.6 ps mean at SS | the base's tree | not yet routed | clock report |
-| Clock spread | clk flops within 60 ps (flow's aim) | 72.2 ps at SS, 73.0 ps at FF | as the base | not yet routed | clock report |
-| Port skew | sign-off's bound, 55.6 ps at 900 MHz, 53.3 ps at 937.5 MHz | 42.3 ps at SS, 46.6 ps at FF | 42.3 ps at SS, 46.6 ps at FF | not yet routed | signoff clocks |
-| SRAM lead | 30 to 70 ps ahead of the launching flops (flow's aim) | 26.6 to 73.4 ps; six of twelve outside | as the base | not yet routed | clock report |
-| SLVT share | at most 28% (base under 20%) | 5.7% | 5.9% | not yet routed | cell report |
-| Touched instances | at most 4% over all ECO rounds |  | 148 of 82,138 cells (0.18%), all threshold swaps | ECO rounds not yet run on run 39 | signoff frozen and goals |
-| Outline | 2:1 rectangle at 52% utilization; die 65,450 to 66,000 um2, aspect 1.99 to 2.01 | die 181.332 x 362.880 um, 65,802 um2, aspect 2.0012; 50.6% | the same | the same die; 53.1% placed | floorplan check and cell report |
-| Routing | no overflow before detailed routing, no marker after | 0 overflow; 0 markers | no wire moved | not yet routed | route and fix stages |
-| Electrical | sign-off's slew, load and port buffer rules | met | met | not yet routed | signoff electrical |
+| Setup at SS | 1.111 ns; 1.0667 ns after the ECO | +14.5 ps after 892 SLVT swaps | +2.3 ps after 148 more SLVT swaps | +4.1 ps after 522 SLVT swaps; ECO round 1: +0.8 ps at 1.0667 ns in the round's own timing | signoff slack |
+| Hold at FF (and SS) | 8 ps uncertainty | +5.2 ps (+13.8 ps at SS) | +3.8 ps (+13.8 ps at SS) | +0.1 ps (+14.9 ps at SS) | signoff slack |
+| Clock insertion delay | at most 350 ps | 330.9 ps max, 286.6 ps mean at SS | the base's tree | **409.0 ps max**, 318.4 ps mean at SS: misses the cap | clock report |
+| Clock spread | clk flops within 60 ps (flow's aim) | 72.2 ps at SS, 73.0 ps at FF | as the base | 120.4 ps at SS, 126.1 ps at FF | clock report |
+| Port skew | sign-off's bound, 55.6 ps at 900 MHz, 53.3 ps at 937.5 MHz | 42.3 ps at SS, 46.6 ps at FF | 42.3 ps at SS, 46.6 ps at FF | **90.6 ps at SS, 92.1 ps at FF**: misses | signoff clocks |
+| SRAM lead | 30 to 70 ps ahead of the launching flops (flow's aim) | 26.6 to 73.4 ps; six of twelve outside | as the base | 23.2 to 63.9 ps; two of twelve outside | clock report |
+| SLVT share | at most 28% (base under 20%) | 5.7% | 5.9% | 4.9%; 5.8% after ECO round 1 | cell report |
+| Touched instances | at most 4% over all ECO rounds |  | 148 of 82,138 cells (0.18%), all threshold swaps | ECO round 1: 857 of 103,914 cells (0.82%), all threshold swaps; sign-off's equivalence and frozen checks pass, the rest of its sign-off not run | signoff frozen and goals |
+| Outline | 2:1 rectangle at 52% utilization; die 65,450 to 66,000 um2, aspect 1.99 to 2.01 | die 181.332 x 362.880 um, 65,802 um2, aspect 2.0012; 50.6% | the same | the same die; 56.0% | floorplan check and cell report |
+| Routing | no overflow before detailed routing, no marker after | 0 overflow; 0 markers | no wire moved | 0 overflow; 0 markers | route and fix stages |
+| Electrical | sign-off's slew, load and port buffer rules | met | met | met | signoff electrical |
 | Commands a cycle | at least 1.0 | 1.000 | the same function | 1.000 | signoff goals |
 | Flit bytes a cycle, rx and tx | at least 32.0 | 32.00 and 32.00 |  | 32.00 and 32.00 | signoff goals |
 | Write bytes a cycle on fab_wd | at least 32.0 | 32.00 |  | 32.00 | signoff goals |
 | Hit latency | at most 7 cycles | 6 |  | 6 | signoff goals |
-| Egress flit in every cycle with credits and work | Port Interface, section 3.3 | misses the backlog case on 11 of seeds 1 to 16 and the bank conflict case on all |  | passes the backlog, bank conflict and egress gap cases and runs of 30 to 44 beats for one bank (30 to 64 with 64 entries), with a monitor in every run; runs of short reads on one bank are a stated rule | signoff bench, `make bench-64` |
-| Mutants | 85% of 30, 70% of 20 in control | 96.7% and 95% |  | 93.3% (28 of 30) and 85% (17 of 20) at commit ae36580 | signoff mutants |
+| Egress flit in every cycle with credits and work | Port Interface, section 3.3 | misses the backlog case on 11 of seeds 1 to 16 and the bank conflict case on all |  | passes the backlog, bank conflict and egress gap cases and runs of 30 to 44 beats for one bank (30 to 64 with 64 entries), with a monitor in every run, and a run of short reads on each bank against stocked credits (its exemption for the closed bank bounded from the pins) | signoff bench, `make bench-64` |
+| Mutants | 85% of 30, 70% of 20 in control | 96.7% and 95% |  | 93.3% (28 of 30) and 85% (17 of 20) at commits 6ae3100 (run 39's sign-off) and 31b4071 | signoff mutants |
 | Coverage | 90% of lines and branches | 100% of lines, 99.8% of branches |  | 100% of lines, 99.8% of branches | signoff coverage |
-| Static IR drop | 3% per rail | 1.21% on VDD, 1.29% on VSS | 1.23% on VDD, 1.34% on VSS | not yet run | signoff ir |
-| Power |  | 127.6 mW on the workload at 900 MHz | 130.6 mW at 937.5 MHz | not yet run | signoff power |
-| Sign-off | SIGNOFF PASS | PASS: 28 passed, 6 not applicable | PASS: 29 passed, 5 not applicable | not yet run | `make signoff` |
+| Static IR drop | 3% per rail | 1.21% on VDD, 1.29% on VSS | 1.23% on VDD, 1.34% on VSS | 1.31% on VDD, 1.54% on VSS | signoff ir |
+| Power |  | 127.6 mW on the workload at 900 MHz | 130.6 mW at 937.5 MHz | 138.5 mW on the workload at 900 MHz | signoff power |
+| Sign-off | SIGNOFF PASS | PASS: 28 passed, 6 not applicable | PASS: 29 passed, 5 not applicable | FAIL: 27 passed, clocks failed (port skew), 6 not applicable | `make signoff` |
 
 The SRAMs' power rests on the specification's figures and is an estimate.
 A stream of 128-byte writes carries at most 28.4 bytes of write data a
@@ -91,32 +94,52 @@ queue now holds `TRACKER_ENTRIES` / 4 + 2 fills, which closes design review
 row H2. The protocol models were brought to the new invalidation rule and
 fault filter boundary (`make model`, `make model-bad`). Run 38 was stopped
 in its tree stage after two faults of the first mends were found and
-mended (section 2 of the run record). Run 39 placed at +28.8 ps of setup and -7.6 ps of hold in the flow's
-timing, at 53.1% utilization with 90,406 cells; its tree stage ended at
--0.9 ps of setup and +3.4 ps of hold, and its global route at 0 overflow
-and +0.7 ps after repair. Its detailed route was in its fourth iteration
-(5,060 violations, from 43,071 after the first) when this was written, so
-run 39 has no routed database, no clock report and no sign-off yet; the
-table's run 39 column gives only what it had reached. Its build folder
-resumes with `make signoff`.
+mended (section 2 of the run record).
+
+Run 39 routed to 0 markers and ended at +4.1 ps of setup at SS and +0.1 ps
+of hold at FF in sign-off, which passed 27 checks and failed `clocks`: the
+port skew is 90.6 ps against 55.6 ps, and the project's clock report reads
+409.0 ps at the latest flop, over the specification's 350 ps cap. The
+latest flops are in the south-west corner, whose leaf buffers the tree
+builder hung from branch points over the ways after the clock had climbed
+to the tree's root in the middle of the die (runs/38_39_port_defects.rst,
+section 4). Every other own check passed on run 39's final database (scan
+shift of all 16 chains, four-state reset on the RTL and the netlist,
+floorplan and scan check, cell report, headroom report). ECO round 1
+reached 1.0667 ns with 857 SLVT swaps (0.82% of the cells) in its own
+timing; of its sign-off only the lock, equivalence and frozen checks were
+run, and they passed. The rest was not run, since the round keeps the
+base's tree and would fail the same port skew. The tree stage now gives the south strip's sinks a branch of their
+own from the clock port (commit adc5d43), which on run 39's placed
+database brings the latest flop from 384.7 to 320.8 ps at SS on placement
+parasitics. Run 40 builds that commit from run 39's placed database and
+was in its detailed route when this was written.
 
 Release 1.1 is therefore not made.
 
 Open:
 
-- Revision 1.1's sign-off, base and ECO, on run 39 (above).
+- Revision 1.1's base misses the port skew bound (sign-off `clocks`) and
+  the 350 ps insertion cap (clock report) on run 39; both rows stand in
+  `signoff/pending`. The strip branch that is to mend them (commit
+  adc5d43) has not been routed, and its own timing on placement
+  parasitics leaves three SRAM leads outside 30 to 70 ps against two.
+- The ECO round on run 39 has no full sign-off; revision 1.1's hand-off
+  views of run 39 are built but rest on a base that fails sign-off.
 - The clock report fails on the flow's own aims on release 1.0: 330.9 ps
   at SS against the 330 ps it aims at, spreads of 72.2 and 73.0 ps against
-  60, and six SRAM leads outside 30 to 70 ps (runs 34 and 35). Its row
-  stands in `signoff/pending`.
+  60, and six SRAM leads outside 30 to 70 ps (runs 34 and 35).
 - A lost `fab_wd` cycle on three of 40 workload seeds in both revisions is
   not traced (design review, row H5).
 - A flit sent without a credit is dropped unrecorded, and a lost write data
   flit or write header shifts the flit stream until a core reset (design
   review, row R19; the Port Interface, section 3.3 states it).
 - Runs of short reads whose data falls in one bank can still fill the hold
-  queue and close that bank to the link; the Port Interface, section 3.3
-  states it as a rule, and no run builds such a case.
+  queue and close that bank to the link (Port Interface, section 3.3, rule
+  2). The bench's `+short_read_run` builds one on each bank; its exemption
+  for the closed bank is an upper bound computed from the pins, so it can
+  start a few cycles before the queue is full, and it ends a fixed 6
+  cycles after the run's last beat.
 - The egress header rule (Port Interface, section 3.3: a header is owed 10
   cycles after a completion's response, unless completions are being
   packed) is derived from the pick and packing pipeline, not proven; the
@@ -132,8 +155,10 @@ Open:
 - The hand-off SDCs were checked with the netlist, SPEF and cell libraries,
   not with the block's Liberty model.
 
-Known weaknesses: no test makes the walk check's extra compare cycle
-matter (removing it from the drain wait passes the bench); the mutant
+Known weaknesses: the walk check's compare cycle is tested by
+`+walk_inval_offsets` against a check of the unregistered key, which it
+catches, but removing that cycle from the drain wait was not tried against
+it; the mutant
 survivors listed in the testbench notes; the fault filter's boundary is
 built into the protocol models, not checked by them, and the models keep one
 invalidation at a time; the fix stage's new-session retry has run only on
@@ -182,11 +207,11 @@ an unconstrained endpoint, a constraint that matches nothing, an illegal
 macro or an unconnected supply), `signoff run --early` on the placed
 database, and the floorplan check with its two deliberately bad cases. It
 ends with a line of passed and failed steps. `.ci/run` installs what is
-missing and calls it. On a clean clone of commit ae36580, with an empty HOME
-and four threads, beside run 39's detailed route, `.ci/run` passed in 38
-minutes 53 seconds, over the aim of 20 minutes (39 minutes 32 seconds at
-commit 60ecd58 beside run 39's tree stage and a mutant run, 14 minutes 29
-seconds at commit 5dca600 beside one flow run). Later commits change only
+missing and calls it. On a clean clone of commit adc5d43, with an empty HOME
+and four threads, beside run 40's detailed route, `.ci/run` passed in 43
+minutes, over the aim of 20 minutes (38 minutes 53 seconds at commit
+ae36580 beside run 39's detailed route, 14 minutes 29 seconds at commit
+5dca600 beside one flow run). Later commits change only
 documents, records and `signoff/pending`.
 
 Required tools: `signoff` (the project's sign-off; only SIGNOFF PASS is
