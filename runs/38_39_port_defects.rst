@@ -278,3 +278,15 @@ The full sign-off of ECO round 1 on run 39, and any sign-off of run 40.
 database (run 39's slack check, +5,361.7 ps of setup at SS in mode
 ``shift`` and +0.1 ps of hold at FF over both modes), but the integration
 notes' tester window still rests on release 1.0's insertion figures.
+
+8 Run 40, routed
+----------------
+
+Run 40 (commit adc5d43) routed to 0 markers. The clock report on its routed
+database, with the swap stage's extracted parasitics and before the swap
+and fix stages, reads 328.1 ps at the latest ``clk`` flop and 283.3 ps mean
+at SS (243.8 ps at FF), under the 350 ps cap, against run 39's 409.0 ps.
+The spread is 77.0 ps at SS (60 aimed at). Six SRAM leads fall outside 30
+to 70 ps. The port registers span 251.1 to 326.5 ps around a mean of
+291.0 ps at SS. Sign-off has not been run on run 40, so its port skew is
+not sign-off's figure.

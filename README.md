@@ -112,8 +112,11 @@ run, and they passed. The rest was not run, since the round keeps the
 base's tree and would fail the same port skew. The tree stage now gives the south strip's sinks a branch of their
 own from the clock port (commit adc5d43), which on run 39's placed
 database brings the latest flop from 384.7 to 320.8 ps at SS on placement
-parasitics. Run 40 builds that commit from run 39's placed database and
-was in its detailed route when this was written.
+parasitics. Run 40 builds that commit from run 39's placed database. It
+routed to 0 markers, and its clock report before the swap and fix stages
+reads 328.1 ps at the latest flop at SS, under the cap, with six SRAM leads
+outside 30 to 70 ps (run record, section 8). It was in its swap stage and
+had not been signed off when this was written.
 
 Release 1.1 is therefore not made.
 
