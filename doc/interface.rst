@@ -198,16 +198,20 @@ from the read buffer. The figure of 10 cycles adds to the read's 6 cycles
 three cycles in which three more completions can be packed behind it, and
 one cycle for reading the first beat of a read packed last. A read with a
 beat in the read buffer's hold queue (Specification, section 3.8) is packed
-only once that beat has been written to its bank, and it waits from then.
+only once that beat has been written to its bank. It then waits from edge
+T + ``TRACKER_ENTRIES`` / 4 + 8 at the latest (T + 19 with 44 entries),
+plus one cycle for each data flit sent on ``lnk_tx`` after T. The queue
+writes its oldest fill in every cycle in which the link does not read that
+fill's bank, and the egress holds at most six read beats that it has not
+yet sent.
 
 Two rules leave cycles without a flit while completions wait.
 
-1. Completions are packed into headers at one a cycle, four to a header, and
-   a header is held while it has fewer than four and another completion is
-   ready. While only completions without data flits wait, a header leaves
-   once in every four cycles, and the completion rate stays at one a cycle.
-   The link is then idle for three cycles between headers, or four when the
-   last completion packed into the next header is a read.
+1. Completions are packed into headers at up to two a cycle, four to a
+   header, and a header is held while it has fewer than four and another
+   completion is ready. While only completions without data flits wait, a
+   header leaves once in every two or three cycles, and the link is idle
+   in between.
 2. The read buffer holds ``TRACKER_ENTRIES`` / 4 + 2 fills (13 with 44
    entries, 18 with 64). A run of read data for one bank adds one held fill
    for every flit that the link reads from that bank during the run, which

@@ -459,11 +459,17 @@ read and an acknowledge to an ISSUED write whose request ``fab_req`` has
 accepted (section 3.5), and a walk reply (tag bit 6) goes to the walker
 interface. Any other beat is dropped and recorded in ``ERR_STATUS``.
 
-Completions are packed into response headers of up to four slots, taking the
-lowest DONE entry whose write data has all arrived and whose read data is
-all in the banks of the read buffer. A read is not picked while a beat of it
+Completions are packed into response headers of up to four slots, taking in
+each cycle the lowest and the highest DONE entry whose write data has all
+arrived and whose read data is all in the banks of the read buffer. The
+highest takes the slot after the lowest, and is left for a later cycle when
+the open header already holds three. A read is not picked while a beat of it
 waits in the hold queue (``line_held``) or joins the queue in that cycle
-(``wr_hold``), so the read buffer never refuses a read of the egress. A
+(``wr_hold``), so the read buffer never refuses a read of the egress. Such a
+read becomes pickable some cycles after its last beat, together with later
+completions, and the second pick lets the backlog drain while completions
+keep arriving at one a cycle. An entry between the two ends is picked once
+the backlog has drained, so no entry waits without bound behind lower ones. A
 header is sent when it holds four slots or when no further entry is waiting,
 and a header with read data only in the cycle in which its first data beat
 is read, so that its data flits follow it without a gap. The data flits of
@@ -1154,10 +1160,18 @@ Figure                                Bound     Window
                                                 trip 20 to 100 cycles
 ``bench_fab_write_bytes_per_cycle``   >= 32.0   the drain of a full tracker of 128-byte writes
 ``bench_hit_latency_cycles``          <= 7      uncontended hits, flit at the pins to ``fab_req``
+``bench_completion_wait_cycles``      <= 16     the window of ``bench_commands_per_cycle``, from
+                                                the edge T of a completion (Port Interface,
+                                                section 3.3) to its header on ``lnk_tx``
 ====================================  ========  ==================================================
 
 The bench also prints the payload bytes a cycle on both links. The windows
 hold at every tracker size from 32 to 64.
+
+The command window is also run after 1,000 cycles of warm-up on 200 random
+streams to eight 4 KB pages and 200 to a single page, with 63 egress credits
+held and one due response chosen at random each cycle. Every window must
+issue 2,000 commands in 2,000 cycles and meet the completion wait above.
 
 12. Timing ECO to 937.5 MHz
 ===========================

@@ -70,6 +70,12 @@ module alp_egress_rsp
   input  logic [1:0]           cpl_size,
   input  logic [DTAG_W-1:0]    cpl_dtag,
   input  logic [1:0]           cpl_status,
+  output logic                 cpl_pick_high,
+  output logic [ENTRY_W-1:0]   cpl_high_entry,
+  input  logic [1:0]           cpl_high_opcode,
+  input  logic [1:0]           cpl_high_size,
+  input  logic [DTAG_W-1:0]    cpl_high_dtag,
+  input  logic [1:0]           cpl_high_status,
   output logic                 cpl_release,
   output logic [ENTRY_W-1:0]   cpl_release_entry,
 
@@ -129,6 +135,15 @@ module alp_egress_rsp
     endcase
   endfunction
 
+  function automatic logic [1:0] last_slot(input logic [3:0] mask);
+    casez (mask)
+      4'b1???: last_slot = 2'd3;
+      4'b01??: last_slot = 2'd2;
+      4'b001?: last_slot = 2'd1;
+      default: last_slot = 2'd0;
+    endcase
+  endfunction
+
   // Lowest set bit of the entries, as a tree of four-way picks. The mask is
   // padded with zeros to whole groups of 16.
   function automatic logic [ENTRY_W-1:0] lowest_entry(input logic [N-1:0] mask);
@@ -153,6 +168,31 @@ module alp_egress_rsp
     end
     top          = first_slot(group_any);
     lowest_entry = {top, group_low[top]};
+  endfunction
+
+  // highest set bit, the same tree with the order reversed
+  function automatic logic [ENTRY_W-1:0] highest_entry(input logic [N-1:0] mask);
+    logic [16*GROUPS-1:0] bits;
+    logic [4*GROUPS-1:0]  quad_any;
+    logic [1:0]           quad_high  [4*GROUPS];
+    logic [3:0]           group_any;
+    logic [3:0]           group_high [4];
+    logic [1:0]           top;
+    bits       = (16*GROUPS)'(mask);
+    group_any  = 4'b0000;
+    group_high = '{default: 4'd0};
+    for (int q = 0; q < 4 * GROUPS; q++) begin
+      quad_any[q]  = |bits[4*q +: 4];
+      quad_high[q] = last_slot(bits[4*q +: 4]);
+    end
+    for (int g = 0; g < GROUPS; g++) begin
+      logic [1:0] quad;
+      group_any[g]  = |quad_any[4*g +: 4];
+      quad          = last_slot(quad_any[4*g +: 4]);
+      group_high[g] = {quad, quad_high[4*g + int'(quad)]};
+    end
+    top           = last_slot(group_any);
+    highest_entry = {top, group_high[top]};
   endfunction
 
   // oldest set bit of 8 counted from a start slot
@@ -345,7 +385,7 @@ module alp_egress_rsp
   // ---------------------------------------------------------------------------
   // Header queue
   // ---------------------------------------------------------------------------
-  // Headers are built in the open entry, one pick a cycle. The sender, the
+  // Headers are built in the open entry, two picks a cycle. The sender, the
   // data fetch and the release each walk the queue with their own pointer.
   logic [2:0]         hdr_count  [HDRS];
   logic [3:0]         hdr_data   [HDRS];
@@ -383,9 +423,13 @@ module alp_egress_rsp
   // ---------------------------------------------------------------------------
   // Completion pick
   // ---------------------------------------------------------------------------
-  // The lowest done entry is registered before the tracker's completion
-  // table is read with it. The entry being picked in this cycle is still
-  // in ent_done, so it is masked out of the next choice.
+  // The lowest and the highest done entry are registered before the
+  // tracker's completion table is read with them. Up to two completions are
+  // packed in a cycle, so a backlog left by reads that became pickable late
+  // drains while completions keep arriving at one a cycle, and an entry
+  // between the two ends is reached once the backlog has drained. The
+  // entries being picked in this cycle are still in ent_done, so they are
+  // masked out of the next choice.
   //
   // A read is picked only while no beat of it waits in the read buffer's
   // hold queue, so that the buffer never refuses a read of the egress. Its
@@ -395,13 +439,17 @@ module alp_egress_rsp
   logic [N-1:0]       fill_held;
   logic [N-1:0]       done_left;
   logic [ENTRY_W-1:0] pick_entry;
+  logic [ENTRY_W-1:0] pick_high_entry;
+  logic               pick_two;
   logic [1:0]         pick_index;
   logic [1:0]         pick_slot;
   logic               pick_data;
+  logic               pick_high_data;
 
   always_comb begin
     for (int e = 0; e < N; e++) begin
-      pick_taken[e] = cpl_pick && pick_entry == ENTRY_W'(e);
+      pick_taken[e] = (cpl_pick && pick_entry == ENTRY_W'(e))
+                      || (cpl_pick_high && pick_high_entry == ENTRY_W'(e));
     end
   end
 
@@ -422,8 +470,11 @@ module alp_egress_rsp
   end
 
   always_ff @(posedge clk) begin
-    pick_entry <= lowest_entry(done_left);
+    pick_entry      <= lowest_entry(done_left);
+    pick_high_entry <= highest_entry(done_left);
   end
+
+  assign pick_two = pick_high_entry != pick_entry;
 
   // a full open header closes only with room behind it, so this equals
   // picking when the header is not full or closes, from registers alone
@@ -433,6 +484,13 @@ module alp_egress_rsp
   assign pick_slot      = open_close ? 2'd0 : open_count[1:0];
   assign pick_data      = cpl_opcode == CMD_READ && (cpl_status == ST_OK || cpl_status == ST_FABRIC);
 
+  // The highest entry takes the next slot of the same header. It is left
+  // for a later cycle when the open header holds three, so that it too is
+  // decided from registers alone.
+  assign cpl_pick_high  = cpl_pick && pick_two && open_count != 3'd3;
+  assign cpl_high_entry = pick_high_entry;
+  assign pick_high_data = cpl_high_opcode == CMD_READ && (cpl_high_status == ST_OK || cpl_high_status == ST_FABRIC);
+
   always_ff @(posedge clk) begin
     if (cpl_pick) begin
       hdr_entry[pick_index][pick_slot]  <= cpl_pick_entry;
@@ -441,6 +499,14 @@ module alp_egress_rsp
       hdr_dtag[pick_index][pick_slot]   <= cpl_dtag;
       hdr_status[pick_index][pick_slot] <= cpl_status;
       hdr_data[pick_index][pick_slot]   <= pick_data;
+    end
+    if (cpl_pick_high) begin
+      hdr_entry[pick_index][pick_slot + 2'd1]  <= cpl_high_entry;
+      hdr_opcode[pick_index][pick_slot + 2'd1] <= cpl_high_opcode;
+      hdr_size[pick_index][pick_slot + 2'd1]   <= cpl_high_size;
+      hdr_dtag[pick_index][pick_slot + 2'd1]   <= cpl_high_dtag;
+      hdr_status[pick_index][pick_slot + 2'd1] <= cpl_high_status;
+      hdr_data[pick_index][pick_slot + 2'd1]   <= pick_high_data;
     end
   end
 
@@ -452,9 +518,9 @@ module alp_egress_rsp
       end
     end else if (open_close) begin
       open_ptr                       <= open_ptr + 1'b1;
-      hdr_count[open_index + 2'd1]   <= {2'b00, cpl_pick};
+      hdr_count[open_index + 2'd1]   <= {2'b00, cpl_pick} + {2'b00, cpl_pick_high};
     end else if (cpl_pick) begin
-      hdr_count[open_index]          <= open_count + 3'd1;
+      hdr_count[open_index]          <= open_count + 3'd1 + {2'b00, cpl_pick_high};
     end
   end
 
@@ -804,6 +870,12 @@ module alp_egress_rsp
   a_pick_done: assert property (@(posedge clk) disable iff (!rst_n)
     cpl_pick |-> ent_done[cpl_pick_entry]);
 
+  a_pick_high_slot: assert property (@(posedge clk) disable iff (!rst_n)
+    cpl_pick_high |-> pick_slot != 2'd3);
+
+  a_pick_high_done: assert property (@(posedge clk) disable iff (!rst_n)
+    cpl_pick_high |-> ent_done[cpl_high_entry] && cpl_high_entry != cpl_pick_entry);
+
   a_pick_room: assert property (@(posedge clk) disable iff (!rst_n)
     cpl_pick == (pick_valid && (!open_full || open_close)));
 
@@ -821,6 +893,9 @@ module alp_egress_rsp
 
   a_pick_cleared: assert property (@(posedge clk) disable iff (!rst_n)
     cpl_pick |=> !ent_done[$past(cpl_pick_entry)]);
+
+  a_pick_high_cleared: assert property (@(posedge clk) disable iff (!rst_n)
+    cpl_pick_high |=> !ent_done[$past(cpl_high_entry)]);
 
   a_walk_room: assert property (@(posedge clk) disable iff (!rst_n)
     !(walk_count == 2'd2 && walk_push && !walk_pop));
@@ -850,6 +925,9 @@ module alp_egress_rsp
 
       a_pick_unique: assert property (@(posedge clk) disable iff (!rst_n)
         cpl_pick && live |-> hdr_entry[h][s] != cpl_pick_entry);
+
+      a_pick_high_unique: assert property (@(posedge clk) disable iff (!rst_n)
+        cpl_pick_high && live |-> hdr_entry[h][s] != cpl_high_entry);
     end
   end
 

@@ -259,6 +259,12 @@ module alp_port
   logic [1:0]            cpl_size;
   logic [DTAG_W-1:0]     cpl_dtag;
   logic [1:0]            cpl_status;
+  logic                  cpl_pick_high;
+  logic [ENTRY_W-1:0]    cpl_high_entry;
+  logic [1:0]            cpl_high_opcode;
+  logic [1:0]            cpl_high_size;
+  logic [DTAG_W-1:0]     cpl_high_dtag;
+  logic [1:0]            cpl_high_status;
   logic                  cpl_release;
   logic [ENTRY_W-1:0]    cpl_release_entry;
 
@@ -476,6 +482,12 @@ module alp_port
     .cpl_size          (cpl_size),
     .cpl_dtag          (cpl_dtag),
     .cpl_status        (cpl_status),
+    .cpl_pick_high     (cpl_pick_high),
+    .cpl_high_entry    (cpl_high_entry),
+    .cpl_high_opcode   (cpl_high_opcode),
+    .cpl_high_size     (cpl_high_size),
+    .cpl_high_dtag     (cpl_high_dtag),
+    .cpl_high_status   (cpl_high_status),
     .cpl_release       (cpl_release),
     .cpl_release_entry (cpl_release_entry),
     .tracker_empty     (tracker_empty),
@@ -732,6 +744,12 @@ module alp_port
     .cpl_size          (cpl_size),
     .cpl_dtag          (cpl_dtag),
     .cpl_status        (cpl_status),
+    .cpl_pick_high     (cpl_pick_high),
+    .cpl_high_entry    (cpl_high_entry),
+    .cpl_high_opcode   (cpl_high_opcode),
+    .cpl_high_size     (cpl_high_size),
+    .cpl_high_dtag     (cpl_high_dtag),
+    .cpl_high_status   (cpl_high_status),
     .cpl_release       (cpl_release),
     .cpl_release_entry (cpl_release_entry),
     .ev_err_rsp        (ev_err_rsp),

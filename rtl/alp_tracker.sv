@@ -98,6 +98,12 @@ module alp_tracker
   output logic [1:0]            cpl_size,
   output logic [DTAG_W-1:0]     cpl_dtag,
   output logic [1:0]            cpl_status,
+  input  logic                  cpl_pick_high,
+  input  logic [ENTRY_W-1:0]    cpl_high_entry,
+  output logic [1:0]            cpl_high_opcode,
+  output logic [1:0]            cpl_high_size,
+  output logic [DTAG_W-1:0]     cpl_high_dtag,
+  output logic [1:0]            cpl_high_status,
   input  logic                  cpl_release,
   input  logic [ENTRY_W-1:0]    cpl_release_entry,
 
@@ -303,7 +309,8 @@ module alp_tracker
       accept_select[e]  = req_accept_valid && req_accept_tag == {1'b0, ENTRY_W'(e)};
       beat_select[e]    = rd_beat_valid && rd_beat_entry == ENTRY_W'(e);
       ack_select[e]     = wr_ack_valid && wr_ack_entry == ENTRY_W'(e);
-      pick_select[e]    = cpl_pick && cpl_pick_entry == ENTRY_W'(e);
+      pick_select[e]    = (cpl_pick && cpl_pick_entry == ENTRY_W'(e))
+                          || (cpl_pick_high && cpl_high_entry == ENTRY_W'(e));
       release_select[e] = cpl_release && cpl_release_entry == ENTRY_W'(e);
       outcome_select[e] = outcome_valid && outcome_entry == ENTRY_W'(e);
       compare_join[e]   = outcome_miss && outcome_entry == ENTRY_W'(e);
@@ -691,6 +698,7 @@ module alp_tracker
   // the cells of an index mux tree.
   logic [N-1:0]         key_rd_select;
   logic [N-1:0]         cpl_select;
+  logic [N-1:0]         cpl_high_select;
   logic [N-1:0]         wake_out_select;
   logic [RA_PAGE_W-1:0] wake_ra_page;
   logic [11:5]          wake_ea_low;
@@ -699,32 +707,41 @@ module alp_tracker
     for (int e = 0; e < N; e++) begin
       key_rd_select[e]   = key_rd_entry == ENTRY_W'(e);
       cpl_select[e]      = cpl_pick_entry == ENTRY_W'(e);
+      cpl_high_select[e] = cpl_high_entry == ENTRY_W'(e);
       wake_out_select[e] = wake_pick_entry == ENTRY_W'(e);
     end
   end
 
   always_comb begin
-    key_rd_pasid = '0;
-    key_rd_page  = '0;
-    cpl_opcode   = '0;
-    cpl_size     = '0;
-    cpl_dtag     = '0;
-    cpl_status   = '0;
-    wake_opcode  = '0;
-    wake_size    = '0;
-    wake_ra_page = '0;
-    wake_ea_low  = '0;
+    key_rd_pasid    = '0;
+    key_rd_page     = '0;
+    cpl_opcode      = '0;
+    cpl_size        = '0;
+    cpl_dtag        = '0;
+    cpl_status      = '0;
+    cpl_high_opcode = '0;
+    cpl_high_size   = '0;
+    cpl_high_dtag   = '0;
+    cpl_high_status = '0;
+    wake_opcode     = '0;
+    wake_size       = '0;
+    wake_ra_page    = '0;
+    wake_ea_low     = '0;
     for (int e = 0; e < N; e++) begin
-      key_rd_pasid = key_rd_pasid | (ent_pasid[e] & {PASID_W{key_rd_select[e]}});
-      key_rd_page  = key_rd_page | (ent_page[e] & {PAGE_W{key_rd_select[e]}});
-      cpl_opcode   = cpl_opcode | (ent_opcode[e] & {2{cpl_select[e]}});
-      cpl_size     = cpl_size | (ent_size[e] & {2{cpl_select[e]}});
-      cpl_dtag     = cpl_dtag | (ent_dtag[e] & {DTAG_W{cpl_select[e]}});
-      cpl_status   = cpl_status | (ent_status[e] & {2{cpl_select[e]}});
-      wake_opcode  = wake_opcode | (ent_opcode[e] & {2{wake_out_select[e]}});
-      wake_size    = wake_size | (ent_size[e] & {2{wake_out_select[e]}});
-      wake_ra_page = wake_ra_page | (ent_ra[e] & {RA_PAGE_W{wake_out_select[e]}});
-      wake_ea_low  = wake_ea_low | (ent_ea_low[e] & {7{wake_out_select[e]}});
+      key_rd_pasid    = key_rd_pasid | (ent_pasid[e] & {PASID_W{key_rd_select[e]}});
+      key_rd_page     = key_rd_page | (ent_page[e] & {PAGE_W{key_rd_select[e]}});
+      cpl_opcode      = cpl_opcode | (ent_opcode[e] & {2{cpl_select[e]}});
+      cpl_size        = cpl_size | (ent_size[e] & {2{cpl_select[e]}});
+      cpl_dtag        = cpl_dtag | (ent_dtag[e] & {DTAG_W{cpl_select[e]}});
+      cpl_status      = cpl_status | (ent_status[e] & {2{cpl_select[e]}});
+      cpl_high_opcode = cpl_high_opcode | (ent_opcode[e] & {2{cpl_high_select[e]}});
+      cpl_high_size   = cpl_high_size | (ent_size[e] & {2{cpl_high_select[e]}});
+      cpl_high_dtag   = cpl_high_dtag | (ent_dtag[e] & {DTAG_W{cpl_high_select[e]}});
+      cpl_high_status = cpl_high_status | (ent_status[e] & {2{cpl_high_select[e]}});
+      wake_opcode     = wake_opcode | (ent_opcode[e] & {2{wake_out_select[e]}});
+      wake_size       = wake_size | (ent_size[e] & {2{wake_out_select[e]}});
+      wake_ra_page    = wake_ra_page | (ent_ra[e] & {RA_PAGE_W{wake_out_select[e]}});
+      wake_ea_low     = wake_ea_low | (ent_ea_low[e] & {7{wake_out_select[e]}});
     end
   end
 
@@ -835,6 +852,9 @@ module alp_tracker
 
   a_pick_done: assert property (@(posedge clk) disable iff (!rst_n)
     cpl_pick |-> (is_done[cpl_pick_entry] && !wdata_wait[cpl_pick_entry]));
+
+  a_pick_high_done: assert property (@(posedge clk) disable iff (!rst_n)
+    cpl_pick_high |-> (is_done[cpl_high_entry] && !wdata_wait[cpl_high_entry]));
 
   a_release_sending: assert property (@(posedge clk) disable iff (!rst_n)
     cpl_release |-> ent_state[cpl_release_entry] == ENT_SENDING);
