@@ -624,12 +624,28 @@ module alp_port_tb;
       fail($sformatf("%0d %s in a window of %0d cycles, expected one a cycle", count, what, cycles));
   endfunction
 
+  localparam int COMPLETION_WAIT_LIMIT = 16;
+
+  // Called once the window's completions have all left on lnk_tx
+  function automatic void expect_wait(string what);
+    $display("FIGURE completion_wait_cycles %0d", wait_max);
+    if (wait_max > COMPLETION_WAIT_LIMIT)
+      fail($sformatf("%s: dtag %0d on tracker entry %0d waited %0d cycles from edge %0d for its header, limit %0d",
+                     what, wait_dtag, wait_entry, wait_max, wait_edge, COMPLETION_WAIT_LIMIT));
+  endfunction
+
   task automatic test_workload();
     int     pages[$];
     longint start;
     longint base;
     longint base_data;
     real    value;
+    int     rate_pages;
+
+    if ($value$plusargs("rate_pages=%d", rate_pages)) begin
+      workload_rate(rate_pages);
+      return;
+    end
 
     for (int i = 0; i < 32; i++)
       pages.push_back(map_page(20'h0_51A5, page_at(20'h0_51A5, i, 44'h0000_0A0_0000 + 44'(i)), 2'd0, 1, 1));
@@ -660,14 +676,17 @@ module alp_port_tb;
       tick();
     end
     base = count_fab_rw;
+    wait_window_open();
     for (int t = 0; t < 2000; t++) begin
       feed(pages, 2'd0, 0);
       tick();
     end
+    wait_to = cycle;
     value = real'(count_fab_rw - base) / 2000.0;
     $display("FIGURE commands_per_cycle %.3f", value);
     expect_rate("fab_req reads and writes", count_fab_rw - base, 2000);
     wait_idle("command window");
+    expect_wait("command window");
 
     // Ingress flits, 128-byte writes
     for (int t = 0; t < 300; t++) begin
@@ -734,6 +753,53 @@ module alp_port_tb;
     tick(127);
     $display("FIGURE fab_write_bytes_per_cycle %.2f", 32.0 * real'(count_fab_wd - base) / real'(cycle - start + 1));
     expect_rate("fab_wd beats", count_fab_wd - base, int'(cycle - start + 1));
+  endtask
+
+  // Command window alone, after 1,000 cycles of warm-up, on pages of distinct
+  // sets. The window starts in steady state, so exactly one command a cycle
+  // is expected.
+  task automatic workload_rate(int page_count);
+    int     pages[$];
+    bit     set_used[256];
+    longint base;
+    longint count;
+
+    foreach (set_used[i])
+      set_used[i] = 0;
+    while (pages.size() < page_count) begin
+      int set = int'(draw_range(255));
+      if (set_used[set])
+        continue;
+      set_used[set] = 1;
+      pages.push_back(map_page(20'h0_51A5, page_at(20'h0_51A5, set, 44'h0000_0B0_0000 + 44'(draw_range(4095))),
+                               2'd0, 1, 1));
+    end
+    warm(pages);
+
+    fab_rt_min     = 16;
+    fab_rt_max     = 24;
+    fab_interleave = 1;
+    feed_index     = 0;
+    for (int t = 0; t < 1000; t++) begin
+      feed(pages, 2'd0, 0);
+      tick();
+    end
+    base = count_fab_rw;
+    wait_window_open();
+    for (int t = 0; t < 2000; t++) begin
+      feed(pages, 2'd0, 0);
+      tick();
+    end
+    wait_to = cycle;
+    count   = count_fab_rw - base;
+    wait_idle("rate window");
+
+    $display("FIGURE window_commands %0d", count);
+    $display("rate window: %0d pages, %0d commands in 2000 cycles, longest completion wait %0d cycles (dtag %0d, tracker entry %0d, edge %0d)",
+             page_count, count, wait_max, wait_dtag, wait_entry, wait_edge);
+    if (count != 2000)
+      fail($sformatf("rate window: %0d fab_req reads and writes in 2000 cycles, expected 2000", count));
+    expect_wait("rate window");
   endtask
 
   // ---------------------------------------------------------------------------

@@ -288,6 +288,25 @@ package alp_ref_pkg;
   longint record_first   = -1;
   longint record_last    = '0;
 
+  // Completion wait, from the edge at which a command's fabric response
+  // completes to the edge at which its header is on lnk_tx, for completions
+  // from wait_from to wait_to (-1 while the window is open)
+  longint wait_from  = -1;
+  longint wait_to    = -1;
+  longint wait_max   = '0;
+  int     wait_dtag  = -1;
+  int     wait_entry = -1;
+  longint wait_edge  = -1;
+
+  function automatic void wait_window_open();
+    wait_from  = cycle;
+    wait_to    = -1;
+    wait_max   = 0;
+    wait_dtag  = -1;
+    wait_entry = -1;
+    wait_edge  = -1;
+  endfunction
+
   function automatic bit malformed(bit [1:0] opcode, bit [1:0] size);
     return opcode == 2'd0 || opcode == 2'd3 || size == 2'd3;
   endfunction
@@ -672,6 +691,13 @@ package alp_ref_pkg;
       fail($sformatf("response dtag %0d before its fabric response", dtag));
     if (slot[22:21] == 2'd1) begin
       count_faults++;
+    end
+    if (c.fab_done && wait_from >= 0 && c.fab_done_cycle >= wait_from
+        && (wait_to < 0 || c.fab_done_cycle <= wait_to) && cycle - c.fab_done_cycle > wait_max) begin
+      wait_max   = cycle - c.fab_done_cycle;
+      wait_dtag  = dtag;
+      wait_entry = int'(c.fab_tag[5:0]);
+      wait_edge  = c.fab_done_cycle;
     end
     if (c.opcode == 2'd1 && c.size != 2'd3 && (slot[22:21] == 2'd0 || slot[22:21] == 2'd2))
       return 1 << c.size;
