@@ -33,7 +33,7 @@ OPENROAD := openroad -exit -no_init -threads $(THREADS)
 KIT_LIBS := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 
 .PHONY: all synth floorplan pdn scan gplace stitch place congestion early paths \
-        check-floorplan check-floorplan-bad bench-64 clean FORCE
+        check-floorplan check-floorplan-bad bench-64 bench-rate clean FORCE
 
 all: place
 
@@ -186,6 +186,66 @@ bench-64:
 	  printf '%-44s %-5s %s\n' "$$run" $$result "$$(grep -c '^ERROR' $$log) error lines, exit $$status"; \
 	done; \
 	echo "bench-64: $$failed of $(words $(BENCH64_RUNS)) runs failed with 64 tracker entries"; \
+	test $$failed -eq 0
+
+# ----------------------------------------------------------------------------
+# Command rate on random streams
+# ----------------------------------------------------------------------------
+
+# The workload run's command window after 1,000 cycles of warm-up
+# (+rate_pages), on RATE_SEEDS streams to eight pages and as many to one
+# page, then RATE_SEEDS_64 of each on a copy of rtl/ with 64 tracker entries.
+# A window fails when it carries other than exactly 2,000 commands or when
+# its run does not end in BENCH PASS, which the bench withholds when the
+# longest completion wait is over the bound. The Verilator flags are those
+# of bench-64, but the C++ is compiled at -O0, which builds in a third of
+# the time and still runs a window in about a second.
+RATE_DIR      := $(BUILD)/bench_rate
+RATE_FLAGS    := $(BENCH64_FLAGS) -MAKEFLAGS "OPT_FAST=-O0 OPT_GLOBAL=-O0"
+RATE_SEEDS    ?= 200
+RATE_SEEDS_64 ?= 20
+RATE_JOBS     := 4
+
+bench-rate:
+	rm -rf $(RATE_DIR)
+	mkdir -p $(RATE_DIR)/44 $(RATE_DIR)/64/rtl
+	cp rtl/*.sv $(RATE_DIR)/64/rtl/
+	sed -i 's/^\(  parameter int TRACKER_ENTRIES = \)[0-9]*$$/\164/' $(RATE_DIR)/64/rtl/alp_port.sv
+	grep -q '^  parameter int TRACKER_ENTRIES = 64$$' $(RATE_DIR)/64/rtl/alp_port.sv
+	perl scripts/asap7_cell_models.pl "L" "ICGx1" \
+	  $(BENCH64_KIT)/asap7sc7p5t_{AO,INVBUF,OA,SEQ,SIMPLE}_RVT_TT_*.v $(BENCH64_KIT)/empty.v > $(RATE_DIR)/cells.v
+	verilator $(RATE_FLAGS) --top-module alp_port_tb --Mdir $(RATE_DIR)/44/obj -o ../bench \
+	  sim/fakeram_256x128.sv sim/fakeram7_64x256.sv $(RATE_DIR)/cells.v $(BENCH64_DESIGN) $(BENCH64_BENCH) \
+	  > $(RATE_DIR)/44/build.log 2>&1 || { tail -n 20 $(RATE_DIR)/44/build.log; exit 1; }
+	verilator $(RATE_FLAGS) --top-module alp_port_tb --Mdir $(RATE_DIR)/64/obj -o ../bench \
+	  sim/fakeram_256x128.sv sim/fakeram7_64x256.sv $(RATE_DIR)/cells.v \
+	  $(patsubst rtl/%,$(RATE_DIR)/64/rtl/%,$(BENCH64_DESIGN)) $(BENCH64_BENCH) \
+	  > $(RATE_DIR)/64/build.log 2>&1 || { tail -n 20 $(RATE_DIR)/64/build.log; exit 1; }
+	for seed in $$(seq 1 $(RATE_SEEDS)); do echo "44 8 $$seed"; echo "44 1 $$seed"; done > $(RATE_DIR)/windows
+	for seed in $$(seq 1 $(RATE_SEEDS_64)); do echo "64 8 $$seed"; echo "64 1 $$seed"; done >> $(RATE_DIR)/windows
+	xargs -P $(RATE_JOBS) -L 1 sh -c 'log=$(RATE_DIR)/$$0/pages$$1_seed$$2.log; \
+	  timeout 300 $(RATE_DIR)/$$0/bench +verilator+seed+1 +test=workload +rate_pages=$$1 +seed=$$2 \
+	    +period_ns=1.111 > $$log 2>&1; echo "exit $$?" >> $$log' < $(RATE_DIR)/windows
+	@failed=0; worst=0; worst_window=none; fewest=2000; \
+	while read entries pages seed; do \
+	  log=$(RATE_DIR)/$$entries/pages$${pages}_seed$$seed.log; \
+	  commands=$$(awk '$$1 == "FIGURE" && $$2 == "window_commands" {print $$3}' $$log); \
+	  wait=$$(awk '$$1 == "FIGURE" && $$2 == "completion_wait_cycles" {print $$3}' $$log); \
+	  verdict=$$(grep -o 'BENCH [A-Z]*' $$log | tail -n 1); \
+	  status=$$(tail -n 1 $$log); \
+	  if [ -n "$$wait" ] && [ "$$wait" -gt "$$worst" ]; then \
+	    worst=$$wait; worst_window="$$entries entries, $$pages pages, seed $$seed"; \
+	  fi; \
+	  if [ -n "$$commands" ] && [ "$$commands" -lt "$$fewest" ]; then fewest=$$commands; fi; \
+	  if [ "$$commands" != 2000 ] || [ -z "$$wait" ] || [ "$$verdict" != "BENCH PASS" ] \
+	     || [ "$$status" != "exit 0" ]; then \
+	    failed=$$((failed + 1)); \
+	    printf '%s entries, %s pages, seed %-4s %s commands, longest wait %s cycles, %s, %s\n' \
+	      $$entries $$pages $$seed "$${commands:-no}" "$${wait:-no}" "$${verdict:-no verdict}" "$$status"; \
+	  fi; \
+	done < $(RATE_DIR)/windows; \
+	echo "bench-rate: $$failed of $$(wc -l < $(RATE_DIR)/windows) windows failed, fewest commands $$fewest," \
+	  "longest completion wait $$worst cycles ($$worst_window)"; \
 	test $$failed -eq 0
 
 clean:
