@@ -530,6 +530,7 @@ module alp_port_tb;
       send(command_in(pick(list), 2'd1, 2'd0), command_in(pick(list), 2'd1, 2'd0));
     tick(400);
     entries = int'(count_fab_rw - base);
+    tracker_size = entries;
     fab_hold_rsp = 0;
     wait_idle("tracker size");
   endtask
@@ -2467,7 +2468,7 @@ module alp_port_tb;
     end
 
     // Write completions held back by the link, then 63 credits. Headers of
-    // completions without data may leave once in four cycles.
+    // completions without data leave once in two or three cycles.
     begin
       longint gaps_before;
       longint headers_before;

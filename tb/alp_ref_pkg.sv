@@ -112,6 +112,10 @@ package alp_ref_pkg;
   int     run_bank_fills   = '0;
   int     run_bank_flits   = '0;
 
+  // Tracker size for the egress header rule, the largest that the
+  // specification allows until a run measures it
+  int     tracker_size     = 64;
+
   // ---------------------------------------------------------------------------
   // Activity counters
   // ---------------------------------------------------------------------------
@@ -273,6 +277,8 @@ package alp_ref_pkg;
     bit          issued;
     bit          fab_done;
     longint      fab_done_cycle;
+    int          flits_after_done;
+    longint      wait_start;
     bit [6:0]    fab_tag;
     int          map_index;
     longint      trans_time;
@@ -364,6 +370,8 @@ package alp_ref_pkg;
     c.issued        = 0;
     c.fab_done      = 0;
     c.fab_done_cycle = -1;
+    c.flits_after_done = 0;
+    c.wait_start    = -1;
     c.fab_tag       = '0;
     c.map_index     = -1;
     c.trans_time    = -1;
