@@ -253,10 +253,10 @@ module alp_link_model
 
   function automatic void take_data(bit [255:0] flit);
     count_tx_data++;
-    foreach (commands[d])
-      if (commands[d].fab_done && commands[d].opcode == 2'd1 && commands[d].wait_start < 0
-          && cycle > commands[d].fab_done_cycle)
-        commands[d].flits_after_done++;
+    foreach (reads_waiting[i])
+      if (commands.exists(reads_waiting[i]))
+        if (cycle > commands[reads_waiting[i]].fab_done_cycle)
+          commands[reads_waiting[i]].flits_after_done++;
     if (lnk_closed_bank >= 0 && run_bank_fills > 0 && flit_bank() == lnk_closed_bank)
       run_bank_flits++;
     response_data(slot_dtag[0], data_beat, flit);
@@ -329,11 +329,19 @@ module alp_link_model
   // A read's wait starts once the edge has reached its bound. The data flits
   // are counted from the edge after T, and up to the present edge.
   function automatic void read_wait_update();
-    foreach (commands[d])
-      if (commands[d].fab_done && commands[d].opcode == 2'd1 && commands[d].wait_start < 0
-          && cycle >= commands[d].fab_done_cycle + longint'(tracker_size / 4 + HELD_READ_LAG)
-                      + longint'(commands[d].flits_after_done))
+    int still[$];
+    foreach (reads_waiting[i]) begin
+      int       d = reads_waiting[i];
+      command_t c;
+      if (!commands.exists(d))
+        continue;
+      c = commands[d];
+      if (cycle >= c.fab_done_cycle + longint'(tracker_size / 4 + HELD_READ_LAG) + longint'(c.flits_after_done))
         commands[d].wait_start = cycle;
+      else
+        still.push_back(d);
+    end
+    reads_waiting = still;
   endfunction
 
   // 0 when no header is owed, 1 when one is owed and no read waits for its

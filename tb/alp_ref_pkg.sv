@@ -662,12 +662,17 @@ package alp_ref_pkg;
         fail($sformatf("write data beat %0d of dtag %0d differs on fab_wd", i, dtag));
   endfunction
 
+  // Reads complete on the fabric whose wait for a header has not started
+  int reads_waiting[$];
+
   function automatic void fabric_done(int dtag, bit error);
     if (!commands.exists(dtag))
       return;
     commands[dtag].fab_done       = 1;
     commands[dtag].fab_done_cycle = cycle;
     commands[dtag].fab_error      = error;
+    if (commands[dtag].opcode == 2'd1)
+      reads_waiting.push_back(dtag);
   endfunction
 
   // ---------------------------------------------------------------------------
@@ -739,6 +744,7 @@ package alp_ref_pkg;
     commands.delete();
     expected_entry.delete();
     order_queue.delete();
+    reads_waiting.delete();
     inval_next = invals.size();
     last_core_reset = cycle;
   endfunction
