@@ -199,7 +199,8 @@ bench-64:
 # its run does not end in BENCH PASS, which the bench withholds when the
 # longest completion wait is over the bound. The Verilator flags are those
 # of bench-64, but the C++ is compiled at -O0, which builds in a third of
-# the time and still runs a window in about a second.
+# the time and still runs a window in about a second. RATE_SEEDS_64=0 leaves
+# out the second build and its windows, about a third of the run time.
 RATE_DIR      := $(BUILD)/bench_rate
 RATE_FLAGS    := $(BENCH64_FLAGS) -MAKEFLAGS "OPT_FAST=-O0 OPT_GLOBAL=-O0"
 RATE_SEEDS    ?= 200
@@ -209,18 +210,20 @@ RATE_JOBS     := 4
 bench-rate:
 	rm -rf $(RATE_DIR)
 	mkdir -p $(RATE_DIR)/44 $(RATE_DIR)/64/rtl
-	cp rtl/*.sv $(RATE_DIR)/64/rtl/
-	sed -i 's/^\(  parameter int TRACKER_ENTRIES = \)[0-9]*$$/\164/' $(RATE_DIR)/64/rtl/alp_port.sv
-	grep -q '^  parameter int TRACKER_ENTRIES = 64$$' $(RATE_DIR)/64/rtl/alp_port.sv
 	perl scripts/asap7_cell_models.pl "L" "ICGx1" \
 	  $(BENCH64_KIT)/asap7sc7p5t_{AO,INVBUF,OA,SEQ,SIMPLE}_RVT_TT_*.v $(BENCH64_KIT)/empty.v > $(RATE_DIR)/cells.v
 	verilator $(RATE_FLAGS) --top-module alp_port_tb --Mdir $(RATE_DIR)/44/obj -o ../bench \
 	  sim/fakeram_256x128.sv sim/fakeram7_64x256.sv $(RATE_DIR)/cells.v $(BENCH64_DESIGN) $(BENCH64_BENCH) \
 	  > $(RATE_DIR)/44/build.log 2>&1 || { tail -n 20 $(RATE_DIR)/44/build.log; exit 1; }
-	verilator $(RATE_FLAGS) --top-module alp_port_tb --Mdir $(RATE_DIR)/64/obj -o ../bench \
-	  sim/fakeram_256x128.sv sim/fakeram7_64x256.sv $(RATE_DIR)/cells.v \
-	  $(patsubst rtl/%,$(RATE_DIR)/64/rtl/%,$(BENCH64_DESIGN)) $(BENCH64_BENCH) \
-	  > $(RATE_DIR)/64/build.log 2>&1 || { tail -n 20 $(RATE_DIR)/64/build.log; exit 1; }
+	if [ $(RATE_SEEDS_64) -gt 0 ]; then \
+	  cp rtl/*.sv $(RATE_DIR)/64/rtl/ && \
+	  sed -i 's/^\(  parameter int TRACKER_ENTRIES = \)[0-9]*$$/\164/' $(RATE_DIR)/64/rtl/alp_port.sv && \
+	  grep -q '^  parameter int TRACKER_ENTRIES = 64$$' $(RATE_DIR)/64/rtl/alp_port.sv && \
+	  verilator $(RATE_FLAGS) --top-module alp_port_tb --Mdir $(RATE_DIR)/64/obj -o ../bench \
+	    sim/fakeram_256x128.sv sim/fakeram7_64x256.sv $(RATE_DIR)/cells.v \
+	    $(patsubst rtl/%,$(RATE_DIR)/64/rtl/%,$(BENCH64_DESIGN)) $(BENCH64_BENCH) \
+	    > $(RATE_DIR)/64/build.log 2>&1 || { tail -n 20 $(RATE_DIR)/64/build.log; exit 1; }; \
+	fi
 	for seed in $$(seq 1 $(RATE_SEEDS)); do echo "44 8 $$seed"; echo "44 1 $$seed"; done > $(RATE_DIR)/windows
 	for seed in $$(seq 1 $(RATE_SEEDS_64)); do echo "64 8 $$seed"; echo "64 1 $$seed"; done >> $(RATE_DIR)/windows
 	xargs -P $(RATE_JOBS) -L 1 sh -c 'log=$(RATE_DIR)/$$0/pages$$1_seed$$2.log; \
