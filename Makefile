@@ -194,17 +194,18 @@ bench-64:
 
 # The workload run's command window after 1,000 cycles of warm-up
 # (+rate_pages), on RATE_SEEDS streams to eight pages and as many to one
-# page, then RATE_SEEDS_64 of each on a copy of rtl/ with 64 tracker entries.
+# page, and RATE_SEEDS_64 of each on a copy of rtl/ with 64 tracker entries.
 # A window fails when it carries other than exactly 2,000 commands or when
 # its run does not end in BENCH PASS, which the bench withholds when the
 # longest completion wait is over the bound. The Verilator flags are those
 # of bench-64, but the C++ is compiled at -O0, which builds in a third of
-# the time and still runs a window in about a second. RATE_SEEDS_64=0 leaves
-# out the second build and its windows, about a third of the run time.
+# the time and still runs a window in one to two seconds. The 64-entry
+# windows need a second build, which with 20 seeds adds about two minutes
+# to the four or five of the rest, so they run only when asked for.
 RATE_DIR      := $(BUILD)/bench_rate
 RATE_FLAGS    := $(BENCH64_FLAGS) -MAKEFLAGS "OPT_FAST=-O0 OPT_GLOBAL=-O0"
 RATE_SEEDS    ?= 200
-RATE_SEEDS_64 ?= 20
+RATE_SEEDS_64 ?= 0
 RATE_JOBS     := 4
 
 bench-rate:
