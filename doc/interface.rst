@@ -209,9 +209,12 @@ Two rules leave cycles without a flit while completions wait.
 
 1. Completions are packed into headers at up to two a cycle, four to a
    header, and a header is held while it has fewer than four and another
-   completion is ready. While only completions without data flits wait, a
-   header leaves once in every two or three cycles, and the link is idle
-   in between.
+   completion is ready. Entries are released at one a cycle, and at most
+   three headers wait for release. While only completions without data
+   flits wait, a header therefore leaves once in every four cycles, and the
+   completion rate stays at one a cycle. The link is then idle for three
+   cycles between headers, or four when the last completion packed into
+   the next header is a read.
 2. The read buffer holds ``TRACKER_ENTRIES`` / 4 + 2 fills (13 with 44
    entries, 18 with 64). A run of read data for one bank adds one held fill
    for every flit that the link reads from that bank during the run, which

@@ -285,11 +285,6 @@ module alp_link_model
   // more while a read does. A credit is counted as held only CREDIT_LAG
   // cycles after its pulse, which covers the port's credit input registers
   // with room to spare.
-  //
-  // Completions are packed at up to two a cycle, which gives gaps of up to
-  // two cycles between headers of writes. PACKING_GAP stays at 3, because
-  // the port sends a backlog of write completions at one header in four
-  // cycles. That miss is listed in the testbench notes.
   localparam int CREDIT_LAG         = 8;
   localparam int HEADER_OWED_CYCLES = 10;
   localparam int HELD_READ_LAG      = 8;
