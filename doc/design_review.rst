@@ -526,3 +526,33 @@ a copy of the testbench, which is not kept.
        after the tracker and queue are filled, on a copy of the testbench
        (write dtag 3630 incomplete, beat 3 differs on ``fab_wd``, read dtag
        3631 unanswered)
+
+The command window of the workload (specification, section 11.3), run on
+400 random streams with the mends in place, showed the finding below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 9 33 15
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R20
+     - 32-byte reads and writes at one command a cycle, fabric round trip
+       16 to 24 cycles, 63 egress credits. A read whose beat was held in
+       the read buffer became pickable some cycles after its last beat,
+       together with later completions. The egress picked one completion
+       a cycle, as many as arrive, so every such cycle left one more entry
+       waiting in DONE for as long as the load lasted, and the lowest
+       entry went first. Entries 42 and 43 waited up to 2,041 cycles from
+       their last fabric beat to their header, and 51 of 400 windows
+       issued 1,999 commands in 2,000 cycles.
+     - serious
+     - Fixed. The egress picks the lowest and the highest done entry in
+       each cycle (specification, section 3.9), so the backlog drains
+       while completions arrive at one a cycle. The longest wait in the
+       400 windows is 15 cycles.
+     - ``workload`` (``completion_wait_cycles``, at most 16) and
+       ``make bench-rate``
