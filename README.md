@@ -48,6 +48,7 @@ timing rests on the kit's typical view, so those figures are estimates.
 | Routing | no overflow before detailed routing, no marker after | 0 overflow; 0 markers | no wire moved | 0 overflow; 0 markers | route and fix stages |
 | Electrical | sign-off's slew, load and port buffer rules | met | met | met | signoff electrical |
 | Commands a cycle | at least 1.0 | 1.000 | the same function | 1.000 | signoff goals |
+| Completion wait, workload | at most 16 cycles from the last fabric beat to the header (specification, section 11.3) | not measured |  | 11 cycles in the workload run; at most 15 in 400 windows of `make bench-rate` (commit df5108a) | signoff bench, `make bench-rate` |
 | Flit bytes a cycle, rx and tx | at least 32.0 | 32.00 and 32.00 |  | 32.00 and 32.00 | signoff goals |
 | Write bytes a cycle on fab_wd | at least 32.0 | 32.00 |  | 32.00 | signoff goals |
 | Hit latency | at most 7 cycles | 6 |  | 6 | signoff goals |
@@ -117,6 +118,18 @@ routed to 0 markers, and its clock report before the swap and fix stages
 reads 328.1 ps at the latest flop at SS, under the cap, with six SRAM leads
 outside 30 to 70 ps (run record, section 8). It was in its swap stage and
 had not been signed off when this was written.
+
+The egress then picked one completion a cycle, lowest entry first. Under
+the workload's command window a read whose beat was held became pickable
+late, together with later completions, and the backlog never drained: the
+top tracker entries waited up to 2,041 cycles for their response, and 51
+of 400 windows issued 1,999 commands in 2,000 cycles (design review, row
+R20). The egress now picks the lowest and the highest done entry in each
+cycle. The workload run checks each completion's wait against the
+specification's 16 cycles, and `make bench-rate` runs 400 windows, which
+all pass with waits of at most 15 cycles. Run 41 lays out revision 1.1
+with this mend from an empty build folder (commit b7b78ce,
+`make signoff THREADS=8`); runs 39 and 40 hold the earlier RTL.
 
 Release 1.1 is therefore not made.
 
