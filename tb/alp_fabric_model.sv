@@ -195,6 +195,8 @@ module alp_fabric_model
           r.data  = read_snapshot(dtag, fab_req_addr, fab_req_size);
           if (r.error >> r.beats != '0)
             r.error[0] = 1'b1;
+          if (fab_error_dtag.exists(dtag))
+            r.error[0] = 1'b1;
           responses.push_back(r);
         end else begin
           w.dtag     = dtag;
@@ -241,6 +243,8 @@ module alp_fabric_model
       r.sent      = 0;
       r.data      = '0;
       r.error     = chance(fab_error_pct, STREAM_FABRIC) ? 4'b0001 : 4'b0000;
+      if (fab_error_dtag.exists(writes[index].dtag))
+        r.error   = 4'b0001;
       r.due       = writes[index].req_time > cycle ? writes[index].req_time : cycle + 1;
       r.dtag      = writes[index].dtag;
       r.pasid     = '0;

@@ -227,12 +227,25 @@ module alp_link_model
   end
 
   function automatic void take_header(bit [255:0] flit);
-    bit any = 0;
+    bit any        = 0;
     int flits;
+    int dtag;
+    int entry_last = -1;
     for (int i = 0; i < 4; i++) begin
       if (flit[64*i]) begin
         any   = 1;
-        header_cycle[int'(flit[64*i+5 +: 16])] = cycle;
+        dtag  = int'(flit[64*i+5 +: 16]);
+        header_cycle[dtag] = cycle;
+
+        // Slots below the tracker entry of the slot before them. While every
+        // waiting completion is done, each one follows a highest pick.
+        if (commands.exists(dtag) && commands[dtag].issued) begin
+          if (int'(commands[dtag].fab_tag[5:0]) < entry_last)
+            count_descents++;
+          entry_last = int'(commands[dtag].fab_tag[5:0]);
+        end else
+          entry_last = -1;
+
         if (trace)
           note($sformatf("response dtag %0d status %0d", flit[64*i+5 +: 16], flit[64*i+21 +: 2]));
         flits = response_slot(flit[64*i +: 64]);

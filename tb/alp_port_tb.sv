@@ -492,6 +492,7 @@ module alp_port_tb;
     fab_interleave           = 0;
     fab_beat_order.delete();
     fab_error_pct            = 0;
+    fab_error_dtag.delete();
     lnk_rx_gap_pct           = 0;
     lnk_rx_data_gap_pct      = 0;
     lnk_rx_hold              = 0;
@@ -2019,6 +2020,9 @@ module alp_port_tb;
     if ($test$plusargs("short_read_run"))
       credits_short_run();
 
+    if ($test$plusargs("packed_status"))
+      packed_status();
+
     // Read buffer hold queue cases, each on request
     if ($value$plusargs("bank_run=%d", run_reads))
       credits_bank_conflict(44 - run_reads, run_reads, 116, "", 1);
@@ -2430,6 +2434,107 @@ module alp_port_tb;
                      u_link.closed_cycles - exempt_before));
       wait_idle("short read run");
       lnk_closed_bank = -1;
+    end
+  endtask
+
+  // Statuses of completions packed two a cycle. Each round first completes
+  // the entries e where e mod 4 equals the round mod 4, with a fabric error
+  // in rounds 0 to 3 and as malformed commands in rounds 4 to 7, so that
+  // these entries stay free with bit 1 of their status set. The rest then
+  // complete with status 0 while at most one egress credit is held, and
+  // leave as a backlog picked from both ends.
+  task automatic packed_status();
+    int pages[$];
+    int entries;
+
+    for (int i = 0; i < 8; i++)
+      pages.push_back(map_page(20'h0_C4F0, page_at(20'h0_C4F0, 190 + i, 44'h4), 2'd0, 1, 1));
+    lnk_tx_mode = 0;
+    warm(pages);
+    measure_tracker(pages, entries);
+
+    for (int round = 0; round < 8; round++) begin
+      int     dtags[$];
+      int     first[$];
+      int     backlog[$];
+      longint descents_before;
+      bit     all;
+
+      lnk_tx_mode   = 2;
+      lnk_tx_budget = 0;
+      core_reset();
+      wait_ready();
+
+      // One command on each entry, in entry order
+      for (int e = 0; e < entries; e++) begin
+        bit [1:0] opcode = e % 2 == 0 ? 2'd1 : 2'd2;
+        bit       early  = e % 4 == round % 4;
+        if (early && round >= 4)
+          opcode = 2'd3;
+        dtags.push_back(command_at(pages[e % 8], opcode, 2'd0, 12'(32 * (e / 8))));
+        if (opcode != 2'd3) begin
+          fab_held[dtags[e]]       = 1;
+          expected_entry[dtags[e]] = e;
+        end
+        if (early && round < 4)
+          fab_error_dtag[dtags[e]] = 1;
+        if (early)
+          first.push_back(dtags[e]);
+        else
+          backlog.push_back(dtags[e]);
+      end
+      for (int e = 0; e < entries; e += 2)
+        send(dtags[e], e + 1 < entries ? dtags[e + 1] : -1);
+      for (int t = 0; t < 2000; t++) begin
+        all = 1;
+        foreach (dtags[i])
+          if (fab_held.exists(dtags[i]) && !(commands.exists(dtags[i]) && commands[dtags[i]].issued))
+            all = 0;
+        if (all)
+          break;
+        tick();
+      end
+      if (!all)
+        fail($sformatf("packed status: round %0d, a command did not reach the fabric", round));
+
+      // First entries, one egress credit at a time
+      foreach (first[i])
+        fab_held.delete(first[i]);
+      lnk_tx_mode = 1;
+      for (int t = 0; t < 2000; t++) begin
+        all = 1;
+        foreach (first[i])
+          if (commands.exists(first[i]))
+            all = 0;
+        if (all)
+          break;
+        tick();
+      end
+      if (!all)
+        fail($sformatf("packed status: round %0d, a first entry was not answered", round));
+
+      // Backlog of the rest
+      lnk_tx_mode     = 2;
+      lnk_tx_budget   = 0;
+      descents_before = count_descents;
+      fab_held.delete();
+      for (int t = 0; t < 2000; t++) begin
+        all = 1;
+        foreach (backlog[i])
+          if (commands.exists(backlog[i]) && !commands[backlog[i]].fab_done)
+            all = 0;
+        if (all)
+          break;
+        tick();
+      end
+      tick(10);
+      lnk_tx_mode = 0;
+      wait_idle("packed status");
+      if (count_descents == descents_before)
+        fail($sformatf("packed status: round %0d, no slot below the entry of the slot before it", round));
+      note($sformatf("packed status: round %0d, %0d entries first with status %0d, then %0d, %0d slots below the entry before them",
+                     round, first.size(), round < 4 ? 2 : 3, backlog.size(), count_descents - descents_before));
+      fab_error_dtag.delete();
     end
   endtask
 

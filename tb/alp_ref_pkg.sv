@@ -94,6 +94,7 @@ package alp_ref_pkg;
   bit fab_interleave           = '0;
   int fab_beat_order[$];                // read beats by dtag, sent in this order, held or not
   int fab_error_pct            = '0;
+  bit fab_error_dtag[int];              // commands whose response carries status 1
 
   int lnk_rx_gap_pct      = '0;
   int lnk_rx_data_gap_pct = '0;
@@ -131,6 +132,7 @@ package alp_ref_pkg;
   longint count_commands   = '0;
   longint count_invdone    = '0;
   longint count_rx_credits = '0;
+  longint count_descents   = '0;
   longint last_core_reset  = -1;
 
   // ---------------------------------------------------------------------------
