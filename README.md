@@ -52,7 +52,7 @@ timing rests on the kit's typical view, so those figures are estimates.
 | Write bytes a cycle on fab_wd | at least 32.0 | 32.00 |  | 32.00 | signoff goals |
 | Hit latency | at most 7 cycles | 6 |  | 6 | signoff goals |
 | Egress flit in every cycle with credits and work | Port Interface, section 3.3 | misses the backlog case on 11 of seeds 1 to 16 and the bank conflict case on all |  | passes the backlog, bank conflict and egress gap cases and runs of 30 to 44 beats for one bank (30 to 64 with 64 entries), with a monitor in every run, and a run of short reads on each bank against stocked credits (its exemption for the closed bank bounded from the pins) | signoff bench, `make bench-64` |
-| Mutants | 85% of 30, 70% of 20 in control | 96.7% and 95% |  | 93.3% (28 of 30) and 85% (17 of 20) at commits 6ae3100 (run 39's sign-off) and 31b4071 | signoff mutants |
+| Mutants | 85% of 30, 70% of 20 in control | 96.7% and 95% |  | 93.3% (28 of 30) and 85% (17 of 20) at commits 6ae3100 (run 39's sign-off), 31b4071 and 8615b6f | signoff mutants |
 | Coverage | 90% of lines and branches | 100% of lines, 99.8% of branches |  | 100% of lines, 99.8% of branches | signoff coverage |
 | Static IR drop | 3% per rail | 1.21% on VDD, 1.29% on VSS | 1.23% on VDD, 1.34% on VSS | 1.31% on VDD, 1.54% on VSS | signoff ir |
 | Power |  | 127.6 mW on the workload at 900 MHz | 130.6 mW at 937.5 MHz | 138.5 mW on the workload at 900 MHz | signoff power |
