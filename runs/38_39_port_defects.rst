@@ -290,3 +290,31 @@ The spread is 77.0 ps at SS (60 aimed at). Six SRAM leads fall outside 30
 to 70 ps. The port registers span 251.1 to 326.5 ps around a mean of
 291.0 ps at SS. Sign-off has not been run on run 40, so its port skew is
 not sign-off's figure.
+
+9 Run 40, sign-off stopped
+--------------------------
+
+Run 40's swap and fix stages ended at +1.7 ps of setup at SS and +5.1 ps
+of hold at FF, with 0 markers after the fix stage's route. Its limits stage
+found 83 pins over 304 ps, swapped 12 drivers to SLVT and left 64 over 304
+ps. ECO round 1 on it reached +0.9 ps at 1.0667 ns in the round's own
+timing.
+
+``signoff run`` on the base was stopped after 66 minutes to free memory for
+the continuous integration run beside run 41's detailed route. It had
+passed lock, size, design, structure, bench, equivalence, coverage,
+crossings, placement, grid, LVS, gate simulation, mutants, power, DRC,
+RTL, IR drop, macros, parasitics, corners and slack (36 of 36 items), and
+failed ``electrical``::
+
+   fail slew/func/SS: 3 pins over; worst u_ingress.gen_fq[6].flit[154]$_DFF_P_/SI
+        0.3366 ns (at most 0.32), _117892_/A2 0.3235 ns (at most 0.32)
+
+The three pins are on one net, a scan link from
+``u_ingress.gen_cmdq[1].command[16]`` at y = 107.7 um to
+``u_ingress.gen_fq[6].flit[154]`` at y = 204.7 um, 97 um long. Its driver
+is already an SLVT ``SDFHx1``, so the limits stage, which only swaps
+thresholds, had nothing left to do. The check ``clocks``, which judges the
+port skew that run 39 failed, had not been reached, so the strip branch has
+no sign-off figure yet. The run's views were built. Its ECO sign-off and
+the project's own checks were not run.
