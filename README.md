@@ -116,8 +116,12 @@ database brings the latest flop from 384.7 to 320.8 ps at SS on placement
 parasitics. Run 40 builds that commit from run 39's placed database. It
 routed to 0 markers, and its clock report before the swap and fix stages
 reads 328.1 ps at the latest flop at SS, under the cap, with six SRAM leads
-outside 30 to 70 ps (run record, section 8). It was in its swap stage and
-had not been signed off when this was written.
+outside 30 to 70 ps (run record, section 8). Its sign-off was stopped
+after 66 minutes to free memory: 21 groups had passed, slack among them,
+and `electrical` had failed on one 97 um scan link at 0.3366 ns against
+0.32 ns, whose driver is already SLVT, so the limits stage's threshold
+swaps cannot mend it. The clocks check, which judges the port skew, was
+not reached (run record, section 9).
 
 The egress then picked one completion a cycle, lowest entry first. Under
 the workload's command window a read whose beat was held became pickable
@@ -129,7 +133,10 @@ cycle. The workload run checks each completion's wait against the
 specification's 16 cycles, and `make bench-rate` runs 400 windows, which
 all pass with waits of at most 15 cycles. Run 41 lays out revision 1.1
 with this mend from an empty build folder (commit b7b78ce,
-`make signoff THREADS=8`); runs 39 and 40 hold the earlier RTL.
+`make signoff THREADS=8`); runs 39 and 40 hold the earlier RTL. Run 41
+reached global routing with 0 overflow, +0.2 ps of setup at SS and +5.1 ps
+of hold at FF, and was in detailed routing when this was written
+(runs/41_egress_pick.rst).
 
 Release 1.1 is therefore not made.
 
@@ -138,8 +145,13 @@ Open:
 - Revision 1.1's base misses the port skew bound (sign-off `clocks`) and
   the 350 ps insertion cap (clock report) on run 39; both rows stand in
   `signoff/pending`. The strip branch that is to mend them (commit
-  adc5d43) has not been routed, and its own timing on placement
-  parasitics leaves three SRAM leads outside 30 to 70 ps against two.
+  adc5d43) meets the cap in run 40's clock report (328.1 ps), but no
+  sign-off has judged its port skew yet, and six SRAM leads fall outside
+  30 to 70 ps.
+- Run 40 failed sign-off's slew limit on a 97 um scan link with an SLVT
+  driver, which the limits stage cannot mend (row in `signoff/pending`).
+- Run 41, the layout of the present RTL, is not signed off, and neither
+  revision 1.1 nor its ECO has a sign-off.
 - The ECO round on run 39 has no full sign-off; revision 1.1's hand-off
   views of run 39 are built but rest on a base that fails sign-off.
 - The clock report fails on the flow's own aims on release 1.0: 330.9 ps
