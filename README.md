@@ -135,8 +135,8 @@ all pass with waits of at most 15 cycles. Run 41 lays out revision 1.1
 with this mend from an empty build folder (commit b7b78ce,
 `make signoff THREADS=8`); runs 39 and 40 hold the earlier RTL. Run 41
 reached global routing with 0 overflow, +0.2 ps of setup at SS and +5.1 ps
-of hold at FF, and was in detailed routing when this was written
-(runs/41_egress_pick.rst).
+of hold at FF, routed to 0 markers, and was in its swap stage when this
+was written (runs/41_egress_pick.rst).
 
 Release 1.1 is therefore not made.
 
