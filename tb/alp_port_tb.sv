@@ -2573,7 +2573,7 @@ module alp_port_tb;
     end
 
     // Write completions held back by the link, then 63 credits. Headers of
-    // completions without data leave once in two or three cycles.
+    // completions without data leave once in four cycles.
     begin
       longint gaps_before;
       longint headers_before;
