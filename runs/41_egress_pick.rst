@@ -77,13 +77,14 @@ global route                0 overflow; setup +0.2 ps at SS, hold +5.1 ps
 detailed route              0 markers after six passes (42,172, 6,565,
                             4,839, 126, 2, 0), about two hours beside a
                             sign-off and the integration run
-swap                        running at the time of writing
+swap                        +1.1 ps of setup at SS, +2.4 ps of hold at FF
+fix                         running at the time of writing
 ==========================  ================================================
 
 4 Not run
 ---------
 
-Run 41 has not reached its fix and limits stages or sign-off. Run 40
+Run 41 has not finished its fix stage, and has not reached its limits stage or sign-off. Run 40
 failed sign-off's slew check on a 97 um scan link whose driver was already
 SLVT (Runs 38 and 39 record, section 9), and the limits stage cannot mend
 such a link, so run 41 can meet the same miss.

@@ -135,8 +135,9 @@ all pass with waits of at most 15 cycles. Run 41 lays out revision 1.1
 with this mend from an empty build folder (commit b7b78ce,
 `make signoff THREADS=8`); runs 39 and 40 hold the earlier RTL. Run 41
 reached global routing with 0 overflow, +0.2 ps of setup at SS and +5.1 ps
-of hold at FF, routed to 0 markers, and was in its swap stage when this
-was written (runs/41_egress_pick.rst).
+of hold at FF, routed to 0 markers, its swap stage ended at +1.1 ps of setup at SS and
++2.4 ps of hold at FF, and it was in its fix stage when this was written
+(runs/41_egress_pick.rst).
 
 Release 1.1 is therefore not made.
 
@@ -236,12 +237,12 @@ an unconstrained endpoint, a constraint that matches nothing, an illegal
 macro or an unconnected supply), `signoff run --early` on the placed
 database, and the floorplan check with its two deliberately bad cases. It
 ends with a line of passed and failed steps. `.ci/run` installs what is
-missing and calls it. On a clean clone of commit adc5d43, with an empty HOME
-and four threads, beside run 40's detailed route, `.ci/run` passed in 43
-minutes, over the aim of 20 minutes (38 minutes 53 seconds at commit
-ae36580 beside run 39's detailed route, 14 minutes 29 seconds at commit
-5dca600 beside one flow run). Later commits change only
-documents, records and `signoff/pending`.
+missing and calls it. On a clean clone of commit 79e170c, with an empty
+HOME and four threads, beside run 41's detailed route and swap stage,
+`.ci/run` passed in 55 minutes, over the aim of 20 minutes (43 minutes at
+commit adc5d43 beside run 40's detailed route, 14 minutes 29 seconds at
+commit 5dca600 beside one flow run). Later commits change only documents,
+records, `signoff/pending` and one comment in the testbench.
 
 Required tools: `signoff` (the project's sign-off; only SIGNOFF PASS is
 signed off), Yosys with read_slang, OpenROAD, Verilator 5, Icarus Verilog,
