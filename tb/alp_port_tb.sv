@@ -521,6 +521,22 @@ module alp_port_tb;
     return commands[dtag].issued;
   endfunction
 
+  // Wait up to 2,000 cycles for every listed command, held at the fabric,
+  // to have left on fab_req
+  task automatic await_issued(int dtags[$], output bit all);
+    for (int t = 0; t < 2000; t++) begin
+      all = 1;
+      foreach (dtags[i])
+        if (!commands.exists(dtags[i]))
+          all = 0;
+        else if (!commands[dtags[i]].issued)
+          all = 0;
+      if (all)
+        break;
+      tick();
+    end
+  endtask
+
   // Tracker size from behaviour: requests issued while no read or write
   // response returns, on pages that hit
   task automatic measure_tracker(int list[$], output int entries);
@@ -2350,6 +2366,7 @@ module alp_port_tb;
       int     dtags[$];
       int     run[$];
       int     tail[$];
+      bit     issued;
       longint exempt_before;
       longint judged_before;
 
@@ -2375,17 +2392,7 @@ module alp_port_tb;
         else
           tail.push_back(dtags[e]);
       end
-      for (int t = 0; t < 2000; t++) begin
-        bit all = 1;
-        foreach (dtags[i])
-          if (!commands.exists(dtags[i]))
-            all = 0;
-          else if (!commands[dtags[i]].issued)
-            all = 0;
-        if (all)
-          break;
-        tick();
-      end
+      await_issued(dtags, issued);
 
       // Every beat ahead of the one in bank b
       foreach (dtags[i])
@@ -2457,6 +2464,7 @@ module alp_port_tb;
       int     dtags[$];
       int     first[$];
       int     backlog[$];
+      int     held[$];
       longint descents_before;
       bit     all;
 
@@ -2475,6 +2483,7 @@ module alp_port_tb;
         if (opcode != 2'd3) begin
           fab_held[dtags[e]]       = 1;
           expected_entry[dtags[e]] = e;
+          held.push_back(dtags[e]);
         end
         if (early && round < 4)
           fab_error_dtag[dtags[e]] = 1;
@@ -2485,15 +2494,7 @@ module alp_port_tb;
       end
       for (int e = 0; e < entries; e += 2)
         send(dtags[e], e + 1 < entries ? dtags[e + 1] : -1);
-      for (int t = 0; t < 2000; t++) begin
-        all = 1;
-        foreach (dtags[i])
-          if (fab_held.exists(dtags[i]) && !(commands.exists(dtags[i]) && commands[dtags[i]].issued))
-            all = 0;
-        if (all)
-          break;
-        tick();
-      end
+      await_issued(held, all);
       if (!all)
         fail($sformatf("packed status: round %0d, a command did not reach the fabric", round));
 
@@ -2596,6 +2597,7 @@ module alp_port_tb;
     for (int reads = 30; reads <= entries; reads++) begin
       int     bank = reads % 4;
       int     dtags[$];
+      bit     issued;
       longint gaps_before = u_link.gap_cycles;
 
       u_link.gap_longest_case = 0;
@@ -2605,17 +2607,7 @@ module alp_port_tb;
         send(dtags[i]);
       end
       tick(2);
-      for (int t = 0; t < 2000; t++) begin
-        bit all = 1;
-        foreach (dtags[i])
-          if (!commands.exists(dtags[i]))
-            all = 0;
-          else if (!commands[dtags[i]].issued)
-            all = 0;
-        if (all)
-          break;
-        tick();
-      end
+      await_issued(dtags, issued);
       tick(30);
 
       foreach (dtags[i])
