@@ -242,7 +242,9 @@ HOME and four threads, beside run 41's detailed route and swap stage,
 `.ci/run` passed in 55 minutes, over the aim of 20 minutes (43 minutes at
 commit adc5d43 beside run 40's detailed route, 14 minutes 29 seconds at
 commit 5dca600 beside one flow run). Later commits change only documents,
-records, `signoff/pending` and one comment in the testbench.
+records, `signoff/pending` and the testbench, whose three copies of one
+wait became one task (sign-off's bench and `make bench-64` pass on it;
+mutants and coverage were not run again).
 
 Required tools: `signoff` (the project's sign-off; only SIGNOFF PASS is
 signed off), Yosys with read_slang, OpenROAD, Verilator 5, Icarus Verilog,
