@@ -1,5 +1,5 @@
 # ============================================================================
-# fix.tcl  delay cells for the last hold misses on the routed database
+# fix.tcl  hold and slew repair on the routed database
 # ============================================================================
 
 source $::env(FLOW_ROOT)/flow/corners.tcl
@@ -46,6 +46,24 @@ global_route -start_incremental
 repair_hold 5 {HB1xp67 HB2xp67}
 report_corners repaired
 step_done repair_hold
+
+# ----------------------------------------------------------------------------
+# Slew repair
+# ----------------------------------------------------------------------------
+
+# A 97 um scan link from an SLVT flop read 0.337 ns at SS at sign-off in run
+# 40, which threshold swaps cannot mend. Scan links on nets over 0.30 ns in
+# either mode (scan_en free) get a buffer beside their driver.
+set_max_transition 300 [current_design]
+unset_case_analysis [get_ports scan_en]
+set violators [slew_violators]
+set_case_analysis 0 [get_ports scan_en]
+puts "[llength $violators] pins over 300 ps"
+
+set buffered [buffer_scan_links $violators BUFx4_ASAP7_75t_L]
+puts "$buffered scan links buffered"
+report_corners buffered
+step_done repair_slew
 
 # ----------------------------------------------------------------------------
 # Legal placement of new cells

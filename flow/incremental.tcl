@@ -17,6 +17,67 @@ proc report_corners {label} {
 }
 
 # ----------------------------------------------------------------------------
+# Slew
+# ----------------------------------------------------------------------------
+
+# Pins over the design's max transition at either corner
+proc slew_violators {} {
+  set pins {}
+  foreach corner {SS FF} {
+    sta::redirect_string_begin
+    report_check_types -max_slew -violators -corner $corner
+    set text [sta::redirect_string_end]
+    foreach line [split $text \n] {
+      if {[regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)} $line -> name]} {
+        lappend pins $name
+      }
+    }
+  }
+  lsort -unique $pins
+}
+
+# A scan link over the limit gets a buffer beside its driver, which then
+# drives the net's scan inputs. The functional loads keep their wire and
+# their timing, since mode func holds scan_en at 0 and leaves the scan
+# inputs untimed. Nets without a scan input over the limit are left to the
+# limits stage, and nets from tie cells carry no transition at sign-off.
+proc buffer_scan_links {violators buffer_cell} {
+  set nets {}
+  foreach name $violators {
+    lappend nets [get_full_name [get_nets -of_objects [get_pins $name]]]
+  }
+
+  set inserted 0
+  foreach net_name [lsort -unique $nets] {
+    set driver ""
+    set scan_loads {}
+    set loads 0
+    foreach pin [get_pins -of_objects [get_nets $net_name]] {
+      if {[get_property $pin direction] eq "output"} {
+        set driver $pin
+        continue
+      }
+      incr loads
+      if {[get_property $pin lib_pin_name] eq "SI"} {
+        lappend scan_loads [get_full_name $pin]
+      }
+    }
+    if {$driver eq "" || ![llength $scan_loads]} continue
+    set driver_cell [get_property [$driver instance] ref_name]
+    if {[string match TIE* $driver_cell]} continue
+
+    set origin [[sta::sta_to_db_inst [$driver instance]] getOrigin]
+    set units [[ord::get_db_block] getDbUnitsPerMicron]
+    set location [list [expr {[lindex $origin 0] / double($units)}] [expr {[lindex $origin 1] / double($units)}]]
+    insert_buffer -buffer_cell $buffer_cell -net $net_name -load_pins $scan_loads -location $location \
+      -buffer_name scan_link_buffer -net_name scan_link
+    puts "  $net_name from $driver_cell: buffer for [llength $scan_loads] of $loads loads"
+    incr inserted
+  }
+  return $inserted
+}
+
+# ----------------------------------------------------------------------------
 # Threshold swaps
 # ----------------------------------------------------------------------------
 

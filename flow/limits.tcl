@@ -39,21 +39,6 @@ set slew_limit_ps 304
 set_max_transition $slew_limit_ps [current_design]
 unset_case_analysis [get_ports scan_en]
 
-proc slew_violators {} {
-  set pins {}
-  foreach corner {SS FF} {
-    sta::redirect_string_begin
-    report_check_types -max_slew -violators -corner $corner
-    set text [sta::redirect_string_end]
-    foreach line [split $text \n] {
-      if {[regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)} $line -> name]} {
-        lappend pins $name
-      }
-    }
-  }
-  lsort -unique $pins
-}
-
 set violators [slew_violators]
 puts "[llength $violators] pins over $slew_limit_ps ps"
 
