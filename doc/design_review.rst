@@ -337,8 +337,12 @@ their records.
      - moderate
      - A limits stage reads the fixed database's extracted wires and swaps
        the driver of every pin within 5% of the limit to its SLVT twin,
-       unless hold suffers; the final stage applies the list.
-     - run 25
+       unless hold suffers; the final stage applies the list. Run 40 still
+       met 0.337 ns on a 97 um scan link whose driver was already SLVT, so
+       the fix stage now puts a buffer beside the driver of each scan link
+       over 0.30 ns, which drives the net's scan inputs, before its
+       incremental route (13 links in run 41).
+     - runs 25, 40 and 41
    * - F13
      - The write window of the workload bench moved 127 beats on
        ``fab_wd`` in 128 cycles (31.75 bytes a cycle, 32 required). The

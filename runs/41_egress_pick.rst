@@ -62,7 +62,9 @@ b7b78ce with the earlier bench and passed.
 
 Run 41 builds commit b7b78ce from an empty build folder with
 ``make signoff THREADS=8`` (later commits change the bench and documents
-only, so its stages hold for them). The stage figures so far:
+only, so its stages hold for them). Its fix stage was stopped once and
+restarted at commit 86f7270, which adds the scan link buffers of section
+4. The stage figures:
 
 ==========================  ================================================
 Stage                       Result
@@ -78,13 +80,45 @@ detailed route              0 markers after six passes (42,172, 6,565,
                             4,839, 126, 2, 0), about two hours beside a
                             sign-off and the integration run
 swap                        +1.1 ps of setup at SS, +2.4 ps of hold at FF
-fix                         running at the time of writing
+fix                         hold repair -3.9 to +5.8 ps at SS; 13 scan
+                            links buffered; 0 markers after the
+                            incremental route (409, 12, 2, 0), 43 minutes
+limits                      63 pins over 0.304 ns, 3 drivers to SLVT, 62
+                            left (60 on a tie net, two at 0.309 ns)
+final                       setup +1.1 ps at SS, hold +2.1 ps at FF and
+                            +6.2 ps at SS; at 1.0667 ns -43.2 ps on 215
+                            endpoints
 ==========================  ================================================
 
-4 Not run
+4 Scan links over the slew limit
+--------------------------------
+
+Run 40's sign-off failed ``electrical`` on one scan link::
+
+    u_ingress.gen_fq[6].flit[154]$_DFF_P_/SI    0.320000    0.336567   -0.016567 (VIOLATED)
+
+Its driver, an SDFHx1 that also drives a functional load, was already
+SLVT, so the limits stage's threshold swaps had nothing left to give. On
+run 41's swapped database the flow's own extraction showed the same kind
+of net, worse: 13 scan links from SDFHx1 flops over 0.30 ns in either mode,
+the worst at 0.370 ns (``u_egress_rsp.stage_data[442]/SI``, driven by
+``fab_wd_data[90]``). Setting the kit's via resistances on the cut layers
+before extraction, as sign-off does, changed none of these figures, so the
+flow and sign-off see the same wires.
+
+The fix stage now puts a BUFx4 beside the driver of each scan link on a
+net over 0.30 ns, with ``insert_buffer -load_pins`` on the net's scan
+inputs, before its incremental route. The functional loads keep their
+wire, and mode func leaves the scan inputs untimed, so setup and hold were
+unchanged before the route (+1.1 ps and +5.8 ps at SS). A first version
+that buffered functional loads as well read -556.8 ps of setup in the same
+session, before any route. Its cause was not traced, and that version was
+dropped. After the route the new buffers' outputs read 59 to 88 ps, and the
+limits stage found two pins over 0.304 ns outside the tie net, at 0.309 ns,
+on a functional BUFx3 net under the 0.32 ns limit.
+
+5 Not run
 ---------
 
-Run 41 has not finished its fix stage, and has not reached its limits stage or sign-off. Run 40
-failed sign-off's slew check on a 97 um scan link whose driver was already
-SLVT (Runs 38 and 39 record, section 9), and the limits stage cannot mend
-such a link, so run 41 can meet the same miss.
+The views, the ECO round and both sign-offs of run 41 were running at the
+time of writing.

@@ -215,7 +215,7 @@ content of its inputs changes.
 | `make check-floorplan` | holds the placed design to the floorplan and scan targets |
 | `make early` | `signoff run --early` on the placed database |
 | `make paths` | worst path of each critical group and the tracker's extent, on the placed design |
-| `make cts`, `make route`, `make swap`, `make fix`, `make limits`, `make final` | clock tree with the scan enable tree and hold repair; routing; threshold swaps for setup and hold, delay cells for the hold misses left (incremental route) and SLVT drivers for pins near the slew limit, all on the routed database; final database and GDS of the base |
+| `make cts`, `make route`, `make swap`, `make fix`, `make limits`, `make final` | clock tree with the scan enable tree and hold repair; routing; threshold swaps for setup and hold, delay cells for the hold misses left and buffers on scan links over the slew limit (incremental route), and SLVT drivers for pins near the slew limit, all on the routed database; final database and GDS of the base |
 | `make eco` | the 937.5 MHz ECO rounds on the base's final database (`ECO_ROUNDS`, round 1 by default) |
 | `make views` | GDS, LEF, Liberty at SS and FF, netlist and SPEF of both revisions (`make base-views`, `make eco-views`) |
 | `make signoff` | every stage of both revisions, both `signoff run` configurations, and the project's own checks on both final databases (`make base-signoff`, `make eco-signoff`) |
