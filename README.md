@@ -12,7 +12,7 @@ and a timing ECO to 937.5 MHz.
 
 ![Routed layout of the release 1.0 base, run 34 (signed off)](runs/34_final.png)
 
-![Routed layout of revision 1.1's base, run 39 (not signed off)](runs/39_final.png)
+![Routed layout of revision 1.1's base, run 41 (not signed off)](runs/41_final.png)
 
 ## Targets and results
 
