@@ -117,8 +117,53 @@ dropped. After the route the new buffers' outputs read 59 to 88 ps, and the
 limits stage found two pins over 0.304 ns outside the tie net, at 0.309 ns,
 on a functional BUFx3 net under the 0.32 ns limit.
 
-5 Not run
+5 Sign-off of the base
+----------------------
+
+``make base-signoff`` on run 41's final database (commit 86f7270, signoff
+1.6d, 102 minutes, partly beside the ECO round and its views) gave SIGNOFF
+FAIL with 26 checks passed. Both failures are pending rows that the run
+made stale::
+
+    fail pending/slew/*/SS: nothing fails under the pending row alp_port:electrical:slew/*/SS: remove the row
+    fail pending/port_skew/func/*/clk: nothing fails under the pending row alp_port:clocks:port_skew/func/*/clk: remove the row
+
+Both rows were then removed. Every figure of the run is within its limit:
+
+=============================  ==============================================
+Figure                         Run 41 base, sign-off and own checks
+=============================  ==============================================
+setup at SS                    +1.1 ps, rb_rd_block[1] to cpl_pick_entry[0]
+hold at FF (SS)                +2.1 ps (+6.2 ps), both on scan links
+port skew, clk                 31.4 ps at SS, 42.9 ps at FF (bound 55.6 ps),
+                               0 of 1,270 port registers over
+worst slew                     0.3088 ns at place24113/A (limit 0.32 ns)
+static IR drop                 1.22% on VDD, 1.44% on VSS
+power                          136.6 mW on the workload
+clock report                   320.6 ps max at SS; spreads 59.8 ps at SS and
+                               70.2 ps at FF; SRAM leads 31.9 to 74.5 ps;
+                               FAIL on the flow's aims (60 ps spread at FF,
+                               70 ps lead at SS), under the 350 ps cap
+cell report                    105,088 cells, 17,382.0 um2, 56.3%, SLVT 5.2%
+floorplan check, scan shift,   passed (16 chains, 0 mismatches)
+four-state reset, headroom
+=============================  ==============================================
+
+Against run 39, the strip branch takes the latest flop from 409.0 to
+320.6 ps at SS and the port skew from 90.6 to 31.4 ps.
+
+6 ECO round
+-----------
+
+ECO round 1 swapped 912 cells to SLVT (0.87% of 105,087) and reached
++2.9 ps of setup at 1.0667 ns at SS with 0 failing endpoints in its own
+timing, with hold unchanged at +2.1 ps at FF and an SLVT share of 6.1%.
+Its views and hand-off SDCs were built. ``make eco-signoff`` was started once the base's
+sign-off had ended, and had not ended when this was written.
+
+7 Not run
 ---------
 
-The views, the ECO round and both sign-offs of run 41 were running at the
-time of writing.
+The base was not signed off again after the stale rows were removed, so
+revision 1.1 has no SIGNOFF PASS yet. The ECO revision's sign-off had not
+ended at the time of writing.

@@ -1,6 +1,7 @@
 name,figure,value
 alp_port,bench_commands_per_cycle,1
-alp_port,bench_cycles,12215
+alp_port,bench_completion_wait_cycles,11
+alp_port,bench_cycles,12232
 alp_port,bench_fab_write_bytes_per_cycle,32
 alp_port,bench_hit_latency_cycles,6
 alp_port,bench_rx_flit_bytes_per_cycle,32
@@ -10,21 +11,21 @@ alp_port,bench_same_page_latency_cycles,13
 alp_port,bench_same_page_span_cycles,16
 alp_port,bench_tracker_entries,44
 alp_port,bench_tx_flit_bytes_per_cycle,32
-alp_port,bench_tx_payload_bytes_per_cycle,30.11
-alp_port,cell_area_um2,13752.1
+alp_port,bench_tx_payload_bytes_per_cycle,30.13
+alp_port,cell_area_um2,17382
 alp_port,core_area_um2,63469.4
 alp_port,die_area_um2,65801.8
 alp_port,die_aspect,2.00119
-alp_port,excepted_endpoints,348
-alp_port,exceptions,10
-alp_port,hold_slack_ns,0.00388
+alp_port,excepted_endpoints,47944
+alp_port,exceptions,9
+alp_port,hold_slack_ns,0.002107
 alp_port,max_delays_ns,11.111
 alp_port,period_ns,1.111
-alp_port,power_mw,127.595
-alp_port,setup_slack_ns,0.007917
-alp_port,synth_cells,75553
-alp_port,timed_endpoints,82644
-alp_port,wire_length_um,1.17888e+06
+alp_port,power_mw,136.621
+alp_port,setup_slack_ns,0.001146
+alp_port,synth_cells,97783
+alp_port,timed_endpoints,121240
+alp_port,wire_length_um,1.52988e+06
 alp_port_eco,bench_commands_per_cycle,1
 alp_port_eco,bench_cycles,12215
 alp_port_eco,bench_fab_write_bytes_per_cycle,32

@@ -25,39 +25,39 @@ is not signed off. The table gives each target of the specification
 against the latest measurement. Runs 34 and 35 each built every stage of
 release 1.0 from an empty build folder with one `make signoff THREADS=7` on
 a clean clone of commit d307b38 and gave the same stage results, so one
-column serves both (runs/34_35_release.rst). Run 39 builds revision 1.1's
-layout at commit bea4775 from an empty build folder with
-`make signoff THREADS=10`, and its sign-off read the bench of commit
-6ae3100; its column gives `signoff run` on the base (the ECO's own
-sign-off was not run) and the project's own reports.
+column serves both (runs/34_35_release.rst). Run 41 builds revision 1.1's
+layout at commit b7b78ce from an empty build folder with
+`make signoff THREADS=8`, from its fix stage on at commit 86f7270, and its
+column gives `make base-signoff` at commit 86f7270 (the ECO revision's
+sign-off was running when this was written) and the project's own reports.
 Timing is on extracted parasitics at the slow corner (SS, 0.63 V, 100 C, 5%
 OCV, 32 ps uncertainty) for setup and at the fast corner for hold. SRAM
 timing rests on the kit's typical view, so those figures are estimates.
 
-| Target | Specification | 1.0 base, 900 MHz (runs 34, 35) | 1.0 ECO, 937.5 MHz (runs 34, 35) | 1.1 base, 900 MHz (run 39) | Source |
+| Target | Specification | 1.0 base, 900 MHz (runs 34, 35) | 1.0 ECO, 937.5 MHz (runs 34, 35) | 1.1 base, 900 MHz (run 41) | Source |
 |---|---|---|---|---|---|
-| Setup at SS | 1.111 ns; 1.0667 ns after the ECO | +14.5 ps after 892 SLVT swaps | +2.3 ps after 148 more SLVT swaps | +4.1 ps after 522 SLVT swaps; ECO round 1: +0.8 ps at 1.0667 ns in the round's own timing | signoff slack |
-| Hold at FF (and SS) | 8 ps uncertainty | +5.2 ps (+13.8 ps at SS) | +3.8 ps (+13.8 ps at SS) | +0.1 ps (+14.9 ps at SS) | signoff slack |
-| Clock insertion delay | at most 350 ps | 330.9 ps max, 286.6 ps mean at SS | the base's tree | **409.0 ps max**, 318.4 ps mean at SS: misses the cap | clock report |
-| Clock spread | clk flops within 60 ps (flow's aim) | 72.2 ps at SS, 73.0 ps at FF | as the base | 120.4 ps at SS, 126.1 ps at FF | clock report |
-| Port skew | sign-off's bound, 55.6 ps at 900 MHz, 53.3 ps at 937.5 MHz | 42.3 ps at SS, 46.6 ps at FF | 42.3 ps at SS, 46.6 ps at FF | **90.6 ps at SS, 92.1 ps at FF**: misses | signoff clocks |
-| SRAM lead | 30 to 70 ps ahead of the launching flops (flow's aim) | 26.6 to 73.4 ps; six of twelve outside | as the base | 23.2 to 63.9 ps; two of twelve outside | clock report |
-| SLVT share | at most 28% (base under 20%) | 5.7% | 5.9% | 4.9%; 5.8% after ECO round 1 | cell report |
-| Touched instances | at most 4% over all ECO rounds |  | 148 of 82,138 cells (0.18%), all threshold swaps | ECO round 1: 857 of 103,914 cells (0.82%), all threshold swaps; sign-off's equivalence and frozen checks pass, the rest of its sign-off not run | signoff frozen and goals |
-| Outline | 2:1 rectangle at 52% utilization; die 65,450 to 66,000 um2, aspect 1.99 to 2.01 | die 181.332 x 362.880 um, 65,802 um2, aspect 2.0012; 50.6% | the same | the same die; 56.0% | floorplan check and cell report |
+| Setup at SS | 1.111 ns; 1.0667 ns after the ECO | +14.5 ps after 892 SLVT swaps | +2.3 ps after 148 more SLVT swaps | +1.1 ps after 919 SLVT swaps (916 in the swap stage, 3 in the limits stage); ECO round 1: +2.9 ps at 1.0667 ns in the round's own timing | signoff slack |
+| Hold at FF (and SS) | 8 ps uncertainty | +5.2 ps (+13.8 ps at SS) | +3.8 ps (+13.8 ps at SS) | +2.1 ps (+6.2 ps at SS) | signoff slack |
+| Clock insertion delay | at most 350 ps | 330.9 ps max, 286.6 ps mean at SS | the base's tree | 320.6 ps max, 288.8 ps mean at SS | clock report |
+| Clock spread | clk flops within 60 ps (flow's aim) | 72.2 ps at SS, 73.0 ps at FF | as the base | 59.8 ps at SS, **70.2 ps at FF**: misses the aim at FF | clock report |
+| Port skew | sign-off's bound, 55.6 ps at 900 MHz, 53.3 ps at 937.5 MHz | 42.3 ps at SS, 46.6 ps at FF | 42.3 ps at SS, 46.6 ps at FF | 31.4 ps at SS, 42.9 ps at FF | signoff clocks |
+| SRAM lead | 30 to 70 ps ahead of the launching flops (flow's aim) | 26.6 to 73.4 ps; six of twelve outside | as the base | 31.9 to 74.5 ps; one of twelve outside (74.5 ps at SS) | clock report |
+| SLVT share | at most 28% (base under 20%) | 5.7% | 5.9% | 5.2%; 6.1% after ECO round 1 | cell report |
+| Touched instances | at most 4% over all ECO rounds |  | 148 of 82,138 cells (0.18%), all threshold swaps | ECO round 1: 912 of 105,087 cells (0.87%), all threshold swaps; its sign-off was running at the time of writing | signoff frozen and goals |
+| Outline | 2:1 rectangle at 52% utilization; die 65,450 to 66,000 um2, aspect 1.99 to 2.01 | die 181.332 x 362.880 um, 65,802 um2, aspect 2.0012; 50.6% | the same | the same die; 56.3% | floorplan check and cell report |
 | Routing | no overflow before detailed routing, no marker after | 0 overflow; 0 markers | no wire moved | 0 overflow; 0 markers | route and fix stages |
-| Electrical | sign-off's slew, load and port buffer rules | met | met | met | signoff electrical |
+| Electrical | sign-off's slew, load and port buffer rules | met | met | met; worst slew 0.3088 ns | signoff electrical |
 | Commands a cycle | at least 1.0 | 1.000 | the same function | 1.000 | signoff goals |
-| Completion wait, workload | at most 16 cycles from the last fabric beat to the header (specification, section 11.3) | not measured |  | 11 cycles in the workload run; at most 15 in 400 windows of `make bench-rate` (commit df5108a) | signoff bench, `make bench-rate` |
+| Completion wait, workload | at most 16 cycles from the last fabric beat to the header (specification, section 11.3) | not measured |  | 11 cycles in the workload run; at most 15 in 400 windows of `make bench-rate` (commit 79e170c) | signoff bench, `make bench-rate` |
 | Flit bytes a cycle, rx and tx | at least 32.0 | 32.00 and 32.00 |  | 32.00 and 32.00 | signoff goals |
 | Write bytes a cycle on fab_wd | at least 32.0 | 32.00 |  | 32.00 | signoff goals |
 | Hit latency | at most 7 cycles | 6 |  | 6 | signoff goals |
 | Egress flit in every cycle with credits and work | Port Interface, section 3.3 | misses the backlog case on 11 of seeds 1 to 16 and the bank conflict case on all |  | passes the backlog, bank conflict and egress gap cases and runs of 30 to 44 beats for one bank (30 to 64 with 64 entries), with a monitor in every run, and a run of short reads on each bank against stocked credits (its exemption for the closed bank bounded from the pins) | signoff bench, `make bench-64` |
-| Mutants | 85% of 30, 70% of 20 in control | 96.7% and 95% |  | 93.3% (28 of 30) and 85% (17 of 20) at commits 6ae3100 (run 39's sign-off), 31b4071 and 8615b6f | signoff mutants |
-| Coverage | 90% of lines and branches | 100% of lines, 99.8% of branches |  | 100% of lines, 99.8% of branches | signoff coverage |
-| Static IR drop | 3% per rail | 1.21% on VDD, 1.29% on VSS | 1.23% on VDD, 1.34% on VSS | 1.31% on VDD, 1.54% on VSS | signoff ir |
-| Power |  | 127.6 mW on the workload at 900 MHz | 130.6 mW at 937.5 MHz | 138.5 mW on the workload at 900 MHz | signoff power |
-| Sign-off | SIGNOFF PASS | PASS: 28 passed, 6 not applicable | PASS: 29 passed, 5 not applicable | FAIL: 27 passed, clocks failed (port skew), 6 not applicable | `make signoff` |
+| Mutants | 85% of 30, 70% of 20 in control | 96.7% and 95% |  | 93.3% (28 of 30) and 85% (17 of 20) at commit 86f7270 (run 41's sign-off) | signoff mutants |
+| Coverage | 90% of lines and branches | 100% of lines, 99.8% of branches |  | 100% of lines, 99.8% of branches at commit 86f7270 (run 41's sign-off) | signoff coverage |
+| Static IR drop | 3% per rail | 1.21% on VDD, 1.29% on VSS | 1.23% on VDD, 1.34% on VSS | 1.22% on VDD, 1.44% on VSS | signoff ir |
+| Power |  | 127.6 mW on the workload at 900 MHz | 130.6 mW at 937.5 MHz | 136.6 mW on the workload at 900 MHz | signoff power |
+| Sign-off | SIGNOFF PASS | PASS: 28 passed, 6 not applicable | PASS: 29 passed, 5 not applicable | FAIL: 26 passed, clocks and electrical failed only on the two pending rows that the run made stale (since removed), 6 not applicable | `make signoff` |
 
 The SRAMs' power rests on the specification's figures and is an estimate.
 A stream of 128-byte writes carries at most 28.4 bytes of write data a
@@ -135,26 +135,32 @@ all pass with waits of at most 15 cycles. Run 41 lays out revision 1.1
 with this mend from an empty build folder (commit b7b78ce,
 `make signoff THREADS=8`); runs 39 and 40 hold the earlier RTL. Run 41
 reached global routing with 0 overflow, +0.2 ps of setup at SS and +5.1 ps
-of hold at FF, routed to 0 markers, its swap stage ended at +1.1 ps of setup at SS and
-+2.4 ps of hold at FF, and it was in its fix stage when this was written
-(runs/41_egress_pick.rst).
+of hold at FF, routed to 0 markers, and its swap stage ended at +1.1 ps of setup at SS
+and +2.4 ps of hold at FF. Its scan links over the slew limit had the same
+cause as run 40's: an SDFHx1 driving a long link, up to 0.370 ns. The fix
+stage now puts a buffer beside the driver of each such link before its
+incremental route (commit 86f7270); it buffered 13 and routed to 0
+markers, and the worst slew at sign-off is 0.3088 ns. The base's sign-off
+passed 26 checks, among them slack, electrical's slew and the port skew
+(31.4 ps at SS, 42.9 ps at FF), and failed only on the two pending rows
+for the port skew and the slew, which its passes made stale and which are
+now removed. The clock report reads 320.6 ps at the latest flop at SS,
+under the cap, and misses only the flow's aims for the spread at FF
+(70.2 ps) and one SRAM lead (74.5 ps). ECO round 1 swapped 912 cells to
+SLVT (0.87%) and reached +2.9 ps at 1.0667 ns in its own timing; its
+sign-off was running when this was written (runs/41_egress_pick.rst).
 
 Release 1.1 is therefore not made.
 
 Open:
 
-- Revision 1.1's base misses the port skew bound (sign-off `clocks`) and
-  the 350 ps insertion cap (clock report) on run 39; both rows stand in
-  `signoff/pending`. The strip branch that is to mend them (commit
-  adc5d43) meets the cap in run 40's clock report (328.1 ps), but no
-  sign-off has judged its port skew yet, and six SRAM leads fall outside
-  30 to 70 ps.
-- Run 40 failed sign-off's slew limit on a 97 um scan link with an SLVT
-  driver, which the limits stage cannot mend (row in `signoff/pending`).
-- Run 41, the layout of the present RTL, is not signed off, and neither
-  revision 1.1 nor its ECO has a sign-off.
-- The ECO round on run 39 has no full sign-off; revision 1.1's hand-off
-  views of run 39 are built but rest on a base that fails sign-off.
+- Revision 1.1 has no SIGNOFF PASS. Run 41's base passed every check
+  but failed on two stale pending rows, which are removed; a sign-off run
+  after their removal has not been made. The ECO revision's sign-off of
+  run 41 had not ended when this was written.
+- The clock report of run 41 misses the flow's aims (not the
+  specification's cap): a spread of 70.2 ps at FF against 60, and
+  u_wbuf.gen_bank[0]'s SRAM lead of 74.5 ps at SS against 70.
 - The clock report fails on the flow's own aims on release 1.0: 330.9 ps
   at SS against the 330 ps it aims at, spreads of 72.2 and 73.0 ps against
   60, and six SRAM leads outside 30 to 70 ps (runs 34 and 35).
@@ -237,14 +243,12 @@ an unconstrained endpoint, a constraint that matches nothing, an illegal
 macro or an unconnected supply), `signoff run --early` on the placed
 database, and the floorplan check with its two deliberately bad cases. It
 ends with a line of passed and failed steps. `.ci/run` installs what is
-missing and calls it. On a clean clone of commit 79e170c, with an empty
-HOME and four threads, beside run 41's detailed route and swap stage,
-`.ci/run` passed in 55 minutes, over the aim of 20 minutes (43 minutes at
-commit adc5d43 beside run 40's detailed route, 14 minutes 29 seconds at
-commit 5dca600 beside one flow run). Later commits change only documents,
-records, `signoff/pending` and the testbench, whose three copies of one
-wait became one task (sign-off's bench and `make bench-64` pass on it;
-mutants and coverage were not run again).
+missing and calls it. On a clean clone of commit 86f7270, with an empty
+HOME and four threads, beside run 41's fix stage, `.ci/run` passed in 52
+minutes, over the aim of 20 minutes (55 minutes at commit 79e170c beside
+run 41's detailed route, 14 minutes 29 seconds at commit 5dca600 beside
+one flow run). Later commits change only documents, records, the layout
+picture and `signoff/pending`.
 
 Required tools: `signoff` (the project's sign-off; only SIGNOFF PASS is
 signed off), Yosys with read_slang, OpenROAD, Verilator 5, Icarus Verilog,
@@ -256,7 +260,9 @@ run-time copies go under `build/`.
 views of both revisions, then runs `signoff run` in full on the base into
 `build/so_full` and on the ECO (`signoff/alp_port_eco.toml`) into
 `build/so_eco`, one after the other, each with `--record`, so that the run
-writes its figures to `runs/signoff.csv`. After each it runs the project's
+writes its figures to `runs/signoff.csv`. Its `alp_port` rows come from
+run 41's base sign-off at commit 86f7270 (`make base-signoff` with
+`--record`), and its `alp_port_eco` rows still from release 1.0. After each it runs the project's
 own checks on that final database: the scan shift simulation, the
 four-state reset simulation (on the RTL and the base netlist), the clock
 report (the ECO's against the 350 ps cap, since its tree is the base's),
