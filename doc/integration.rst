@@ -227,8 +227,11 @@ The same rule applies at the ``apb_pclk`` pin with that clock's mean
 insertion delay, which the header of the hand-off SDC of mode ``shift`` gives
 for each revision. If the two clocks run in phase, one window with the larger
 setup and the larger hold figure of the two clocks serves both. Release 1.0 was
-signed off with ``scan_en`` held at 1 in mode ``shift``, so this window is
-not yet checked on a routed database of either revision.
+signed off with ``scan_en`` held at 1 in mode ``shift``, so the window is not
+checked on its database. Revision 1.1 times ``scan_en`` in mode ``shift``,
+and its base sign-off of run 41 met setup and hold there. With that run's
+mean insertion delays (288.8 ps at SS, 195.4 ps at FF) the window at the
+``clk`` pin is 5.80 ns of setup and 0.29 ns of hold.
 
 7. Traffic
 ==========
