@@ -158,12 +158,14 @@ Against run 39, the strip branch takes the latest flop from 409.0 to
 ECO round 1 swapped 912 cells to SLVT (0.87% of 105,087) and reached
 +2.9 ps of setup at 1.0667 ns at SS with 0 failing endpoints in its own
 timing, with hold unchanged at +2.1 ps at FF and an SLVT share of 6.1%.
-Its views and hand-off SDCs were built. ``make eco-signoff`` was started once the base's
-sign-off had ended, and had not ended when this was written.
+Its views and hand-off SDCs were built. ``make eco-signoff`` was started
+once the base's sign-off had ended, and was stopped unfinished with the
+session after over an hour. By then 21 checks passed (among them slack 36 of 36 at 1.0667 ns, electrical, frozen, equivalence, gatesim, drc and lvs) and none failed before the stop; macros, ir, clocks, sdc, exceptions, constrained, routing and goals had not reported.
 
 7 Not run
 ---------
 
 The base was not signed off again after the stale rows were removed, so
-revision 1.1 has no SIGNOFF PASS yet. The ECO revision's sign-off had not
-ended at the time of writing.
+revision 1.1 has no SIGNOFF PASS yet. The ECO revision's sign-off did not
+finish, and its clock report, macro places, cell report and scan shift
+were not run.

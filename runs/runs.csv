@@ -49,5 +49,5 @@ fill_eco_4,c35a50c,fill ECO at 62% bin fill (global route stopped in overflow pa
 39_port_defects,bea4775,final (routed; revision 1.1; SIGNOFF FAIL on clocks: port skew 90.6 ps; clock report 409.0 ps max at SS),4.1,0.0,0.1,0,0,17188.9,103914
 39_eco_round1,bea4775,eco round 1 at 1.0667 ns (857 SLVT swaps; flow timing; full sign-off not run),0.8,0.0,3.2,0,0,,103914
 40_strip_branch,adc5d43,final (routed; 0 markers; sign-off stopped after 21 passed groups: electrical failed on a 97 um scan link at 0.3366 ns; clocks not reached),1.7,0.0,5.1,0,0,,
-41_egress_pick,86f7270,final (routed; revision 1.1; sign-off 26 passed and failed only on two pending rows that its passes made stale; clock report 320.6 ps max at SS; ECO sign-off running),1.1,0.0,2.1,0,0,17382.0,105088
-41_eco_round1,86f7270,eco round 1 at 1.0667 ns (912 SLVT swaps; flow timing; sign-off running at the time of writing),2.9,0.0,2.1,0,0,,105087
+41_egress_pick,86f7270,final (routed; revision 1.1; sign-off 26 passed and failed only on two pending rows that its passes made stale; clock report 320.6 ps max at SS),1.1,0.0,2.1,0,0,17382.0,105088
+41_eco_round1,86f7270,eco round 1 at 1.0667 ns (912 SLVT swaps; flow timing; sign-off stopped unfinished with 21 checks passed and none failed),2.9,0.0,2.1,0,0,,105087

@@ -28,8 +28,9 @@ a clean clone of commit d307b38 and gave the same stage results, so one
 column serves both (runs/34_35_release.rst). Run 41 builds revision 1.1's
 layout at commit b7b78ce from an empty build folder with
 `make signoff THREADS=8`, from its fix stage on at commit 86f7270, and its
-column gives `make base-signoff` at commit 86f7270 (the ECO revision's
-sign-off was running when this was written) and the project's own reports.
+column gives `make base-signoff` at commit 86f7270 and the project's own
+reports. The ECO revision's sign-off of run 41 was stopped unfinished (see
+the status below).
 Timing is on extracted parasitics at the slow corner (SS, 0.63 V, 100 C, 5%
 OCV, 32 ps uncertainty) for setup and at the fast corner for hold. SRAM
 timing rests on the kit's typical view, so those figures are estimates.
@@ -43,7 +44,7 @@ timing rests on the kit's typical view, so those figures are estimates.
 | Port skew | sign-off's bound, 55.6 ps at 900 MHz, 53.3 ps at 937.5 MHz | 42.3 ps at SS, 46.6 ps at FF | 42.3 ps at SS, 46.6 ps at FF | 31.4 ps at SS, 42.9 ps at FF | signoff clocks |
 | SRAM lead | 30 to 70 ps ahead of the launching flops (flow's aim) | 26.6 to 73.4 ps; six of twelve outside | as the base | 31.9 to 74.5 ps; one of twelve outside (74.5 ps at SS) | clock report |
 | SLVT share | at most 28% (base under 20%) | 5.7% | 5.9% | 5.2%; 6.1% after ECO round 1 | cell report |
-| Touched instances | at most 4% over all ECO rounds |  | 148 of 82,138 cells (0.18%), all threshold swaps | ECO round 1: 912 of 105,087 cells (0.87%), all threshold swaps; its sign-off was running at the time of writing | signoff frozen and goals |
+| Touched instances | at most 4% over all ECO rounds |  | 148 of 82,138 cells (0.18%), all threshold swaps | ECO round 1: 912 of 105,087 cells (0.87%), all threshold swaps; sign-off's frozen check passed | signoff frozen and goals |
 | Outline | 2:1 rectangle at 52% utilization; die 65,450 to 66,000 um2, aspect 1.99 to 2.01 | die 181.332 x 362.880 um, 65,802 um2, aspect 2.0012; 50.6% | the same | the same die; 56.3% | floorplan check and cell report |
 | Routing | no overflow before detailed routing, no marker after | 0 overflow; 0 markers | no wire moved | 0 overflow; 0 markers | route and fix stages |
 | Electrical | sign-off's slew, load and port buffer rules | met | met | met; worst slew 0.3088 ns | signoff electrical |
@@ -147,8 +148,8 @@ for the port skew and the slew, which its passes made stale and which are
 now removed. The clock report reads 320.6 ps at the latest flop at SS,
 under the cap, and misses only the flow's aims for the spread at FF
 (70.2 ps) and one SRAM lead (74.5 ps). ECO round 1 swapped 912 cells to
-SLVT (0.87%) and reached +2.9 ps at 1.0667 ns in its own timing; its
-sign-off was running when this was written (runs/41_egress_pick.rst).
+SLVT (0.87%) and reached +2.9 ps at 1.0667 ns in its own timing. Its
+sign-off (`make eco-signoff`) was stopped with the session after 21 checks passed (among them slack 36 of 36 at 1.0667 ns, electrical, frozen, equivalence, gatesim, drc and lvs) and none failed before the stop; macros, ir, clocks, sdc, exceptions, constrained, routing and goals had not reported (runs/41_egress_pick.rst).
 
 Release 1.1 is therefore not made.
 
@@ -157,7 +158,7 @@ Open:
 - Revision 1.1 has no SIGNOFF PASS. Run 41's base passed every check
   but failed on two stale pending rows, which are removed; a sign-off run
   after their removal has not been made. The ECO revision's sign-off of
-  run 41 had not ended when this was written.
+  run 41 was stopped unfinished, with 21 checks passed and none failed.
 - The clock report of run 41 misses the flow's aims (not the
   specification's cap): a spread of 70.2 ps at FF against 60, and
   u_wbuf.gen_bank[0]'s SRAM lead of 74.5 ps at SS against 70.
