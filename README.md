@@ -155,7 +155,7 @@ Release 1.1 is therefore not made.
 
 Open:
 
-- Revision 1.1 has no SIGNOFF PASS. Run 41's base passed every check
+- Revision 1.1 has no SIGNOFF PASS. Run 41's base passed every sign-off check
   but failed on two stale pending rows, which are removed; a sign-off run
   after their removal has not been made. The ECO revision's sign-off of
   run 41 was stopped unfinished, with 21 checks passed and none failed.
