@@ -113,9 +113,11 @@ wire, and mode func leaves the scan inputs untimed, so setup and hold were
 unchanged before the route (+1.1 ps and +5.8 ps at SS). A first version
 that buffered functional loads as well read -556.8 ps of setup in the same
 session, before any route. Its cause was not traced, and that version was
-dropped. After the route the new buffers' outputs read 59 to 88 ps, and the
-limits stage found two pins over 0.304 ns outside the tie net, at 0.309 ns,
-on a functional BUFx3 net under the 0.32 ns limit.
+dropped. After the route the new buffers' outputs read 59 to 88 ps. The
+limits stage prints only its counts, so a separate session on the fixed
+database with the limits stage's swaps listed the pins left over 0.304 ns:
+outside the tie net, two at 0.309 ns, on a functional BUFx3 net under the
+0.32 ns limit.
 
 5 Sign-off of the base
 ----------------------
@@ -160,7 +162,10 @@ ECO round 1 swapped 912 cells to SLVT (0.87% of 105,087) and reached
 timing, with hold unchanged at +2.1 ps at FF and an SLVT share of 6.1%.
 Its views and hand-off SDCs were built. ``make eco-signoff`` was started
 once the base's sign-off had ended, and was stopped unfinished with the
-session after over an hour. By then 21 checks passed (among them slack 36 of 36 at 1.0667 ns, electrical, frozen, equivalence, gatesim, drc and lvs) and none failed before the stop; macros, ir, clocks, sdc, exceptions, constrained, routing and goals had not reported.
+session after over an hour. By then 21 checks passed (among them slack
+36 of 36 at 1.0667 ns, electrical, frozen, equivalence, gatesim, drc and
+lvs) and none failed; macros, ir, clocks, sdc, exceptions, constrained,
+routing and goals had not reported.
 
 7 Not run
 ---------

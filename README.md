@@ -149,7 +149,11 @@ now removed. The clock report reads 320.6 ps at the latest flop at SS,
 under the cap, and misses only the flow's aims for the spread at FF
 (70.2 ps) and one SRAM lead (74.5 ps). ECO round 1 swapped 912 cells to
 SLVT (0.87%) and reached +2.9 ps at 1.0667 ns in its own timing. Its
-sign-off (`make eco-signoff`) was stopped with the session after 21 checks passed (among them slack 36 of 36 at 1.0667 ns, electrical, frozen, equivalence, gatesim, drc and lvs) and none failed before the stop; macros, ir, clocks, sdc, exceptions, constrained, routing and goals had not reported (runs/41_egress_pick.rst).
+sign-off (`make eco-signoff`) was stopped with the session after 21
+checks passed (among them slack 36 of 36 at 1.0667 ns, electrical, frozen,
+equivalence, gatesim, drc and lvs) and none failed; macros, ir, clocks,
+sdc, exceptions, constrained, routing and goals had not reported
+(runs/41_egress_pick.rst).
 
 Release 1.1 is therefore not made.
 
@@ -248,8 +252,8 @@ missing and calls it. On a clean clone of commit 86f7270, with an empty
 HOME and four threads, beside run 41's fix stage, `.ci/run` passed in 52
 minutes, over the aim of 20 minutes (55 minutes at commit 79e170c beside
 run 41's detailed route, 14 minutes 29 seconds at commit 5dca600 beside
-one flow run). Later commits change only documents, records, the layout
-picture and `signoff/pending`.
+one flow run). Later commits change only documents, records (among them
+`runs/signoff.csv`), the layout picture and `signoff/pending`.
 
 Required tools: `signoff` (the project's sign-off; only SIGNOFF PASS is
 signed off), Yosys with read_slang, OpenROAD, Verilator 5, Icarus Verilog,
