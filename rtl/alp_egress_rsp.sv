@@ -423,13 +423,14 @@ module alp_egress_rsp
   // ---------------------------------------------------------------------------
   // Completion pick
   // ---------------------------------------------------------------------------
-  // The lowest and the highest done entry are registered before the
-  // tracker's completion table is read with them. Up to two completions are
-  // packed in a cycle, so a backlog left by reads that became pickable late
-  // drains while completions keep arriving at one a cycle, and an entry
-  // between the two ends is reached once the backlog has drained. The
-  // entries being picked in this cycle are still in ent_done, so they are
-  // masked out of the next choice.
+  // Done entries are taken in round-robin order from a pointer that moves
+  // past each first pick. The first done entry at or after the pointer and
+  // the last one before it (both wrapping) are registered before the
+  // tracker's completion table is read with them, and up to two are packed
+  // in a cycle. Every first pick moves the pointer nearer to each waiting
+  // entry, so an entry is taken within TRACKER_ENTRIES picks however fast
+  // other entries complete. The entries being picked in this cycle are
+  // still in ent_done, so they are masked out of the next choice.
   //
   // A read is picked only while no beat of it waits in the read buffer's
   // hold queue, so that the buffer never refuses a read of the egress. Its
@@ -438,6 +439,11 @@ module alp_egress_rsp
   logic [N-1:0]       pick_taken;
   logic [N-1:0]       fill_held;
   logic [N-1:0]       done_left;
+  logic [N-1:0]       pick_from;
+  logic [N-1:0]       pick_from_next;
+  logic [N-1:0]       pick_after;
+  logic [N-1:0]       done_ahead;
+  logic [N-1:0]       done_behind;
   logic [ENTRY_W-1:0] pick_entry;
   logic [ENTRY_W-1:0] pick_high_entry;
   logic               pick_two;
@@ -469,9 +475,29 @@ module alp_egress_rsp
     end
   end
 
+  // round-robin pointer, as the entries at and after it
+  always_comb begin
+    for (int e = 0; e < N; e++) begin
+      pick_after[e] = ENTRY_W'(e) > pick_entry;
+    end
+  end
+
+  assign pick_from_next = cpl_pick ? pick_after : pick_from;
+
   always_ff @(posedge clk) begin
-    pick_entry      <= lowest_entry(done_left);
-    pick_high_entry <= highest_entry(done_left);
+    if (!rst_n) begin
+      pick_from <= '1;
+    end else begin
+      pick_from <= pick_from_next;
+    end
+  end
+
+  assign done_ahead  = done_left & pick_from_next;
+  assign done_behind = done_left & ~pick_from_next;
+
+  always_ff @(posedge clk) begin
+    pick_entry      <= done_ahead != '0 ? lowest_entry(done_ahead) : lowest_entry(done_left);
+    pick_high_entry <= done_behind != '0 ? highest_entry(done_behind) : highest_entry(done_left);
   end
 
   assign pick_two = pick_high_entry != pick_entry;
@@ -484,8 +510,8 @@ module alp_egress_rsp
   assign pick_slot      = open_close ? 2'd0 : open_count[1:0];
   assign pick_data      = cpl_opcode == CMD_READ && (cpl_status == ST_OK || cpl_status == ST_FABRIC);
 
-  // The highest entry takes the next slot of the same header. It is left
-  // for a later cycle when the open header holds three, so that it too is
+  // The second pick takes the next slot of the same header. It is left for
+  // a later cycle when the open header holds three, so that it too is
   // decided from registers alone.
   assign cpl_pick_high  = cpl_pick && pick_two && open_count != 3'd3;
   assign cpl_high_entry = pick_high_entry;
