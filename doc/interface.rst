@@ -205,6 +205,17 @@ writes its oldest fill in every cycle in which the link does not read that
 fill's bank, and the egress holds at most six read beats that it has not
 yet sent.
 
+Completions are packed in round-robin order of their tracker entries
+(Specification, section 3.9). Once a completion is ready to be packed, at
+most 2 x (``TRACKER_ENTRIES`` - 1) others are packed before it, and at most
+16 slots are already queued. Each of these takes at most five flits. While
+the port holds an egress credit in every cycle and rule 2 below closes no
+bank, a completion's header is therefore on ``lnk_tx`` by edge
+T + 12 x ``TRACKER_ENTRIES`` + 100 (628 with 44 entries, 868 with 64),
+whatever the mix of commands and the order of fabric responses. The bound
+adds to those 10 x ``TRACKER_ENTRIES`` + 70 flits a margin for the wait
+before a read with a beat in the hold queue is ready.
+
 Two rules leave cycles without a flit while completions wait.
 
 1. Completions are packed into headers at up to two a cycle, four to a

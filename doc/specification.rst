@@ -459,18 +459,22 @@ read and an acknowledge to an ISSUED write whose request ``fab_req`` has
 accepted (section 3.5), and a walk reply (tag bit 6) goes to the walker
 interface. Any other beat is dropped and recorded in ``ERR_STATUS``.
 
-Completions are packed into response headers of up to four slots, taking in
-each cycle the lowest and the highest DONE entry whose write data has all
-arrived and whose read data is all in the banks of the read buffer. The
-highest takes the slot after the lowest, and is left for a later cycle when
-the open header already holds three. A read is not picked while a beat of it
-waits in the hold queue (``line_held``) or joins the queue in that cycle
-(``wr_hold``), so the read buffer never refuses a read of the egress. Such a
-read becomes pickable some cycles after its last beat, together with later
-completions, and the second pick lets the backlog drain while completions
-keep arriving at one a cycle. An entry between the two ends is picked once
-the backlog has drained, so no entry waits without bound behind lower ones. A
-header is sent when it holds four slots or when no further entry is waiting,
+Completions are packed into response headers of up to four slots. A DONE
+entry is ready once its write data has all arrived and its read data is all
+in the banks of the read buffer. Ready entries are taken in round-robin order
+from a pointer that moves to the entry after each first pick. Each cycle
+takes the first ready entry at or after the pointer and the last one before
+it, both counted with wrap-around. The second takes the slot after the
+first, and is left for a later cycle when the open header already holds
+three. A read is not ready while a beat of it waits in the hold queue
+(``line_held``) or joins the queue in that cycle (``wr_hold``), so the read
+buffer never refuses a read of the egress. Such a read becomes ready some
+cycles after its last beat, together with later completions, and the second
+pick lets that backlog drain while completions keep arriving at one a cycle.
+Every first pick brings the pointer nearer to each ready entry, so an entry
+is taken within ``TRACKER_ENTRIES`` cycles with a pick, however fast other
+entries complete. The bound at the ports is given in section 3.3 of the
+Porthmadog-ALP Port Interface. A header is sent when it holds four slots or when no further entry is waiting,
 and a header with read data only in the cycle in which its first data beat
 is read, so that its data flits follow it without a gap. The data flits of
 its read slots with status 0 or 2 follow from the read buffer through a
@@ -1167,6 +1171,10 @@ Figure                                Bound     Window
 
 The bench also prints the payload bytes a cycle on both links. The windows
 hold at every tracker size from 32 to 64.
+
+The read window is also run for 6,000 cycles after 1,500 cycles of warm-up,
+with 44 and with 64 tracker entries. Every completion's header must be on
+``lnk_tx`` within the bound of the Port Interface, section 3.3.
 
 The command window is also run after 1,000 cycles of warm-up on 200 random
 streams to eight 4 KB pages and 200 to a single page, with 63 egress credits
