@@ -144,55 +144,71 @@ module alp_egress_rsp
     endcase
   endfunction
 
-  // Lowest set bit of the entries, as a tree of four-way picks. The mask is
-  // padded with zeros to whole groups of 16.
-  function automatic logic [ENTRY_W-1:0] lowest_entry(input logic [N-1:0] mask);
-    logic [16*GROUPS-1:0] bits;
-    logic [4*GROUPS-1:0]  quad_any;
-    logic [1:0]           quad_low  [4*GROUPS];
-    logic [3:0]           group_any;
-    logic [3:0]           group_low [4];
-    logic [1:0]           top;
-    bits      = (16*GROUPS)'(mask);
-    group_any = 4'b0000;
-    group_low = '{default: 4'd0};
-    for (int q = 0; q < 4 * GROUPS; q++) begin
+  // Lowest set bit of a group of 16, as two levels of four-way picks, with
+  // a flag for any bit set
+  function automatic logic [4:0] group_lowest(input logic [15:0] bits);
+    logic [3:0] quad_any;
+    logic [1:0] quad_low [4];
+    logic [1:0] quad;
+    for (int q = 0; q < 4; q++) begin
       quad_any[q] = |bits[4*q +: 4];
       quad_low[q] = first_slot(bits[4*q +: 4]);
     end
-    for (int g = 0; g < GROUPS; g++) begin
-      logic [1:0] quad;
-      group_any[g] = |quad_any[4*g +: 4];
-      quad         = first_slot(quad_any[4*g +: 4]);
-      group_low[g] = {quad, quad_low[4*g + int'(quad)]};
-    end
-    top          = first_slot(group_any);
-    lowest_entry = {top, group_low[top]};
+    quad         = first_slot(quad_any);
+    group_lowest = {quad_any != 4'b0000, quad, quad_low[quad]};
   endfunction
 
-  // highest set bit, the same tree with the order reversed
-  function automatic logic [ENTRY_W-1:0] highest_entry(input logic [N-1:0] mask);
-    logic [16*GROUPS-1:0] bits;
-    logic [4*GROUPS-1:0]  quad_any;
-    logic [1:0]           quad_high  [4*GROUPS];
-    logic [3:0]           group_any;
-    logic [3:0]           group_high [4];
-    logic [1:0]           top;
-    bits       = (16*GROUPS)'(mask);
-    group_any  = 4'b0000;
-    group_high = '{default: 4'd0};
-    for (int q = 0; q < 4 * GROUPS; q++) begin
+  // highest set bit of a group of 16
+  function automatic logic [4:0] group_highest(input logic [15:0] bits);
+    logic [3:0] quad_any;
+    logic [1:0] quad_high [4];
+    logic [1:0] quad;
+    for (int q = 0; q < 4; q++) begin
       quad_any[q]  = |bits[4*q +: 4];
       quad_high[q] = last_slot(bits[4*q +: 4]);
     end
+    quad          = last_slot(quad_any);
+    group_highest = {quad_any != 4'b0000, quad, quad_high[quad]};
+  endfunction
+
+  // Lowest set bit of the first mask, or of the second when the first is
+  // empty. The groups of both masks meet in one last pick, so the choice
+  // between the masks costs no extra level after the group trees.
+  function automatic logic [ENTRY_W-1:0] lowest_entry(input logic [N-1:0] first, input logic [N-1:0] second);
+    logic [16*GROUPS-1:0] first_bits;
+    logic [16*GROUPS-1:0] second_bits;
+    logic [4:0]           group [2*GROUPS];
+    first_bits  = (16*GROUPS)'(first);
+    second_bits = (16*GROUPS)'(second);
     for (int g = 0; g < GROUPS; g++) begin
-      logic [1:0] quad;
-      group_any[g]  = |quad_any[4*g +: 4];
-      quad          = last_slot(quad_any[4*g +: 4]);
-      group_high[g] = {quad, quad_high[4*g + int'(quad)]};
+      group[g]          = group_lowest(first_bits[16*g +: 16]);
+      group[GROUPS + g] = group_lowest(second_bits[16*g +: 16]);
     end
-    top           = last_slot(group_any);
-    highest_entry = {top, group_high[top]};
+    lowest_entry = '0;
+    for (int g = 2 * GROUPS - 1; g >= 0; g--) begin
+      if (group[g][4]) begin
+        lowest_entry = {2'(g % GROUPS), group[g][3:0]};
+      end
+    end
+  endfunction
+
+  // highest set bit of the first mask, or of the second when it is empty
+  function automatic logic [ENTRY_W-1:0] highest_entry(input logic [N-1:0] first, input logic [N-1:0] second);
+    logic [16*GROUPS-1:0] first_bits;
+    logic [16*GROUPS-1:0] second_bits;
+    logic [4:0]           group [2*GROUPS];
+    first_bits  = (16*GROUPS)'(first);
+    second_bits = (16*GROUPS)'(second);
+    for (int g = 0; g < GROUPS; g++) begin
+      group[GROUPS + g] = group_highest(first_bits[16*g +: 16]);
+      group[g]          = group_highest(second_bits[16*g +: 16]);
+    end
+    highest_entry = '0;
+    for (int g = 0; g < 2 * GROUPS; g++) begin
+      if (group[g][4]) begin
+        highest_entry = {2'(g % GROUPS), group[g][3:0]};
+      end
+    end
   endfunction
 
   // oldest set bit of 8 counted from a start slot
@@ -436,14 +452,15 @@ module alp_egress_rsp
   // hold queue, so that the buffer never refuses a read of the egress. Its
   // last beat is still in the fill register when the entry is first done,
   // so the entry is also left out while that fill is joining the queue.
+  // That decision (rb_wr_hold) comes late from the read buffer, so both
+  // choices are made and it only selects between them.
   logic [N-1:0]       pick_taken;
-  logic [N-1:0]       fill_held;
-  logic [N-1:0]       done_left;
+  logic [N-1:0]       fill_entry;
+  logic [N-1:0]       done_written;
+  logic [N-1:0]       done_held;
   logic [N-1:0]       pick_from;
   logic [N-1:0]       pick_from_next;
   logic [N-1:0]       pick_after;
-  logic [N-1:0]       done_ahead;
-  logic [N-1:0]       done_behind;
   logic [ENTRY_W-1:0] pick_entry;
   logic [ENTRY_W-1:0] pick_high_entry;
   logic               pick_two;
@@ -461,17 +478,19 @@ module alp_egress_rsp
 
   always_comb begin
     for (int e = 0; e < N; e++) begin
-      fill_held[e] = rb_wr_hold && fill_line == ENTRY_W'(e);
+      fill_entry[e] = fill_line == ENTRY_W'(e);
     end
   end
 
-  assign done_left = ent_done[N-1:0] & ~pick_taken & ~fill_held & ~rb_line_held[N-1:0];
+  // done entries with the fill written to its bank, and with it held
+  assign done_written = ent_done[N-1:0] & ~pick_taken & ~rb_line_held[N-1:0];
+  assign done_held    = done_written & ~fill_entry;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       pick_valid <= 1'b0;
     end else begin
-      pick_valid <= done_left != '0;
+      pick_valid <= rb_wr_hold ? done_held != '0 : done_written != '0;
     end
   end
 
@@ -492,12 +511,14 @@ module alp_egress_rsp
     end
   end
 
-  assign done_ahead  = done_left & pick_from_next;
-  assign done_behind = done_left & ~pick_from_next;
-
   always_ff @(posedge clk) begin
-    pick_entry      <= done_ahead != '0 ? lowest_entry(done_ahead) : lowest_entry(done_left);
-    pick_high_entry <= done_behind != '0 ? highest_entry(done_behind) : highest_entry(done_left);
+    if (rb_wr_hold) begin
+      pick_entry      <= lowest_entry(done_held & pick_from_next, done_held);
+      pick_high_entry <= highest_entry(done_held & ~pick_from_next, done_held);
+    end else begin
+      pick_entry      <= lowest_entry(done_written & pick_from_next, done_written);
+      pick_high_entry <= highest_entry(done_written & ~pick_from_next, done_written);
+    end
   end
 
   assign pick_two = pick_high_entry != pick_entry;
