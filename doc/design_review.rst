@@ -554,9 +554,38 @@ The command window of the workload (specification, section 11.3), run on
        their last fabric beat to their header, and 51 of 400 windows
        issued 1,999 commands in 2,000 cycles.
      - serious
-     - Fixed. The egress picks the lowest and the highest done entry in
-       each cycle (specification, section 3.9), so the backlog drains
-       while completions arrive at one a cycle. The longest wait in the
-       400 windows is 15 cycles.
+     - Fixed. The egress packs up to two completions in each cycle
+       (specification, section 3.9), so the backlog drains while
+       completions arrive at one a cycle. The longest wait in the 400
+       windows is 15 cycles.
      - ``workload`` (``completion_wait_cycles``, at most 16) and
        ``make bench-rate``
+
+The read window of the workload, run for 6,000 cycles, showed the finding
+below against the two-end pick that fixed R20.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 9 33 15
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R21
+     - 128-byte reads two to a header on eight warm pages, 63 egress
+       credits, read data 20 to 100 cycles after each request, the link
+       busy in every cycle. The egress took the lowest and the highest
+       done entry in each cycle. Low entries were freed and completed
+       again all the time, and so were high ones, so the entries between
+       them were picked only when they became an end. Their headers
+       waited from their last fabric beat until the load ended: 2,638 to
+       6,494 cycles in a window of 6,000 with 44 and 64 entries.
+     - serious
+     - Fixed. Ready entries are taken in round-robin order from a pointer
+       that moves past each first pick (specification, section 3.9), and
+       the Port Interface, section 3.3 bounds the wait at the ports at
+       12 x ``TRACKER_ENTRIES`` + 100 cycles. The longest wait in the same
+       window is 210 to 263 cycles with 44 entries and 442 to 448 with 64.
+     - ``credits`` with ``+read_wait``, and ``make bench-64``

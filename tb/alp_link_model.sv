@@ -237,8 +237,8 @@ module alp_link_model
         dtag  = int'(flit[64*i+5 +: 16]);
         header_cycle[dtag] = cycle;
 
-        // Slots below the tracker entry of the slot before them. While every
-        // waiting completion is done, each one follows a highest pick.
+        // Slots below the tracker entry of the slot before them, which the
+        // second pick of a cycle and the wrap of the round-robin order give
         if (commands.exists(dtag) && commands[dtag].issued) begin
           if (int'(commands[dtag].fab_tag[5:0]) < entry_last)
             count_descents++;
