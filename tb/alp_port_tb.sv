@@ -2039,6 +2039,9 @@ module alp_port_tb;
     if ($test$plusargs("packed_status"))
       packed_status();
 
+    if ($test$plusargs("read_wait"))
+      read_wait();
+
     // Read buffer hold queue cases, each on request
     if ($value$plusargs("bank_run=%d", run_reads))
       credits_bank_conflict(44 - run_reads, run_reads, 116, "", 1);
@@ -2537,6 +2540,57 @@ module alp_port_tb;
                      round, first.size(), round < 4 ? 2 : 3, backlog.size(), count_descents - descents_before));
       fab_error_dtag.delete();
     end
+  endtask
+
+  // Read window of the workload run held for 6,000 cycles. The longest wait
+  // from edge T to the header is judged against 12 x TRACKER_ENTRIES + 100,
+  // with the tracker size measured by behaviour, so that the same case holds
+  // at 44 and at 64 entries.
+  task automatic read_wait();
+    int     pages[$];
+    int     entries;
+    int     limit;
+    longint base;
+    longint flits;
+
+    for (int i = 0; i < 8; i++)
+      pages.push_back(map_page(20'h0_C4F1, page_at(20'h0_C4F1, 200 + i, 44'h4), 2'd0, 1, 1));
+    lnk_tx_mode = 0;
+    warm(pages);
+    measure_tracker(pages, entries);
+    limit = 12 * entries + 100;
+
+    // Warm-up
+    fab_rt_min     = 20;
+    fab_rt_max     = 100;
+    fab_interleave = 1;
+    feed_index     = 0;
+    for (int t = 0; t < 1500; t++) begin
+      feed(pages, 2'd2, 2);
+      tick();
+    end
+
+    // Load
+    base = count_tx_flits;
+    wait_window_open();
+    for (int t = 0; t < 6000; t++) begin
+      feed(pages, 2'd2, 2);
+      tick();
+    end
+    wait_to = cycle;
+    flits   = count_tx_flits - base;
+    expect_rate("egress flits of the long read window", flits, 6000);
+    wait_idle("long read window");
+
+    $display("FIGURE read_wait_cycles %0d", wait_max);
+    note($sformatf("long read window: %0d egress flits in 6000 cycles, longest wait %0d cycles (dtag %0d, tracker entry %0d, edge %0d), limit %0d with %0d entries",
+                   flits, wait_max, wait_dtag, wait_entry, wait_edge, limit, entries));
+    if (wait_max > limit)
+      fail($sformatf("long read window: dtag %0d on tracker entry %0d waited %0d cycles from edge %0d for its header, limit %0d",
+                     wait_dtag, wait_entry, wait_max, wait_edge, limit));
+    fab_interleave = 0;
+    fab_rt_min     = 16;
+    fab_rt_max     = 24;
   endtask
 
   // Data flits right after their header. An isolated read of each size on
