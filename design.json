@@ -62,7 +62,7 @@
       "+test=same_page",
       "+test=inval +unrelated_inval +high_entry_walks +walk_inval_offsets",
       "+test=fault +fault_boundary",
-      "+test=credits +bank_conflict +egress_gaps +short_read_run +packed_status",
+      "+test=credits +bank_conflict +egress_gaps +short_read_run +packed_status +read_wait",
       "+test=backpressure",
       "+test=tracker_full +lost_flit",
       "+test=core_reset",
