@@ -202,11 +202,18 @@ bench-64:
 # the time and still runs a window in one to two seconds. The 64-entry
 # windows need a second build, which with 20 seeds adds about two minutes
 # to the four or five of the rest, so they run only when asked for.
+# RATE_ORDER=+rate_in_order has the fabric return the response due earliest
+# in place of one at random, and RATE_WRITES takes a hex pattern of writes
+# (E0 for example, bit k for command k mod 8) in place of the workload's 52.
+# Both are empty by default and go to every window.
 RATE_DIR      := $(BUILD)/bench_rate
 RATE_FLAGS    := $(BENCH64_FLAGS) -MAKEFLAGS "OPT_FAST=-O0 OPT_GLOBAL=-O0"
 RATE_SEEDS    ?= 200
 RATE_SEEDS_64 ?= 0
 RATE_JOBS     := 4
+RATE_ORDER    ?=
+RATE_WRITES   ?=
+RATE_EXTRA    := $(RATE_ORDER) $(if $(RATE_WRITES),+rate_writes=$(RATE_WRITES))
 
 bench-rate:
 	rm -rf $(RATE_DIR)
@@ -229,7 +236,7 @@ bench-rate:
 	for seed in $$(seq 1 $(RATE_SEEDS_64)); do echo "64 8 $$seed"; echo "64 1 $$seed"; done >> $(RATE_DIR)/windows
 	xargs -P $(RATE_JOBS) -L 1 sh -c 'log=$(RATE_DIR)/$$0/pages$$1_seed$$2.log; \
 	  timeout 300 $(RATE_DIR)/$$0/bench +verilator+seed+1 +test=workload +rate_pages=$$1 +seed=$$2 \
-	    +period_ns=1.111 > $$log 2>&1; echo "exit $$?" >> $$log' < $(RATE_DIR)/windows
+	    $(RATE_EXTRA) +period_ns=1.111 > $$log 2>&1; echo "exit $$?" >> $$log' < $(RATE_DIR)/windows
 	@failed=0; worst=0; worst_window=none; fewest=2000; \
 	while read entries pages seed; do \
 	  log=$(RATE_DIR)/$$entries/pages$${pages}_seed$$seed.log; \

@@ -777,10 +777,12 @@ module alp_port_tb;
   // sets. The window starts in steady state, so exactly one command a cycle
   // is expected.
   task automatic workload_rate(int page_count);
-    int     pages[$];
-    bit     set_used[256];
-    longint base;
-    longint count;
+    int       pages[$];
+    bit       set_used[256];
+    longint   base;
+    longint   count;
+    bit [7:0] writes;
+    string    order;
 
     foreach (set_used[i])
       set_used[i] = 0;
@@ -794,9 +796,13 @@ module alp_port_tb;
     end
     warm(pages);
 
+    if ($value$plusargs("rate_writes=%h", writes))
+      workload_writes = writes;
+
     fab_rt_min     = 16;
     fab_rt_max     = 24;
-    fab_interleave = 1;
+    fab_interleave = !$test$plusargs("rate_in_order");
+    order          = fab_interleave ? "at random" : "earliest due first";
     feed_index     = 0;
     for (int t = 0; t < 1000; t++) begin
       feed(pages, 2'd0, 0);
@@ -813,8 +819,8 @@ module alp_port_tb;
     wait_idle("rate window");
 
     $display("FIGURE window_commands %0d", count);
-    $display("rate window: %0d pages, %0d commands in 2000 cycles, longest completion wait %0d cycles (dtag %0d, tracker entry %0d, edge %0d)",
-             page_count, count, wait_max, wait_dtag, wait_entry, wait_edge);
+    $display("rate window: %0d pages, writes %h, responses %s, %0d commands in 2000 cycles, longest completion wait %0d cycles (dtag %0d, tracker entry %0d, edge %0d)",
+             page_count, workload_writes, order, count, wait_max, wait_dtag, wait_entry, wait_edge);
     if (count != 2000)
       fail($sformatf("rate window: %0d fab_req reads and writes in 2000 cycles, expected 2000", count));
     expect_wait("rate window");
