@@ -580,12 +580,13 @@ below against the two-end pick that fixed R20.
        done entry in each cycle. Low entries were freed and completed
        again all the time, and so were high ones, so the entries between
        them were picked only when they became an end. Their headers
-       waited from their last fabric beat until the load ended: 2,638 to
-       6,494 cycles in a window of 6,000 with 44 and 64 entries.
+       waited from their last fabric beat until the load ended: 2,036 to
+       5,136 cycles in a window of 6,000 with 44 entries, 6,072 to 6,459
+       with 64.
      - serious
      - Fixed. Ready entries are taken in round-robin order from a pointer
        that moves past each first pick (specification, section 3.9), and
        the Port Interface, section 3.3 bounds the wait at the ports at
        12 x ``TRACKER_ENTRIES`` + 100 cycles. The longest wait in the same
-       window is 210 to 263 cycles with 44 entries and 442 to 448 with 64.
+       window is 226 to 238 cycles with 44 entries and 439 to 441 with 64.
      - ``credits`` with ``+read_wait``, and ``make bench-64``

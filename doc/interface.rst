@@ -207,14 +207,16 @@ yet sent.
 
 Completions are packed in round-robin order of their tracker entries
 (Specification, section 3.9). Once a completion is ready to be packed, at
-most 2 x (``TRACKER_ENTRIES`` - 1) others are packed before it, and at most
-16 slots are already queued. Each of these takes at most five flits. While
-the port holds an egress credit in every cycle and rule 2 below closes no
-bank, a completion's header is therefore on ``lnk_tx`` by edge
-T + 12 x ``TRACKER_ENTRIES`` + 100 (628 with 44 entries, 868 with 64),
-whatever the mix of commands and the order of fabric responses. The bound
-adds to those 10 x ``TRACKER_ENTRIES`` + 70 flits a margin for the wait
-before a read with a beat in the hold queue is ready.
+most 2 x ``TRACKER_ENTRIES`` others are packed before it, and at most 16
+slots are already queued. Each of these takes at most five flits, which
+makes 10 x ``TRACKER_ENTRIES`` + 80 flits. While the port holds an egress
+credit in every cycle and rule 2 below closes no bank, a completion's
+header is on ``lnk_tx`` by edge T + 12 x ``TRACKER_ENTRIES`` + 100 (628
+with 44 entries, 868 with 64), whatever the mix of commands and the order
+of fabric responses. The difference of 2 x ``TRACKER_ENTRIES`` + 20 cycles
+is a margin for the wait before a read with a beat in the hold queue is
+ready. That wait is not derived here, so the bound rests on the margin and
+on the long read window of the Specification, section 11.3.
 
 Two rules leave cycles without a flit while completions wait.
 

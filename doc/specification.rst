@@ -459,32 +459,31 @@ read and an acknowledge to an ISSUED write whose request ``fab_req`` has
 accepted (section 3.5), and a walk reply (tag bit 6) goes to the walker
 interface. Any other beat is dropped and recorded in ``ERR_STATUS``.
 
-Completions are packed into response headers of up to four slots. A DONE
-entry is ready once its write data has all arrived and its read data is all
-in the banks of the read buffer. Ready entries are taken in round-robin order
-from a pointer that moves to the entry after each first pick. Each cycle
-takes the first ready entry at or after the pointer and the last one before
-it, both counted with wrap-around. The second takes the slot after the
-first, and is left for a later cycle when the open header already holds
-three. A read is not ready while a beat of it waits in the hold queue
-(``line_held``) or joins the queue in that cycle (``wr_hold``), so the read
-buffer never refuses a read of the egress. Such a read becomes ready some
-cycles after its last beat, together with later completions, and the second
-pick lets that backlog drain while completions keep arriving at one a cycle.
-Every first pick brings the pointer nearer to each ready entry, so an entry
-is taken within ``TRACKER_ENTRIES`` cycles with a pick, however fast other
-entries complete. The bound at the ports is given in section 3.3 of the
-Porthmadog-ALP Port Interface. A header is sent when it holds four slots or when no further entry is waiting,
-and a header with read data only in the cycle in which its first data beat
-is read, so that its data flits follow it without a gap. The data flits of
-its read slots with status 0 or 2 follow from the read buffer through a
-prefetch queue of eight flits, so that a flit leaves each cycle while
-credits last. In revision 1.0 a read keeps off the bank that read data
-writes in that cycle, and the buffer always accepts it. In revision 1.1 a
-read keeps off only the banks that the read buffer closes (section 3.8). An
-entry is released once its last flit, or the header when it has no data, has
-been sent. One flit is sent for each egress credit, and the credit counter
-(6 bits) is zero after reset.
+Completions are packed into response headers of up to four slots. A DONE entry
+is ready once its write data has all arrived and its read data is all in the
+banks of the read buffer. Ready entries are taken in round-robin order from a
+pointer that moves to the entry after each first pick. Each cycle takes the
+first ready entry at or after the pointer and the last one before it, both
+counted with wrap-around. The second takes the slot after the first, and is
+left for a later cycle when the open header already holds three. A read is not
+ready while a beat of it waits in the hold queue (``line_held``) or joins the
+queue in that cycle (``wr_hold``), so the read buffer never refuses a read of
+the egress. Such a read becomes ready some cycles after its last beat, together
+with later completions, and the second pick lets that backlog drain while
+completions keep arriving at one a cycle. Every first pick brings the pointer
+nearer to each ready entry, so an entry is taken within ``TRACKER_ENTRIES``
+cycles with a pick, however fast other entries complete. The bound at the ports
+is given in section 3.3 of the Porthmadog-ALP Port Interface. A header is sent
+when it holds four slots or when no further entry is waiting, and a header with
+read data only in the cycle in which its first data beat is read, so that its
+data flits follow it without a gap. The data flits of its read slots with
+status 0 or 2 follow from the read buffer through a prefetch queue of eight
+flits, so that a flit leaves each cycle while credits last. In revision 1.0 a
+read keeps off the bank that read data writes in that cycle, and the buffer
+always accepts it. In revision 1.1 a read keeps off only the banks that the
+read buffer closes (section 3.8). An entry is released once its last flit, or
+the header when it has no data, has been sent. One flit is sent for each egress
+credit, and the credit counter (6 bits) is zero after reset.
 
 4. Translation and ordering protocol
 ====================================
