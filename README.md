@@ -236,7 +236,7 @@ content of its inputs changes.
 | `make est0104-case` | repeats, on the placed database, the estimate order that made the route stage's hold repair refuse (EST-0104), and the present order |
 | `make handoff-sdc-bad` | the hand-off SDC check on a copy with one link input budget 20 ps late, which must fail |
 | `make bench-64` | the bench runs that hold the directed cases, on a copy of `rtl/` with 64 tracker entries |
-| `make bench-rate` | the workload's command window after 1,000 cycles of warm-up on 200 seeds to eight pages and 200 to one page, each held to exactly 2,000 commands and the completion wait bound (about five minutes); `RATE_SEEDS_64=20` adds 20 seeds of each with 64 tracker entries |
+| `make bench-rate` | the workload's command window after 1,000 cycles of warm-up on 200 seeds to eight pages and 200 to one page, each held to exactly 2,000 commands and the completion wait bound (about five minutes); `RATE_SEEDS_64=20` adds 20 seeds of each with 64 tracker entries, `RATE_ORDER=+rate_in_order` returns responses earliest due first, and `RATE_WRITES=E0` sets another order of reads and writes |
 | `make model`, `make model-bad` | the two Murphi models of the protocol (rumur; outside CI), and each broken variant of `tests/cases/model_*.patch`, which its model must fail |
 | `make ci` | the test command: what continuous integration runs |
 | `scripts/check_reset_x.sh rtl` | four-state reset simulation in Icarus |
