@@ -20,8 +20,9 @@ Release 1.0 is commit d307b38 and is signed off in both revisions. `rtl/`
 now holds revision 1.1: the read buffer's fill hold queue, and the mends of
 six port defects (starved misses under a stream of invalidations, egress
 gaps, the fault filter's window, stray responses, uncredited flits, and
-`scan_en` untimed in mode shift; runs/38_39_port_defects.rst). Revision 1.1
-is not signed off. The table gives each target of the specification
+`scan_en` untimed in mode shift; runs/38_39_port_defects.rst), and a
+round-robin egress pick (runs/42_round_robin.rst). Revision 1.1 is not
+signed off. The table gives each target of the specification
 against the latest measurement. Runs 34 and 35 each built every stage of
 release 1.0 from an empty build folder with one `make signoff THREADS=7` on
 a clean clone of commit d307b38 and gave the same stage results, so one
@@ -30,12 +31,14 @@ layout at commit b7b78ce from an empty build folder with
 `make signoff THREADS=8`, from its fix stage on at commit 86f7270, and its
 column gives `make base-signoff` at commit 86f7270 and the project's own
 reports. The ECO revision's sign-off of run 41 was stopped unfinished (see
-the status below).
+the status below). Run 41 holds the two-end egress pick that came before
+the round-robin pick. Run 42 lays out the present RTL and has not reached
+sign-off, so no column describes it yet.
 Timing is on extracted parasitics at the slow corner (SS, 0.63 V, 100 C, 5%
 OCV, 32 ps uncertainty) for setup and at the fast corner for hold. SRAM
 timing rests on the kit's typical view, so those figures are estimates.
 
-| Target | Specification | 1.0 base, 900 MHz (runs 34, 35) | 1.0 ECO, 937.5 MHz (runs 34, 35) | 1.1 base, 900 MHz (run 41) | Source |
+| Target | Specification | 1.0 base, 900 MHz (runs 34, 35) | 1.0 ECO, 937.5 MHz (runs 34, 35) | 1.1 base with the two-end pick, 900 MHz (run 41) | Source |
 |---|---|---|---|---|---|
 | Setup at SS | 1.111 ns; 1.0667 ns after the ECO | +14.5 ps after 892 SLVT swaps | +2.3 ps after 148 more SLVT swaps | +1.1 ps after 919 SLVT swaps (916 in the swap stage, 3 in the limits stage); ECO round 1: +2.9 ps at 1.0667 ns in the round's own timing | signoff slack |
 | Hold at FF (and SS) | 8 ps uncertainty | +5.2 ps (+13.8 ps at SS) | +3.8 ps (+13.8 ps at SS) | +2.1 ps (+6.2 ps at SS) | signoff slack |
@@ -49,7 +52,8 @@ timing rests on the kit's typical view, so those figures are estimates.
 | Routing | no overflow before detailed routing, no marker after | 0 overflow; 0 markers | no wire moved | 0 overflow; 0 markers | route and fix stages |
 | Electrical | sign-off's slew, load and port buffer rules | met | met | met; worst slew 0.3088 ns | signoff electrical |
 | Commands a cycle | at least 1.0 | 1.000 | the same function | 1.000 | signoff goals |
-| Completion wait, workload | at most 16 cycles from the last fabric beat to the header (specification, section 11.3) | not measured |  | 11 cycles in the workload run; at most 15 in 400 windows of `make bench-rate` (commit 79e170c) | signoff bench, `make bench-rate` |
+| Completion wait, workload | at most 16 cycles from the last fabric beat to the header (specification, section 11.3) | not measured |  | 11 cycles in the workload run; with the round-robin pick, 12 in the workload run and at most 15 in 880 windows of `make bench-rate` (commit 90b4af7) | signoff bench, `make bench-rate` |
+| Completion wait, long read window | header by edge T + 12 x `TRACKER_ENTRIES` + 100 (628 cycles at 44 entries, 868 at 64; Port Interface, section 3.3) | not measured |  | fails (2,036 cycles at 44 entries); with the round-robin pick, 238 at 44 entries and 441 at 64 (commit 8de5f60) | signoff bench, `make bench-64` |
 | Flit bytes a cycle, rx and tx | at least 32.0 | 32.00 and 32.00 |  | 32.00 and 32.00 | signoff goals |
 | Write bytes a cycle on fab_wd | at least 32.0 | 32.00 |  | 32.00 | signoff goals |
 | Hit latency | at most 7 cycles | 6 |  | 6 | signoff goals |
@@ -155,14 +159,29 @@ equivalence, gatesim, drc and lvs) and none failed; macros, ir, clocks,
 sdc, exceptions, constrained, routing and goals had not reported
 (runs/41_egress_pick.rst).
 
+A read window of the workload held for 6,000 cycles then showed that the
+two-end pick left the entries between the lowest and the highest done
+entry waiting as long as the load lasted, up to 6,459 cycles with 64
+entries (design review, row R21). The egress now takes ready completions
+in round-robin order, and the Port Interface, section 3.3 bounds a
+completion's header at edge T + 12 x `TRACKER_ENTRIES` + 100 while credits
+are held. The credits run's `+read_wait` case judges that bound at 44
+entries in sign-off's bench and at 64 in `make bench-64`. The first version
+of the mend read -106 ps on the pick path in synthesis, so the pick was
+restructured to +101.8 ps before any layout (runs/42_round_robin.rst,
+section 3). Run 41's layout no longer holds the present RTL. Run 42 builds
+commit 42c98f2 from an empty build folder with `make signoff THREADS=8`;
+section 4 of its record gives the stages it has reached.
+
 Release 1.1 is therefore not made.
 
 Open:
 
-- Revision 1.1 has no SIGNOFF PASS. Run 41's base passed every sign-off check
-  but failed on two stale pending rows, which are removed; a sign-off run
-  after their removal has not been made. The ECO revision's sign-off of
-  run 41 was stopped unfinished, with 21 checks passed and none failed.
+- Revision 1.1 has no SIGNOFF PASS. Run 42, the layout of the present RTL,
+  has not reached sign-off. Run 41, with the two-end pick, passed every
+  sign-off check of its base but failed on two stale pending rows, which
+  are removed, and its ECO revision's sign-off was stopped unfinished with
+  21 checks passed and none failed.
 - The clock report of run 41 misses the flow's aims (not the
   specification's cap): a spread of 70.2 ps at FF against 60, and
   u_wbuf.gen_bank[0]'s SRAM lead of 74.5 ps at SS against 70.
