@@ -58,8 +58,8 @@ timing rests on the kit's typical view, so those figures are estimates.
 | Write bytes a cycle on fab_wd | at least 32.0 | 32.00 |  | 32.00 | signoff goals |
 | Hit latency | at most 7 cycles | 6 |  | 6 | signoff goals |
 | Egress flit in every cycle with credits and work | Port Interface, section 3.3 | misses the backlog case on 11 of seeds 1 to 16 and the bank conflict case on all |  | passes the backlog, bank conflict and egress gap cases and runs of 30 to 44 beats for one bank (30 to 64 with 64 entries), with a monitor in every run, and a run of short reads on each bank against stocked credits (its exemption for the closed bank bounded from the pins) | signoff bench, `make bench-64` |
-| Mutants | 85% of 30, 70% of 20 in control | 96.7% and 95% |  | 93.3% (28 of 30) and 85% (17 of 20) at commit 86f7270 (run 41's sign-off) | signoff mutants |
-| Coverage | 90% of lines and branches | 100% of lines, 99.8% of branches |  | 100% of lines, 99.8% of branches at commit 86f7270 (run 41's sign-off) | signoff coverage |
+| Mutants | 85% of 30, 70% of 20 in control | 96.7% and 95% |  | 93.3% (28 of 30) and 85% (17 of 20) at commit 86f7270 (run 41's sign-off), the same with the round-robin pick at commit 90b4af7 (CI) | signoff mutants |
+| Coverage | 90% of lines and branches | 100% of lines, 99.8% of branches |  | 100% of lines, 99.8% of branches at commit 86f7270 (run 41's sign-off), the same at commit 90b4af7 (CI) | signoff coverage |
 | Static IR drop | 3% per rail | 1.21% on VDD, 1.29% on VSS | 1.23% on VDD, 1.34% on VSS | 1.22% on VDD, 1.44% on VSS | signoff ir |
 | Power |  | 127.6 mW on the workload at 900 MHz | 130.6 mW at 937.5 MHz | 136.6 mW on the workload at 900 MHz | signoff power |
 | Sign-off | SIGNOFF PASS | PASS: 28 passed, 6 not applicable | PASS: 29 passed, 5 not applicable | FAIL: 26 passed, clocks and electrical failed only on the two pending rows that the run made stale (since removed), 6 not applicable | `make signoff` |
@@ -267,12 +267,12 @@ an unconstrained endpoint, a constraint that matches nothing, an illegal
 macro or an unconnected supply), `signoff run --early` on the placed
 database, and the floorplan check with its two deliberately bad cases. It
 ends with a line of passed and failed steps. `.ci/run` installs what is
-missing and calls it. On a clean clone of commit 86f7270, with an empty
-HOME and four threads, beside run 41's fix stage, `.ci/run` passed in 52
-minutes, over the aim of 20 minutes (55 minutes at commit 79e170c beside
-run 41's detailed route, 14 minutes 29 seconds at commit 5dca600 beside
-one flow run). Later commits change only documents, records (among them
-`runs/signoff.csv`), the layout picture and `signoff/pending`.
+missing and calls it. On a clean clone of commit 90b4af7, with an empty
+HOME and four threads, beside run 42's placement and two bench
+campaigns, `.ci/run` passed in 46 minutes, over the aim of 20 minutes (52
+minutes at commit 86f7270 beside run 41's fix stage, 14 minutes 29 seconds
+at commit 5dca600 beside one flow run). Later commits change only
+documents, records and the testbench notes.
 
 Required tools: `signoff` (the project's sign-off; only SIGNOFF PASS is
 signed off), Yosys with read_slang, OpenROAD, Verilator 5, Icarus Verilog,
