@@ -74,7 +74,32 @@ The synthesized area is 31,658.8 um2 against 31,546.0 um2 at run 41.
 
 Run 42 builds commit 42c98f2 from an empty build folder with
 ``make signoff THREADS=8`` on a clean clone (later commits change the
-bench, documents and records only).
+bench, documents and records only). The stage figures against run 41:
+
+==========================  ============================  ============================
+Stage                       Run 41 (two-end pick)         Run 42
+==========================  ============================  ============================
+synthesis                   31,546.0 um2                  31,658.8 um2
+legal placement             92,713 cells, 53.5%,          93,160 cells, 53.5%,
+                            setup +36.5 ps                setup +15.4 ps
+tree                        setup -0.3 ps at SS, hold     setup -23.1 ps at SS, hold
+                            +9.0 ps at FF, 2,693 hold     +9.1 ps at FF, 3,152 hold
+                            cells, 347.1 ps latest flop   cells, 354.1 ps latest flop
+                            (placement parasitics)        (placement parasitics)
+global route                0 overflow, setup +0.2 ps,    0 overflow, setup -1.6 ps,
+                            hold +5.1 ps at FF            hold +2.1 ps at FF
+==========================  ============================  ============================
+
+The tree stage's worst path at SS ran from ``u_egress_req.wb_wr_beat[0]``
+to an address pin of write bank 3 through a string of 33 ``rebuffer``
+cells, 713 ps of buffers on loads of about 1 fF each, which the
+stage's setup repair had left. Most of the string is still in the global
+route's database (four of five cells sampled along it), and global
+routing's repair took setup to -1.6 ps around it. Before that repair the worst paths ran into the pick registers:
+from ``release_index`` through ``cpl_pick`` and the next pointer
+(-76.2 ps), and from ``cpl_pick_entry`` through the pointer's decode
+(-68.2 ps). The pick is therefore still among the block's hardest paths
+after layout, although it had 101.8 ps in synthesis.
 
 5 Not run
 ---------
