@@ -88,7 +88,30 @@ tree                        setup -0.3 ps at SS, hold     setup -23.1 ps at SS, 
                             (placement parasitics)        (placement parasitics)
 global route                0 overflow, setup +0.2 ps,    0 overflow, setup -1.6 ps,
                             hold +5.1 ps at FF            hold +2.1 ps at FF
+detailed route              0 markers after six passes    0 markers after six passes
+                            (42,172 to 0), about two      (46,211, 7,879, 5,921, 236,
+                            hours beside other work       5, 0), 87 minutes
+routed, before swaps        not recorded here             setup -23.2 ps at SS (TNS
+                                                          -1,783.6 ps), hold -9.8 ps
+                                                          at FF
+swap                        +1.1 ps of setup at SS,       576 SLVT swaps, setup +0.6 ps
+                            +2.4 ps of hold at FF         at SS, hold -9.8 ps at FF
+fix, before its route       hold repair -3.9 to +5.8 ps   21 hold buffers, -9.8 to
+                            at SS; 13 scan links          +5.0 ps at FF; 13 scan links
+                            buffered                      buffered; setup +0.6 ps
+fix, incremental route      0 markers (409, 12, 2, 0),    0 markers (540, 13, 11, 0)
+                            43 minutes
+limits                      3 drivers to SLVT, 62 pins    2 drivers to SLVT, 60 pins
+                            left over 0.304 ns            left over 0.304 ns
+final                       setup +1.1 ps at SS, hold     setup +0.6 ps at SS, hold
+                            +2.1 ps at FF; at 1.0667 ns   +3.4 ps at FF; at 1.0667 ns
+                            -43.2 ps on 215 endpoints     -43.7 ps on 294 endpoints
 ==========================  ============================  ============================
+
+The final database's worst path at SS runs from
+``u_egress_rsp.release_index[0]`` to ``alloc_entry1[5]``. Which of the 60
+pins left over 0.304 ns sit on the tie net, as 60 of run 41's 62 did, was
+not listed for this run.
 
 The tree stage's worst path at SS ran from ``u_egress_req.wb_wr_beat[0]``
 to an address pin of write bank 3 through a string of 33 ``rebuffer``
@@ -104,3 +127,8 @@ after layout, although it had 101.8 ps in synthesis.
 5 Not run
 ---------
 
+The session ended with the base's views being written, so ECO round 1, the
+ECO views, ``make base-signoff`` and ``make eco-signoff`` have not run, and
+neither have the project's own checks on the final database (clock report,
+cell report, scan shift, four-state reset on the netlist, floorplan and
+headroom). The figures above are the flow's own timing, not sign-off's.

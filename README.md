@@ -12,7 +12,7 @@ and a timing ECO to 937.5 MHz.
 
 ![Routed layout of the release 1.0 base, run 34 (signed off)](runs/34_final.png)
 
-![Routed layout of revision 1.1's base, run 41 (not signed off)](runs/41_final.png)
+![Routed layout of revision 1.1's base, run 42, drawn by flow/finish.tcl (not signed off)](runs/42_final.png)
 
 ## Targets and results
 
@@ -32,8 +32,9 @@ layout at commit b7b78ce from an empty build folder with
 column gives `make base-signoff` at commit 86f7270 and the project's own
 reports. The ECO revision's sign-off of run 41 was stopped unfinished (see
 the status below). Run 41 holds the two-end egress pick that came before
-the round-robin pick. Run 42 lays out the present RTL and has not reached
-sign-off, so no column describes it yet.
+the round-robin pick. Run 42 lays out the present RTL. It has reached its
+final database (+0.6 ps of setup at SS and +3.4 ps of hold at FF in the
+flow's own timing) but not sign-off, so no column describes it yet.
 Timing is on extracted parasitics at the slow corner (SS, 0.63 V, 100 C, 5%
 OCV, 32 ps uncertainty) for setup and at the fast corner for hold. SRAM
 timing rests on the kit's typical view, so those figures are estimates.
@@ -170,15 +171,20 @@ entries in sign-off's bench and at 64 in `make bench-64`. The first version
 of the mend read -106 ps on the pick path in synthesis, so the pick was
 restructured to +101.8 ps before any layout (runs/42_round_robin.rst,
 section 3). Run 41's layout no longer holds the present RTL. Run 42 builds
-commit 42c98f2 from an empty build folder with `make signoff THREADS=8`;
-section 4 of its record gives the stages it has reached.
+commit 42c98f2 from an empty build folder with `make signoff THREADS=8`.
+It routed to 0 markers, and after 576 threshold swaps, the fix stage (21
+hold buffers, 13 scan links buffered, 0 markers after its incremental
+route) and the limits stage its final database reads +0.6 ps of setup at
+SS and +3.4 ps of hold at FF in the flow's own timing, and -43.7 ps on 294
+endpoints at 1.0667 ns. Its ECO round, views and both sign-offs have not
+been run (runs/42_round_robin.rst, sections 4 and 5).
 
 Release 1.1 is therefore not made.
 
 Open:
 
 - Revision 1.1 has no SIGNOFF PASS. Run 42, the layout of the present RTL,
-  has not reached sign-off. Run 41, with the two-end pick, passed every
+  has reached its final database but not its ECO round or sign-off. Run 41, with the two-end pick, passed every
   sign-off check of its base but failed on two stale pending rows, which
   are removed, and its ECO revision's sign-off was stopped unfinished with
   21 checks passed and none failed.
