@@ -35,9 +35,10 @@ whole credits line, 44 entries     fails, 2,036 cycles      238 cycles
 whole credits line, 64 entries     fails, 6,459 cycles      441 cycles
 =================================  =======================  ======================
 
-Every window carried 6,000 flits in 6,000 cycles. Commits 3f0b00d and
-42c98f2 pick the same entries in every cycle (section 3), and the long
-read window gave the same waits on both.
+Every window carried 6,000 flits in 6,000 cycles. Commit 42c98f2 changes
+only the structure of 3f0b00d's pick (section 3), and the whole credits
+line gave the same waits on both (238 cycles at 44 entries in CI at commit
+90b4af7, 441 at 64 in ``make bench-64`` at commit 8de5f60).
 
 3 Timing of the pick
 --------------------

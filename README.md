@@ -184,10 +184,14 @@ Release 1.1 is therefore not made.
 Open:
 
 - Revision 1.1 has no SIGNOFF PASS. Run 42, the layout of the present RTL,
-  has reached its final database but not its ECO round or sign-off. Run 41, with the two-end pick, passed every
-  sign-off check of its base but failed on two stale pending rows, which
-  are removed, and its ECO revision's sign-off was stopped unfinished with
-  21 checks passed and none failed.
+  has reached its final database but not its ECO round or sign-off. Run
+  41, with the two-end pick, passed every sign-off check of its base but
+  failed on two stale pending rows, which are removed, and its ECO
+  revision's sign-off was stopped unfinished with 21 checks passed and
+  none failed.
+- The Port Interface's bound on a completion's header (section 3.3) rests
+  on a margin for the wait of a read with a beat in the hold queue that is
+  not derived, and on the long read window that checks it.
 - The clock report of run 41 misses the flow's aims (not the
   specification's cap): a spread of 70.2 ps at FF against 60, and
   u_wbuf.gen_bank[0]'s SRAM lead of 74.5 ps at SS against 70.
@@ -229,7 +233,8 @@ built into the protocol models, not checked by them, and the models keep one
 invalidation at a time; the fix stage's new-session retry has run only on
 its DRT-1231 branch; `eco/round2.tcl` has no new-session retry;
 `alp_egress_req` and `alp_egress_rsp` carry two copies of the read-ahead
-pick logic; the marker rip-up's wire walk repeats the one in
+pick logic, and `alp_egress_rsp`'s lowest and highest entry picks mirror
+each other; the marker rip-up's wire walk repeats the one in
 `scripts/headroom_report.tcl`; the congestion heat map cannot be drawn in
 an off-screen GUI session (GUI-0078); the swap stage checks hold at FF
 only; the flow's timing sessions read the constraints before the
