@@ -125,11 +125,23 @@ from ``release_index`` through ``cpl_pick`` and the next pointer
 (-68.2 ps). The pick is therefore still among the block's hardest paths
 after layout, although it had 101.8 ps in synthesis.
 
+The project's clock report on the final database (``scripts/clock_report.tcl``)
+reads 324.6 ps at the latest flop at SS, under the 350 ps cap, and misses
+only the flow's aims::
+
+    flops      SS      21617     261.8     289.8     324.6      62.8
+    flops      FF      21617     162.3     196.6     239.2      76.9
+    missed: u_wbuf.gen_bank[1].u_bank.u_macro leads by 18.1 ps at FF
+    missed: u_xlate.gen_way[0].u_way.u_macro leads by 77.7 ps at SS
+
+Six SRAMs have a lead outside 30 to 70 ps at one corner or both (run 41:
+one), and the spreads are 62.8 ps at SS and 76.9 ps at FF against 60.
+
 5 Not run
 ---------
 
 The session ended with the base's views being written, so ECO round 1, the
 ECO views, ``make base-signoff`` and ``make eco-signoff`` have not run, and
-neither have the project's own checks on the final database (clock report,
-cell report, scan shift, four-state reset on the netlist, floorplan and
+neither have the project's own checks on the final database other than the
+clock report (cell report, scan shift, four-state reset on the netlist, floorplan and
 headroom). The figures above are the flow's own timing, not sign-off's.

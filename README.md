@@ -192,9 +192,10 @@ Open:
 - The Port Interface's bound on a completion's header (section 3.3) rests
   on a margin for the wait of a read with a beat in the hold queue that is
   not derived, and on the long read window that checks it.
-- The clock report of run 41 misses the flow's aims (not the
-  specification's cap): a spread of 70.2 ps at FF against 60, and
-  u_wbuf.gen_bank[0]'s SRAM lead of 74.5 ps at SS against 70.
+- The clock report of run 42's final database misses the flow's aims (not
+  the specification's cap, at 324.6 ps): spreads of 62.8 ps at SS and
+  76.9 ps at FF against 60, and six SRAM leads outside 30 to 70 ps (run 41:
+  70.2 ps at FF and one lead).
 - The clock report fails on the flow's own aims on release 1.0: 330.9 ps
   at SS against the 330 ps it aims at, spreads of 72.2 and 73.0 ps against
   60, and six SRAM leads outside 30 to 70 ps (runs 34 and 35).
