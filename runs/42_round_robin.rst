@@ -109,25 +109,25 @@ final                       setup +1.1 ps at SS, hold     setup +0.6 ps at SS, h
                             -43.2 ps on 215 endpoints     -43.7 ps on 294 endpoints
 ==========================  ============================  ============================
 
+The tree stage's worst path at SS ran from ``u_egress_req.wb_wr_beat[0]`` to
+an address pin of write bank 3 through a string of 33 ``rebuffer`` cells,
+713 ps of buffers on loads of about 1 fF each, which the stage's setup
+repair had left. Most of the string is still in the global route's database
+(four of five cells sampled along it), and global routing's repair took
+setup to -1.6 ps around it. Before that repair the worst paths ran into the
+pick registers: from ``release_index`` through ``cpl_pick`` and the next
+pointer (-76.2 ps), and from ``cpl_pick_entry`` through the pointer's decode
+(-68.2 ps). The pick is therefore still among the block's hardest paths
+after layout, although it had 101.8 ps in synthesis.
+
 The final database's worst path at SS runs from
 ``u_egress_rsp.release_index[0]`` to ``alloc_entry1[5]``. Which of the 60
 pins left over 0.304 ns sit on the tie net, as 60 of run 41's 62 did, was
 not listed for this run.
 
-The tree stage's worst path at SS ran from ``u_egress_req.wb_wr_beat[0]``
-to an address pin of write bank 3 through a string of 33 ``rebuffer``
-cells, 713 ps of buffers on loads of about 1 fF each, which the
-stage's setup repair had left. Most of the string is still in the global
-route's database (four of five cells sampled along it), and global
-routing's repair took setup to -1.6 ps around it. Before that repair the worst paths ran into the pick registers:
-from ``release_index`` through ``cpl_pick`` and the next pointer
-(-76.2 ps), and from ``cpl_pick_entry`` through the pointer's decode
-(-68.2 ps). The pick is therefore still among the block's hardest paths
-after layout, although it had 101.8 ps in synthesis.
-
-The project's clock report on the final database (``scripts/clock_report.tcl``)
-reads 324.6 ps at the latest flop at SS, under the 350 ps cap, and misses
-only the flow's aims::
+The project's clock report on the final database
+(``scripts/clock_report.tcl``) reads 324.6 ps at the latest flop at SS,
+under the 350 ps cap, and misses only the flow's aims::
 
     flops      SS      21617     261.8     289.8     324.6      62.8
     flops      FF      21617     162.3     196.6     239.2      76.9
@@ -143,5 +143,6 @@ one), and the spreads are 62.8 ps at SS and 76.9 ps at FF against 60.
 The session ended with the base's views being written, so ECO round 1, the
 ECO views, ``make base-signoff`` and ``make eco-signoff`` have not run, and
 neither have the project's own checks on the final database other than the
-clock report (cell report, scan shift, four-state reset on the netlist, floorplan and
-headroom). The figures above are the flow's own timing, not sign-off's.
+clock report (cell report, scan shift, four-state reset on the netlist,
+floorplan and headroom). The figures above are the flow's own timing, not
+sign-off's.
