@@ -235,7 +235,8 @@ invalidation at a time; the fix stage's new-session retry has run only on
 its DRT-1231 branch; `eco/round2.tcl` has no new-session retry;
 `alp_egress_req` and `alp_egress_rsp` carry two copies of the read-ahead
 pick logic, and `alp_egress_rsp`'s lowest and highest entry picks mirror
-each other; the marker rip-up's wire walk repeats the one in
+each other; with `+read_wait` the credits run takes 86,297 cycles at 64
+entries, near the bench's 100,000-cycle watchdog; the marker rip-up's wire walk repeats the one in
 `scripts/headroom_report.tcl`; the congestion heat map cannot be drawn in
 an off-screen GUI session (GUI-0078); the swap stage checks hold at FF
 only; the flow's timing sessions read the constraints before the
