@@ -115,9 +115,11 @@ an address pin of write bank 3 through a string of 33 ``rebuffer`` cells,
 repair had left. Most of the string is still in the global route's database
 (four of five cells sampled along it), and global routing's repair took
 setup to -1.6 ps around it. Before that repair the worst paths ran into the
-pick registers: from ``release_index`` through ``cpl_pick`` and the next
-pointer (-76.2 ps), and from ``cpl_pick_entry`` through the pointer's decode
-(-68.2 ps). The pick is therefore still among the block's hardest paths
+pick registers: from ``release_index`` (-76.2 ps), whose pointer
+difference decides ``cpl_pick``, and from ``cpl_pick_entry`` (-68.2 ps),
+which the pointer is decoded from. The first of these ends in a string of
+six AO21 cells, the last pick over the six groups of the two masks, which
+the loop in ``lowest_entry`` builds as a priority chain. The pick is therefore still among the block's hardest paths
 after layout, although it had 101.8 ps in synthesis.
 
 The final database's worst path at SS runs from

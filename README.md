@@ -176,8 +176,9 @@ It routed to 0 markers, and after 576 threshold swaps, the fix stage (21
 hold buffers, 13 scan links buffered, 0 markers after its incremental
 route) and the limits stage its final database reads +0.6 ps of setup at
 SS and +3.4 ps of hold at FF in the flow's own timing, and -43.7 ps on 294
-endpoints at 1.0667 ns. Its ECO round, views and both sign-offs have not
-been run (runs/42_round_robin.rst, sections 4 and 5).
+endpoints at 1.0667 ns. Its base's GDS and Liberty views were written, and
+its hand-off SDCs, ECO round, ECO views and both sign-offs have not been
+run (runs/42_round_robin.rst, sections 4 and 5).
 
 Release 1.1 is therefore not made.
 
@@ -228,23 +229,26 @@ Open:
 Known weaknesses: the walk check's compare cycle is tested by
 `+walk_inval_offsets` against a check of the unregistered key, which it
 catches, but removing that cycle from the drain wait was not tried against
-it; the mutant
-survivors listed in the testbench notes; the fault filter's boundary is
-built into the protocol models, not checked by them, and the models keep one
-invalidation at a time; the fix stage's new-session retry has run only on
-its DRT-1231 branch; `eco/round2.tcl` has no new-session retry;
-`alp_egress_req` and `alp_egress_rsp` carry two copies of the read-ahead
-pick logic, and `alp_egress_rsp`'s lowest and highest entry picks mirror
-each other; with `+read_wait` the credits run takes 86,297 cycles at 64
-entries, near the bench's 100,000-cycle watchdog; the marker rip-up's wire walk repeats the one in
-`scripts/headroom_report.tcl`; the congestion heat map cannot be drawn in
-an off-screen GUI session (GUI-0078); the swap stage checks hold at FF
-only; the flow's timing sessions read the constraints before the
-parasitics with both corners loaded, so its port reference register
-differs from sign-off's (19 ps of hold on run 36's scan inputs); one TIELO
-cell drives the ways' unused data inputs over a net that spans them; every
-stage that reads the RVT views logs ORD-2056 and STA-1111 warnings; two
-sign-offs beside other work exceed the machine's 47 GB.
+it; the mutant survivors listed in the testbench notes; the fault filter's
+boundary is built into the protocol models, not checked by them, and the
+models keep one invalidation at a time; the fix stage's new-session retry
+has run only on its DRT-1231 branch; `eco/round2.tcl` has no new-session
+retry; `alp_egress_req` and `alp_egress_rsp` carry two copies of the
+read-ahead pick logic, and `alp_egress_rsp`'s lowest and highest entry
+picks mirror each other, and their last pick over the groups of both masks
+is a priority chain (six AO21 cells on run 42's pick path before global
+routing's repair), where a two-level pick would be shallower but would
+change the laid-out netlist; with `+read_wait` the credits run takes 86,297
+cycles at 64 entries, near the bench's 100,000-cycle watchdog; the marker
+rip-up's wire walk repeats the one in `scripts/headroom_report.tcl`; the
+congestion heat map cannot be drawn in an off-screen GUI session
+(GUI-0078); the swap stage checks hold at FF only; the flow's timing
+sessions read the constraints before the parasitics with both corners
+loaded, so its port reference register differs from sign-off's (19 ps of
+hold on run 36's scan inputs); one TIELO cell drives the ways' unused data
+inputs over a net that spans them; every stage that reads the RVT views
+logs ORD-2056 and STA-1111 warnings; two sign-offs beside other work exceed
+the machine's 47 GB.
 
 ## Using the repository
 
@@ -285,7 +289,8 @@ HOME and four threads, beside run 42's placement and two bench
 campaigns, `.ci/run` passed in 46 minutes, over the aim of 20 minutes (52
 minutes at commit 86f7270 beside run 41's fix stage, 14 minutes 29 seconds
 at commit 5dca600 beside one flow run). Later commits change only
-documents, records and the testbench notes.
+documents, records, the testbench notes, the layout picture and
+`signoff/pending`.
 
 Required tools: `signoff` (the project's sign-off; only SIGNOFF PASS is
 signed off), Yosys with read_slang, OpenROAD, Verilator 5, Icarus Verilog,
