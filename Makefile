@@ -151,7 +151,7 @@ BENCH64_DIR    := $(BUILD)/bench_64
 BENCH64_KIT    := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 BENCH64_DESIGN := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 BENCH64_BENCH  := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
-BENCH64_RUNS   := inval,unrelated_inval,high_entry_walks,walk_inval_offsets fault,fault_boundary \
+BENCH64_RUNS   := inval,unrelated_inval,high_entry_walks,walk_inval_offsets,last_check_offsets fault,fault_boundary \
                   credits,bank_conflict,egress_gaps,short_read_run,packed_status,read_wait \
                   regs,stray_response,stray_walk,queued_walk_stray,walk_reply_repeat \
                   tracker_full,lost_flit

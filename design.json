@@ -60,7 +60,7 @@
       "+test=workload",
       "+test=basic",
       "+test=same_page",
-      "+test=inval +unrelated_inval +high_entry_walks +walk_inval_offsets",
+      "+test=inval +unrelated_inval +high_entry_walks +walk_inval_offsets +last_check_offsets",
       "+test=fault +fault_boundary",
       "+test=credits +bank_conflict +egress_gaps +short_read_run +packed_status +read_wait",
       "+test=backpressure",

@@ -1477,6 +1477,8 @@ module alp_port_tb;
       inval_high_walks();
     if ($test$plusargs("walk_inval_offsets"))
       inval_walk_offsets();
+    if ($test$plusargs("last_check_offsets"))
+      inval_last_check();
   endtask
 
   // A walk reply accepted on fab_rsp at edge R and a page invalidation of its
@@ -1592,6 +1594,116 @@ module alp_port_tb;
         installed = {installed, " ", at};
     end
     note($sformatf("walk reply offsets: reply installed at%s", installed.len() > 0 ? installed : " none"));
+  endtask
+
+  // A miss on every tracker entry with the walk replies held, and a page
+  // invalidation accepted at edge A that covers only the highest entry's
+  // walk, whose key the check reads last. That reply was read before a remap
+  // and is accepted on fab_rsp at edge R, from A + N - 6 to A + N + 4 with N
+  // entries, so that it is taken while the check runs, in the compare of the
+  // highest entry or after it. It must be discarded and the walk sent again.
+  // From R = A + N on, the reply is taken after the last key read. The N keys
+  // are then read one a cycle from the cycle after the acceptance, and
+  // fab_invdone_valid is asserted no earlier than the third cycle after the
+  // last read (Porthmadog-ALP Specification, section 3.7), so fab_invdone
+  // must not be transferred before edge A + N + 4.
+  localparam int LAST_CHECK_BEFORE = 6;
+  localparam int LAST_CHECK_AFTER  = 4;
+  localparam int LAST_CHECK_DRAIN  = 4;
+  localparam int LAST_CHECK_LATE   = 300;
+
+  task automatic inval_last_check();
+    bit [19:0] pasid = 20'h0_5E27;
+    int        hit;
+    int        entries;
+
+    hit = map_page(pasid, page_at(pasid, 0, 44'h32), 2'd0, 1, 1);
+    warm('{hit});
+    measure_tracker('{hit}, entries);
+
+    for (int offset = entries - LAST_CHECK_BEFORE; offset <= entries + LAST_CHECK_AFTER; offset++) begin
+      string  at = edge_name("A", offset);
+      int     fresh[$];
+      int     target;
+      int     renewed;
+      int     dtag;
+      int     replies;
+      longint walks_sent;
+      longint done_before;
+      longint accept;
+      longint drain;
+
+      // misses on every entry below the highest, answered late
+      fab_hold_walks = 1;
+      fab_walk_early = 1;
+      fab_walk_min   = LAST_CHECK_LATE;
+      fab_walk_max   = LAST_CHECK_LATE;
+      walks_sent     = count_fab_walk;
+      for (int i = 0; i < entries; i++)
+        fresh.push_back(map_page(pasid, page_at(pasid, 1 + i, 44'h33 + 44'(offset)), 2'd0, 1, 1));
+      for (int i = 0; i + 1 < entries - 1; i += 2)
+        send(command_in(fresh[i], 2'd1, 2'd0), command_in(fresh[i + 1], 2'd1, 2'd0));
+      if ((entries - 1) % 2 == 1)
+        send(command_in(fresh[entries - 2], 2'd1, 2'd0));
+      for (int t = 0; t < 1000 && count_fab_walk - walks_sent < entries - 1; t++)
+        tick();
+
+      // the covered miss on the highest entry, answered as soon as released
+      fab_walk_min = 1;
+      fab_walk_max = 1;
+      target       = fresh[entries - 1];
+      dtag         = command_in(target, 2'd1, 2'd0);
+      send(dtag);
+      for (int t = 0; t < 200 && count_fab_walk - walks_sent < entries; t++)
+        tick();
+      if (count_fab_walk - walks_sent != entries) begin
+        fail($sformatf("last check: %0d of %0d walks sent", count_fab_walk - walks_sent, entries));
+        fab_hold_walks = 0;
+        wait_idle("last check");
+        continue;
+      end
+      fab_walk_early = 0;
+      tick(4);
+      renewed     = remap(target);
+      done_before = count_invdone;
+
+      // Both are transferred at the second rising edge after their release
+      replies = u_fabric.walk_replies_taken;
+      @(negedge clk);
+      invalidate_mapping(target, 2'd0);
+      repeat (offset)
+        @(negedge clk);
+      fab_hold_walks = 0;
+      for (int t = 0; t < 400 && (count_invdone == done_before || u_fabric.walk_replies_taken == replies); t++)
+        tick();
+      accept = invals[invals.size() - 1].accept;
+      drain  = invals[invals.size() - 1].done - accept;
+      if (u_fabric.walk_replies_taken != replies + 1 || u_fabric.walk_reply_cycle - accept != longint'(offset)) begin
+        fail($sformatf("last check: reply planned at %s, %0d replies taken, the last at %s", at,
+                       u_fabric.walk_replies_taken - replies,
+                       edge_name("A", int'(u_fabric.walk_reply_cycle - accept))));
+        wait_idle("last check");
+        continue;
+      end
+      if (count_invdone != done_before + 1)
+        fail($sformatf("last check, reply at %s: no fab_invdone within 400 cycles", at));
+      else if (offset >= entries && drain < longint'(entries + LAST_CHECK_DRAIN))
+        fail($sformatf("last check, reply at %s: fab_invdone at %s, before %s, with %0d walks to check", at,
+                       edge_name("A", int'(drain)), edge_name("A", entries + LAST_CHECK_DRAIN), entries));
+
+      for (int t = 0; t < 1000 && !command_issued(dtag); t++)
+        tick();
+      if (!commands.exists(dtag) || !commands[dtag].issued)
+        fail($sformatf("last check, reply at %s: read did not reach the fabric", at));
+      else if (commands[dtag].map_index != renewed)
+        fail($sformatf("last check, reply at %s: reply installed, read sent to the removed RA", at));
+      wait_idle("last check");
+      note($sformatf("last check of %0d walks, reply at %s: fab_invdone at %s, %0d walks", entries, at,
+                     edge_name("A", int'(drain)), walk_count(pasid, maps[target].ea_base)));
+      expect_walks("last check, covered page", pasid, maps[target].ea_base, 2, 2);
+      for (int i = 0; i < entries - 1; i++)
+        expect_walks("last check, other pages", pasid, maps[fresh[i]].ea_base, 1, 1);
+    end
   endtask
 
   // A miss on every tracker entry with its walk reply held, and an

@@ -228,8 +228,9 @@ Open:
 
 Known weaknesses: the walk check's compare cycle is tested by
 `+walk_inval_offsets` against a check of the unregistered key, which it
-catches, but removing that cycle from the drain wait was not tried against
-it; the mutant survivors listed in the testbench notes; the fault filter's
+catches, and removing that cycle from the drain wait changes only the time
+of `fab_invdone`, which `+last_check_offsets` catches by time alone; the
+mutant survivors listed in the testbench notes; the fault filter's
 boundary is built into the protocol models, not checked by them, and the
 models keep one invalidation at a time; the fix stage's new-session retry
 has run only on its DRT-1231 branch; `eco/round2.tcl` has no new-session
