@@ -463,17 +463,27 @@ patch. The findings below have a failing case each.
    * - H5
      - Outside the change, in both revisions: the workload's ``fab_wd``
        window moves 127 beats in 128 cycles (31.75 bytes a cycle against
-       32.0, section 11.3) on seeds 15, 16 and 33 of 1 to 40 on revision
-       1.0 and on seeds 7, 22 and 33 on revision 1.1. On seed 15 of
-       revision 1.0 an instrumented copy, not kept, showed ``fab_wd_valid``
-       low with ``fab_wd_ready`` high in cycle 11968, 92 cycles into the
-       window. The bench passes, because it
-       allows one transfer for the window edges. F13 was shown on seeds 1
-       to 5.
+       32.0, section 11.3). On revision 1.1 with the present testbench this
+       happens on seed 10 of 1 to 40 (the seeds moved when each model got
+       its own random stream). On seed 10 the beat of line 9 that is next
+       due on bank 3 is blocked by ingress writes to bank 3 in cycles 11927
+       and 11928, the last beat of line 0 and the first of line 3, so it is
+       read in 11929 and ``fab_wd_valid`` is low with ``fab_wd_ready`` high
+       in 11930. The read-ahead had already fallen from three beats to two
+       in 11916, when the oldest beat met an ingress write on its bank with
+       only one data register free, which the skip rule of ``alp_egress_req``
+       needs two for, so no read was made in that cycle. Every beat was in
+       the write buffer at the time. A copy of the RTL with a fifth data
+       register (``STAGES`` of 5) lost no cycle in 128 or 256 cycles on all
+       40 seeds, and the twelve runs passed on it at their default seeds. It
+       adds about 256 flip-flops, was neither synthesized nor run at 64
+       entries, and is not in the RTL. The bench passes, because it allows
+       one transfer for the window edges.
      - moderate
-     - Open. The cause is not traced.
-     - ``workload`` with ``+seed=15`` on either RTL set (the figure is
-       printed)
+     - Open. The cause is traced. A mend needs an RTL change and a new
+       layout, and the Port Interface would need a rule for when a
+       ``fab_wd`` beat is owed.
+     - ``workload`` with ``+seed=10`` (the figure is printed)
 
 4. Review of the port defect mends
 ==================================

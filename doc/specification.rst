@@ -1161,7 +1161,10 @@ Figure                                Bound     Window
 ``bench_rx_flit_bytes_per_cycle``     >= 32.0   2,000 cycles of 128-byte writes
 ``bench_tx_flit_bytes_per_cycle``     >= 32.0   2,000 cycles of 128-byte reads, fabric round
                                                 trip 20 to 100 cycles
-``bench_fab_write_bytes_per_cycle``   >= 32.0   the drain of a full tracker of 128-byte writes
+``bench_fab_write_bytes_per_cycle``   >= 32.0   128 cycles from the first ``fab_wd`` beat, with
+                                                72 writes of 128 bytes, two to a header, queued
+                                                on the link while ``fab_req`` and ``fab_wd`` are
+                                                held for 600 cycles
 ``bench_hit_latency_cycles``          <= 7      uncontended hits, flit at the pins to ``fab_req``
 ``bench_completion_wait_cycles``      <= 16     the window of ``bench_commands_per_cycle``, from
                                                 the edge T of a completion (Port Interface,

@@ -754,7 +754,7 @@ module alp_port_tb;
     expect_rate("egress flits", count_tx_flits - base, 2000);
     wait_idle("egress window");
 
-    // Fabric write data while a full tracker of 128-byte writes drains
+    // Fabric write data after a hold of fab_req and fab_wd
     fab_rt_min    = 16;
     fab_rt_max    = 24;
     fab_req_block = 1;

@@ -200,8 +200,12 @@ Open:
 - The clock report fails on the flow's own aims on release 1.0: 330.9 ps
   at SS against the 330 ps it aims at, spreads of 72.2 and 73.0 ps against
   60, and six SRAM leads outside 30 to 70 ps (runs 34 and 35).
-- A lost `fab_wd` cycle on three of 40 workload seeds in both revisions is
-  not traced (design review, row H5).
+- The workload's `fab_wd` window moves 127 beats in 128 cycles on seed 10
+  of 1 to 40 (31.75 bytes a cycle against 32.0), because two ingress writes
+  to one bank of the write buffer block the read of the next due beat after
+  the read-ahead has fallen to two beats. A fifth data register in
+  `alp_egress_req` removed the loss on all 40 seeds in a copy of the RTL,
+  but needs an RTL change and a new layout (design review, row H5).
 - A flit sent without a credit is dropped unrecorded, and a lost write data
   flit or write header shifts the flit stream until a core reset (design
   review, row R19; the Port Interface, section 3.3 states it).
