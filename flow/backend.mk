@@ -2,10 +2,11 @@
 # backend.mk  clock tree, routing, repair, GDS and sign-off
 # ============================================================================
 
-.PHONY: cts route swap fix limits final gds base-views base-signoff clock-report clock-report-bad cell-report \
+.PHONY: cts route swap fix limits port-hold final gds base-views base-signoff clock-report clock-report-bad cell-report \
         headroom-report headroom-report-bad pin-table stage-hashes handoff-sdc-bad est0104-case
 
 BACKEND  := $(SETTINGS) flow/corners.tcl $(SDC)
+SHIFT_SDC := constraints/$(TOP)_shift.sdc
 SIGNOFF  := build/so_full
 KLAYOUT  := $(BUILD)/klayout
 KIT      := $(FLOW_HOME)/platforms/asap7
@@ -15,13 +16,15 @@ $(eval $(call stamp,route,,$(BUILD)/cts.odb $(BACKEND) flow/route.tcl))
 $(eval $(call stamp,swap,,$(BUILD)/routed.odb $(BACKEND) flow/swap.tcl flow/vt_swap.tcl))
 $(eval $(call stamp,fix,,$(BUILD)/routed.odb $(BUILD)/swaps.tcl $(BACKEND) flow/fix.tcl flow/reroute.tcl flow/incremental.tcl))
 $(eval $(call stamp,limits,,$(BUILD)/fixed.odb $(BACKEND) flow/limits.tcl flow/vt_swap.tcl flow/incremental.tcl))
-$(eval $(call stamp,finish,,$(BUILD)/fixed.odb $(BUILD)/limit_swaps.tcl $(BACKEND) flow/finish.tcl flow/incremental.tcl))
+$(eval $(call stamp,port_hold,,$(BUILD)/fixed.odb $(BUILD)/limit_swaps.tcl flow/port_hold.tcl $(SDC) $(SHIFT_SDC)))
+$(eval $(call stamp,finish,,$(BUILD)/fixed.odb $(BUILD)/limit_swaps.tcl $(BUILD)/port_hold.tcl $(BACKEND) flow/finish.tcl flow/incremental.tcl))
 
 cts:   $(BUILD)/cts.odb
 route: $(BUILD)/routed.odb
 swap:  $(BUILD)/swaps.tcl
 fix:   $(BUILD)/fixed.odb
 limits: $(BUILD)/limit_swaps.tcl
+port-hold: $(BUILD)/port_hold.tcl
 final: $(BUILD)/final.gds
 
 # ----------------------------------------------------------------------------
@@ -71,6 +74,24 @@ $(BUILD)/limit_swaps.tcl: $(BUILD)/hash/limits | $(BUILD)/logs $(BUILD)/reports
 	$(OPENROAD) flow/limits.tcl 2>&1 | tee $(BUILD)/logs/limits.log | grep -v '^\[INFO ODB-0227\]'
 	test -s $@
 
+# Input ports timed as at sign-off, one session a corner and mode, each
+# adding its RVT swaps to the list of the one before; the final stage
+# applies the list after the limits stage's
+PORT_HOLD_RUNS := FF:func FF:shift SS:func SS:shift
+
+$(BUILD)/port_hold.tcl: $(BUILD)/hash/port_hold | $(BUILD)/logs
+	rm -f $@ $(BUILD)/port_hold_*.tcl
+	previous=; \
+	for run in $(PORT_HOLD_RUNS); do \
+	  corner=$${run%:*}; mode=$${run#*:}; list=$(BUILD)/port_hold_$${corner}_$$mode.tcl; \
+	  HOLD_CORNER=$$corner HOLD_SDC=constraints/$(TOP)_$$mode.sdc HOLD_SWAPS_IN=$$previous HOLD_SWAPS_OUT=$$list \
+	    $(OPENROAD) flow/port_hold.tcl 2>&1 | tee $(BUILD)/logs/port_hold_$${corner}_$$mode.log | \
+	    grep -v '^\[INFO ODB-0227\]'; \
+	  test -s $$list || exit 1; \
+	  previous=$$list; \
+	done; \
+	cp $$previous $@
+
 $(BUILD)/final.odb: $(BUILD)/hash/finish | $(BUILD)/logs $(BUILD)/reports
 	rm -f $@
 	$(OPENROAD) flow/finish.tcl 2>&1 | tee $(BUILD)/logs/finish.log | grep -v '^\[INFO ODB-0227\]'
@@ -104,7 +125,7 @@ est0104-case: $(BUILD)/placed.odb
 # is hashed without a header line *DATE, so that a date of writing, where the
 # writer gives one, does not part two equal extractions.
 STAGE_RESULTS := synth.v floorplan.odb pdn.odb scan.odb gplace.odb stitch.odb placed.odb \
-                 cts.odb route_global.odb routed.odb swaps.tcl fixed.odb limit_swaps.tcl \
+                 cts.odb route_global.odb routed.odb swaps.tcl fixed.odb limit_swaps.tcl port_hold.tcl \
                  final.odb final.v final.spef eco_round1.odb eco_round2.odb eco.odb eco.v eco.spef
 
 stage-hashes:

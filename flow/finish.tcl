@@ -10,6 +10,7 @@ set ::clock_tree_built 1
 read_constraints
 relax_scan_enable
 apply_swaps $build/limit_swaps.tcl
+apply_swaps $build/port_hold.tcl
 check_placement -verbose
 global_connect
 check_supply_pins
