@@ -139,12 +139,53 @@ under the 350 ps cap, and misses only the flow's aims::
 Six SRAMs have a lead outside 30 to 70 ps at one corner or both (run 41:
 one), and the spreads are 62.8 ps at SS and 76.9 ps at FF against 60.
 
-5 Not run
----------
+5 Port hold
+-----------
 
-The session ended with the base's views being written, so ECO round 1, the
-ECO views, ``make base-signoff`` and ``make eco-signoff`` have not run, and
-neither have the project's own checks on the final database other than the
-clock report (cell report, scan shift, four-state reset on the netlist,
-floorplan and headroom). The figures above are the flow's own timing, not
-sign-off's.
+``make signoff`` went on to write the base's views, the hand-off SDCs of
+both revisions (each check passed) and ECO round 1, which swapped 1,496
+cells to SLVT (1.41% of 106,406) and reached +1.9 ps at 1.0667 ns in its own
+timing. The base's sign-off (``make base-signoff`` with ``--record``, 106
+minutes) then failed ``slack`` on hold at two scan inputs, in both modes,
+and passed every other check::
+
+    fail hold/func/SS: -0.00499 ns (at least 0), scan_in[3] to u_xlate.plru[248]$_DFFE_PP_/SI
+    fail hold/func/FF: -0.012361 ns (at least 0), scan_in[1] to u_ingress.rx_flit[2]$_DFF_P_/SI
+    SIGNOFF FAIL alp_port (not signed off): 27 passed; failed: slack; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Its other figures were +0.61 ps of setup at SS, a port skew of 34.8 ps at
+SS and 42.6 ps at FF, 137.3 mW on the workload and a static drop of 1.22%
+on VDD and 1.70% on VSS. The make run was stopped there, before the
+project's own checks and the ECO's sign-off.
+
+The input budgets count from the clock arrival at the register nearest the
+clock's mean. Sign-off takes ``u_tracker.ent_dtag[216]`` (182.2 ps at FF),
+and the flow's sessions, which load both corners and read the SDC before
+the parasitics, take another register, so the fix stage saw these paths
+met. ``scan_in[1]`` runs through ``scan_in_buffer_1`` (``BUFx2``) and a
+``BUFx12`` wire buffer to a register on the late ``clk_regs`` branch
+(255.3 ps at FF).
+
+A session of one corner that reads the SPEF ahead of the SDC gave the same
+two slacks as sign-off to the picosecond. The port hold stage
+(``flow/port_hold.tcl``, commit e0d1b27) runs such a session for each
+corner and mode in turn, and gives the data cells of every input path under
+2 ps their RVT twins, then the capturing register if the path still misses.
+An RVT twin keeps its cell's footprint and pins, so no wire moves, and it
+only adds delay. The final stage applies its list after the limits stage's.
+
+==========================  ==================  ==================
+Input path, hold            Run 42 final        With the port hold
+==========================  ==================  ==================
+``scan_in[1]`` at FF        -12.36 ps           +0.63 ps
+``scan_in[3]`` at SS        -4.99 ps            +5.93 ps
+setup at SS, whole block    +0.61 ps            +0.61 ps
+cells swapped to RVT                            5
+==========================  ==================  ==================
+
+The five cells are ``scan_in_buffer_1``, the wire buffer behind it,
+``u_ingress.rx_flit[2]`` and ``u_inval.pin[69]`` (both capturing
+registers, the second on a path that stayed under 2 ps after its data
+cells) and ``scan_in_buffer_3``. The RVT twins are the slowest the kit
+has, so +0.63 ps is all that swaps give on ``scan_in[1]``; more margin
+would need a delay cell and an incremental route.
