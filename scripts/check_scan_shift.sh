@@ -112,6 +112,14 @@ bits() {
 
 perl scripts/asap7_cell_models.pl "R L SL" "" $kit_files > $run/cells.v || fail "no cell models"
 
+# The kit's models switch in zero time, so a register whose clock passes
+# more tree buffers than its neighbour's took the neighbour's new value in
+# the same edge (chains 14 and 15 of run 42). Each register output is held
+# back 10 ps, after every clock buffer has settled; the chains' real hold is
+# sign-off's to judge.
+sed -i -E 's/^(\s*)buf \((QN?), (int_fwire_IQN?)\);/\1buf #0.01 (\2, \3);/' $run/cells.v
+[ $(grep -c 'buf #0.01 (QN\?, int_fwire_IQN\?);' $run/cells.v) -gt 0 ] || fail "no register output to delay"
+
 if ! iverilog -g2012 -s alp_scan_shift_tb -I $run -o $run/sim.vvp $bench "$netlist" \
        sim/fakeram_256x128.sv sim/fakeram7_64x256.sv $run/cells.v > $run/compile.log 2>&1; then
   grep -v 'sorry:\|Timing checks are not supported' $run/compile.log | tail -n 20 >&2
