@@ -25,17 +25,12 @@ base           900 MHz       ``signoff/alp_port.toml``      first stepping, 28.8
 ECO            937.5 MHz     ``signoff/alp_port_eco.toml``  30 Gb/s lanes, once qualified
 =============  ============  =============================  ===============================
 
-These notes describe release 1.0, whose views are the ones to hand off.
-Revision 1.1 adds the read buffer's fill hold queue and the mends of six
-port defects, and keeps the outline, pins, ports, macros and power grid.
-Its latest base (run 39) has not passed sign-off, because its clock tree
-misses the port skew bound and the 350 ps insertion cap, which the chip's
-tree balance relies on, so no figure below is revision 1.1's. On that
-base the mean clock arrival at the registers is 318.4 ps at SS and 226.4
-ps at FF, the latest 409.0 ps at SS, the power on the workload 138.5 mW
-at 900 MHz against 127.6 mW, and the static drop 1.31% on VDD and 1.54%
-on VSS. A chip floorplan made for release 1.0 takes revision 1.1
-unchanged, but its clock balance and power budget must be set again.
+These notes describe release 1.1, whose views are the ones to hand off.
+It adds the read buffer's fill hold queue, the mends of six port defects
+and a round-robin egress pick to release 1.0, and keeps its outline, pins,
+ports, macros and power grid. A chip floorplan made for release 1.0 takes
+release 1.1 unchanged, but its clock balance and power budget must be set
+to the figures below.
 
 The ECO revision is made from the routed base database by sizing, Vt swaps,
 buffers and cell moves only. The outline, pins, macros, power grid and clock
@@ -53,22 +48,23 @@ between the two. In scan shift both clocks run at 100 MHz.
 The block's clock insertion delay, from the ``clk`` pin to its register clock
 pins, is at most 350 ps. The specification aims at 300 ps, and the
 project's clock report holds it to 330 ps at SS, 20 ps under the cap for
-the ECO; runs 34 and 35 read 330.9 ps, so neither aim is met. The figure of each
+the ECO; release 1.1 reads 324.6 ps, within the second aim but not the
+first. The figure of each
 revision is measured on its routed database and given with its hand-off
 views. The link layer and the fabric stop must balance their trees to that
 figure, because the block's port budgets count from the mean clock arrival at
 its port registers. The figures below are those of the final
-database of runs 34 and 35 (base revision, the project's clock report on its extracted
-parasitics); the ECO revision keeps the same tree, and its round 1 changed
+database of run 42 (base revision, the project's clock report on its
+extracted parasitics); the ECO revision keeps the same tree, and its round 1 changed
 no clock cell.
 
 ====================  ==========  ==========
 Clock arrival         SS          FF
 ====================  ==========  ==========
-Mean, all registers   286.6 ps    194.5 ps
-Mean, port registers  288.8 ps    203.0 ps
-Earliest register     258.8 ps    168.6 ps
-Latest register       330.9 ps    241.6 ps
+Mean, all registers   289.8 ps    196.6 ps
+Mean, port registers  301.9 ps    216.6 ps
+Earliest register     261.8 ps    162.3 ps
+Latest register       324.6 ps    239.2 ps
 ====================  ==========  ==========
 
 The share of the ``clk`` period left to the chip outside the block is given
@@ -125,12 +121,12 @@ in either order.
 ========
 
 The block has one supply pair, VDD and VSS, with no power domains. Timing is
-signed off at 0.63 V at the slow corner. The power of one instance is 127.6 mW
-on the sustained workload at 900 MHz (base of runs 34 and 35, sign-off's power
+signed off at 0.63 V at the slow corner. The power of one instance is 137.3 mW
+on the sustained workload at 900 MHz (base of run 42, sign-off's power
 check); the macros' share rests on the specification's figure for each
 macro (5 mW a buffer bank, 4 mW a way, 56 mW in all) and is an estimate.
-The ECO revision takes 130.6 mW on the same workload at 937.5 MHz, and its
-static drop is 1.23% on VDD and 1.34% on VSS (runs 34 and 35, ECO round 1,
+The ECO revision takes 140.8 mW on the same workload at 937.5 MHz, and its
+static drop is 1.24% on VDD and 1.77% on VSS (run 42, ECO round 1,
 sign-off's power and ir checks).
 
 The block is fed from the chip's bumps directly above it. Each rail needs an
@@ -150,11 +146,11 @@ VDD    14.96, 63.56, 112.16, 160.76        12.5, then every 50 to 362.5
 VSS    36.56, 85.16, 139.16                37.5, then every 50 to 337.5
 =====  ==================================  ================================
 
-On this outline the static drop of the base of runs 34 and 35 is 1.21% on
-VDD and 1.29% on VSS at its workload power (sign-off's ir check, with the
-specification's macro powers), which leaves 1.79% and 1.71% of the 3% per
+On this outline the static drop of the base of run 42 is 1.22% on
+VDD and 1.70% on VSS at its workload power (sign-off's ir check, with the
+specification's macro powers), which leaves 1.78% and 1.30% of the 3% per
 rail to the levels above, whose drops add to the block's. The ECO revision
-leaves 1.77% and 1.66%. A coarser array needs a new drop analysis of the block.
+leaves 1.76% and 1.23%. A coarser array needs a new drop analysis of the block.
 
 The block's static IR drop is at most 3% of the supply on each rail, from its
 bump pads to its cells. The drop above the pads, in the package and bumps,
@@ -218,20 +214,18 @@ arrivals of section 2.
 =========  ==========  ==============  ==============
 Corner     L           Setup at pin    Hold at pin
 =========  ==========  ==============  ==============
-SS         286.6 ps    5.71 ns         0.29 ns
-FF         194.5 ps    5.81 ns         0.19 ns
-both                   5.81 ns         0.29 ns
+SS         289.8 ps    5.71 ns         0.29 ns
+FF         196.6 ps    5.80 ns         0.20 ns
+both                   5.80 ns         0.29 ns
 =========  ==========  ==============  ==============
 
 The same rule applies at the ``apb_pclk`` pin with that clock's mean
 insertion delay, which the header of the hand-off SDC of mode ``shift`` gives
 for each revision. If the two clocks run in phase, one window with the larger
-setup and the larger hold figure of the two clocks serves both. Release 1.0 was
-signed off with ``scan_en`` held at 1 in mode ``shift``, so the window is not
-checked on its database. Revision 1.1 times ``scan_en`` in mode ``shift``,
-and its base sign-off of run 41 met setup and hold there. With that run's
-mean insertion delays (288.8 ps at SS, 195.4 ps at FF) the window at the
-``clk`` pin is 5.80 ns of setup and 0.29 ns of hold.
+setup and the larger hold figure of the two clocks serves both. Release 1.1
+is signed off with ``scan_en`` timed in mode ``shift`` at both corners.
+Release 1.0 was signed off with ``scan_en`` held at 1 in that mode, so the
+window is not checked on its database.
 
 7. Traffic
 ==========

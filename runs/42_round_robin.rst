@@ -189,3 +189,68 @@ registers, the second on a path that stayed under 2 ps after its data
 cells) and ``scan_in_buffer_3``. The RVT twins are the slowest the kit
 has, so +0.63 ps is all that swaps give on ``scan_in[1]``; more margin
 would need a delay cell and an incremental route.
+
+6 Sign-off
+----------
+
+The limits stage's result of run 42 was copied to a second build folder,
+and ``make views`` at commit e0d1b27 redid only the port hold stage and
+what follows it. The port hold stage swapped the same five cells as in the
+trial above, and the final stage's own timing read +0.6 ps of setup at SS
+and +3.4 ps of hold at FF, as before. Both hand-off SDC checks passed, and
+ECO round 1 swapped the same 1,496 cells to SLVT and reached +1.9 ps at
+1.0667 ns in its own timing. ``make base-signoff`` and ``make eco-signoff``
+then ran side by side, each with ``--record``, and the machine's free
+memory fell to 2 GB while both ran::
+
+    SIGNOFF PASS alp_port: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS alp_port_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+==========================  ====================  ====================
+Figure                      Base, 900 MHz         ECO, 937.5 MHz
+==========================  ====================  ====================
+Setup at SS                 +0.61 ps              +1.87 ps
+Hold at FF                  +0.63 ps              +0.42 ps
+Hold at SS                  +5.93 ps              +4.86 ps
+Port skew at SS and FF      34.8 and 42.6 ps      34.8 and 42.6 ps
+Worst slew                  0.3005 ns             0.3005 ns
+Power, workload             137.3 mW              140.8 mW
+IR drop, VDD and VSS        1.22% and 1.70%       1.24% and 1.77%
+SLVT share                  4.9%                  6.3%
+Mutants, all and control    93.3% and 85%
+Lines and branches          100% and 99.8%
+==========================  ====================  ====================
+
+The project's own checks on the base's final database passed the
+four-state reset simulation on the RTL and the netlist, the floorplan and
+scan check (56.5% utilization), the cell report and the headroom report,
+and on the ECO's the SRAM place check and the cell report. The ECO round
+touched 1,496 cells (1.41%), and sign-off's frozen check found no change of
+ports, pins, outline, logic or clock tree. The clock report failed on both
+only on the flow's aims, with the figures of section 4. The scan shift simulation failed::
+
+    shift chain 14  clk       length  1442  inversions  1442  bits  96  mismatches  65  first at bit 0  FAIL
+    shift chain 15  clk       length  1428  inversions  1428  bits  96  mismatches  64  first at bit 0  FAIL
+
+The other 14 chains passed, and run 42's final netlist before the port
+hold stage failed both chains the same way. About 33 of the 96 pattern bits
+are ones, so 64 and 65 differing bits fit a chain one bit out of step, not
+one stuck at a value. The kit's cell models switch in zero time, so a
+register whose clock passes more tree buffers than its neighbour's can take
+the neighbour's new value in the same edge. With every register output of
+the models delayed by 10 ps, after all clock buffers have settled, all 16
+chains of the base's and the ECO's netlists shifted correctly, and the
+broken chain case (``tests/cases/scan_shift_broken_chain.sh``, brought to
+netlists whose scan inputs are buffered) failed as it must, with chain 3
+branching and 1,442 flops on no chain. The check holds the delay from
+commit 8316abf. The register pair on chains 14 and 15 that raced was not
+named.
+
+7 Not checked
+-------------
+
+- Which register pair of chains 14 and 15 raced in zero delay.
+- A clean build of commit e0d1b27 from an empty folder. The stages up to
+  the limits stage come from run 42 at commit 42c98f2, whose scripts for
+  those stages are the same.
+- The hand-off SDCs were not read with the block's Liberty model.

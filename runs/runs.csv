@@ -51,4 +51,6 @@ fill_eco_4,c35a50c,fill ECO at 62% bin fill (global route stopped in overflow pa
 40_strip_branch,adc5d43,final (routed; 0 markers; sign-off stopped after 21 passed groups: electrical failed on a 97 um scan link at 0.3366 ns; clocks not reached),1.7,0.0,5.1,0,0,,
 41_egress_pick,86f7270,final (routed; revision 1.1; sign-off 26 passed and failed only on two pending rows that its passes made stale; clock report 320.6 ps max at SS),1.1,0.0,2.1,0,0,17382.0,105088
 41_eco_round1,86f7270,eco round 1 at 1.0667 ns (912 SLVT swaps; flow timing; sign-off stopped unfinished with 21 checks passed and none failed),2.9,0.0,2.1,0,0,,105087
-42_round_robin,42c98f2,final (routed; revision 1.1 with the round-robin pick; ECO round and sign-off not run),0.6,0.0,3.4,0,0,,
+42_round_robin,42c98f2,final (routed; revision 1.1 with the round-robin pick; base sign-off 27 passed and failed slack on hold at two scan inputs),0.6,0.0,-12.4,0,0,17497.1,106407
+42_port_hold,e0d1b27,final (run 42's limits stage result with the port hold stage's 5 RVT swaps; base SIGNOFF PASS with 28 checks),0.6,0.0,0.6,0,0,17497.1,106407
+42_eco_round1,e0d1b27,eco round 1 at 1.0667 ns (1496 SLVT swaps; ECO SIGNOFF PASS with 29 checks),1.9,0.0,0.4,0,0,,106407

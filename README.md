@@ -10,60 +10,56 @@ cache-line requests leave on the coherent fabric on the east edge, with
 on the south edge. The block is built flat in ASAP7 for sign-off at 900 MHz
 and a timing ECO to 937.5 MHz.
 
-![Routed layout of the release 1.0 base, run 34 (signed off)](runs/34_final.png)
-
-![Routed layout of revision 1.1's base, run 42, drawn by flow/finish.tcl (not signed off)](runs/42_final.png)
+![Routed layout of revision 1.1's base, run 42 (base signed off)](runs/42_final.png)
 
 ## Targets and results
 
-Release 1.0 is commit d307b38 and is signed off in both revisions. `rtl/`
-now holds revision 1.1: the read buffer's fill hold queue, and the mends of
-six port defects (starved misses under a stream of invalidations, egress
-gaps, the fault filter's window, stray responses, uncredited flits, and
-`scan_en` untimed in mode shift; runs/38_39_port_defects.rst), and a
-round-robin egress pick (runs/42_round_robin.rst). Revision 1.1 is not
-signed off. The table gives each target of the specification
-against the latest measurement. Runs 34 and 35 each built every stage of
-release 1.0 from an empty build folder with one `make signoff THREADS=7` on
-a clean clone of commit d307b38 and gave the same stage results, so one
-column serves both (runs/34_35_release.rst). Run 41 builds revision 1.1's
-layout at commit b7b78ce from an empty build folder with
-`make signoff THREADS=8`, from its fix stage on at commit 86f7270, and its
-column gives `make base-signoff` at commit 86f7270 and the project's own
-reports. The ECO revision's sign-off of run 41 was stopped unfinished (see
-the status below). Run 41 holds the two-end egress pick that came before
-the round-robin pick. Run 42 lays out the present RTL. It has reached its
-final database (+0.6 ps of setup at SS and +3.4 ps of hold at FF in the
-flow's own timing) but not sign-off, so no column describes it yet.
+Release 1.1 is commit 5b48ad3 and is signed off in both revisions. Its
+RTL, constraints and flow are those of commit e0d1b27, and later commits
+change the scan shift check and documents only. It holds the read buffer's
+fill hold queue (specification, section 3.8), the mends of six port
+defects (runs/38_39_port_defects.rst) and the round-robin egress pick
+(runs/42_round_robin.rst). Run 42 built commit 42c98f2 from an empty build
+folder with `make signoff THREADS=8` up to its final database. Its base
+sign-off then missed hold on two scan inputs, which the port hold stage of
+commit e0d1b27 mends by five threshold swaps on the routed database. From
+the limits stage's result on, the final database, the views, the ECO round
+and both sign-offs were made again at commit e0d1b27 (`make views`, then
+`make base-signoff` and `make eco-signoff` side by side, each with
+`--record`), and both gave SIGNOFF PASS. Release 1.0 is commit d307b38,
+signed off in both revisions, and its figures are in
+runs/34_35_release.rst.
+
+The table below gives each target of the specification against run 42.
 Timing is on extracted parasitics at the slow corner (SS, 0.63 V, 100 C, 5%
 OCV, 32 ps uncertainty) for setup and at the fast corner for hold. SRAM
 timing rests on the kit's typical view, so those figures are estimates.
 
-| Target | Specification | 1.0 base, 900 MHz (runs 34, 35) | 1.0 ECO, 937.5 MHz (runs 34, 35) | 1.1 base with the two-end pick, 900 MHz (run 41) | Source |
-|---|---|---|---|---|---|
-| Setup at SS | 1.111 ns; 1.0667 ns after the ECO | +14.5 ps after 892 SLVT swaps | +2.3 ps after 148 more SLVT swaps | +1.1 ps after 919 SLVT swaps (916 in the swap stage, 3 in the limits stage); ECO round 1: +2.9 ps at 1.0667 ns in the round's own timing | signoff slack |
-| Hold at FF (and SS) | 8 ps uncertainty | +5.2 ps (+13.8 ps at SS) | +3.8 ps (+13.8 ps at SS) | +2.1 ps (+6.2 ps at SS) | signoff slack |
-| Clock insertion delay | at most 350 ps | 330.9 ps max, 286.6 ps mean at SS | the base's tree | 320.6 ps max, 288.8 ps mean at SS | clock report |
-| Clock spread | clk flops within 60 ps (flow's aim) | 72.2 ps at SS, 73.0 ps at FF | as the base | 59.8 ps at SS, **70.2 ps at FF**: misses the aim at FF | clock report |
-| Port skew | sign-off's bound, 55.6 ps at 900 MHz, 53.3 ps at 937.5 MHz | 42.3 ps at SS, 46.6 ps at FF | 42.3 ps at SS, 46.6 ps at FF | 31.4 ps at SS, 42.9 ps at FF | signoff clocks |
-| SRAM lead | 30 to 70 ps ahead of the launching flops (flow's aim) | 26.6 to 73.4 ps; six of twelve outside | as the base | 31.9 to 74.5 ps; one of twelve outside (74.5 ps at SS) | clock report |
-| SLVT share | at most 28% (base under 20%) | 5.7% | 5.9% | 5.2%; 6.1% after ECO round 1 | cell report |
-| Touched instances | at most 4% over all ECO rounds |  | 148 of 82,138 cells (0.18%), all threshold swaps | ECO round 1: 912 of 105,087 cells (0.87%), all threshold swaps; sign-off's frozen check passed | signoff frozen and goals |
-| Outline | 2:1 rectangle at 52% utilization; die 65,450 to 66,000 um2, aspect 1.99 to 2.01 | die 181.332 x 362.880 um, 65,802 um2, aspect 2.0012; 50.6% | the same | the same die; 56.3% | floorplan check and cell report |
-| Routing | no overflow before detailed routing, no marker after | 0 overflow; 0 markers | no wire moved | 0 overflow; 0 markers | route and fix stages |
-| Electrical | sign-off's slew, load and port buffer rules | met | met | met; worst slew 0.3088 ns | signoff electrical |
-| Commands a cycle | at least 1.0 | 1.000 | the same function | 1.000 | signoff goals |
-| Completion wait, workload | at most 16 cycles from the last fabric beat to the header (specification, section 11.3) | not measured |  | 11 cycles in the workload run; with the round-robin pick, 12 in the workload run and at most 15 in 880 windows of `make bench-rate` (commit 90b4af7) | signoff bench, `make bench-rate` |
-| Completion wait, long read window | header by edge T + 12 x `TRACKER_ENTRIES` + 100 (628 cycles at 44 entries, 868 at 64; Port Interface, section 3.3) | not measured |  | fails (2,036 cycles at 44 entries); with the round-robin pick, 238 at 44 entries and 441 at 64 (commit 8de5f60) | signoff bench, `make bench-64` |
-| Flit bytes a cycle, rx and tx | at least 32.0 | 32.00 and 32.00 |  | 32.00 and 32.00 | signoff goals |
-| Write bytes a cycle on fab_wd | at least 32.0 | 32.00 |  | 32.00 | signoff goals |
-| Hit latency | at most 7 cycles | 6 |  | 6 | signoff goals |
-| Egress flit in every cycle with credits and work | Port Interface, section 3.3 | misses the backlog case on 11 of seeds 1 to 16 and the bank conflict case on all |  | passes the backlog, bank conflict and egress gap cases and runs of 30 to 44 beats for one bank (30 to 64 with 64 entries), with a monitor in every run, and a run of short reads on each bank against stocked credits (its exemption for the closed bank bounded from the pins) | signoff bench, `make bench-64` |
-| Mutants | 85% of 30, 70% of 20 in control | 96.7% and 95% |  | 93.3% (28 of 30) and 85% (17 of 20) at commit 86f7270 (run 41's sign-off), the same with the round-robin pick at commit 90b4af7 (CI) | signoff mutants |
-| Coverage | 90% of lines and branches | 100% of lines, 99.8% of branches |  | 100% of lines, 99.8% of branches at commit 86f7270 (run 41's sign-off), the same at commit 90b4af7 (CI) | signoff coverage |
-| Static IR drop | 3% per rail | 1.21% on VDD, 1.29% on VSS | 1.23% on VDD, 1.34% on VSS | 1.22% on VDD, 1.44% on VSS | signoff ir |
-| Power |  | 127.6 mW on the workload at 900 MHz | 130.6 mW at 937.5 MHz | 136.6 mW on the workload at 900 MHz | signoff power |
-| Sign-off | SIGNOFF PASS | PASS: 28 passed, 6 not applicable | PASS: 29 passed, 5 not applicable | FAIL: 26 passed, clocks and electrical failed only on the two pending rows that the run made stale (since removed), 6 not applicable | `make signoff` |
+| Target | Specification | Base, 900 MHz | ECO, 937.5 MHz | Source |
+|---|---|---|---|---|
+| Setup at SS | 1.111 ns; 1.0667 ns after the ECO | +0.61 ps after 578 SLVT swaps (576 in the swap stage, 2 in the limits stage) | +1.87 ps after 1,496 more SLVT swaps | signoff slack |
+| Hold at FF (and SS) | 8 ps uncertainty | +0.63 ps (+5.93 ps at SS) after 21 delay cells and 5 RVT swaps at the inputs | +0.42 ps (+4.86 ps at SS) | signoff slack |
+| Clock insertion delay | at most 350 ps | 324.6 ps max, 289.8 ps mean at SS | the base's tree | clock report |
+| Clock spread | clk flops within 60 ps (flow's aim) | 62.8 ps at SS, **76.9 ps at FF**: misses the aim | as the base | clock report |
+| Port skew | sign-off's bound, 55.6 ps at 900 MHz, 53.3 ps at 937.5 MHz | 34.8 ps at SS, 42.6 ps at FF | 34.8 ps at SS, 42.6 ps at FF | signoff clocks |
+| SRAM lead | 30 to 70 ps ahead of the launching flops (flow's aim) | 18.1 to 77.7 ps; six of twelve outside | as the base | clock report |
+| SLVT share | at most 28% (base under 20%) | 4.9% | 6.3% | cell report |
+| Touched instances | at most 4% over all ECO rounds |  | 1,496 of 106,406 cells (1.41%), all threshold swaps | ECO round log, signoff frozen |
+| Outline | 2:1 rectangle at 52% utilization; die 65,450 to 66,000 um2, aspect 1.99 to 2.01 | die 181.332 x 362.880 um, 65,802 um2, aspect 2.0012; 56.5% | the same | floorplan check and cell report |
+| Routing | no overflow before detailed routing, no marker after | 0 overflow; 0 markers | no wire moved | route and fix stages |
+| Electrical | sign-off's slew, load and port buffer rules | met; worst slew 0.3005 ns | met; worst slew 0.3005 ns | signoff electrical |
+| Commands a cycle | at least 1.0 | 1.000 | the same function | signoff goals |
+| Completion wait, workload | at most 16 cycles from the last fabric beat to the header (specification, section 11.3) | 12 cycles in the workload run; at most 15 in 880 windows of `make bench-rate` (commit 90b4af7) |  | signoff bench, `make bench-rate` |
+| Completion wait, long read window | header by edge T + 12 x `TRACKER_ENTRIES` + 100 (628 cycles at 44 entries, 868 at 64; Port Interface, section 3.3) | 238 cycles at 44 entries; 441 at 64 (`make bench-64`, commit 8de5f60) |  | signoff bench, `make bench-64` |
+| Flit bytes a cycle, rx and tx | at least 32.0 | 32.00 and 32.00 |  | signoff goals |
+| Write bytes a cycle on fab_wd | at least 32.0 | 32.00 (31.75 on seed 10 of 1 to 40; design review, row H5) |  | signoff goals |
+| Hit latency | at most 7 cycles | 6 |  | signoff goals |
+| Egress flit in every cycle with credits and work | Port Interface, section 3.3 | passes the backlog, bank conflict and egress gap cases and runs of 30 to 44 beats for one bank (30 to 64 with 64 entries), with a monitor in every run, and a run of short reads on each bank against stocked credits |  | signoff bench, `make bench-64` |
+| Mutants | 85% of 30, 70% of 20 in control | 93.3% (28 of 30) and 85% (17 of 20) |  | signoff mutants |
+| Coverage | 90% of lines and branches | 100% of lines, 99.8% of branches |  | signoff coverage |
+| Static IR drop | 3% per rail | 1.22% on VDD, 1.70% on VSS | 1.24% on VDD, 1.77% on VSS | signoff ir |
+| Power |  | 137.3 mW on the workload at 900 MHz | 140.8 mW at 937.5 MHz | signoff power |
+| Sign-off | SIGNOFF PASS | PASS: 28 passed, 6 not applicable | PASS: 29 passed, 5 not applicable | `make base-signoff`, `make eco-signoff` |
 
 The SRAMs' power rests on the specification's figures and is an estimate.
 A stream of 128-byte writes carries at most 28.4 bytes of write data a
@@ -73,133 +69,37 @@ limit of the link format.
 
 ## Status
 
-Release 1.0 is commit d307b38, with the databases of runs 34 and 35, and is
-rebuilt from that commit with a clean clone and `make signoff`. Two clean
-clones of it, built side by side, gave the same hash for every stage's
-result (runs/34_35_release.rst), and `signoff run` gave SIGNOFF PASS for the
-base (28 checks passed) and the ECO revision (29 passed) in both. That
-release carries the credits backlog miss (runs/credits_conflict.rst) and
-the six port defects above. The integration notes describe release 1.0,
-whose views are the ones to hand off.
+Release 1.1 passes sign-off in both revisions (28 checks on the base, 29
+on the ECO revision), and the project's own checks on both final databases
+pass except the clock report, which misses the flow's aims and not the
+specification's cap. Its views are the ones to hand off, and the
+integration notes describe it. The scan shift simulation first failed on
+chains 14 and 15 of run 42's netlist, one bit out of step, because the
+kit's cell models switch in zero time and one register took its
+neighbour's new value in the same clock edge. With each register output
+held back 10 ps (commit 8316abf), all 16 chains of the base and the ECO
+netlists shift correctly, and the check still fails its broken chain case.
 
-Revision 1.1 first added a queue of four held fills to the read buffer
-(`eco/fill_hold.patch`). Four attempts at that change as a functional ECO
-on release 1.0's routed database could not route it without moving base
-cells (runs/fill_eco.rst), so revision 1.1's base is built again from its
-RTL (specification, section 3.8). Its first builds (runs 36 and 37) fixed
-the tree and stitch stages; run 36's sign-off failed on hold behind the
-scan inputs, port skew and two electrical items, and run 37 was not signed
-off (runs/36_rebuild_1_1.rst). The fill ECO's stage, the patch's reversal
-to revision 1.0 (`make fill-rtl`, `make fill-seeds`) and the review's
-proofs and cases (`make fill-review`) run at commit 5f875c8; `eco/fill.mk`
-and `tests/cases/fill_review.mk` stay in the tree outside the build.
-
-The six defects were then mended together, each with a directed bench case
-that fails on the RTL before the mend and passes after it, with 44 entries
-in sign-off's bench and with 64 in `make bench-64`. The read buffer's hold
-queue now holds `TRACKER_ENTRIES` / 4 + 2 fills, which closes design review
-row H2. The protocol models were brought to the new invalidation rule and
-fault filter boundary (`make model`, `make model-bad`). Run 38 was stopped
-in its tree stage after two faults of the first mends were found and
-mended (section 2 of the run record).
-
-Run 39 routed to 0 markers and ended at +4.1 ps of setup at SS and +0.1 ps
-of hold at FF in sign-off, which passed 27 checks and failed `clocks`: the
-port skew is 90.6 ps against 55.6 ps, and the project's clock report reads
-409.0 ps at the latest flop, over the specification's 350 ps cap. The
-latest flops are in the south-west corner, whose leaf buffers the tree
-builder hung from branch points over the ways after the clock had climbed
-to the tree's root in the middle of the die (runs/38_39_port_defects.rst,
-section 4). Every other own check passed on run 39's final database (scan
-shift of all 16 chains, four-state reset on the RTL and the netlist,
-floorplan and scan check, cell report, headroom report). ECO round 1
-reached 1.0667 ns with 857 SLVT swaps (0.82% of the cells) in its own
-timing; of its sign-off only the lock, equivalence and frozen checks were
-run, and they passed. The rest was not run, since the round keeps the
-base's tree and would fail the same port skew. The tree stage now gives the south strip's sinks a branch of their
-own from the clock port (commit adc5d43), which on run 39's placed
-database brings the latest flop from 384.7 to 320.8 ps at SS on placement
-parasitics. Run 40 builds that commit from run 39's placed database. It
-routed to 0 markers, and its clock report before the swap and fix stages
-reads 328.1 ps at the latest flop at SS, under the cap, with six SRAM leads
-outside 30 to 70 ps (run record, section 8). Its sign-off was stopped
-after 66 minutes to free memory: 21 groups had passed, slack among them,
-and `electrical` had failed on one 97 um scan link at 0.3366 ns against
-0.32 ns, whose driver is already SLVT, so the limits stage's threshold
-swaps cannot mend it. The clocks check, which judges the port skew, was
-not reached (run record, section 9).
-
-The egress then picked one completion a cycle, lowest entry first. Under
-the workload's command window a read whose beat was held became pickable
-late, together with later completions, and the backlog never drained: the
-top tracker entries waited up to 2,041 cycles for their response, and 51
-of 400 windows issued 1,999 commands in 2,000 cycles (design review, row
-R20). The egress now picks the lowest and the highest done entry in each
-cycle. The workload run checks each completion's wait against the
-specification's 16 cycles, and `make bench-rate` runs 400 windows, which
-all pass with waits of at most 15 cycles. Run 41 lays out revision 1.1
-with this mend from an empty build folder (commit b7b78ce,
-`make signoff THREADS=8`); runs 39 and 40 hold the earlier RTL. Run 41
-reached global routing with 0 overflow, +0.2 ps of setup at SS and +5.1 ps
-of hold at FF, routed to 0 markers, and its swap stage ended at +1.1 ps of setup at SS
-and +2.4 ps of hold at FF. Its scan links over the slew limit had the same
-cause as run 40's: an SDFHx1 driving a long link, up to 0.370 ns. The fix
-stage now puts a buffer beside the driver of each such link before its
-incremental route (commit 86f7270); it buffered 13 and routed to 0
-markers, and the worst slew at sign-off is 0.3088 ns. The base's sign-off
-passed 26 checks, among them slack, electrical's slew and the port skew
-(31.4 ps at SS, 42.9 ps at FF), and failed only on the two pending rows
-for the port skew and the slew, which its passes made stale and which are
-now removed. The clock report reads 320.6 ps at the latest flop at SS,
-under the cap, and misses only the flow's aims for the spread at FF
-(70.2 ps) and one SRAM lead (74.5 ps). ECO round 1 swapped 912 cells to
-SLVT (0.87%) and reached +2.9 ps at 1.0667 ns in its own timing. Its
-sign-off (`make eco-signoff`) was stopped with the session after 21
-checks passed (among them slack 36 of 36 at 1.0667 ns, electrical, frozen,
-equivalence, gatesim, drc and lvs) and none failed; macros, ir, clocks,
-sdc, exceptions, constrained, routing and goals had not reported
-(runs/41_egress_pick.rst).
-
-A read window of the workload held for 6,000 cycles then showed that the
-two-end pick left the entries between the lowest and the highest done
-entry waiting as long as the load lasted, up to 6,459 cycles with 64
-entries (design review, row R21). The egress now takes ready completions
-in round-robin order, and the Port Interface, section 3.3 bounds a
-completion's header at edge T + 12 x `TRACKER_ENTRIES` + 100 while credits
-are held. The credits run's `+read_wait` case judges that bound at 44
-entries in sign-off's bench and at 64 in `make bench-64`. The first version
-of the mend read -106 ps on the pick path in synthesis, so the pick was
-restructured to +101.8 ps before any layout (runs/42_round_robin.rst,
-section 3). Run 41's layout no longer holds the present RTL. Run 42 builds
-commit 42c98f2 from an empty build folder with `make signoff THREADS=8`.
-It routed to 0 markers, and after 576 threshold swaps, the fix stage (21
-hold buffers, 13 scan links buffered, 0 markers after its incremental
-route) and the limits stage its final database reads +0.6 ps of setup at
-SS and +3.4 ps of hold at FF in the flow's own timing, and -43.7 ps on 294
-endpoints at 1.0667 ns. Its base's GDS and Liberty views were written, and
-its hand-off SDCs, ECO round, ECO views and both sign-offs have not been
-run (runs/42_round_robin.rst, sections 4 and 5).
-
-Release 1.1 is therefore not made.
+Release 1.0 (commit d307b38, runs 34 and 35) carries the credits backlog
+miss (runs/credits_conflict.rst) and the six port defects that release 1.1
+mends. Scripts of earlier work that the present layout no longer needs stay
+in the tree outside the build and CI: the fill ECO's stage, its patch and
+the review's cases (`eco/fill.mk`, `tests/cases/fill_review.mk`) run at
+commit 5f875c8.
 
 Open:
 
-- Revision 1.1 has no SIGNOFF PASS. Run 42, the layout of the present RTL,
-  has reached its final database but not its ECO round or sign-off. Run
-  41, with the two-end pick, passed every sign-off check of its base but
-  failed on two stale pending rows, which are removed, and its ECO
-  revision's sign-off was stopped unfinished with 21 checks passed and
-  none failed.
-- The Port Interface's bound on a completion's header (section 3.3) rests
-  on a margin for the wait of a read with a beat in the hold queue that is
-  not derived, and on the long read window that checks it.
-- The clock report of run 42's final database misses the flow's aims (not
-  the specification's cap, at 324.6 ps): spreads of 62.8 ps at SS and
-  76.9 ps at FF against 60, and six SRAM leads outside 30 to 70 ps (run 41:
-  70.2 ps at FF and one lead).
-- The clock report fails on the flow's own aims on release 1.0: 330.9 ps
-  at SS against the 330 ps it aims at, spreads of 72.2 and 73.0 ps against
-  60, and six SRAM leads outside 30 to 70 ps (runs 34 and 35).
+- The clock report misses the flow's own aims, not the specification's
+  cap: on release 1.1 spreads of 62.8 ps at SS and 76.9 ps at FF against
+  60, and six SRAM leads outside 30 to 70 ps (18.1 ps at FF to 77.7 ps at
+  SS); on release 1.0 330.9 ps at SS against its 330 ps aim, spreads of
+  72.2 and 73.0 ps and six leads outside.
+- The flow's timing sessions load both corners and read the constraints
+  before the parasitics, so they take another reference register for the
+  port budgets than sign-off. The port hold stage times the inputs as
+  sign-off does, but it can only swap cells to RVT, and `scan_in[1]` keeps
+  +0.63 ps of hold at FF on the base and +0.42 ps on the ECO revision. A
+  delay cell would need an incremental route.
 - The workload's `fab_wd` window moves 127 beats in 128 cycles on seed 10
   of 1 to 40 (31.75 bytes a cycle against 32.0), because two ingress writes
   to one bank of the write buffer block the read of the next due beat after
@@ -209,6 +109,9 @@ Open:
 - A flit sent without a credit is dropped unrecorded, and a lost write data
   flit or write header shifts the flit stream until a core reset (design
   review, row R19; the Port Interface, section 3.3 states it).
+- The Port Interface's bound on a completion's header (section 3.3) rests
+  on a margin for the wait of a read with a beat in the hold queue that is
+  not derived, and on the long read window that checks it.
 - Runs of short reads whose data falls in one bank can still fill the hold
   queue and close that bank to the link (Port Interface, section 3.3, rule
   2). The bench's `+short_read_run` builds one on each bank; its exemption
@@ -221,6 +124,13 @@ Open:
   bench checks it for writes, and for reads only from their last beat.
 - The tracker is not fenced: three fenced placements diverged, missed
   timing or failed legalization (run 21).
+- Release 1.1 was not built by one `make signoff` from an empty folder:
+  run 42 built the stages up to the limits stage at commit 42c98f2, and
+  the later stages were redone on a copy of that build folder at commit
+  e0d1b27. The stage scripts up to the limits stage are the same at both
+  commits, and two clean builds of release 1.0 gave the same result at
+  every stage (runs/34_35_release.rst), but a clean build of e0d1b27 was
+  not run.
 - The place stage mirrors its cells in the session that repaired them; its
   result matched in the clean builds of each commit but follows the
   session's state.
@@ -229,31 +139,30 @@ Open:
   bytes were not traced.
 - The hand-off SDCs were checked with the netlist, SPEF and cell libraries,
   not with the block's Liberty model.
+- Continuous integration takes about 51 minutes beside other work, against
+  an aim of 20.
 
-Known weaknesses: the walk check's compare cycle is tested by
-`+walk_inval_offsets` against a check of the unregistered key, which it
-catches, and removing that cycle from the drain wait changes only the time
-of `fab_invdone`, which `+last_check_offsets` catches by time alone; the
-mutant survivors listed in the testbench notes; the fault filter's
-boundary is built into the protocol models, not checked by them, and the
-models keep one invalidation at a time; the fix stage's new-session retry
-has run only on its DRT-1231 branch; `eco/round2.tcl` has no new-session
-retry; `alp_egress_req` and `alp_egress_rsp` carry two copies of the
-read-ahead pick logic, and `alp_egress_rsp`'s lowest and highest entry
-picks mirror each other, and their last pick over the groups of both masks
-is a priority chain (six AO21 cells on run 42's pick path before global
-routing's repair), where a two-level pick would be shallower but would
-change the laid-out netlist; with `+read_wait` the credits run takes 86,297
-cycles at 64 entries, near the bench's 100,000-cycle watchdog; the marker
-rip-up's wire walk repeats the one in `scripts/headroom_report.tcl`; the
-congestion heat map cannot be drawn in an off-screen GUI session
-(GUI-0078); the swap stage checks hold at FF only; the flow's timing
-sessions read the constraints before the parasitics with both corners
-loaded, so its port reference register differs from sign-off's (19 ps of
-hold on run 36's scan inputs); one TIELO cell drives the ways' unused data
-inputs over a net that spans them; every stage that reads the RVT views
-logs ORD-2056 and STA-1111 warnings; two sign-offs beside other work exceed
-the machine's 47 GB.
+Known weaknesses: the drain wait without the walk check's compare cycle
+changes only the time of `fab_invdone`, which `+last_check_offsets`
+catches by time alone; the mutant survivors listed in the testbench notes;
+the fault filter's boundary is built into the protocol models, not checked
+by them, and the models keep one invalidation at a time; the fix stage's
+new-session retry has run only on its DRT-1231 branch; `eco/round2.tcl`
+has no new-session retry; `alp_egress_req` and `alp_egress_rsp` carry two
+copies of the read-ahead pick logic, and `alp_egress_rsp`'s lowest and
+highest entry picks mirror each other, and their last pick over the groups
+of both masks is a priority chain (six AO21 cells on run 42's pick path
+before global routing's repair), where a two-level pick would be shallower
+but would change the laid-out netlist; with `+read_wait` the credits run
+takes 86,297 cycles at 64 entries, near the bench's 100,000-cycle watchdog;
+`make bench-rate` counts a window of 1,999 commands as failed, which is
+stricter than the specification; the marker rip-up's wire walk repeats the
+one in `scripts/headroom_report.tcl`; the congestion heat map cannot be
+drawn in an off-screen GUI session (GUI-0078); the swap stage checks hold
+at FF only; one TIELO cell drives the ways' unused data inputs over a net
+that spans them; every stage that reads the RVT views logs ORD-2056 and
+STA-1111 warnings; two sign-offs beside other work exceed the machine's
+47 GB.
 
 ## Using the repository
 
@@ -267,7 +176,7 @@ content of its inputs changes.
 | `make check-floorplan` | holds the placed design to the floorplan and scan targets |
 | `make early` | `signoff run --early` on the placed database |
 | `make paths` | worst path of each critical group and the tracker's extent, on the placed design |
-| `make cts`, `make route`, `make swap`, `make fix`, `make limits`, `make final` | clock tree with the scan enable tree and hold repair; routing; threshold swaps for setup and hold, delay cells for the hold misses left and buffers on scan links over the slew limit (incremental route), and SLVT drivers for pins near the slew limit, all on the routed database; final database and GDS of the base |
+| `make cts`, `make route`, `make swap`, `make fix`, `make limits`, `make port-hold`, `make final` | clock tree with the scan enable tree and hold repair; routing; threshold swaps for setup and hold, delay cells for the hold misses left and buffers on scan links over the slew limit (incremental route), SLVT drivers for pins near the slew limit, and RVT twins on input paths under 2 ps of hold as sign-off times them, all on the routed database; final database and GDS of the base |
 | `make eco` | the 937.5 MHz ECO rounds on the base's final database (`ECO_ROUNDS`, round 1 by default) |
 | `make views` | GDS, LEF, Liberty at SS and FF, netlist and SPEF of both revisions (`make base-views`, `make eco-views`) |
 | `make signoff` | every stage of both revisions, both `signoff run` configurations, and the project's own checks on both final databases (`make base-signoff`, `make eco-signoff`) |
@@ -289,13 +198,11 @@ an unconstrained endpoint, a constraint that matches nothing, an illegal
 macro or an unconnected supply), `signoff run --early` on the placed
 database, and the floorplan check with its two deliberately bad cases. It
 ends with a line of passed and failed steps. `.ci/run` installs what is
-missing and calls it. On a clean clone of commit 90b4af7, with an empty
-HOME and four threads, beside run 42's placement and two bench
-campaigns, `.ci/run` passed in 46 minutes, over the aim of 20 minutes (52
-minutes at commit 86f7270 beside run 41's fix stage, 14 minutes 29 seconds
-at commit 5dca600 beside one flow run). Later commits change only
-documents, records, the testbench notes, the layout picture and
-`signoff/pending`.
+missing and calls it. On a clean clone of commit 0b77abe, with an empty
+HOME and four threads, beside run 42's base sign-off, `.ci/run` passed in
+51 minutes, over the aim of 20 minutes (14 minutes 29 seconds at commit
+5dca600 beside one flow run). Later commits change the flow's stages after
+routing, which CI does not run, and documents and records.
 
 Required tools: `signoff` (the project's sign-off; only SIGNOFF PASS is
 signed off), Yosys with read_slang, OpenROAD, Verilator 5, Icarus Verilog,
@@ -307,9 +214,8 @@ run-time copies go under `build/`.
 views of both revisions, then runs `signoff run` in full on the base into
 `build/so_full` and on the ECO (`signoff/alp_port_eco.toml`) into
 `build/so_eco`, one after the other, each with `--record`, so that the run
-writes its figures to `runs/signoff.csv`. Its `alp_port` rows come from
-run 41's base sign-off at commit 86f7270 (`make base-signoff` with
-`--record`), and its `alp_port_eco` rows still from release 1.0. After each it runs the project's
+writes its figures to `runs/signoff.csv`. Its rows come from run 42's
+sign-offs at commit e0d1b27. After each it runs the project's
 own checks on that final database: the scan shift simulation, the
 four-state reset simulation (on the RTL and the base netlist), the clock
 report (the ECO's against the 350 ps cap, since its tree is the base's),
@@ -321,8 +227,8 @@ row open it ends with an error even when both sign-offs pass (runs 29, 34
 and 35). With `SIGNOFF_LOCK=FILE` each `signoff run` first takes a lock on
 that file, so that builds sharing a machine run one sign-off at a time
 (each takes 12 to 18 GB). Release 1.0 is rebuilt from its commit, d307b38,
-by a clean clone and `make signoff`. The block is implemented flat, as one level, so flat timing is sign-off's own
-timing of that level and no script of the project's stands in for it.
+by a clean clone and `make signoff`. The block is implemented flat, as
+one level, so flat timing is sign-off's own timing of that level, and no script of the project's stands in for it.
 
 ## Layout
 
