@@ -58,7 +58,7 @@ eco-gds: $(BUILD)/eco.gds
 # Timing views
 # ----------------------------------------------------------------------------
 
-$(BUILD)/$(TOP)_eco_%.lib: $(BUILD)/eco.odb flow/views.tcl eco/alp_port_eco_func.sdc
+$(BUILD)/$(TOP)_eco_%.lib: $(BUILD)/eco.odb flow/views.tcl flow/corner_views.tcl eco/alp_port_eco_func.sdc
 	rm -f $@
 	VIEW_CORNER=$* VIEW_STEM=eco VIEW_LIB=$@ FLOW_SDC=eco/alp_port_eco_func.sdc \
 	  $(OPENROAD) flow/views.tcl 2>&1 | tee $(BUILD)/logs/eco_views_$*.log | grep -v '^\[INFO ODB-0227\]'

@@ -16,7 +16,7 @@ $(eval $(call stamp,route,,$(BUILD)/cts.odb $(BACKEND) flow/route.tcl))
 $(eval $(call stamp,swap,,$(BUILD)/routed.odb $(BACKEND) flow/swap.tcl flow/vt_swap.tcl))
 $(eval $(call stamp,fix,,$(BUILD)/routed.odb $(BUILD)/swaps.tcl $(BACKEND) flow/fix.tcl flow/reroute.tcl flow/incremental.tcl))
 $(eval $(call stamp,limits,,$(BUILD)/fixed.odb $(BACKEND) flow/limits.tcl flow/vt_swap.tcl flow/incremental.tcl))
-$(eval $(call stamp,port_hold,,$(BUILD)/fixed.odb $(BUILD)/limit_swaps.tcl flow/port_hold.tcl $(SDC) $(SHIFT_SDC)))
+$(eval $(call stamp,port_hold,,$(BUILD)/fixed.odb $(BUILD)/limit_swaps.tcl flow/port_hold.tcl flow/corner_views.tcl $(SDC) $(SHIFT_SDC)))
 $(eval $(call stamp,finish,,$(BUILD)/fixed.odb $(BUILD)/limit_swaps.tcl $(BUILD)/port_hold.tcl $(BACKEND) flow/finish.tcl flow/incremental.tcl))
 
 cts:   $(BUILD)/cts.odb
@@ -198,7 +198,7 @@ VIEW_CORNERS := SS FF
 # One session a corner: with both loaded, the fast view takes the slow
 # clock-to-output. The SPEF serves both corners, since one set of RC rules
 # does.
-$(BUILD)/$(TOP)_%.lib: $(BUILD)/final.odb flow/views.tcl $(SDC)
+$(BUILD)/$(TOP)_%.lib: $(BUILD)/final.odb flow/views.tcl flow/corner_views.tcl $(SDC)
 	rm -f $@
 	VIEW_CORNER=$* VIEW_STEM=final VIEW_LIB=$@ $(OPENROAD) flow/views.tcl 2>&1 | tee $(BUILD)/logs/views_$*.log | grep -v '^\[INFO ODB-0227\]'
 	test -s $@

@@ -20,23 +20,7 @@ set_thread_count $::env(THREADS)
 # met hold on scan inputs that sign-off missed by up to 12.4 ps. This stage
 # times the inputs as sign-off does, with one corner's views and the
 # parasitics read ahead of the SDC.
-read_lef $platform/lef/asap7_tech_1x_201209.lef
-foreach vt {L SL R} {
-  read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
-}
-foreach master {fakeram_256x128 fakeram7_64x256} {
-  read_lef $platform/lef/$master.lef
-}
-source $platform/liberty_suppressions.tcl
-
-foreach vt {LVT SLVT RVT} {
-  foreach family {AO INVBUF OA SEQ SIMPLE} {
-    read_liberty [lindex [lsort [glob $lib_dir/asap7sc7p5t_${family}_${vt}_${corner}_*.lib]] 0]
-  }
-}
-foreach master {fakeram_256x128 fakeram7_64x256} {
-  read_liberty $lib_dir/$master.lib
-}
+source $::env(FLOW_ROOT)/flow/corner_views.tcl
 
 # ----------------------------------------------------------------------------
 # Routed block with the swaps so far
