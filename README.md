@@ -15,8 +15,11 @@ and a timing ECO to 937.5 MHz.
 ## Targets and results
 
 Release 1.1 is commit 5b48ad3 and is signed off in both revisions. Its
-RTL, constraints and flow are those of commit e0d1b27, and later commits
-change the scan shift check and documents only. It holds the read buffer's
+RTL, constraints and flow are those of commit e0d1b27. Later commits
+change the scan shift check and documents, and commit 40ce1f4 moves the
+one-corner library reads of `flow/views.tcl` and `flow/port_hold.tcl` into
+`flow/corner_views.tcl`, which on run 42's build gave the same swap list
+and a byte-identical SS Liberty view. It holds the read buffer's
 fill hold queue (specification, section 3.8), the mends of six port
 defects (runs/38_39_port_defects.rst) and the round-robin egress pick
 (runs/42_round_robin.rst). Run 42 built commit 42c98f2 from an empty build
